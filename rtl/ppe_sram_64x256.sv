@@ -1,0 +1,25 @@
+// ===========================================================================
+// ppe_sram_64x256.sv  Single-port 64x256 SRAM wrapper
+// ===========================================================================
+
+// Read data is valid in the cycle after a read (chip_enable high, write_enable
+// low) and is undefined after any other cycle, so callers register it then.
+module ppe_sram_64x256 (
+  input  logic         clk,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
