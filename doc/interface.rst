@@ -166,7 +166,9 @@ returns the written value.
 3.4 Profile packet
 ------------------
 
-Payload words 0 to 15 carry the profile, word ``i`` holding ``x[2i]`` in
+The PROFILE header carries ``count`` 17 and ``addr`` 0, and its estimate
+number is the value of ``ESTIMATES`` that includes this estimate, so the
+first estimate after a reset is number 1. Payload words 0 to 15 carry the profile, word ``i`` holding ``x[2i]`` in
 bits [31:0] and ``x[2i+1]`` in bits [63:32] as IEEE 754 single precision.
 Payload word 16 is the solve status, laid out as in the following table.
 

@@ -238,7 +238,7 @@ accumulation only after the gather has ended.
 
 All solver arithmetic is FP32 on one operation, ``fma(a, b, c)``, the exact
 value ``a b + c`` rounded once to nearest even. A subnormal input is taken as
-zero. A zero, subnormal or underflowed result is ``+0``. An overflowed
+zero. A zero result, and a result whose magnitude after rounding to 24 significant bits is below 2^-126, is ``+0``. An overflowed
 result is an infinity of the result's sign. A NaN input, ``0 x inf`` or
 ``inf - inf`` gives ``0x7FC00000``. The derived operations are
 ``add(a, b) = fma(a, 1.0, b)``, ``mul(a, b) = fma(a, b, +0)``, and ``neg(a)``,

@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# link_profile.py  Profiles of synthetic links through the model
+# ===========================================================================
+"""Estimate the profile of synthetic links with the nonlinearity in one step."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ppe_model import fp32, link, solver, tile  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--steps", type=int, nargs="+", default=[0, 2, 13, 22, 31])
+    parser.add_argument("--blocks", type=int, nargs="+", default=[1, 4])
+    parser.add_argument("--gain", type=float, default=8.0)
+    parser.add_argument("--noise", type=float, default=1.0)
+    parser.add_argument("--disp-coeff", type=int, default=131072)
+    parser.add_argument("--seed", type=int, default=1000)
+    arguments = parser.parse_args()
+
+    print(f"{'step':>4}  {'blocks':>6}  {'peak at':>7}  {'peak':>7}  {'largest other':>13}  {'reason':>6}  {'iterations':>10}")
+    for step in arguments.steps:
+        for count in arguments.blocks:
+            estimator = tile.Estimator([arguments.disp_coeff] * tile.TILES)
+            blocks = link.make_blocks(count, arguments.seed + step, arguments.disp_coeff, {step: arguments.gain},
+                                      arguments.noise)
+            for index, block in enumerate(blocks):
+                estimator.add_block(block, index == 0)
+            result = solver.solve(estimator.gather_words())
+            profile = np.array([fp32.to_float(value) for value in result["x"]])
+            other = np.abs(np.delete(profile, step)).max()
+            print(f"{step:>4}  {count:>6}  {int(np.argmax(profile)):>7}  {profile[step]:>7.3f}  {other:>13.3f}  "
+                  f"{result['reason']:>6}  {result['iterations']:>10}")
+
+
+if __name__ == "__main__":
+    main()

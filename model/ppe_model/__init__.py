@@ -1,0 +1,4 @@
+# ===========================================================================
+# __init__.py  Bit-accurate reference model of the estimator
+# ===========================================================================
+"""Bit-accurate reference model of the Cavansite power-profile estimator."""

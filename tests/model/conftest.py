@@ -1,0 +1,7 @@
+# ===========================================================================
+# conftest.py  Puts the reference model on the import path
+# ===========================================================================
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
