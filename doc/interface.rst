@@ -216,10 +216,11 @@ Address   Name               Type  Reset        Function                        
 0x0000    ID                 RO    0x50504531   identifies the estimator                              
 0x0001    CTRL               RW    0            bit 0 ENABLE: capture blocks and run estimates        at once
 0x0002    STATUS             RO                 bit 0 estimate running, bit 1 solve running,          
-                                                bits [3:2] full block buffers, bit 4 profile pending
+                                                bits [3:2] number of full buffers,                    
+                                                bit 4 profile pending                                 
 0x0003    BLOCKS             RW    1            blocks per estimate (16 bits, 0 is taken as 1)        estimate start
 0x0004    PROFILE_DEST       RW    0            node ID that receives profile packets (6 bits)        profile send
-0x0005    ESTIMATES          RO    0            estimates completed (32 bits)                          
+0x0005    ESTIMATES          RO    0            estimates whose gather has started (32 bits)           
 0x0006    BLOCKS_DONE        RO    0            blocks accumulated in the running estimate            
 0x0007    BLOCKS_LOST        RO    0            blocks abandoned by a gap or a new burst              
 0x0008    BLOCK_CYCLES       RO    0            cycles of the last tile block, start to accumulation  
@@ -295,36 +296,36 @@ a partition output register in cycle ``c`` is at the top's register in cycle
 5.1 Step tile, ``ppe_tile``
 ---------------------------
 
-==================  =====  =====  ========================================================
-Port                Dir    Width  Function
-==================  =====  =====  ========================================================
-``clk``             in     1      clock
-``rst_n``           in     1      synchronous reset from the top's reset register
-``scan_en``         in     1      scan shift enable
-``scan_in``         in     16     scan chain inputs
-``scan_out``        out    16     scan chain outputs
-``seq_tile_index``  in     2      tile index strap, tied at the top
-``seq_block_start`` in     1      pulse: a block is captured, start its FFT phase
-``seq_block_first`` in     1      with ``seq_block_start``: first block of an estimate
-``seq_load_req``    out    1      pulse: request one replay of the block on ``blk_``
-``seq_fft_done``    out    1      level: FFT phase complete, waiting for accumulation
-``seq_acc_start``   in     1      pulse: start the accumulation phase
-``seq_acc_done``    out    1      pulse: accumulation phase complete
-``seq_gather_start``in     1      pulse: send row sums and error correlations
-``blk_valid``       in     1      block bus beat valid
-``blk_index``       in     6      beat index within the block
-``blk_data``        in     176    beat, in the tap format
-``col_out_valid``   out    1      broadcast word valid
-``col_out_data``    out    64     broadcast word, zero when not valid
-``col_in_valid``    in     1      hub word valid
-``col_in_data``     in     64     hub word
-``reg_wr``          in     1      pulse: register write
-``reg_rd``          in     1      pulse: register read
-``reg_addr``        in     10     register address (bits [9:0] of the ring address)
-``reg_wdata``       in     32     write data
-``reg_rvalid``      out    1      pulse: read data valid, only for an address in its window
-``reg_rdata``       out    32     read data, zero when not valid
-==================  =====  =====  ========================================================
+====================  =====  =====  ========================================================
+Port                  Dir    Width  Function
+====================  =====  =====  ========================================================
+``clk``               in     1      clock
+``rst_n``             in     1      synchronous reset from the top's reset register
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     16     scan chain inputs
+``scan_out``          out    16     scan chain outputs
+``seq_tile_index``    in     2      tile index strap, tied at the top
+``seq_block_start``   in     1      pulse: a block is captured, start its FFT phase
+``seq_block_first``   in     1      with ``seq_block_start``: first block of an estimate
+``seq_load_req``      out    1      pulse: request one replay of the block on ``blk_``
+``seq_fft_done``      out    1      level: FFT phase complete, waiting for accumulation
+``seq_acc_start``     in     1      pulse: start the accumulation phase
+``seq_acc_done``      out    1      pulse: accumulation phase complete
+``seq_gather_start``  in     1      pulse: send row sums and error correlations
+``blk_valid``         in     1      block bus beat valid
+``blk_index``         in     6      beat index within the block
+``blk_data``          in     176    beat, in the tap format
+``col_out_valid``     out    1      broadcast word valid
+``col_out_data``      out    64     broadcast word, zero when not valid
+``col_in_valid``      in     1      hub word valid
+``col_in_data``       in     64     hub word
+``reg_wr``            in     1      pulse: register write
+``reg_rd``            in     1      pulse: register read
+``reg_addr``          in     10     register address (bits [9:0] of the ring address)
+``reg_wdata``         in     32     write data
+``reg_rvalid``        out    1      pulse: read data valid, only for an address in its window
+``reg_rdata``         out    32     read data, zero when not valid
+====================  =====  =====  ========================================================
 
 5.2 Solver, ``ppe_solver``
 --------------------------
@@ -398,9 +399,11 @@ Full reset (power-up)      32 cycles    as a short reset, and the ring framing s
                            or more      required after power-up
 =========================  ===========  ===========================================================
 
-While ``rst_n`` or any of its registered copies is low, ``cfg_in_tready`` and
-``cfg_out_tvalid`` are low, so no ring transfer happens, and no block is
-captured. The tap forwarding is unaffected. In the first cycle after
+From the cycle after ``rst_n`` is first sampled low until the reset has
+left the top's reset registers, ``cfg_in_tready`` and ``cfg_out_tvalid`` are
+low, so no ring transfer happens, and no block is captured. A transfer in
+the first cycle of the reset completes normally and is counted in the
+framing state. The tap forwarding is unaffected. In the first cycle after
 ``rst_n`` rises, ``cfg_in_tready`` may still be low for up to 4 cycles, and
 any word offered on ``cfg_in`` waits for it; nothing is lost.
 
