@@ -1,0 +1,72 @@
+# ===========================================================================
+# ppe_solver.toml  Solver sign-off configuration
+# ===========================================================================
+
+include = "signoff/ppe_solver.limits.toml"
+design  = "designs/ppe_solver.json"
+
+[vars]
+flow = "build/flow/ppe_solver"
+
+[files]
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ppe_solver_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ppe_solver_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Registered ports leave 60% of the period to the top. The clock comes
+# first, because the first entry that names a port binds.
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,79 @@
+# ===========================================================================
+# ppe_tile.toml  Step tile sign-off configuration
+# ===========================================================================
+
+include = "signoff/ppe_tile.limits.toml"
+design  = "designs/ppe_tile.json"
+
+[vars]
+flow = "build/flow/ppe_tile"
+
+[files]
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ppe_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ppe_tile_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Registered ports leave 60% of the period to the top. The tile index
+# strap is tied at the top, so only the tie net lies outside and it gets
+# 10%. The clock and the strap come first, because the first entry that
+# names a port binds.
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["seq_tile_index"]
+input_pct = [0, 10]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
