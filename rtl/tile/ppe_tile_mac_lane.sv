@@ -1,0 +1,77 @@
+// ===========================================================================
+// ppe_tile_mac_lane.sv  Gram lane: four 8x8 products into column sums
+// ===========================================================================
+
+module ppe_tile_mac_lane #(
+  parameter int COLUMNS   = 2,
+  parameter int SLOT_BITS = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    op_valid,
+  input  logic [SLOT_BITS-1:0]    op_slot,
+  input  logic                    op_first_word,
+  input  logic [63:0]             local_word,
+  input  logic [63:0]             broadcast_word,
+  output logic [COLUMNS*26-1:0]   sums
+);
+
+  localparam int COLUMN_BITS = (COLUMNS > 1) ? $clog2(COLUMNS) : 1;
+
+  logic [31:0]               local_bin;
+  logic [31:0]               broadcast_bin;
+  logic signed [17:0]        product_sum;
+  logic                      sum_valid;
+  logic                      sum_clear;
+  logic [COLUMN_BITS-1:0]    sum_column;
+  logic signed [25:0]        accumulator [COLUMNS];
+
+  assign local_bin     = op_slot[0] ? local_word[63:32] : local_word[31:0];
+  assign broadcast_bin = op_slot[0] ? broadcast_word[63:32] : broadcast_word[31:0];
+
+  // ---------------------------------------------------------------------------
+  // Products of one bin, both polarizations
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    product_sum <= 18'(signed'(local_bin[7:0]))   * 18'(signed'(broadcast_bin[7:0])) +
+                   18'(signed'(local_bin[15:8]))  * 18'(signed'(broadcast_bin[15:8])) +
+                   18'(signed'(local_bin[23:16])) * 18'(signed'(broadcast_bin[23:16])) +
+                   18'(signed'(local_bin[31:24])) * 18'(signed'(broadcast_bin[31:24]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= op_valid;
+    end
+  end
+
+  // A column restarts at bin 0 of word 0
+  always_ff @(posedge clk) begin
+    sum_clear  <= op_first_word && !op_slot[0];
+    sum_column <= COLUMN_BITS'(op_slot >> 1);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accumulate, the single-cycle loop of the lane
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      if (sum_clear) begin
+        accumulator[sum_column] <= 26'(product_sum);
+      end else begin
+        accumulator[sum_column] <= accumulator[sum_column] + 26'(product_sum);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < COLUMNS; k++) begin
+      sums[26*k +: 26] = accumulator[k];
+    end
+  end
+
+endmodule
