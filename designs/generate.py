@@ -18,12 +18,13 @@ BENCH_RUNS = [
     "+test=fullscale",
     "+test=capture",
     "+test=reset_phases",
-    "+test=profile_cut",
+    "+test=profile_cut +cut_last=9",
+    "+test=profile_cut +cut_first=10",
     "+test=order",
     "+test=workload",
 ]
 MACROS = {
-    "ppe_top": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"],
+    "ppe_top": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "ppe_tile", "ppe_solver"],
     "ppe_tile": ["fakeram_256x64", "fakeregfile_128x64"],
     "ppe_solver": ["fakeram_256x64", "fakeregfile_128x64"],
 }

@@ -76,7 +76,8 @@
       "+test=fullscale",
       "+test=capture",
       "+test=reset_phases",
-      "+test=profile_cut",
+      "+test=profile_cut +cut_last=9",
+      "+test=profile_cut +cut_first=10",
       "+test=order",
       "+test=workload"
     ]

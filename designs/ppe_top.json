@@ -75,7 +75,8 @@
       "+test=fullscale",
       "+test=capture",
       "+test=reset_phases",
-      "+test=profile_cut",
+      "+test=profile_cut +cut_last=9",
+      "+test=profile_cut +cut_first=10",
       "+test=order",
       "+test=workload"
     ]
@@ -85,7 +86,9 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ppe_tile",
+    "ppe_solver"
   ],
   "platform": "asap7",
   "flow": {
