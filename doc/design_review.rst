@@ -37,7 +37,7 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
      - Pass 3 applies the factor ``j`` before rounding (specification,
        section 4.4), which leaves ``G`` unchanged and makes ``b = g G p``.
      - Model test of one nonlinear step in each tile; bench run
-       ``profile``, whose profile must peak at the nonlinear step.
+       ``estimates``, whose profile must peak at the nonlinear step.
    * - R2
      - The error lane reads the FFT banks during the first 8 broadcast
        columns, and the row sums are read during the gather while the
@@ -45,16 +45,16 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
      - medium
      - Gates follow each unit's activity, and the specification has a
        memory ownership table (section 4.8).
-     - Bench run ``workload``: consecutive estimates compared bit-exactly
-       with the model.
+     - Bench runs ``estimates``, ``reset_phases`` and ``workload``:
+       consecutive estimates compared bit-exactly with the model.
    * - R3
      - The four tiles share one netlist, so without a strap all four
        compute steps 0 to 7 and ``G`` has rank 8.
      - medium
      - Strap ``seq_tile_index`` sets the steps, the broadcast slot and the
        register window (interface specification, sections 4.1 and 5.1).
-     - Model test and bench run ``profile`` with a nonlinear step in each
-       tile.
+     - Model test and bench run ``estimates`` with a nonlinear step in
+       each tile.
    * - R4
      - A block could start only at a first beat, so one long burst after
        link-up gave a single block.
@@ -80,7 +80,7 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
        minimum reset length covers the reset registers and the gate latch
        (specification, section 6).
      - Four-state simulation with no control output unknown after reset;
-       bench run ``reset`` from a random start state.
+       bench run ``reset_phases`` from a random start state.
    * - R7
      - A reset while a foreign packet passes drops a word and then decodes
        payload as a header; a reset during a profile leaves a packet
@@ -88,8 +88,8 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
      - high
      - Superseded by R16: a cut outgoing packet is closed by an ABORT word,
        and a cut incoming packet is dropped through its ``tlast``.
-     - Bench run ``ring_reset``: a reset at every word of a passing
-       packet and at words of a profile packet.
+     - Bench runs ``ring_reset`` (a reset at every word of a passing
+       packet) and ``profile_cut`` (at every word of a profile packet).
    * - R8
      - After many full-scale blocks ``p.Ap`` overflows FP32, a small
        loading rounds away, and all-zero data gives 0/0.
@@ -98,15 +98,15 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
        to the mean diagonal, and an early stop on a zero or non-finite
        ``r.r`` or ``p.Ap`` (specification, sections 5.2 and 5.5).
      - Model tests with full-scale long estimates and all-zero data;
-       bench run ``solver_edges``.
+       bench run ``fullscale``.
    * - R9
      - A configuration write while the solver's clock is gated is lost if
        the register sits behind the gate.
      - medium
      - Register interfaces and configuration registers run on the free
        clock (specification, section 6).
-     - Bench run ``registers``: write and read back every register of
-       every partition while it is idle.
+     - Bench run ``regs``: write and read back every register of every
+       partition while it is idle.
    * - R10
      - A registered scan enable shifts chain data into the enables or lags
        the top by one scan cycle.

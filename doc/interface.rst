@@ -262,6 +262,8 @@ Offset  Name            Type  Reset        Function                             
 0x03    LOADING         RW    0x3C23D70A   diagonal loading factor, FP32 (0.01)         solve start
 ======  ==============  ====  ===========  ===========================================  ==============
 
+Offsets 0x04 to 0x1F are unmapped.
+
 4.3 Requests that meet
 ----------------------
 

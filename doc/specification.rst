@@ -303,8 +303,9 @@ With ``N`` the ``ITERATIONS`` register taken at the solve start::
     reason 0 when the loop ends by its count
 
 The profile is ``x`` as it stands when the solve stops, sent with ``it``,
-the reason and ``e`` (interface specification, section 3.4). All-zero data
-gives ``e = 0``, ``b = 0``, reason 1 and a zero profile.
+the reason and ``e`` (interface specification, section 3.4). Error-free
+data gives ``b = 0``, reason 1 and a zero profile, and an all-zero gather
+also gives ``e = 0``.
 
 6. Clocks, reset and modes
 ==========================
