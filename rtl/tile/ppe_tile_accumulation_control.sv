@@ -240,13 +240,19 @@ module ppe_tile_accumulation_control #(
     end
   end
 
+  // Bank addresses use constant part-selects. Yosys writes a variable
+  // part-select write as a select with a negative base, which Verilator
+  // misreads when it simulates the Yosys output.
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      column_read_address[8*local_bank(lane, local_slot) +: 8] <=
-        {local_half(lane, local_slot), word_of(local_time)};
-    end
-    if (broadcast_now) begin
-      column_read_address[8*column[2:1] +: 8] <= {column[0], word_of(broadcast_time)};
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (local_bank(lane, local_slot) == bank) begin
+          column_read_address[8*bank +: 8] <= {local_half(lane, local_slot), word_of(local_time)};
+        end
+      end
+      if (broadcast_now && (column[2:1] == 2'(bank))) begin
+        column_read_address[8*bank +: 8] <= {column[0], word_of(broadcast_time)};
+      end
     end
     broadcast_bank      <= column[2:1];
     op_slot             <= slot_of(op_time);
