@@ -29,9 +29,11 @@ module ppe_solver_registers (
 
   logic       selected;
   logic [4:0] offset;
+  logic       mapped;
 
   assign selected = address[9:5] == WINDOW;
   assign offset = address[4:0];
+  assign mapped = selected & (offset <= LOADING);
 
   // Settings
   always_ff @(posedge clk) begin
@@ -48,8 +50,8 @@ module ppe_solver_registers (
     end
   end
 
-  // Reads of the whole window are answered, offsets above 0x03 with zero
-  assign read_valid = read && selected;
+  // Offsets 0x04 to 0x1F stay silent, so the top reports them as unmapped
+  assign read_valid = read && mapped;
 
   always_comb begin
     read_data = 32'd0;

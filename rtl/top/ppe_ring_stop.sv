@@ -83,6 +83,7 @@ module ppe_ring_stop (
   logic        output_push;
   logic        output_valid;
   logic [64:0] output_word;
+  logic        boundary;
 
   // Node ID strap register
   always_ff @(posedge clk) begin
@@ -225,13 +226,20 @@ module ppe_ring_stop (
 
   assign output_push = source_valid & output_ready;
 
+  // The next packet is chosen only in the cycle its predecessor's last word
+  // leaves cfg_out, or later. Choosing while that word waits on a stalled ring
+  // would let a foreign packet pass a response that became due in the stall.
+  // With no owner the output buffer holds the tail of one packet only, so its
+  // head carries tlast exactly when a single word is left.
+  assign boundary = (owner == OWNER_NONE) & (~output_valid | (cfg_out_tready & output_word[64]));
+
   // After a short reset that cut an outgoing packet, an ABORT word closes it first
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owner         <= OWNER_NONE;
       abort_pending <= out_packet;
     end else begin
-      if (owner == OWNER_NONE) begin
+      if (boundary) begin
         if (abort_pending) begin
           owner <= OWNER_ABORT;
         end else if (response_valid) begin

@@ -618,7 +618,7 @@ module ppe_ring_stop_tb;
   int both_pending = 0;
 
   always @(posedge clk) begin
-    if (reset_n && u_ring_stop.owner == 3'd0 && u_ring_stop.response_valid && u_ring_stop.profile_pending
+    if (reset_n && u_ring_stop.boundary && u_ring_stop.response_valid && u_ring_stop.profile_pending
         && !u_ring_stop.abort_pending) begin
       both_pending++;
       #1;
@@ -652,6 +652,7 @@ module ppe_ring_stop_tb;
     @(posedge clk);
     first_cycle = cycle;
     wait_quiet();
+    $display("FIGURE forward_cycles_160_words %0d", last_out_cycle - first_cycle);
     checks++;
     if (last_out_cycle - first_cycle > 160 + 10 * 2 + 10) begin
       fail($sformatf("forwarding too slow: 160 words in %0d cycles", last_out_cycle - first_cycle));
@@ -807,6 +808,57 @@ module ppe_ring_stop_tb;
       wait_quiet();
       extract_profile($sformatf("priority offset %0d", offset));
       compare_output($sformatf("priority offset %0d", offset));
+    end
+  endtask
+
+  // The profile becomes due while cfg_out is stalled inside a leading packet,
+  // with a foreign packet waiting behind it. Once the ring moves, the profile
+  // must follow the leading packet and pass the waiting one. In the last
+  // kind a READ is taken during the stall, so its response goes first.
+  task automatic test_stalled_boundary();
+    logic [64:0] leading [$];
+    logic [64:0] waiting [$];
+    logic [63:0] profile_header;
+    string       name;
+    int          first_budget [5] = '{0, 0, 0, 0, 4};
+    int          lengths [5] = '{1, 2, 5, 6, 6};
+    in_gap_percent    = 0;
+    out_ready_percent = 100;
+    profile_header    = header(model_profile_dest[5:0], NODE, OPCODE_PROFILE, ESTIMATE_NUMBER[7:0], 8'd17,
+                               ESTIMATE_NUMBER, 16'h0000);
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int budget = first_budget[kind]; budget < lengths[kind]; budget++) begin
+        out_budget = out_count + budget;
+        case (kind)
+          0: send_read(16'h000A, 8'd1, 8'(8'h80 + budget), 5);
+          1: send_read(16'h0000, 8'd1, 8'(8'h88 + budget), 0);
+          2: send_read(16'h0200, 8'd4, 8'(8'h90 + budget), 0);
+          default: begin
+            foreign_packet(6, leading);
+            send_words(leading);
+            expect_words(leading);
+            if (kind == 4) begin
+              send_read(16'h0003, 8'd1, 8'(8'h98 + budget), 0);
+            end
+          end
+        endcase
+        leading = expected;
+        foreign_packet(1 + $urandom_range(5), waiting);
+        send_words(waiting);
+        repeat (60) @(posedge clk);
+        load_profile(0);
+        repeat (20) @(posedge clk);
+        out_budget = -1;
+        wait_quiet();
+        name = $sformatf("profile due in a stall of leading packet %0d after %0d words", kind, budget);
+        checks++;
+        if (out_words.size() <= leading.size() || out_words[leading.size()][63:0] != profile_header) begin
+          fail($sformatf("%s: PROFILE does not follow the leading packet", name));
+        end
+        extract_profile(name);
+        expect_words(waiting);
+        compare_output(name);
+      end
     end
   endtask
 
@@ -1018,6 +1070,8 @@ module ppe_ring_stop_tb;
     test_profile();
     $display("INFO cycle %0d: %s", cycle, "test_priority()");
     test_priority();
+    $display("INFO cycle %0d: %s", cycle, "test_stalled_boundary()");
+    test_stalled_boundary();
     $display("INFO cycle %0d: %s", cycle, "test_latency()");
     test_latency();
     $display("INFO cycle %0d: %s", cycle, "test_cut_after_three()");

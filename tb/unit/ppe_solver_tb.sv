@@ -154,6 +154,25 @@ module ppe_solver_tb;
     end
   endtask
 
+  // An unmapped offset gives no reg_rvalid at all, so the top can report it
+  task automatic register_silent(input logic [9:0] address);
+    bit answered;
+    @(negedge clk);
+    reg_rd = 1'b1;
+    reg_addr = address;
+    @(negedge clk);
+    reg_rd = 1'b0;
+    answered = 1'b0;
+    repeat (12) begin
+      answered = answered | reg_rvalid;
+      @(negedge clk);
+    end
+    if (answered) begin
+      errors++;
+      $display("ERROR unmapped address %03x answered", address);
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // Case files
   // -------------------------------------------------------------------------
@@ -423,7 +442,19 @@ module ppe_solver_tb;
     register_expect(SOLVER_STATUS, 32'd0, "SOLVER_STATUS");
     register_expect(ITERATIONS, 32'd32, "ITERATIONS");
     register_expect(LOADING, 32'h3C23_D70A, "LOADING");
-    register_expect(10'h21F, 32'd0, "offset 0x1F");
+
+    // Unmapped offsets of the window and addresses beside it
+    register_silent(10'h204);
+    register_silent(10'h207);
+    register_silent(10'h21F);
+    register_silent(10'h220);
+    register_silent(10'h1FF);
+    register_write(10'h206, 32'd5);
+    register_write(10'h222, 32'd7);
+    register_write(10'h223, 32'h4000_0000);
+    register_silent(10'h206);
+    register_expect(ITERATIONS, 32'd32, "ITERATIONS after writes to unmapped offsets");
+    register_expect(LOADING, 32'h3C23_D70A, "LOADING after writes to unmapped offsets");
 
     fd = $fopen(list_file, "r");
     if (fd == 0) begin
