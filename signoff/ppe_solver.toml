@@ -54,6 +54,12 @@ model = ["sim/models/fakeram_256x64.v"]
 name  = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# The top's block buffers, for the top bench that tests this partition
+# where it stands
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
