@@ -1,0 +1,313 @@
+.. ===========================================================================
+.. checks.rst  Four-state reset and scan shift checks
+.. ===========================================================================
+
+=======================================================
+Cavansite-PPE checks: four-state reset and scan shift
+=======================================================
+
+Two short simulations cover what the sign-off command does not measure. The
+four-state check shows that no control output of the estimator is unknown
+after a reset, and the scan check shifts a pattern through every scan chain
+of a placed level. Both run in Icarus Verilog, print one verdict line
+(``FOURSTATE PASS`` or ``SCAN PASS``) and exit with status 0 only on a pass.
+Each fails with a non-zero status when it cannot run, that is when a tool,
+file or netlist is missing, Icarus cannot build the design, the run ends
+without a verdict or the run exceeds its time limit.
+
+1. Four-state reset check
+=========================
+
+1.1 Operation
+-------------
+
+The testbench ``scripts/fourstate/ppe_fourstate_tb.sv`` instantiates
+``ppe_top``. Every register and memory starts at X, as Icarus leaves it, and
+every input is driven to a known value from time 0 (``scan_en`` low, the
+node ID strap at 0x15, ``cfg_out_tready`` high). The clock period is 10 ns,
+which does not matter in a zero-delay run. The sequence is given in the
+following table.
+
+====  ============  ===========================================================
+Step  Cycles        Content
+====  ============  ===========================================================
+1     32            full reset with the clock running (interface specification,
+                    section 6)
+2     about 360     BLOCKS and CTRL written, a 96-beat burst, one block
+                    captured and its first replay requested by the tiles
+3     8             short reset while a read response is held on ``cfg_out``
+                    by ``cfg_out_tready`` low, a write is cut after its header
+                    and the tap carries a burst
+4     about 35,000  rest of the cut write, CTRL written again, a read, one block
+                    through its FFT and accumulation phases, gather and start of
+                    the solve
+5     8             short reset 200 cycles into the solve
+6     2,000         a read and idle cycles
+====  ============  ===========================================================
+
+From the first cycle after the full reset, the signals of the following
+table are sampled in the middle of every cycle, through both short resets.
+A sample with X or Z in any bit is printed with its cycle and counts as an
+error. The partition signals are read by hierarchical reference at the
+partition ports.
+
+==============================  ====================  ==========================
+Signals                         Level                 Note
+==============================  ====================  ==========================
+``cfg_in_tready``,              top ports
+``cfg_out_tvalid``,
+``cfg_out_tlast``
+``tap_out_valid``,              top ports             no reset, known 3 cycles
+``tap_out_first``                                     after the first clock
+``scan_out[83:0]``              top ports             tied low before stitching
+``seq_load_req``,               ``u_tile0`` to
+``seq_fft_done``,               ``u_tile3`` ports
+``seq_acc_done``,
+``col_out_valid``,
+``reg_rvalid``
+``seq_solve_busy``,             ``u_solver`` ports
+``res_valid``, ``res_last``,
+``reg_rvalid``
+==============================  ====================  ==========================
+
+The check passes when no sample is unknown. It also fails when step 3 finds
+no replay request or no word on ``cfg_out``, and when no solve has started
+within 60,000 cycles of step 4, so that a short reset always meets traffic.
+
+The check takes its own clock gate model,
+``scripts/fourstate/ICGx1_ASAP7_75t_R.v``, in place of the one in
+``sim/models``. It blocks the clock while the latched enable is unknown.
+Icarus takes a step of a clock from 0 to X as a rising edge, so with the
+plain model a flop behind a gate whose enable is still unknown would see the
+reset, and a gate enable without its reset term (design review, finding R6)
+would pass.
+
+1.2 Running
+-----------
+
+The commands are listed in the following table. Logs are written to
+``build/checks/fourstate/<mode>/`` (``build.log`` and ``run.log``).
+
+=================================================  ==============================================
+Command                                            Design
+=================================================  ==============================================
+``scripts/fourstate/fourstate.sh``                 RTL under ``rtl/`` with the SRAM models of
+                                                   ``sim/models``
+``scripts/fourstate/fourstate.sh --rtl DIR``       RTL tree at ``DIR``, laid out as ``rtl/``
+``scripts/fourstate/fourstate.sh netlist``         ``build/flow/<level>/synth.v`` of the three
+                                                   levels with the kit's cell models
+=================================================  ==============================================
+
+``--out DIR`` moves the logs, and ``--flow DIR`` takes the netlists from
+another flow folder. ``FOURSTATE_TIMEOUT`` sets the time limit (900 s) and
+``FOURSTATE_CYCLES`` the idle cycles of the last step (2,000 on RTL, 200 on
+netlists). The kit's cell models exist for RVT only, so the netlist run
+renames every LVT and SLVT cell to its RVT twin of the same function, and
+every clock gate cell takes the check's gate model. A gate-level run is about
+a thousand times slower than RTL, so the netlist run stops 200 cycles after
+the first short reset and leaves out steps 4 and 5.
+
+1.3 Limits
+----------
+
+The check reads only the signals listed in section 1.1. Data outputs
+(``cfg_out_tdata``, ``tap_out_data``, ``col_out_data``, ``res_data``,
+``reg_rdata``) and internal state are not checked, and no value is compared
+with the specification, which is the testbench's work. The start state is
+all X. A random start state is covered by the testbench (``RANDOM_START=1``).
+RTL in four-state simulation can hide an unknown, because an ``if`` on X
+takes its ``else`` branch, and the gate-level models can report an X that the
+hardware would not have. The short resets meet two states of the design
+only, the first block replay and the solve. Icarus prints a "sorry" note for
+every constant select in an ``always_*`` process and makes that process
+sensitive to the whole vector. The result is the same, and only the run time
+grows.
+
+1.4 Results
+-----------
+
+The runs made so far are listed in the following table. Each command is
+given after ``scripts/fourstate/fourstate.sh``, and the copies are scratch
+trees in ``build/checks``.
+
+===============================  =============================  =======================================
+Arguments                        Design                         Result
+===============================  =============================  =======================================
+none                             ``rtl/`` as checked in         FAIL, Icarus cannot build it
+                                                                (section 1.5)
+``--rtl build/checks/try/rtl``   copy of ``rtl/`` with the      PASS, 0 of 1,123,710 samples unknown,
+                                 edits of section 1.5           short resets at cycles 394 and 35,478,
+                                                                59 s
+``--rtl build/checks/bad_gate``  same copy, solver gate enable  FAIL, 181,569 unknown samples from
+                                 without ``reset``              cycle 36 (``seq_solve_busy``,
+                                                                ``res_valid``, ``res_last``), no solve
+``--rtl build/checks/bad_busy``  same copy, solver ``busy``     FAIL, 60,523 unknown samples from
+                                 without its reset              cycle 36 (``seq_solve_busy``), no solve
+``netlist``                      synthesized netlists           not run, the flow has not yet written
+                                                                the top's netlist
+``netlist``                      RTL of the top with the        PASS, 0 of 22,020 samples unknown,
+``--flow build/checks/mixed``    synthesized tile and solver    104 s
+                                 netlists
+===============================  =============================  =======================================
+
+The pass on ``build/checks/try/rtl`` is on a copy and not on the RTL of the
+repository, and is to be repeated on ``rtl/`` once Icarus can build it. The
+last run takes the top's RTL files in place of its netlist, which Icarus
+builds because the top does not use the table package, so it covers the
+partitions' synthesized netlists only. With the plain gate model of
+``sim/models`` the ``bad_gate`` copy passed (0 unknown samples), which is
+why the check has its own gate model. A run with Icarus removed from the
+path and a run with ``FOURSTATE_TIMEOUT=5`` both ended in FAIL.
+
+1.5 Constructs that Icarus cannot build
+---------------------------------------
+
+Icarus Verilog 13.0 stops at the constructs of the following table. The
+copy in ``build/checks/try/rtl`` carries the edit shown for each, and builds
+with no other change.
+
+=========================================  ==================================  ==================================
+Place                                      Construct and message               Edit in the copy
+=========================================  ==================================  ==================================
+``rtl/ppe_tables_pkg.sv:9`` and ``:46``    ``localparam logic [15:0]           flat vector ``localparam`` with a
+                                           QUARTER_COS [0:256] = '{...}``,     part select at the two users
+                                           "sorry: unpacked array parameters   (``rtl/tile/ppe_tile_twiddle.sv:31``
+                                           are not supported yet" (a packed    and ``:32``,
+                                           array parameter gets the same       ``rtl/solver/ppe_solver_lane.sv:53``)
+                                           note)
+``rtl/solver/ppe_solver_control.sv:310``   member select on an element of an   ``strobe_t [RESULT_DELAY:1]
+                                           unpacked array of packed structs    strobes`` and the same for
+                                           (``strobes[1].read``, declared at   ``entries``
+                                           lines 287 and 288), Icarus aborts
+                                           with "assert: elab_expr.cc:2677"
+=========================================  ==================================  ==================================
+
+2. Scan shift check
+===================
+
+2.1 Operation
+-------------
+
+The testbench ``scripts/scan/ppe_scan_tb.sv`` holds ``scan_en`` high, runs
+the 100 MHz scan clock and leaves every functional input open. Every clock
+gate enable is forced low, so a gate passes the shift clock only through its
+SE pin. Each chain input first takes 400 zeros, which clears the unknown
+start state from every chain of up to 400 flops. It then takes a single one,
+followed by 527 pseudo-random bits that differ from chain to chain. The
+following values are measured for each chain.
+
+=============  ============================================================
+Value          Measured as
+=============  ============================================================
+Inversion      the chain output at the end of the zeros
+Length         cycles from the single one to the first change of the output
+Errors         output bits that differ from the input of ``length`` cycles
+               before, inverted if the chain inverts
+=============  ============================================================
+
+The ASAP7 scan flop ``SDFHx*`` has only a QN output, so a chain inverts once
+per flop and once per inverter on its path, and the inversion is measured
+rather than assumed. After the pattern, ``scan_en`` is lowered and raised
+between two clock edges, and every SE pin of a scan flop or clock gate must
+follow it, which finds a flop on the scan enable path (design review,
+finding R10). The script then compares the results with the flow's chain
+report. A level passes when every chain returns its pattern with no error,
+its length equals the flow's figure and is at most 350, every SE pin follows
+``scan_en``, the chain lengths of each netlist add up to its scan flops, and
+the netlist holds no flop without scan.
+
+2.2 Levels
+----------
+
+The netlists are written from ``build/flow/<level>/placed.odb`` with
+OpenROAD (``scripts/scan/write_netlist.tcl``), unless the flow has written a
+placed netlist that is at least as new. The lengths are taken from the
+flow's ``scan_chains.txt`` of each level. The levels are given in the
+following table.
+
+==============  ======  ======================================================
+Level           Chains  Netlists
+==============  ======  ======================================================
+``ppe_tile``    16      the tile
+``ppe_solver``  12      the solver
+``ppe_top``     84      the top, with a chain model of each partition
+                        instance, or with the partition netlists
+                        (``--full``)
+==============  ======  ======================================================
+
+At the top, chains 0 to 7 are the top's own, and chains 8 to 83 run through
+the top's port paths into the partitions, as mapped in the interface
+specification, section 7. Each of these is compared with the partition's
+report for the chain. A chain model has the partition's ports as in its
+placed netlist and, on each chain, a shift register of the length in the
+partition's report that shifts while ``scan_en`` is high. The run with
+models checks the top's own chains and every scan path between the top's
+ports and the partition pins in about a minute. With ``--full`` the tile
+netlist is placed under ``u_tile0`` to ``u_tile3`` and the solver netlist
+under ``u_solver``, so that every chain is flushed across the hierarchy.
+That run takes about ten times as long and belongs to ``make signoff``.
+
+2.3 Running
+-----------
+
+A level is checked with ``scripts/scan/scan.sh <level>``, for example
+``scripts/scan/scan.sh ppe_top --full``. Any other netlist is checked with
+``scripts/scan/scan.sh --module NAME --netlist FILE --report FILE``, where
+the report lists ``chain <index> length <flops>`` lines. ``--flow DIR``
+takes the databases from another flow folder, and ``--out DIR`` moves the
+logs from ``build/checks/scan/<level>/``. ``SCAN_TIMEOUT`` sets the time
+limit (900 s).
+
+2.4 Limits
+----------
+
+The run has no delays, so it shows the connection of the chains and not
+their timing, which sign-off checks in the ``shift`` mode. No capture cycle
+is simulated. Only the length of a chain is compared with the flow's report,
+not the order of its flops. A flop shared by two chains gives pattern
+errors, because every chain carries its own pattern, and a flop left off
+the chains shows in the count. The force on the clock gate enables needs a flat netlist, as
+OpenROAD writes it. The top run takes the partition netlists or reports
+from their own level, as they were placed, which must match the abstracts
+that the top was placed with.
+
+2.5 Results
+-----------
+
+The levels were checked on the placed databases in ``build/flow`` with the
+commands of the following table.
+
+===================================  ==================================  ==========================================
+Command                              Chains                              Result
+===================================  ==================================  ==========================================
+``scripts/scan/scan.sh ppe_tile``    15 of 260 and 1 of 248 flops,       PASS, 4,148 of 4,148 scan flops on the
+                                     none inverting                      chains, 4,150 SE pins follow ``scan_en``,
+                                                                         157 s
+``scripts/scan/scan.sh ppe_solver``  11 of 235 flops, inverting, and 1   PASS, 2,813 of 2,813 scan flops on the
+                                     of 228                              chains, 2,814 SE pins follow ``scan_en``,
+                                                                         38 s
+``scripts/scan/scan.sh ppe_top``                                         not run, the top is not yet placed
+``... ppe_top --full``                                                   not run, the top is not yet placed
+===================================  ==================================  ==========================================
+
+A run without OpenROAD in the path, a run of ``ppe_top`` before it was
+placed and a run with ``SCAN_TIMEOUT=5`` each ended in FAIL. The failing
+cases of the chains were shown on a small scratch netlist with five scan
+flops on one chain and three on a second chain behind a clock gate, with an
+inverter inside the second chain. It was checked with
+``scripts/scan/scan.sh --module scan_demo --netlist
+build/checks/scan_demo/<file> --report build/checks/scan_demo/scan_chains.txt``,
+and the results are given in the following table.
+
+=====================  =================================  ====================================
+File                   Content                            Result
+=====================  =================================  ====================================
+``scan_demo.v``        as described                       PASS, lengths 5 and 3, inversion 1
+                                                          and 0, 9 SE pins
+``scan_demo_skip.v``   second chain skips a flop          FAIL, length 2 against 3, 7 of 8
+                                                          flops on chains
+``scan_demo_gate.v``   gate SE tied low                   FAIL, second chain unknown after
+                                                          the flush
+``scan_demo_lag.v``    SE of the second chain from a      FAIL, 3 SE pins lagging, 1 flop
+                       flop                               without scan
+=====================  =================================  ====================================
