@@ -284,8 +284,8 @@ module ppe_solver_control
   // Entry pipeline: read in G+1, operands in G+3, result in G+9
   // -------------------------------------------------------------------------
 
-  strobe_t strobes [1:RESULT_DELAY];
-  entry_t  entries [1:RESULT_DELAY];
+  strobe_t [RESULT_DELAY:1] strobes;
+  entry_t  [RESULT_DELAY:1] entries;
 
   always_ff @(posedge clk) begin
     if (reset) begin

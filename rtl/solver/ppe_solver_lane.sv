@@ -50,7 +50,7 @@ module ppe_solver_lane
     if (divisor[30:23] == 8'd0 || divisor[30:23] > 8'd252) begin
       seed_value = FP_ZERO;
     end else begin
-      seed_value = {divisor[31], seed_exponent, ppe_tables_pkg::RECIP_SEED[divisor[22:16]], 15'd0};
+      seed_value = {divisor[31], seed_exponent, ppe_tables_pkg::recip_seed(divisor[22:16]), 15'd0};
     end
   end
 

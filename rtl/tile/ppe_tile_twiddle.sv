@@ -28,8 +28,8 @@ module ppe_tile_twiddle (
   assign near   = octant;
   assign far    = 9'd256 - octant;
 
-  assign table_near = 17'(ppe_tables_pkg::QUARTER_COS[near]);
-  assign table_far  = 17'(ppe_tables_pkg::QUARTER_COS[far]);
+  assign table_near = 17'(ppe_tables_pkg::quarter_cos(near));
+  assign table_far  = 17'(ppe_tables_pkg::quarter_cos(far));
 
   // Q(r) and Q(256 - r)
   assign quarter_cos = folded ? table_far : table_near;
