@@ -126,9 +126,12 @@ README = f"""\
 Test vectors
 ============
 
-Every file below ``tile/`` and ``solver/`` is {NOTE[0].lower() + NOTE[1:]} from the
-bit-accurate reference model (``python3 model/gen_cases.py``). Do not edit them by
-hand. Hex files hold one value a line, most significant digit first. Text files
+Every file below ``tile/`` and ``solver/`` is generated from the bit-accurate
+reference model: the tile cases and the first solver cases by
+``python3 model/gen_cases.py``, the solver cases that reach the FP32 special
+paths by ``python3 tests/gen_solver_cases.py``, and ``top/`` by
+``python3 tests/gen_top_cases.py``. The first line of each text file names its
+generator. Do not edit them by hand. Hex files hold one value a line, most significant digit first. Text files
 start with a comment line beginning with ``#``, which readers must skip.
 """
 

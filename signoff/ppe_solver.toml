@@ -61,6 +61,28 @@ name  = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.v"]
 
 # ---------------------------------------------------------------------------
+# Unit bench
+# ---------------------------------------------------------------------------
+
+# Drives the solver's own ports with model cases, so the FMA lanes and the
+# converter also meet the special values that no tap data gives
+[[extra_bench]]
+top      = "ppe_solver_tb"
+files    = ["tb/unit/ppe_solver_tb.sv"]
+plusargs = [
+  "+case=basic,exact,heavy_loading",
+  "+gap_percent=20 +seed=1 +case=zero,singular,rr_overflow,pq_overflow",
+  "+ready_delay=400 +seed=2 +case=long,short_iterations",
+  "+reset_cycle=300 +case=nan_loading_payload,inf_loading_negative,inf_loading_zero_mean,subnormal_loading",
+  "+gap_percent=50 +seed=3 +case=zero_rows,zero_product_far",
+  "+case=alpha_overflow,x_underflow,rn_underflow,pq_underflow",
+  "+reset_cycle=1500 +case=pq_zero_late,pq_overflow_late,rn_zero_late",
+  "+gap_percent=10 +seed=4 +case=convert_low,convert_high,small_integers",
+  "+ready_delay=50 +case=negative_diagonal,gram_large",
+  "+case=limit_zero,limit_two,limit_large",
+]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

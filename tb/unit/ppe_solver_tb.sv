@@ -18,8 +18,9 @@ module ppe_solver_tb;
   // -------------------------------------------------------------------------
 
   logic clk = 1'b0;
+  real  half_period_ns = 0.5;
 
-  always #0.5 clk = ~clk;
+  always #(half_period_ns) clk = ~clk;
 
   logic        rst_n;
   logic        scan_en;
@@ -73,9 +74,11 @@ module ppe_solver_tb;
   logic [63:0] profile [0:PROFILE_WORDS - 1];
   logic        expect_quiet = 1'b0;
 
+  int watchdog_limit = 2 * WATCHDOG_CYCLES;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > WATCHDOG_CYCLES * 16) begin
+    if (cycle > watchdog_limit) begin
       $display("ERROR watchdog: simulation ran %0d cycles", cycle);
       $display("BENCH FAIL");
       $finish;
@@ -176,6 +179,43 @@ module ppe_solver_tb;
   // -------------------------------------------------------------------------
   // Case files
   // -------------------------------------------------------------------------
+
+  localparam string CASE_ROOT = "tests/cases/solver";
+
+  string names [$];
+
+  // Case names, separated by commas
+  function automatic void split_names(input string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first) begin
+          names.push_back(text.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // A name without a slash is a folder of CASE_ROOT
+  function automatic string folder_of(input string name);
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "/") begin
+        return name;
+      end
+    end
+    return {CASE_ROOT, "/", name};
+  endfunction
+
+  function automatic string base_name(input string folder);
+    for (int i = folder.len() - 1; i >= 0; i--) begin
+      if (folder[i] == "/") begin
+        return folder.substr(i + 1, folder.len() - 1);
+      end
+    end
+    return folder;
+  endfunction
 
   logic [63:0] gather [0:GATHER_WORDS - 1];
   logic [63:0] expected [0:PROFILE_WORDS - 1];
@@ -309,10 +349,9 @@ module ppe_solver_tb;
           rst_n = 1'b1;
         end
       end
-    join_any
+    join
 
     if (reset_cycle > 0) begin
-      wait fork;
       repeat (4) @(negedge clk);
       if (seq_solve_busy !== 1'b0 || res_valid !== 1'b0 || reg_rvalid !== 1'b0) begin
         errors++;
@@ -329,7 +368,6 @@ module ppe_solver_tb;
     while (received < PROFILE_WORDS && cycle < start_cycle + WATCHDOG_CYCLES) begin
       @(negedge clk);
     end
-    wait fork;
     if (received < PROFILE_WORDS) begin
       errors++;
       $display("ERROR %s: %0d of %0d profile words within %0d cycles", name, received, PROFILE_WORDS,
@@ -363,6 +401,18 @@ module ppe_solver_tb;
     passed = errors == errors_before;
   endtask
 
+  // The clock gate is closed while the solver is idle, so this reset reaches
+  // the gated registers only through the gate enable.
+  task automatic idle_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    register_expect(SOLVER_STATUS, 32'd0, "SOLVER_STATUS after a reset while idle");
+    register_expect(ITERATIONS, 32'd32, "ITERATIONS after a reset while idle");
+    register_expect(LOADING, 32'h3C23_D70A, "LOADING after a reset while idle");
+  endtask
+
   // -------------------------------------------------------------------------
   // Busy from start to the last word
   // -------------------------------------------------------------------------
@@ -389,11 +439,10 @@ module ppe_solver_tb;
   // -------------------------------------------------------------------------
 
   initial begin
-    string list_file;
+    string case_text;
     string folder;
     string name;
-    int    fd;
-    int    count;
+    real   period_ns;
     int    cycles;
     int    longest;
     int    cases;
@@ -416,12 +465,17 @@ module ppe_solver_tb;
     reg_addr = 10'd0;
     reg_wdata = 32'd0;
 
-    // Options: a file of case folders, hub gaps, res_ready delay, a reset in
-    // the first solve, and a flipped expected bit to see the check fail
-    if (!$value$plusargs("case_list=%s", list_file)) begin
-      $display("ERROR no +case_list given");
+    // Options: the cases, hub gaps, res_ready delay, a reset in the first
+    // solve, and a flipped expected bit to see the check fail
+    if (!$value$plusargs("case=%s", case_text)) begin
+      $display("ERROR no +case given");
       $display("BENCH FAIL");
       $finish;
+    end
+    split_names(case_text);
+    watchdog_limit = (names.size() + 1) * 2 * WATCHDOG_CYCLES;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period_ns = period_ns / 2.0;
     end
     void'($value$plusargs("gap_percent=%d", gap_percent));
     void'($value$plusargs("ready_delay=%d", ready_delay));
@@ -456,32 +510,12 @@ module ppe_solver_tb;
     register_expect(ITERATIONS, 32'd32, "ITERATIONS after writes to unmapped offsets");
     register_expect(LOADING, 32'h3C23_D70A, "LOADING after writes to unmapped offsets");
 
-    fd = $fopen(list_file, "r");
-    if (fd == 0) begin
-      $display("ERROR case list %s missing", list_file);
-      $display("BENCH FAIL");
-      $finish;
-    end
-
     cases = 0;
     failed = 0;
     longest = 0;
-    while (!$feof(fd)) begin
-      count = $fgets(folder, fd);
-      if (count == 0) begin
-        continue;
-      end
-      folder = folder.substr(0, folder.len() - 2);
-      if (folder.len() == 0) begin
-        continue;
-      end
-      name = folder;
-      for (int i = folder.len() - 1; i >= 0; i--) begin
-        if (folder[i] == "/") begin
-          name = folder.substr(i + 1, folder.len() - 1);
-          break;
-        end
-      end
+    foreach (names[index]) begin
+      folder = folder_of(names[index]);
+      name = base_name(folder);
       load_case(folder, ok);
       if (!ok) begin
         errors++;
@@ -506,14 +540,23 @@ module ppe_solver_tb;
       if (expected[16][7:0] == 8'd32 && cycles > longest) begin
         longest = cycles;
       end
-      $display("CASE %-18s reason %0d iterations %2d exponent %2d cycles %5d %s", name, expected[16][11:8],
+      $display("CASE %-22s reason %0d iterations %2d exponent %2d cycles %5d %s", name, expected[16][11:8],
                expected[16][7:0], expected[16][23:16], cycles, passed ? "PASS" : "FAIL");
     end
-    $fclose(fd);
 
     if (cases == 0) begin
       $display("ERROR no case was run");
       errors++;
+    end else begin
+      idle_reset();
+      folder = folder_of(names[0]);
+      name = base_name(folder);
+      load_case(folder, ok);
+      run_solve(name, 0, cycles, passed);
+      if (!passed) begin
+        failed++;
+      end
+      $display("CASE %-22s again after a reset while idle %s", name, passed ? "PASS" : "FAIL");
     end
     if (longest > 0) begin
       $display("FIGURE solve_cycles %0d", longest);

@@ -3,16 +3,18 @@
 # solver.sh  Builds and runs the solver unit testbench
 # ===========================================================================
 #
-# Usage: tb/unit/solver.sh [CASE_FOLDER ...] [-- PLUSARG ...]
-# Without folders, every case under tests/cases/solver is run.
+# Usage: tb/unit/solver.sh [CASE ...] [-- PLUSARG ...]
+# A case is a folder name under tests/cases/solver or a path to a case
+# folder. Without cases, every folder under tests/cases/solver is run.
+# SOLVER_WORK selects another build folder.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/solver/bench
+build=${SOLVER_WORK:-$root/build/solver/bench}
 mkdir -p "$build"
 
-folders=()
+names=()
 plusargs=()
 while [ $# -gt 0 ]; do
   if [ "$1" = "--" ]; then
@@ -20,25 +22,24 @@ while [ $# -gt 0 ]; do
     plusargs=("$@")
     break
   fi
-  folders+=("$1")
+  if [[ "$1" == */* && -d "$1" ]]; then
+    names+=("$(cd "$1" && pwd)")
+  else
+    names+=("${1%/}")
+  fi
   shift
 done
-if [ ${#folders[@]} -eq 0 ]; then
-  folders=("$root"/tests/cases/solver/*/)
+if [ ${#names[@]} -eq 0 ]; then
+  for folder in "$root"/tests/cases/solver/*/; do
+    names+=("$(basename "$folder")")
+  done
 fi
-
-list=$build/cases.txt
-: > "$list"
-for folder in "${folders[@]}"; do
-  if [ -d "$folder" ]; then
-    echo "${folder%/}" >> "$list"
-  fi
-done
-if [ ! -s "$list" ]; then
+if [ ${#names[@]} -eq 0 ]; then
   echo "ERROR no solver case found"
   echo "BENCH FAIL"
   exit 1
 fi
+list=$(IFS=,; echo "${names[*]}")
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
   --Mdir "$build/obj" -o ppe_solver_tb --top-module ppe_solver_tb \
@@ -59,5 +60,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
   "$root"/tb/unit/ppe_solver_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "BENCH FAIL"; exit 1; }
 
-"$build/obj/ppe_solver_tb" +case_list="$list" "${plusargs[@]}" | tee "$build/run.log"
+# Case names are relative to the repository root
+cd "$root"
+"$build/obj/ppe_solver_tb" +case="$list" "${plusargs[@]}" | tee "$build/run.log"
 grep -q "^BENCH PASS" "$build/run.log"
