@@ -84,7 +84,10 @@ module ppe_tile_accumulation_control #(
   end
 
   // Row-sum update after the last word of a column: reads on even, writes
-  // on odd counts, then the error correlation on count 17.
+  // on odd counts, then the error correlation on count 17. It starts in the
+  // cycle that decodes the last operation. The lanes take four cycles from
+  // an operation to its accumulator, so the first add, four cycles after
+  // the start, reads columns that were complete one cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       updating      <= 1'b0;
@@ -95,7 +98,7 @@ module ppe_tile_accumulation_control #(
     end else begin
       done <= 1'b0;
       tail <= updating || counting;
-      if (counting && (count == COUNT_BITS'(LAST_OP - 1))) begin
+      if (counting && (count == COUNT_BITS'(LAST_OP))) begin
         updating      <= 1'b1;
         update_count  <= 5'd0;
         update_column <= column;

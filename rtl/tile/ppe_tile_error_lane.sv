@@ -19,6 +19,8 @@ module ppe_tile_error_lane (
   logic [63:0]        error_bin;
   logic [15:0]        column_pair;
   logic [31:0]        error_pair;
+  logic               pair_valid;
+  logic               pair_clear;
   logic signed [24:0] product_sum;
   logic               sum_valid;
   logic               sum_clear;
@@ -34,21 +36,27 @@ module ppe_tile_error_lane (
     end
   end
 
-  // One polarization of one bin a cycle: part is {bin, polarization}
-  assign column_pair = column_word[32*op_part[1] + 16*op_part[0] +: 16];
-  assign error_pair  = error_bin[32*op_part[0] +: 32];
+  // One polarization of one bin a cycle: part is {bin, polarization}.
+  // The pair is registered before the multiply.
+  always_ff @(posedge clk) begin
+    column_pair <= column_word[32*op_part[1] + 16*op_part[0] +: 16];
+    error_pair  <= error_bin[32*op_part[0] +: 32];
+    pair_clear  <= op_first_word && (op_part == 2'd0);
+  end
 
   always_ff @(posedge clk) begin
     product_sum <= 25'(signed'(column_pair[7:0]))  * 25'(signed'(error_pair[15:0])) +
                    25'(signed'(column_pair[15:8])) * 25'(signed'(error_pair[31:16]));
-    sum_clear   <= op_first_word && (op_part == 2'd0);
+    sum_clear   <= pair_clear;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      pair_valid <= 1'b0;
+      sum_valid  <= 1'b0;
     end else begin
-      sum_valid <= op_valid;
+      pair_valid <= op_valid;
+      sum_valid  <= pair_valid;
     end
   end
 

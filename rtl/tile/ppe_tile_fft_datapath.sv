@@ -29,7 +29,7 @@ module ppe_tile_fft_datapath
   output logic         busy
 );
 
-  localparam int DEPTH = 14;
+  localparam int DEPTH = 15;
 
   localparam logic [1:0] MODE_ROTATE = 2'd0;
   localparam logic [1:0] MODE_POWER  = 2'd1;
@@ -213,12 +213,15 @@ module ppe_tile_fft_datapath
   // ---------------------------------------------------------------------------
 
   logic [63:0]        unit_sample;
-  logic signed [16:0] unit_cos;
-  logic signed [16:0] unit_sin;
+  logic signed [16:0] x_cos;
+  logic signed [16:0] x_sin;
+  logic signed [16:0] y_cos;
+  logic signed [16:0] y_sin;
   logic [1:0]         unit_mode_input;
   logic [1:0]         unit_mode_product;
-  logic [16:0]        power_hold;
+  logic [1:0]         unit_mode_sum;
   logic [63:0]        unit_selected;
+  logic [63:0]        unit_result;
 
   always_comb begin
     case (unit_operand)
@@ -228,42 +231,44 @@ module ppe_tile_fft_datapath
     endcase
   end
 
+  // Multiplier inputs by mode
+  // Power mode: with cosine b and sine a the imaginary part is a^2 + b^2.
+  // Scale mode takes the operand's power from the result register, where it
+  // arrives in the cycle that the operand is selected again.
   always_ff @(posedge clk) begin
-    unit_sample     <= unit_selected;
-    unit_mode_input <= unit_mode;
-    if (unit_mode == MODE_SCALE) begin
-      unit_cos <= signed'(power_hold);
-      unit_sin <= 17'sd0;
-    end else begin
-      unit_cos <= unit_table_cos;
-      unit_sin <= unit_table_sin;
-    end
-    unit_mode_product <= unit_mode_input;
+    unit_sample <= unit_selected;
+    case (unit_mode)
+      MODE_POWER: begin
+        x_cos <= 17'(signed'(unit_selected[31:16]));
+        x_sin <= 17'(signed'(unit_selected[15:0]));
+        y_cos <= 17'(signed'(unit_selected[63:48]));
+        y_sin <= 17'(signed'(unit_selected[47:32]));
+      end
+      MODE_SCALE: begin
+        x_cos <= signed'(unit_result[16:0]);
+        x_sin <= 17'sd0;
+        y_cos <= signed'(unit_result[16:0]);
+        y_sin <= 17'sd0;
+      end
+      default: begin
+        x_cos <= unit_table_cos;
+        x_sin <= unit_table_sin;
+        y_cos <= unit_table_cos;
+        y_sin <= unit_table_sin;
+      end
+    endcase
   end
 
-  // Power mode: with cosine b and sine a the imaginary part is a^2 + b^2
-  logic signed [16:0] x_cos;
-  logic signed [16:0] x_sin;
-  logic signed [16:0] y_cos;
-  logic signed [16:0] y_sin;
+  always_ff @(posedge clk) begin
+    unit_mode_input   <= unit_mode;
+    unit_mode_product <= unit_mode_input;
+    unit_mode_sum     <= unit_mode_product;
+  end
+
   logic signed [34:0] x_real;
   logic signed [34:0] x_imag;
   logic signed [34:0] y_real;
   logic signed [34:0] y_imag;
-
-  always_comb begin
-    if (unit_mode_input == MODE_POWER) begin
-      x_cos = 17'(signed'(unit_sample[31:16]));
-      x_sin = 17'(signed'(unit_sample[15:0]));
-      y_cos = 17'(signed'(unit_sample[63:48]));
-      y_sin = 17'(signed'(unit_sample[47:32]));
-    end else begin
-      x_cos = unit_cos;
-      x_sin = unit_sin;
-      y_cos = unit_cos;
-      y_sin = unit_sin;
-    end
-  end
 
   ppe_tile_complex_multiplier u_unit_x (
     .clk      (clk),
@@ -285,25 +290,42 @@ module ppe_tile_fft_datapath
     .imag_out (y_imag)
   );
 
-  function automatic logic [15:0] round_rotation(input logic signed [34:0] value);
-    logic signed [34:0] rounded;
-    rounded = (value + 35'sd16384) >>> 15;
-    if (rounded > 35'sd32767) begin
+  // Final sums
+  // Real parts keep the bits from the scale rounding point up. The power
+  // adds both imaginary parts, so they are kept whole.
+  logic signed [26:0] x_real_sum;
+  logic signed [34:0] x_imag_sum;
+  logic signed [26:0] y_real_sum;
+  logic signed [34:0] y_imag_sum;
+
+  always_ff @(posedge clk) begin
+    x_real_sum <= x_real[34:8];
+    x_imag_sum <= x_imag;
+    y_real_sum <= y_real[34:8];
+    y_imag_sum <= y_imag;
+  end
+
+  // Rounding by 15 bits of a sum that is already shifted down by 14
+  function automatic logic [15:0] round_rotation(input logic signed [20:0] value);
+    logic signed [21:0] rounded;
+    rounded = (22'(value) + 22'sd1) >>> 1;
+    if (rounded > 22'sd32767) begin
       return 16'h7fff;
     end
-    if (rounded < -35'sd32768) begin
+    if (rounded < -22'sd32768) begin
       return 16'h8000;
     end
     return rounded[15:0];
   endfunction
 
-  function automatic logic [15:0] round_scale(input logic signed [34:0] value);
-    logic signed [34:0] rounded;
-    rounded = (value + 35'sd256) >>> 9;
-    if (rounded > 35'sd32767) begin
+  // Rounding by 9 bits of a sum that is already shifted down by 8
+  function automatic logic [15:0] round_scale(input logic signed [26:0] value);
+    logic signed [27:0] rounded;
+    rounded = (28'(value) + 28'sd1) >>> 1;
+    if (rounded > 28'sd32767) begin
       return 16'h7fff;
     end
-    if (rounded < -35'sd32768) begin
+    if (rounded < -28'sd32768) begin
       return 16'h8000;
     end
     return rounded[15:0];
@@ -314,21 +336,18 @@ module ppe_tile_fft_datapath
   logic [19:0] power_rounded;
   logic [16:0] power_limited;
 
-  assign power_sum     = 36'(x_imag) + 36'(y_imag);
+  assign power_sum     = 36'(x_imag_sum) + 36'(y_imag_sum);
   assign power_rounded = 20'((power_sum + 36'd32768) >> 16);
   assign power_limited = (power_rounded > 20'd65535) ? 17'd65535 : 17'(power_rounded);
 
-  logic [63:0] unit_result;
-
   always_ff @(posedge clk) begin
-    case (unit_mode_product)
+    case (unit_mode_sum)
       MODE_POWER: unit_result <= {47'd0, power_limited};
-      MODE_SCALE: unit_result <= {round_scale(y_imag), round_scale(y_real),
-                                  round_scale(x_imag), round_scale(x_real)};
-      default:    unit_result <= {round_rotation(y_imag), round_rotation(y_real),
-                                  round_rotation(x_imag), round_rotation(x_real)};
+      MODE_SCALE: unit_result <= {round_scale(y_imag_sum[34:8]), round_scale(y_real_sum),
+                                  round_scale(x_imag_sum[34:8]), round_scale(x_real_sum)};
+      default:    unit_result <= {round_rotation(y_imag_sum[34:14]), round_rotation(y_real_sum[26:6]),
+                                  round_rotation(x_imag_sum[34:14]), round_rotation(x_real_sum[26:6])};
     endcase
-    power_hold <= unit_result[16:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -366,12 +385,20 @@ module ppe_tile_fft_datapath
     .imag_out (half_imag_product)
   );
 
+  logic signed [20:0] half_real_sum;
+  logic signed [20:0] half_imag_sum;
+
   always_ff @(posedge clk) begin
-    if (rotating(stage[6])) begin
-      half_x <= {round_rotation(half_imag_product), round_rotation(half_real_product)};
-    end
+    half_real_sum <= half_real_product[34:14];
+    half_imag_sum <= half_imag_product[34:14];
+  end
+
+  always_ff @(posedge clk) begin
     if (rotating(stage[7])) begin
-      half_y <= {round_rotation(half_imag_product), round_rotation(half_real_product)};
+      half_x <= {round_rotation(half_imag_sum), round_rotation(half_real_sum)};
+    end
+    if (rotating(stage[8])) begin
+      half_y <= {round_rotation(half_imag_sum), round_rotation(half_real_sum)};
     end
   end
 
@@ -381,10 +408,12 @@ module ppe_tile_fft_datapath
 
   logic [63:0] bypass_first;
   logic [63:0] bypass_second;
+  logic [63:0] bypass_third;
 
   always_ff @(posedge clk) begin
     bypass_first  <= even_sum;
     bypass_second <= bypass_first;
+    bypass_third  <= bypass_second;
   end
 
   // ---------------------------------------------------------------------------
@@ -413,50 +442,50 @@ module ppe_tile_fft_datapath
   always_comb begin
     even_write   = 1'b0;
     odd_write    = 1'b0;
-    even_owner   = stage[7];
-    odd_owner    = stage[7];
+    even_owner   = stage[8];
+    odd_owner    = stage[8];
     even_operand = 2'd0;
     odd_operand  = 2'd1;
     even_data    = unit_result;
     odd_data     = unit_result;
-    if (kind_is(stage[7], KIND_TWIDDLE)) begin
+    if (kind_is(stage[8], KIND_TWIDDLE)) begin
       even_write = 1'b1;
       odd_write  = 1'b1;
-      even_data  = bypass_second;
-    end else if (kind_is(stage[8], KIND_TWIDDLE)) begin
+      even_data  = bypass_third;
+    end else if (kind_is(stage[9], KIND_TWIDDLE)) begin
       even_write   = 1'b1;
       odd_write    = 1'b1;
-      even_owner   = stage[8];
-      odd_owner    = stage[8];
+      even_owner   = stage[9];
+      odd_owner    = stage[9];
       even_operand = 2'd2;
       odd_operand  = 2'd3;
       even_data    = {half_y, half_x};
-    end else if (kind_is(stage[7], KIND_DISPERSION)) begin
-      odd_write = written(stage[7]);
     end else if (kind_is(stage[8], KIND_DISPERSION)) begin
-      even_write   = written(stage[8]);
-      odd_write    = written(stage[8]);
-      even_owner   = stage[8];
-      odd_owner    = stage[8];
-      even_operand = 2'd2;
-      odd_operand  = 2'd3;
-      even_data    = {half_y, half_x};
+      odd_write = written(stage[8]);
     end else if (kind_is(stage[9], KIND_DISPERSION)) begin
       even_write   = written(stage[9]);
+      odd_write    = written(stage[9]);
       even_owner   = stage[9];
-    end else if (kind_is(stage[11], KIND_KERR)) begin
-      even_write   = 1'b1;
-      even_owner   = stage[11];
-    end else if (kind_is(stage[12], KIND_KERR)) begin
-      odd_write    = 1'b1;
-      odd_owner    = stage[12];
-    end else if (kind_is(stage[13], KIND_KERR)) begin
-      even_write   = 1'b1;
-      even_owner   = stage[13];
+      odd_owner    = stage[9];
       even_operand = 2'd2;
-    end else if (kind_is(stage[14], KIND_KERR)) begin
+      odd_operand  = 2'd3;
+      even_data    = {half_y, half_x};
+    end else if (kind_is(stage[10], KIND_DISPERSION)) begin
+      even_write   = written(stage[10]);
+      even_owner   = stage[10];
+    end else if (kind_is(stage[12], KIND_KERR)) begin
+      even_write   = 1'b1;
+      even_owner   = stage[12];
+    end else if (kind_is(stage[13], KIND_KERR)) begin
       odd_write    = 1'b1;
-      odd_owner    = stage[14];
+      odd_owner    = stage[13];
+    end else if (kind_is(stage[14], KIND_KERR)) begin
+      even_write   = 1'b1;
+      even_owner   = stage[14];
+      even_operand = 2'd2;
+    end else if (kind_is(stage[15], KIND_KERR)) begin
+      odd_write    = 1'b1;
+      odd_owner    = stage[15];
       odd_operand  = 2'd3;
     end
   end
@@ -562,24 +591,24 @@ module ppe_tile_fft_datapath
   logic       odd_fourth;
 
   always_comb begin
-    even_first  = column_event(stage[7], 1'b0);
-    even_second = column_event(stage[8], 1'b0);
-    even_third  = column_event(stage[9], 1'b0);
-    odd_first   = column_event(stage[7], 1'b1);
-    odd_second  = column_event(stage[8], 1'b1);
-    odd_third   = column_event(stage[9], 1'b1);
-    odd_fourth  = column_event(stage[10], 1'b1);
+    even_first  = column_event(stage[8], 1'b0);
+    even_second = column_event(stage[9], 1'b0);
+    even_third  = column_event(stage[10], 1'b0);
+    odd_first   = column_event(stage[8], 1'b1);
+    odd_second  = column_event(stage[9], 1'b1);
+    odd_third   = column_event(stage[10], 1'b1);
+    odd_fourth  = column_event(stage[11], 1'b1);
   end
 
   always_comb begin
     if (odd_first) begin
-      word_base = stage[7].index[5:1];
-    end else if (odd_second) begin
       word_base = stage[8].index[5:1];
-    end else if (odd_third) begin
+    end else if (odd_second) begin
       word_base = stage[9].index[5:1];
-    end else begin
+    end else if (odd_third) begin
       word_base = stage[10].index[5:1];
+    end else begin
+      word_base = stage[11].index[5:1];
     end
   end
 

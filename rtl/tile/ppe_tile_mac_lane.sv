@@ -20,38 +20,62 @@ module ppe_tile_mac_lane #(
 
   logic [31:0]               local_bin;
   logic [31:0]               broadcast_bin;
+  logic                      bin_valid;
+  logic                      bin_clear;
+  logic [COLUMN_BITS-1:0]    bin_column;
+  logic signed [16:0]        x_product;
+  logic signed [16:0]        y_product;
+  logic                      product_valid;
+  logic                      product_clear;
+  logic [COLUMN_BITS-1:0]    product_column;
   logic signed [17:0]        product_sum;
   logic                      sum_valid;
   logic                      sum_clear;
   logic [COLUMN_BITS-1:0]    sum_column;
   logic signed [25:0]        accumulator [COLUMNS];
 
-  assign local_bin     = op_slot[0] ? local_word[63:32] : local_word[31:0];
-  assign broadcast_bin = op_slot[0] ? broadcast_word[63:32] : broadcast_word[31:0];
+  // ---------------------------------------------------------------------------
+  // Operand bins
+  // ---------------------------------------------------------------------------
+
+  // Registered ahead of the multiplies, so the slot decode has its own cycle.
+  // A column restarts at bin 0 of word 0.
+  always_ff @(posedge clk) begin
+    local_bin     <= op_slot[0] ? local_word[63:32] : local_word[31:0];
+    broadcast_bin <= op_slot[0] ? broadcast_word[63:32] : broadcast_word[31:0];
+    bin_clear     <= op_first_word && !op_slot[0];
+    bin_column    <= COLUMN_BITS'(op_slot >> 1);
+  end
 
   // ---------------------------------------------------------------------------
-  // Products of one bin, both polarizations
+  // Products of one bin, one polarization each, then their sum
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    product_sum <= 18'(signed'(local_bin[7:0]))   * 18'(signed'(broadcast_bin[7:0])) +
-                   18'(signed'(local_bin[15:8]))  * 18'(signed'(broadcast_bin[15:8])) +
-                   18'(signed'(local_bin[23:16])) * 18'(signed'(broadcast_bin[23:16])) +
-                   18'(signed'(local_bin[31:24])) * 18'(signed'(broadcast_bin[31:24]));
+    x_product      <= 17'(signed'(local_bin[7:0]))   * 17'(signed'(broadcast_bin[7:0])) +
+                      17'(signed'(local_bin[15:8]))  * 17'(signed'(broadcast_bin[15:8]));
+    y_product      <= 17'(signed'(local_bin[23:16])) * 17'(signed'(broadcast_bin[23:16])) +
+                      17'(signed'(local_bin[31:24])) * 17'(signed'(broadcast_bin[31:24]));
+    product_clear  <= bin_clear;
+    product_column <= bin_column;
+  end
+
+  always_ff @(posedge clk) begin
+    product_sum <= 18'(x_product) + 18'(y_product);
+    sum_clear   <= product_clear;
+    sum_column  <= product_column;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      bin_valid     <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid     <= 1'b0;
     end else begin
-      sum_valid <= op_valid;
+      bin_valid     <= op_valid;
+      product_valid <= bin_valid;
+      sum_valid     <= product_valid;
     end
-  end
-
-  // A column restarts at bin 0 of word 0
-  always_ff @(posedge clk) begin
-    sum_clear  <= op_first_word && !op_slot[0];
-    sum_column <= COLUMN_BITS'(op_slot >> 1);
   end
 
   // ---------------------------------------------------------------------------
