@@ -1,0 +1,219 @@
+# ===========================================================================
+# Makefile  Implementation flow of the estimator
+# ===========================================================================
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME    ?= /opt/orfs/flow
+THREADS      ?= 4
+BUILD        ?= build/flow
+
+LEVELS     := ppe_tile ppe_solver ppe_top
+PARTITIONS := ppe_tile ppe_solver
+CORNERS    := WC TC BC
+
+# ---------------------------------------------------------------------------
+# Design inputs
+# ---------------------------------------------------------------------------
+RTL_COMMON     := $(sort $(wildcard rtl/*.sv))
+RTL_ppe_tile   ?= $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
+RTL_ppe_solver ?= $(RTL_COMMON) $(sort $(wildcard rtl/solver/*.sv))
+RTL_ppe_top    ?= $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+
+SDC_ppe_tile   ?= constraints/ppe_tile.sdc
+SDC_ppe_solver ?= constraints/ppe_solver.sdc
+SDC_ppe_top    ?= constraints/ppe_top.sdc
+
+# DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform
+# assigns this list itself, so it must be given on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------------------
+# Engine call
+# ---------------------------------------------------------------------------
+work   = $(PROJECT_ROOT)/$(BUILD)/$(1)
+result = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamp  = $(BUILD)/$(1)/stamps
+
+define orfs
+$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	WORK_HOME=$(call work,$(1)) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(RTL_$(1)))" \
+	SDC_FILE=$(abspath $(SDC_$(1))) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	FLOW_HOME=$(FLOW_HOME) \
+	VIEW_ROOT=$(PROJECT_ROOT)/$(BUILD)
+endef
+
+# A key file holds the hash of a stage's inputs and is rewritten only when
+# the hash changes, so a stage reruns on content and never on file dates.
+define write_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | sed 's|  $(PROJECT_ROOT)/|  |'; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+SYNTH_INPUTS = $(RTL_$(1)) $(SDC_$(1)) flow/lib/common.mk flow/$(1)/config.mk \
+	flow/$(1)/setup.mk $(VIEW_FILES_$(1))
+CELLS_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/cell_report.tcl flow/$(1)/targets.tcl
+FLOOR_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/place.mk flow/lib/scan_swap.tcl \
+	flow/lib/pins.tcl flow/lib/macros.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.mk \
+	flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
+PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
+	flow/lib/repair.tcl flow/$(1)/eco.tcl
+REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
+CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/clock.tcl flow/lib/clock_tree_built.tcl \
+	flow/$(1)/clock.tcl
+
+# The top reads its partitions as macros, through the views of their
+# placed databases.
+VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/abstract.done)
+VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef \
+	$(foreach c,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib))
+
+# ---------------------------------------------------------------------------
+# Stage rules per level
+# ---------------------------------------------------------------------------
+define level_rules
+
+$(BUILD)/$(1)/stamps/synth.key: FORCE $(VIEWS_$(1))
+	$$(call write_key,$$@,$$(abspath $$(call SYNTH_INPUTS,$(1))),$(DONT_USE))
+
+$(BUILD)/$(1)/stamps/floorplan.key: FORCE $(BUILD)/$(1)/stamps/synth.key
+	$$(call write_key,$$@,$$(abspath $$(call FLOOR_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/place.key: FORCE $(BUILD)/$(1)/stamps/floorplan.key
+	$$(call write_key,$$@,$$(abspath $$(call PLACE_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key
+	$$(call write_key,$$@,$$(abspath $$(call CTS_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps/place.done
+	rm -f $(call result,$(1))/4_*
+	$(call orfs,$(1)) PRE_CTS_TCL=$(PROJECT_ROOT)/flow/$(1)/clock.tcl do-cts
+	cp $(call result,$(1))/4_cts.odb $(BUILD)/$(1)/cts.odb
+	touch $$@
+
+$(BUILD)/$(1)/stamps/cells.key: FORCE $(BUILD)/$(1)/stamps/synth.key
+	$$(call write_key,$$@,$$(abspath $$(call CELLS_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/report.key: FORCE $(BUILD)/$(1)/stamps/place.key
+	$$(call write_key,$$@,$$(abspath $$(call REPORT_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.key
+	rm -rf $(call result,$(1))/1_* $(BUILD)/$(1)/stamps/*.done
+	$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(call result,$(1))/1_2_yosys.v $(BUILD)/$(1)/synth.v
+	touch $$@
+
+$(BUILD)/$(1)/synth_cells.txt: $(BUILD)/$(1)/stamps/cells.key $(BUILD)/$(1)/stamps/synth.done
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/cell_report.tcl \
+		RUN_LOG_NAME_STEM=1_cells ODB_FILE=$(PROJECT_ROOT)/$(call result,$(1))/1_synth.odb \
+		REPORT_FILE=$(PROJECT_ROOT)/$$@
+
+$(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/floorplan.key $(BUILD)/$(1)/stamps/synth.done
+	rm -f $(call result,$(1))/2_* $(BUILD)/$(1)/stamps/place.done
+	$(call orfs,$(1)) do-floorplan
+	cp $(call result,$(1))/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb
+	touch $$@
+
+$(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.key $(BUILD)/$(1)/stamps/floorplan.done
+	rm -f $(call result,$(1))/3_*
+	$(call orfs,$(1)) do-place
+	cp $(call result,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+	cp $(call result,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc
+	cp $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+	touch $$@
+
+$(BUILD)/$(1)/place_summary.txt: $(BUILD)/$(1)/stamps/report.key $(BUILD)/$(1)/stamps/place.done
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/place_report.tcl \
+		RUN_LOG_NAME_STEM=3_report ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
+		REPORT_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) check-place-$(1) image-$(1) clean-$(1)
+synth-$(1): $(BUILD)/$(1)/synth_cells.txt
+floorplan-$(1): $(BUILD)/$(1)/stamps/floorplan.done
+place-$(1): $(BUILD)/$(1)/synth_cells.txt $(BUILD)/$(1)/place_summary.txt
+cts-$(1): $(BUILD)/$(1)/stamps/cts.done
+
+check-place-$(1): $(BUILD)/$(1)/stamps/place.done
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_place.tcl \
+		RUN_LOG_NAME_STEM=3_check ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
+		CHECK_RULES=$(PROJECT_ROOT)/flow/$(1)/targets.tcl
+
+# The picture is drawn without a display by Qt's offscreen platform.
+image-$(1): $(BUILD)/$(1)/stamps/place.done
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/image.tcl \
+		RUN_LOG_NAME_STEM=3_image ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
+		IMAGE_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.png
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Partition views for the top
+# ---------------------------------------------------------------------------
+# Each corner is written in a session of its own, because a session with
+# several corners loaded gives every view the slow clock-to-output.
+define abstract_rules
+$(BUILD)/$(1)/stamps/views.key: FORCE $(BUILD)/$(1)/stamps/place.key
+	$$(call write_key,$$@,$$(abspath $(BUILD)/$(1)/stamps/place.key flow/lib/abstract.tcl),$(CORNERS))
+
+$(BUILD)/$(1)/stamps/abstract.done: $(BUILD)/$(1)/stamps/views.key $(BUILD)/$(1)/stamps/place.done
+	mkdir -p $(BUILD)/$(1)/views
+	$(foreach corner,$(CORNERS),$(call orfs,$(1)) run CORNER=$(corner) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=4_views_$(corner) \
+		ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
+		VIEW_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)/views &&) true
+	touch $$@
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/stamps/abstract.done
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Groups
+# ---------------------------------------------------------------------------
+.PHONY: synth place check-place ci-flow
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+check-place: $(addprefix check-place-,$(LEVELS))
+
+# The tile is the main partition, so CI takes it through global placement
+# and holds it to its constraints and floorplan targets.
+ci-flow:
+	$(MAKE) --no-print-directory floorplan-ppe_tile
+	$(call orfs,ppe_tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,ppe_tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/ci_check.tcl \
+		RUN_LOG_NAME_STEM=3_ci ODB_FILE=$(PROJECT_ROOT)/$(call result,ppe_tile)/3_3_place_gp.odb
+	$(call orfs,ppe_tile) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_place.tcl \
+		RUN_LOG_NAME_STEM=3_ci_check ODB_FILE=$(PROJECT_ROOT)/$(call result,ppe_tile)/3_3_place_gp.odb \
+		CHECK_RULES=$(PROJECT_ROOT)/flow/ppe_tile/targets.tcl CHECK_STAGE=global
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+.PHONY: ci check-fourstate check-scan
+ci:
+	.ci/checks.sh
+
+check-fourstate:
+	scripts/fourstate/fourstate.sh rtl
+
+check-scan-%: $(BUILD)/%/stamps/place.done
+	scripts/scan/scan.sh $*
+
+check-scan: $(addprefix check-scan-,$(PARTITIONS))

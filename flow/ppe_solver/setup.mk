@@ -1,0 +1,12 @@
+# ===========================================================================
+# setup.mk  Solver design and macro views
+# ===========================================================================
+
+export DESIGN_NAME     = ppe_solver
+export DESIGN_NICKNAME = ppe_solver
+export PLATFORM        = asap7
+
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib

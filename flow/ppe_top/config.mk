@@ -1,0 +1,8 @@
+# ===========================================================================
+# config.mk  Top level entry point for the flow engine
+# ===========================================================================
+
+include $(PROJECT_ROOT)/flow/lib/common.mk
+include $(PROJECT_ROOT)/flow/ppe_top/setup.mk
+include $(PROJECT_ROOT)/flow/lib/place.mk
+include $(PROJECT_ROOT)/flow/ppe_top/floorplan.mk

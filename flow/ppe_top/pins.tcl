@@ -1,0 +1,56 @@
+# ===========================================================================
+# pins.tcl  Top level pins
+# ===========================================================================
+
+source $::env(PROJECT_ROOT)/flow/lib/pins.tcl
+source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
+
+# ---------------------------------------------------------------------------
+# Tap
+# ---------------------------------------------------------------------------
+# West in and east out on M6 within the height of the tile row, so the
+# forwarded beat runs straight across the tiles.
+set tap_low  [expr { $tile_y + 2.0 }]
+set tap_high [expr { $core_y1 - 2.0 }]
+place_pin_row [concat [pins_matching tap_in_valid] [pins_matching tap_in_first] \
+                      [pins_matching tap_in_data*]] west M6 $tap_low $tap_high
+place_pin_row [concat [pins_matching tap_out_valid] [pins_matching tap_out_first] \
+                      [pins_matching tap_out_data*]] east M6 $tap_low $tap_high
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Each partition's slice of the scan bus sits under that partition's own
+# scan pins, and the top's own chains at the west end.
+proc scan_slice { low high } {
+  set pins {}
+  for { set bit $low } { $bit <= $high } { incr bit } {
+    lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  return $pins
+}
+
+place_pin_row [scan_slice 0 7] south M5 [expr { $core_x0 + 12.0 }] [expr { $core_x0 + 18.0 }]
+foreach index {0 1 2 3} {
+  set low  [expr { 8 + 16 * $index }]
+  set x0   [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x $index]]
+  place_pin_row [scan_slice $low [expr { $low + 15 }]] south M5 $x0 [expr { $x0 + 7.0 }]
+}
+set x0 [partition_pin_x $solver_master "scan_in\[0\]" $solver_x]
+place_pin_row [scan_slice 72 83] south M5 $x0 [expr { $x0 + 6.0 }]
+
+# ---------------------------------------------------------------------------
+# Clock, reset and ring
+# ---------------------------------------------------------------------------
+# Under the ring stop at the centre, east of u_tile1's scan slice.
+set ring_x [expr { [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x 1]] + 9.0 }]
+place_pin_row [list clk rst_n scan_en] south M5 $ring_x [expr { $ring_x + 1.0 }]
+place_pin_row [concat [pins_matching cfg_in_tvalid] [pins_matching cfg_in_tlast] \
+                      [pins_matching cfg_in_tready] [pins_matching cfg_in_tdata*]] \
+  south M5 [expr { $ring_x + 3.0 }] [expr { $ring_x + 40.0 }]
+place_pin_row [concat [pins_matching cfg_out_tvalid] [pins_matching cfg_out_tlast] \
+                      [pins_matching cfg_out_tready] [pins_matching cfg_out_tdata*] \
+                      [pins_matching cfg_node_id*]] \
+  south M5 [expr { $ring_x + 42.0 }] [expr { $ring_x + 85.0 }]
+
+pins_check_all_placed
