@@ -193,10 +193,13 @@ place: $(addprefix place-,$(LEVELS))
 check-place: $(addprefix check-place-,$(LEVELS))
 
 # The tile is the main partition, so CI takes it through global placement
-# and holds it to its constraints and floorplan targets.
+# and holds it to its constraints and floorplan targets. CI places without
+# the timing and routability passes, which would double its time and which
+# none of its checks reads.
 ci-flow:
 	$(MAKE) --no-print-directory floorplan-ppe_tile
-	$(call orfs,ppe_tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,ppe_tile) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call orfs,ppe_tile) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/ci_check.tcl \
 		RUN_LOG_NAME_STEM=3_ci ODB_FILE=$(PROJECT_ROOT)/$(call result,ppe_tile)/3_3_place_gp.odb
 	$(call orfs,ppe_tile) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_place.tcl \

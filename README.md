@@ -34,7 +34,7 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Tile utilization | about 50% with the base netlist | 43.5% at placement | ppe_tile-place-2 |
 | Solver utilization | 52% | 44.8% at placement | ppe_solver-place-1 |
 | SLVT share | at most 32% of cells | tile 25.7%, solver 18.5% | ppe_tile-place-2, ppe_solver-place-1 |
-| Scan chains | at most 350 flops (400 limit) | tile 16 chains of at most 260, solver 12 of at most 235 | scan shift check on the placed partitions |
+| Scan chains | at most 350 flops (400 limit) | tile 16 chains of 324, solver 12 of at most 235 | ppe_tile-place-2, ppe_solver-place-1; the scan shift check flushed the solver and the tile's earlier placement |
 | Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 27 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` |
 
 The tile and solver outlines were derived again from their first
