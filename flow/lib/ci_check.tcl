@@ -37,7 +37,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 utl::teeStringBegin
 set read_failed [catch { read_sdc $::env(SDC_FILE) } message]
 set sdc_log [utl::teeStringEnd]
-set sdc_issues [regexp -all -line -inline {^\[(WARNING|ERROR) STA-\d+\].*$} $sdc_log]
+set sdc_issues [regexp -all -line -inline {^\[(?:WARNING|ERROR) STA-\d+\].*$} $sdc_log]
 verdict sdc-objects [expr { !$read_failed && [llength $sdc_issues] == 0 }] \
   "[file tail $::env(SDC_FILE)] [expr { $read_failed ? $message : {} }] [lrange $sdc_issues 0 2]"
 

@@ -29,7 +29,7 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Solver cells | 19,000 (estimate) | 28,391 synthesized (1.5 times) | ppe_solver-place-1 |
 | Top own cells | 11,000 (estimate) | about 8,100 (Yosys, partitions as black boxes) | RTL count, not a flow run |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 |
-| Solver placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_solver-place-1 |
+| Solver placed setup | WNS no worse than -50 ps | +10.2 ps on the solver RTL before the table change; -98.9 ps on the current RTL, in lane 1's FMA first stage (open) | ppe_solver-place-1, ppe_solver-place-2 |
 | Top placed setup | WNS no worse than -50 ps | not placed yet | |
 | Tile utilization | about 50% with the base netlist | 43.5% at placement | ppe_tile-place-2 |
 | Solver utilization | 52% | 44.8% at placement | ppe_solver-place-1 |
@@ -52,6 +52,9 @@ scan shift simulation of the placed partitions.
 
 Open:
 
+- The solver's current RTL misses placed setup by 98.9 ps in the first FMA
+  stage of lane 1 (run ppe_solver-place-2); the operand test and gating
+  belong one stage earlier.
 - `ppe_top` is not yet placed with the partition abstracts, so the top's
   placed timing, utilization and scan chains are not measured.
 - No level has been routed, so no whole sign-off run exists. Every check
