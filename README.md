@@ -85,6 +85,6 @@ with numpy and pytest (`.ci/run` installs pytest when it is missing).
 | `make check-fourstate`, `make check-scan-LEVEL` | the four-state reset check and the scan shift simulation |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` takes about 45 minutes on 15 cores, most of it in the tile's
+`make ci` took 23 minutes on 15 cores from a clean clone, most of it in the tile's
 synthesis and global placement. The build folder `build/` can be a link to
 a cache folder; every result is rebuilt from committed files.
