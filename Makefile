@@ -32,7 +32,6 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ---------------------------------------------------------------------------
 work   = $(PROJECT_ROOT)/$(BUILD)/$(1)
 result = $(BUILD)/$(1)/results/asap7/$(1)/base
-stamp  = $(BUILD)/$(1)/stamps
 
 define orfs
 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -66,7 +65,7 @@ FLOOR_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/place.mk flow/lib/scan_sw
 	flow/lib/pins.tcl flow/lib/macros.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.mk \
 	flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
 PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
-	flow/lib/repair.tcl flow/$(1)/eco.tcl
+	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/clock.tcl flow/lib/clock_tree_built.tcl \
 	flow/$(1)/clock.tcl

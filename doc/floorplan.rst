@@ -18,23 +18,22 @@ the SRAMs' typical-only views or on a partition abstract is an estimate.
 1. Outline
 ==========
 
-The regions of the die are given in the following table (um, origin at
-the south-west corner of the die).
+The regions of the die are given in the following table (um, lower left
+corner from the south-west corner of the die).
 
-==========================  ===============================  ====================
-Region                      Lower left, size                 Content
-==========================  ===============================  ====================
-Die                         0, 0, 628.020 x 250.560
-Core                        1.080, 1.080, 625.860 x 248.400
-Tile row                    11.094, 74.250, 4 x 143.208      ``u_tile0`` to
-                            x 175.230, channels 11.0         ``u_tile3``, west
-                                                             to east
-Solver                      231.7, 1.152, 164.592 x 62.100   ``u_solver``
-Block buffers               15.1, 1.104, 2 x 33.25 x 46.8    ``u_block_buffer0``,
-                            with 14.0 between them           ``u_block_buffer1``
-West and east margins       10.0 wide beside the tile row    tap input and output
-                                                             registers
-==========================  ===============================  ====================
+==========================  =====================  ====================  =====================
+Region                      Lower left             Size                  Content
+==========================  =====================  ====================  =====================
+Die                         0, 0                   628.020 x 250.560
+Core                        1.080, 1.080           625.860 x 248.400
+Tile row                    11.088, 74.208         4 x 143.208 x         ``u_tile0`` to
+                                                   175.230, 11.0 apart   ``u_tile3``
+Solver                      231.696, 1.104         164.592 x 62.100      ``u_solver``
+Block buffers               15.072 and 62.304,     33.25 x 46.8 each     ``u_block_buffer0``,
+                            1.104                                        ``u_block_buffer1``
+West and east margins       1.080 and 616.920,     10.0 x 175.230        tap input and output
+                            74.208                                       registers
+==========================  =====================  ====================  =====================
 
 The height is the tile, one channel and the solver, plus the core margins:
 1.08 + 62.10 + 11.0 + 175.23 + 1.08 = 250.49 um, rounded up to whole rows
@@ -159,18 +158,28 @@ Pins                                       Span
 The partitions are placed from their abstracts (LEF, and Liberty for each
 corner written in a session of its own) in R0. The block buffers face each
 other across 14 um of capture and replay logic (MY and R0). The three tap
-forwarding stages are held by inclusive fences over the height of the tile
-row: ``u_tap_west_stage`` in the west margin, ``u_tap_middle_stage`` in the
+forwarding stages are held by fences over the height of the tile row:
+``u_tap_west_stage`` in the west margin, ``u_tap_middle_stage`` in the
 channel between ``u_tile1`` and ``u_tile2``, and ``u_tap_east_stage`` in the
-east margin, each 1.5 um clear of the tiles.
+east margin, each 1.5 um clear of the tiles. Port and repair buffers that
+stand in a fence join its group before legalization, because the
+legalizer keeps every other cell out of a fence.
+
+Every corner snaps down to the 0.048 um pitch of M4 and M5, which keeps the
+partition pins on the top's tracks. The top places without the
+routability mode of the global placer, whose congestion map overflows over
+the whole tile row, and legalizes with a reach of 2,700 um by 700 um (the
+whole die), so that repair buffers on the buses over the tiles can reach a
+channel.
 
 The tap pins are on M6, ``tap_in_*`` on the west edge and ``tap_out_*`` on
 the east edge, within the height of the tile row, so the forwarded beat
 runs straight across the tiles on M6 and M7. Every other pin is on M5 on
 the south edge. Each partition's slice of the scan bus sits under that
 partition's own scan pins, the top's own chains (bits 7 to 0) at the west
-end, and ``clk``, ``rst_n``, ``scan_en`` and the ring ports under the ring
-stop, east of the scan slice of ``u_tile1``.
+end. ``clk``, ``rst_n``, ``scan_en`` and the ring input side stand just east
+of the solver, where the ring stop has rows, and the ring output side
+continues east of the scan slice of ``u_tile2``.
 
 6. Layers and power grid
 ========================
@@ -197,8 +206,10 @@ stacks.
 Every flop is a scan flop (SDFHx1 to SDFHx3, swapped for DFFHQNx1 to
 DFFHQNx3 after the floorplan). The chains are stitched after global
 placement, each over one stripe of the level sorted by x, up the west half
-of the stripe and down its east half, so that it starts and ends near the
-scan pins. The chain counts are those of the interface specification,
+of the stripe and down its east half, so that it starts and ends at the
+south edge, where the scan pins of the tile and the top are. The solver's
+scan pins are on its north edge, so its chains start and end a solver
+height away from them, which costs wire in shift mode only. The chain counts are those of the interface specification,
 section 7, and each chain holds at most 350 flops. Each clock root gets its
 own chains, and clock gates count as their source clock, so no chain mixes
 clocks and no lockup latch is needed. A chain never ends on a flop that

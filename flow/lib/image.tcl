@@ -3,4 +3,4 @@
 # ===========================================================================
 
 read_db $::env(ODB_FILE)
-save_image -width 1600 $::env(IMAGE_FILE)
+save_image -width 1000 $::env(IMAGE_FILE)

@@ -68,7 +68,12 @@ if { $excess > 0 } {
 # ---------------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------------
-detailed_placement
+source $::env(PROJECT_ROOT)/flow/lib/fences.tcl
+if { [info exists ::env(DETAIL_PLACEMENT_ARGS)] } {
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -14,3 +14,15 @@ export PLACE_DENSITY = 0.50
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The partitions' blockage of M1 to M5 makes the congestion map overflow over
+# the whole tile row, so routability mode never met its target and reverted
+# to its earliest snapshot, with 8,000 cells still inside the solver.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Repair buffers the long buses over the tiles, where there are no rows, and
+# the default reach of 27 um leaves them there. The reach (um) is opened to
+# the whole die so they move to a channel. Cells that stand in a tap fence
+# join its group first.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2700 700}
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/fences.tcl

@@ -42,15 +42,20 @@ place_pin_row [scan_slice 72 83] south M5 $x0 [expr { $x0 + 6.0 }]
 # ---------------------------------------------------------------------------
 # Clock, reset and ring
 # ---------------------------------------------------------------------------
-# Under the ring stop at the centre, east of u_tile1's scan slice.
-set ring_x [expr { [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x 1]] + 9.0 }]
+# Just east of the solver, where the ring stop has rows. Under the solver
+# the ring wires could only climb over it on M6 and M7, and the trial route
+# overflowed there.
+set ring_x [expr { $solver_x + $solver_w + 3.0 }]
 place_pin_row [list clk rst_n scan_en] south M5 $ring_x [expr { $ring_x + 1.0 }]
 place_pin_row [concat [pins_matching cfg_in_tvalid] [pins_matching cfg_in_tlast] \
                       [pins_matching cfg_in_tready] [pins_matching cfg_in_tdata*]] \
   south M5 [expr { $ring_x + 3.0 }] [expr { $ring_x + 40.0 }]
+
+# The ring output side continues east of u_tile2's scan slice.
+set ring_out_x [expr { [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x 2]] + 9.0 }]
 place_pin_row [concat [pins_matching cfg_out_tvalid] [pins_matching cfg_out_tlast] \
                       [pins_matching cfg_out_tready] [pins_matching cfg_out_tdata*] \
                       [pins_matching cfg_node_id*]] \
-  south M5 [expr { $ring_x + 42.0 }] [expr { $ring_x + 85.0 }]
+  south M5 $ring_out_x [expr { $ring_out_x + 43.0 }]
 
 pins_check_all_placed

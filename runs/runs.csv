@@ -1,0 +1,8 @@
+run,level,input key,stage reached,setup WNS (ps),setup TNS (ps),hold (ps),overflow,DRC,cell area (um2),utilization (%),record
+ppe_tile-synth-1,ppe_tile,7c11e721,synthesis,,,,,,8335.9,,ppe_tile-synth-1.rst
+ppe_tile-place-1,ppe_tile,7c11e721,placement,-104.2,-5280.1,1.4,0,not routed,9372.3,46.1,ppe_tile-place-1.rst
+ppe_tile-place-2,ppe_tile,7a509b84,placement,0.0,0.0,2.1,0,not routed,8842.2,43.5,ppe_tile-place-2.rst
+ppe_solver-place-1,ppe_solver,5b4afff4,placement,0.0,0.0,11.3,0,not routed,3606.6,44.8,ppe_solver-place-1.rst
+ppe_solver-place-2,ppe_solver,68c936d5,placement,-98.9,-1178.4,11.4,15,not routed,3698.7,45.9,ppe_solver-place-2.rst
+ppe_top-place-1,ppe_top,093c3c80,global placement (failed in legalization),,,,,not routed,,,ppe_top-place-1.rst
+ppe_top-place-2,ppe_top,093c3c80,placement,0.0,0.0,15.1,1272,not routed,2664.5,6.4,ppe_top-place-2.rst

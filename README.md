@@ -30,7 +30,8 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Top own cells | 11,000 (estimate) | about 8,100 (Yosys, partitions as black boxes) | RTL count, not a flow run |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 |
 | Solver placed setup | WNS no worse than -50 ps | +10.2 ps on the solver RTL before the table change; -98.9 ps on the current RTL, in lane 1's FMA first stage (open) | ppe_solver-place-1, ppe_solver-place-2 |
-| Top placed setup | WNS no worse than -50 ps | not placed yet | |
+| Top placed setup | WNS no worse than -50 ps | worst slack +10.8 ps against the partitions' placed views (estimate); trial global route overflows on 1,272 resources | ppe_top-place-2 |
+| Top scan chains | at most 350 flops | 8 chains of 425 to 426 (open: 3,407 own flops need at least 10 chains, and the interface fixes 8) | ppe_top-place-2 |
 | Tile utilization | about 50% with the base netlist | 43.5% at placement | ppe_tile-place-2 |
 | Solver utilization | 52% | 44.8% at placement | ppe_solver-place-1 |
 | SLVT share | at most 32% of cells | tile 25.7%, solver 18.5% | ppe_tile-place-2, ppe_solver-place-1 |
@@ -55,8 +56,12 @@ Open:
 - The solver's current RTL misses placed setup by 98.9 ps in the first FMA
   stage of lane 1 (run ppe_solver-place-2); the operand test and gating
   belong one stage earlier.
-- `ppe_top` is not yet placed with the partition abstracts, so the top's
-  placed timing, utilization and scan chains are not measured.
+- `ppe_top` is placed (ppe_top-place-2) but its trial global route
+  overflows over the solver, where the ring wires climbed; the ring pins
+  have since moved east of the solver, and that run has not been made.
+- The top's own 3,407 flops need at least 10 chains of 350, but the
+  interface specification gives the top 8 scan ports, so its chains hold
+  425 flops. The port map must grow before the chains can meet the limit.
 - No level has been routed, so no whole sign-off run exists. Every check
   that needs a routed database stands in `signoff/pending`.
 - Coverage, gate-level simulation, equivalence and flat timing have not
