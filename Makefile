@@ -47,6 +47,12 @@ $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VIEW_ROOT=$(PROJECT_ROOT)/$(BUILD)
 endef
 
+# Stages from the clock tree on read the level's settings through late.mk,
+# which adds the second corner and the routing and finishing settings.
+define orfs_late
+$(call orfs,$(1)) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lib/late.mk LEVEL=$(1)
+endef
+
 # A key file holds the hash of a stage's inputs and is rewritten only when
 # the hash changes, so a stage reruns on content and never on file dates.
 define write_key
@@ -67,14 +73,21 @@ FLOOR_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/place.mk flow/lib/scan_sw
 PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
 	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
-CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/clock.tcl flow/lib/clock_tree_built.tcl \
-	flow/$(1)/clock.tcl
+CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
+	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
+GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key
+ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key
+FINAL_INPUTS = $(BUILD)/$(1)/stamps/route.key flow/lib/final.tcl
 
 # The top reads its partitions as macros, through the views of their
 # placed databases.
 VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/abstract.done)
-VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef \
-	$(foreach c,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib))
+VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+
+# The top's tree and routing time the partitions by their hand-off views.
+CTS_VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
+CTS_VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(p)/handoff/$(p)_$(c).lib))
+
 
 # ---------------------------------------------------------------------------
 # Stage rules per level
@@ -90,13 +103,45 @@ $(BUILD)/$(1)/stamps/floorplan.key: FORCE $(BUILD)/$(1)/stamps/synth.key
 $(BUILD)/$(1)/stamps/place.key: FORCE $(BUILD)/$(1)/stamps/floorplan.key
 	$$(call write_key,$$@,$$(abspath $$(call PLACE_INPUTS,$(1))),)
 
-$(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key
-	$$(call write_key,$$@,$$(abspath $$(call CTS_INPUTS,$(1))),)
+$(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key $$(CTS_VIEWS_$(1))
+	$$(call write_key,$$@,$$(abspath $$(call CTS_INPUTS,$(1)) $$(CTS_VIEW_FILES_$(1))),)
+
+$(BUILD)/$(1)/stamps/grt.key: FORCE $(BUILD)/$(1)/stamps/cts.key
+	$$(call write_key,$$@,$$(abspath $$(call GRT_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
+	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),)
+
+$(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/route.key
+	$$(call write_key,$$@,$$(abspath $$(call FINAL_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps/place.done
-	rm -f $(call result,$(1))/4_*
-	$(call orfs,$(1)) PRE_CTS_TCL=$(PROJECT_ROOT)/flow/$(1)/clock.tcl do-cts
+	rm -f $(call result,$(1))/4_* $(call result,$(1))/5_* $(call result,$(1))/6_*
+	rm -f $(BUILD)/$(1)/stamps/grt.done $(BUILD)/$(1)/stamps/route.done $(BUILD)/$(1)/stamps/final.done
+	$(call orfs_late,$(1)) PRE_CTS_TCL=$(PROJECT_ROOT)/flow/$(1)/clock.tcl do-cts
 	cp $(call result,$(1))/4_cts.odb $(BUILD)/$(1)/cts.odb
+	touch $$@
+
+$(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps/cts.done
+	rm -f $(call result,$(1))/5_* $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/route.done
+	$(call orfs_late,$(1)) do-5_1_grt
+	cp $(call result,$(1))/5_1_grt.odb $(BUILD)/$(1)/grt.odb
+	touch $$@
+
+$(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/stamps/grt.done
+	rm -f $(call result,$(1))/5_2_* $(call result,$(1))/5_3_* $(call result,$(1))/5_route* \
+		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
+	$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
+	touch $$@
+
+$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/route.done
+	rm -f $(call result,$(1))/6_*
+	$(call orfs_late,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs_late,$(1)) do-gds
+	cp $(call result,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(call result,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call result,$(1))/6_final.v $(BUILD)/$(1)/final.v
 	touch $$@
 
 $(BUILD)/$(1)/stamps/cells.key: FORCE $(BUILD)/$(1)/stamps/synth.key
@@ -135,11 +180,15 @@ $(BUILD)/$(1)/place_summary.txt: $(BUILD)/$(1)/stamps/report.key $(BUILD)/$(1)/s
 		RUN_LOG_NAME_STEM=3_report ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
 		REPORT_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) check-place-$(1) image-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: check-place-$(1) image-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth_cells.txt
 floorplan-$(1): $(BUILD)/$(1)/stamps/floorplan.done
 place-$(1): $(BUILD)/$(1)/synth_cells.txt $(BUILD)/$(1)/place_summary.txt
 cts-$(1): $(BUILD)/$(1)/stamps/cts.done
+grt-$(1): $(BUILD)/$(1)/stamps/grt.done
+route-$(1): $(BUILD)/$(1)/stamps/route.done
+final-$(1): $(BUILD)/$(1)/stamps/final.done
 
 check-place-$(1): $(BUILD)/$(1)/stamps/place.done
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_place.tcl \
@@ -180,6 +229,39 @@ views-$(1): $(BUILD)/$(1)/stamps/abstract.done
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Built from the finished database: GDS, LEF, Liberty for each corner (one
+# session a corner, timed on the extracted SPEF), netlist, SPEF and the SDC
+# of each mode. The kit's extraction rules have a single corner, so there is
+# one SPEF. The top's clock tree and routing read the partitions' Liberty
+# from here.
+define handoff_rules
+$(BUILD)/$(1)/stamps/handoff.key: FORCE $(BUILD)/$(1)/stamps/final.key
+	$$(call write_key,$$@,$$(abspath $(BUILD)/$(1)/stamps/final.key flow/lib/abstract.tcl \
+		$(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc)),$(CORNERS))
+
+$(BUILD)/$(1)/stamps/handoff.done: $(BUILD)/$(1)/stamps/handoff.key $(BUILD)/$(1)/stamps/final.done
+	rm -rf $(BUILD)/$(1)/handoff
+	mkdir -p $(BUILD)/$(1)/handoff
+	$(foreach corner,$(CORNERS),$(call orfs,$(1)) run CORNER=$(corner) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
+		ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/final.odb \
+		VIEW_SPEF=$(PROJECT_ROOT)/$(call result,$(1))/6_final.spef \
+		VIEW_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)/handoff &&) true
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(call result,$(1))/6_final.spef $(BUILD)/$(1)/handoff/$(1).spef
+	cp $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/handoff/
+	touch $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(BUILD)/$(1)/stamps/handoff.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 FORCE:
 

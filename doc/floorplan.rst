@@ -176,7 +176,7 @@ The tap pins are on M6, ``tap_in_*`` on the west edge and ``tap_out_*`` on
 the east edge, within the height of the tile row, so the forwarded beat
 runs straight across the tiles on M6 and M7. Every other pin is on M5 on
 the south edge. Each partition's slice of the scan bus sits under that
-partition's own scan pins, the top's own chains (bits 7 to 0) at the west
+partition's own scan pins, the top's own chains (bits 11 to 0) at the west
 end. ``clk``, ``rst_n``, ``scan_en`` and the ring input side stand just east
 of the solver, where the ring stop has rows, and the ring output side
 continues east of the scan slice of ``u_tile2``.

@@ -41,7 +41,7 @@ index straps are tied inside the block.
 =======
 
 ``scan_en`` selects the shift path of every scan flop and must be low in
-functional mode. The 84 chains and their mapping to the top, the tiles and
+functional mode. The 88 chains and their mapping to the top, the tiles and
 the solver are given in the interface specification, section 7. Each chain
 holds at most 350 flops in the base revision.
 

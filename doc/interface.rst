@@ -25,8 +25,8 @@ Port                   Dir    Width  Edge    Function
 ``clk``                in     1      south   functional clock, 1.0 GHz (scan clock in shift)
 ``rst_n``              in     1      south   synchronous reset, active low (section 6)
 ``scan_en``            in     1      south   scan shift enable, 0 in functional mode
-``scan_in``            in     84     south   scan chain inputs (section 7)
-``scan_out``           out    84     south   scan chain outputs
+``scan_in``            in     88     south   scan chain inputs (section 7)
+``scan_out``           out    88     south   scan chain outputs
 ``tap_in_data``        in     176    west    tap beat from the CD compensator (section 2)
 ``tap_in_valid``       in     1      west    beat valid
 ``tap_in_first``       in     1      west    first beat of a burst
@@ -430,12 +430,12 @@ following table maps the top's scan ports.
 =============  ===================================
 Bits           Chains
 =============  ===================================
-[7:0]          top's own logic
-[23:8]         ``u_tile0``
-[39:24]        ``u_tile1``
-[55:40]        ``u_tile2``
-[71:56]        ``u_tile3``
-[83:72]        ``u_solver``
+[11:0]         top's own logic
+[27:12]        ``u_tile0``
+[43:28]        ``u_tile1``
+[59:44]        ``u_tile2``
+[75:60]        ``u_tile3``
+[87:76]        ``u_solver``
 =============  ===================================
 
 In the RTL the scan outputs are tied low. The chains are stitched after

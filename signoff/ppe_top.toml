@@ -116,6 +116,8 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 # outline and an M9 strap under every bump column of its rail.
 [power]
 workload = "test=workload"
+# SRAM power for the drop analysis, per the specification's power section
+macro_mw.fakeram7_64x256 = 2.5
 sources.VDD = [
     ["M9", 50.000, 16.500], ["M9", 50.000, 20.500], ["M9", 50.000, 24.500], ["M9", 50.000, 28.500],
     ["M9", 50.000, 66.500], ["M9", 50.000, 70.500], ["M9", 50.000, 74.500], ["M9", 50.000, 78.500],

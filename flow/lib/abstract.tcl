@@ -3,20 +3,29 @@
 # ===========================================================================
 
 # Runs once per corner in its own session, with CORNER set, so the engine's
-# library list holds that corner only.
+# library list holds that corner only. A routed database comes with its
+# extracted SPEF (VIEW_SPEF); a placed one is timed on placement estimates.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
 
 # The level's own SDC is read without the clock port's driving cell, which
 # write_timing_model would add into every arc, and without source latency.
+set routed [expr { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" }]
 set ::skip_clock_driver 1
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name \
   $::env(VIEW_DIR)/${name}_$::env(CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+if { $::env(CORNER) eq "WC" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}

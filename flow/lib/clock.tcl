@@ -15,7 +15,6 @@ proc clock_prepare { } {
   # the hook that follows, once the SDC is read again.
   set ::env(CTS_BUF_LIST)           BUFx12_ASAP7_75t_L
   set ::env(SKIP_CTS_REPAIR_TIMING) 1
-  set ::env(HOLD_SLACK_MARGIN)      10
   set ::env(POST_CTS_TCL)           $::env(PROJECT_ROOT)/flow/lib/clock_tree_built.tcl
 
   # The tree builder puts SRAMs on a macro tree of their own, clocked well

@@ -30,14 +30,14 @@ proc scan_slice { low high } {
   return $pins
 }
 
-place_pin_row [scan_slice 0 7] south M5 [expr { $core_x0 + 12.0 }] [expr { $core_x0 + 18.0 }]
+place_pin_row [scan_slice 0 11] south M5 [expr { $core_x0 + 12.0 }] [expr { $core_x0 + 21.0 }]
 foreach index {0 1 2 3} {
-  set low  [expr { 8 + 16 * $index }]
+  set low  [expr { 12 + 16 * $index }]
   set x0   [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x $index]]
   place_pin_row [scan_slice $low [expr { $low + 15 }]] south M5 $x0 [expr { $x0 + 7.0 }]
 }
 set x0 [partition_pin_x $solver_master "scan_in\[0\]" $solver_x]
-place_pin_row [scan_slice 72 83] south M5 $x0 [expr { $x0 + 6.0 }]
+place_pin_row [scan_slice 76 87] south M5 $x0 [expr { $x0 + 6.0 }]
 
 # ---------------------------------------------------------------------------
 # Clock, reset and ring

@@ -4,7 +4,7 @@
 
 set target_cells        11000
 set target_utilization  {2.0 30.0}
-set target_chains       8
+set target_chains       12
 set target_chain_limit  350
 set target_top_layer    M7
 set target_supply_layer M9

@@ -6,8 +6,8 @@ module ppe_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [83:0]  scan_in,
-  output logic [83:0]  scan_out,
+  input  logic [87:0]  scan_in,
+  output logic [87:0]  scan_out,
 
   input  logic [175:0] tap_in_data,
   input  logic         tap_in_valid,
@@ -352,8 +352,8 @@ module ppe_top (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[23:8]),
-    .scan_out         (scan_out[23:8]),
+    .scan_in          (scan_in[27:12]),
+    .scan_out         (scan_out[27:12]),
     .seq_tile_index   (2'd0),
     .seq_block_start  (seq_block_start),
     .seq_block_first  (seq_block_first),
@@ -381,8 +381,8 @@ module ppe_top (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[39:24]),
-    .scan_out         (scan_out[39:24]),
+    .scan_in          (scan_in[43:28]),
+    .scan_out         (scan_out[43:28]),
     .seq_tile_index   (2'd1),
     .seq_block_start  (seq_block_start),
     .seq_block_first  (seq_block_first),
@@ -410,8 +410,8 @@ module ppe_top (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[55:40]),
-    .scan_out         (scan_out[55:40]),
+    .scan_in          (scan_in[59:44]),
+    .scan_out         (scan_out[59:44]),
     .seq_tile_index   (2'd2),
     .seq_block_start  (seq_block_start),
     .seq_block_first  (seq_block_first),
@@ -439,8 +439,8 @@ module ppe_top (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[71:56]),
-    .scan_out         (scan_out[71:56]),
+    .scan_in          (scan_in[75:60]),
+    .scan_out         (scan_out[75:60]),
     .seq_tile_index   (2'd3),
     .seq_block_start  (seq_block_start),
     .seq_block_first  (seq_block_first),
@@ -468,8 +468,8 @@ module ppe_top (
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[83:72]),
-    .scan_out        (scan_out[83:72]),
+    .scan_in         (scan_in[87:76]),
+    .scan_out        (scan_out[87:76]),
     .seq_solve_start (seq_solve_start),
     .seq_solve_busy  (solve_busy),
     .col_in_valid    (hub_valid),
@@ -487,6 +487,6 @@ module ppe_top (
   );
 
   // Own chains are stitched after placement
-  assign scan_out[7:0] = 8'd0;
+  assign scan_out[11:0] = 12'd0;
 
 endmodule

@@ -24,8 +24,8 @@ module ppe_fourstate_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
-  logic [83:0]  scan_in = '0;
-  wire  [83:0]  scan_out;
+  logic [87:0]  scan_in = '0;
+  wire  [87:0]  scan_out;
   logic [175:0] tap_in_data = '0;
   logic         tap_in_valid = 1'b0;
   logic         tap_in_first = 1'b0;
@@ -82,7 +82,7 @@ module ppe_fourstate_tb;
     cycle <= cycle + 1;
   end
 
-  task automatic probe(input string name, input logic [83:0] value, input int width);
+  task automatic probe(input string name, input logic [87:0] value, input int width);
     string bits = "";
     samples++;
     if ($isunknown(value)) begin
@@ -105,7 +105,7 @@ module ppe_fourstate_tb;
       probe("cfg_out_tlast",                cfg_out_tlast,                 1);
       probe("tap_out_valid",                tap_out_valid,                 1);
       probe("tap_out_first",                tap_out_first,                 1);
-      probe("scan_out",                     scan_out,                      84);
+      probe("scan_out",                     scan_out,                      88);
 
       probe("u_tile0.seq_load_req",         dut.u_tile0.seq_load_req,      1);
       probe("u_tile0.seq_fft_done",         dut.u_tile0.seq_fft_done,      1);
