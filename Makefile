@@ -120,12 +120,14 @@ $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps
 	rm -f $(BUILD)/$(1)/stamps/grt.done $(BUILD)/$(1)/stamps/route.done $(BUILD)/$(1)/stamps/final.done
 	$(call orfs_late,$(1)) PRE_CTS_TCL=$(PROJECT_ROOT)/flow/$(1)/clock.tcl do-cts
 	cp $(call result,$(1))/4_cts.odb $(BUILD)/$(1)/cts.odb
+	cp $(call result,$(1))/4_cts.sdc $(BUILD)/$(1)/cts.sdc
 	touch $$@
 
 $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps/cts.done
 	rm -f $(call result,$(1))/5_* $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/route.done
 	$(call orfs_late,$(1)) do-5_1_grt
 	cp $(call result,$(1))/5_1_grt.odb $(BUILD)/$(1)/grt.odb
+	cp $(call result,$(1))/5_1_grt.sdc $(BUILD)/$(1)/grt.sdc
 	touch $$@
 
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/stamps/grt.done
@@ -133,6 +135,7 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/st
 		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
 	$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
+	cp $(call result,$(1))/5_route.sdc $(BUILD)/$(1)/routed.sdc
 	touch $$@
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/route.done
@@ -290,7 +293,7 @@ ci-flow:
 # ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
-.PHONY: ci check-fourstate check-scan
+.PHONY: ci check-fourstate check-scan check-scan-full
 ci:
 	.ci/checks.sh
 
@@ -300,4 +303,9 @@ check-fourstate:
 check-scan-%: $(BUILD)/%/stamps/place.done
 	scripts/scan/scan.sh $*
 
-check-scan: $(addprefix check-scan-,$(PARTITIONS))
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+# The top's chains flushed across the hierarchy, with every partition's
+# netlist in place
+check-scan-full: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/place.done)
+	scripts/scan/scan.sh ppe_top --full

@@ -2,9 +2,9 @@
 .. checks.rst  Four-state reset and scan shift checks
 .. ===========================================================================
 
-=======================================================
+=====================================================
 Cavansite-PPE checks: four-state reset and scan shift
-=======================================================
+=====================================================
 
 Two short simulations cover what the sign-off command does not measure. The
 four-state check shows that no control output of the estimator is unknown
@@ -14,6 +14,9 @@ of a placed level. Both run in Icarus Verilog, print one verdict line
 Each fails with a non-zero status when it cannot run, that is when a tool,
 file or netlist is missing, Icarus cannot build the design, the run ends
 without a verdict or the run exceeds its time limit.
+
+Coverage of lines and branches is measured by the sign-off command's own
+coverage check and has no script here.
 
 1. Four-state reset check
 =========================
@@ -59,7 +62,7 @@ Signals                         Level                 Note
 ``cfg_out_tlast``
 ``tap_out_valid``,              top ports             no reset, known 3 cycles
 ``tap_out_first``                                     after the first clock
-``scan_out[83:0]``              top ports             tied low before stitching
+``scan_out[87:0]``              top ports             tied low before stitching
 ``seq_load_req``,               ``u_tile0`` to
 ``seq_fft_done``,               ``u_tile3`` ports
 ``seq_acc_done``,
@@ -191,15 +194,17 @@ Place                                      Construct and message               E
 The testbench ``scripts/scan/ppe_scan_tb.sv`` holds ``scan_en`` high, runs
 the 100 MHz scan clock and leaves every functional input open. Every clock
 gate enable is forced low, so a gate passes the shift clock only through its
-SE pin. Each chain input first takes 400 zeros, which clears the unknown
-start state from every chain of up to 400 flops. It then takes a single one,
-followed by 527 pseudo-random bits that differ from chain to chain. The
-following values are measured for each chain.
+SE pin. The length of the flush and of the measuring window is 400 cycles,
+or 50 more than the longest chain in the flow's reports. Each chain input
+first takes zeros for the flush, which clears the unknown start state. It
+then takes a single one, followed by pseudo-random bits that differ from
+chain to chain, for the window and 127 cycles more. The following values are
+measured for each chain.
 
 =============  ============================================================
 Value          Measured as
 =============  ============================================================
-Inversion      the chain output at the end of the zeros
+Inversion      the chain output at the end of the flush
 Length         cycles from the single one to the first change of the output
 Errors         output bits that differ from the input of ``length`` cycles
                before, inverted if the chain inverts
@@ -210,53 +215,72 @@ per flop and once per inverter on its path, and the inversion is measured
 rather than assumed. After the pattern, ``scan_en`` is lowered and raised
 between two clock edges, and every SE pin of a scan flop or clock gate must
 follow it, which finds a flop on the scan enable path (design review,
-finding R10). The script then compares the results with the flow's chain
-report. A level passes when every chain returns its pattern with no error,
-its length equals the flow's figure and is at most 350, every SE pin follows
-``scan_en``, the chain lengths of each netlist add up to its scan flops, and
-the netlist holds no flop without scan.
+finding R10). A level passes when every chain returns its pattern with no
+error, its length equals the flow's figure and is at most 350, every SE pin
+follows ``scan_en``, the chain lengths of each netlist add up to its scan
+flops, and the netlist holds no flop without scan. The top must also pass
+the port map check of section 2.2.
 
-2.2 Levels
-----------
+2.2 Levels and the top's port map
+---------------------------------
 
-The netlists are written from ``build/flow/<level>/placed.odb`` with
-OpenROAD (``scripts/scan/write_netlist.tcl``), unless the flow has written a
-placed netlist that is at least as new. The lengths are taken from the
-flow's ``scan_chains.txt`` of each level. The levels are given in the
-following table.
+The netlists are written with OpenROAD (``scripts/scan/write_netlist.tcl``)
+from ``build/flow/<level>/placed.odb``, or from ``final.odb`` with
+``--stage final``, unless the flow has written a netlist of that stage that
+is at least as new. The chain lengths are taken from the flow's
+``scan_chains.txt`` of each level, which is written when the chains are
+stitched at placement. The levels are given in the following table.
 
 ==============  ======  ======================================================
 Level           Chains  Netlists
 ==============  ======  ======================================================
 ``ppe_tile``    16      the tile
 ``ppe_solver``  12      the solver
-``ppe_top``     84      the top, with a chain model of each partition
+``ppe_top``     88      the top, with a chain model of each partition
                         instance, or with the partition netlists
                         (``--full``)
 ==============  ======  ======================================================
 
-At the top, chains 0 to 7 are the top's own, and chains 8 to 83 run through
-the top's port paths into the partitions, as mapped in the interface
-specification, section 7. Each of these is compared with the partition's
-report for the chain. A chain model has the partition's ports as in its
-placed netlist and, on each chain, a shift register of the length in the
-partition's report that shifts while ``scan_en`` is high. The run with
-models checks the top's own chains and every scan path between the top's
-ports and the partition pins in about a minute. With ``--full`` the tile
-netlist is placed under ``u_tile0`` to ``u_tile3`` and the solver netlist
-under ``u_solver``, so that every chain is flushed across the hierarchy.
-That run takes about ten times as long and belongs to ``make signoff``.
+The scan port map of the top is read from its database and is not written
+into the script. ``scripts/scan/scan_map.tcl`` traces each ``scan_in`` and
+``scan_out`` bit through port buffers and inverters to the first other cell.
+That cell is either a scan flop of the top or a pin of a partition instance,
+which is any instance whose master has ``scan_in`` pins. Every bit must
+enter and leave the same chain, that is one of the top's own or the same bit
+of one partition instance, and the map must equal the table of the interface
+specification, section 7. The expected length of a partition chain is the
+length of the same chain in the report of the partition's own level.
+
+A chain model has the partition's ports as in its netlist and, on each chain,
+a shift register of the length in the partition's report that shifts while
+``scan_en`` is high. The run with models checks the top's own chains and
+every scan path between the top's ports and the partition pins in under a
+minute. With ``--full`` each partition netlist is placed under every
+instance of its master, so that every chain is flushed across the hierarchy
+from ``scan_in[i]`` to ``scan_out[i]``. That run takes about 15 minutes and
+belongs to ``make signoff``.
 
 2.3 Running
 -----------
 
 A level is checked with ``scripts/scan/scan.sh <level>``, for example
-``scripts/scan/scan.sh ppe_top --full``. Any other netlist is checked with
-``scripts/scan/scan.sh --module NAME --netlist FILE --report FILE``, where
-the report lists ``chain <index> length <flops>`` lines. ``--flow DIR``
-takes the databases from another flow folder, and ``--out DIR`` moves the
-logs from ``build/checks/scan/<level>/``. ``SCAN_TIMEOUT`` sets the time
-limit (900 s).
+``scripts/scan/scan.sh ppe_top --full``. Any other flat netlist is checked
+with ``scripts/scan/scan.sh --module NAME --netlist FILE --report FILE``,
+where the report lists ``chain <index> length <flops>`` lines. The options
+are given in the following table.
+
+==================  ==============================================================
+Option              Effect
+==================  ==============================================================
+``--stage final``   databases and netlists of the finished levels
+``--flow DIR``      databases and reports from another flow folder
+``--spec FILE``     port map table from another copy of the interface specification
+``--out DIR``       logs and netlists in ``DIR`` instead of
+                    ``build/checks/scan/<level>[_final][_full]/``
+==================  ==============================================================
+
+``SCAN_TIMEOUT`` sets the time limit of the simulation (900 s, and 3,600 s
+with ``--full``).
 
 2.4 Limits
 ----------
@@ -266,48 +290,73 @@ their timing, which sign-off checks in the ``shift`` mode. No capture cycle
 is simulated. Only the length of a chain is compared with the flow's report,
 not the order of its flops. A flop shared by two chains gives pattern
 errors, because every chain carries its own pattern, and a flop left off
-the chains shows in the count. The force on the clock gate enables needs a flat netlist, as
-OpenROAD writes it. The top run takes the partition netlists or reports
-from their own level, as they were placed, which must match the abstracts
-that the top was placed with.
+the chains shows in the count. The force on the clock gate enables needs a
+flat netlist, as OpenROAD writes it. The top run takes the partition
+netlists and reports from their own level, as they were placed, which must
+match the abstracts that the top was placed with. The port map follows
+buffers and inverters only, so a scan path through any other cell at the top
+is reported as a map problem.
 
 2.5 Results
 -----------
 
-The levels were checked on the placed databases in ``build/flow`` with the
-commands of the following table.
+The levels were checked on copies of the placed databases and chain reports
+of ``build/flow`` in ``build/covscan/flow``, taken while the partitions were
+being placed again. The top's database in that copy was placed with 84
+chains, eight of them its own, before the port map was changed to 88 chains.
+Each command in the following table is given after ``scripts/scan/scan.sh``
+and was run with ``--flow build/covscan/flow``.
 
-===================================  ==================================  ==========================================
-Command                              Chains                              Result
-===================================  ==================================  ==========================================
-``scripts/scan/scan.sh ppe_tile``    15 of 260 and 1 of 248 flops,       PASS, 4,148 of 4,148 scan flops on the
-                                     none inverting                      chains, 4,150 SE pins follow ``scan_en``,
-                                                                         157 s
-``scripts/scan/scan.sh ppe_solver``  11 of 235 flops, inverting, and 1   PASS, 2,813 of 2,813 scan flops on the
-                                     of 228                              chains, 2,814 SE pins follow ``scan_en``,
-                                                                         38 s
-``scripts/scan/scan.sh ppe_top``                                         not run, the top is not yet placed
-``... ppe_top --full``                                                   not run, the top is not yet placed
-===================================  ==================================  ==========================================
+======================================  ===============================  ==========================================
+Command                                 Chains                           Result
+======================================  ===============================  ==========================================
+``ppe_tile``                            16 of 324 flops, none            PASS, 5,184 of 5,184 scan flops on the
+                                        inverting                        chains, 5,186 SE pins follow ``scan_en``,
+                                                                         144 s
+``ppe_solver``                          11 of 235 flops, inverting, and  PASS, 2,813 of 2,813 scan flops on the
+                                        1 of 228                         chains, 2,814 SE pins follow ``scan_en``
+``ppe_top``                             84, every pattern returned       FAIL, map of 84 bits against the
+                                        with no error, 8 own chains of   specification's 88 (80 problems), own
+                                        425 and 426 flops                chains above 350, 3,407 of 3,407 top
+                                                                         flops on the chains, 3,426 SE pins
+                                                                         follow, 39 s
+``ppe_top --spec FILE``, with a copy    as above                         FAIL on the own chains above 350 only,
+of the specification at 84 chains                                        map as in the copy, 37 s
+``ppe_top --full``                      84 across the hierarchy, every   FAIL on the map and the own chains as
+                                        pattern returned with no error,  above, every flop of the top and of the
+                                        lengths as in each level's       five partition instances on the chains
+                                        report                           (5,184 in each tile, 2,813 in the
+                                                                         solver), 26,984 SE pins follow, 792 s
+``ppe_top --stage final``                                                FAIL, no ``final.odb`` yet
+======================================  ===============================  ==========================================
 
-A run without OpenROAD in the path, a run of ``ppe_top`` before it was
-placed and a run with ``SCAN_TIMEOUT=5`` each ended in FAIL. The failing
-cases of the chains were shown on a small scratch netlist with five scan
-flops on one chain and three on a second chain behind a clock gate, with an
-inverter inside the second chain. It was checked with
-``scripts/scan/scan.sh --module scan_demo --netlist
-build/checks/scan_demo/<file> --report build/checks/scan_demo/scan_chains.txt``,
-and the results are given in the following table.
+The full run shows that each top-level chain is exactly as long as the
+partition chain behind it, so no flop sits on a scan path at the top
+(design review, finding R10). The check of the top is to be repeated once
+the top is placed with 88 chains, with both commands of the top.
 
-=====================  =================================  ====================================
-File                   Content                            Result
-=====================  =================================  ====================================
-``scan_demo.v``        as described                       PASS, lengths 5 and 3, inversion 1
-                                                          and 0, 9 SE pins
-``scan_demo_skip.v``   second chain skips a flop          FAIL, length 2 against 3, 7 of 8
-                                                          flops on chains
-``scan_demo_gate.v``   gate SE tied low                   FAIL, second chain unknown after
-                                                          the flush
-``scan_demo_lag.v``    SE of the second chain from a      FAIL, 3 SE pins lagging, 1 flop
-                       flop                               without scan
-=====================  =================================  ====================================
+The failing cases are kept in ``tests/cases/scan``. The flat netlists hold
+five scan flops on one chain and three on a second chain behind a clock
+gate, with an inverter inside the second chain, and are checked with
+``scripts/scan/scan.sh --module scan_demo --netlist tests/cases/scan/<file>
+--report tests/cases/scan/scan_chains.txt``. The results are given in the
+following table.
+
+==========================  =================================  ====================================
+File                        Content                            Result
+==========================  =================================  ====================================
+``scan_demo.v``             as described                       PASS, lengths 5 and 3, inversion 1
+                                                               and 0, 9 SE pins
+``scan_demo_skip.v``        second chain skips a flop          FAIL, length 2 against 3, 7 of 8
+                                                               flops on chains
+``scan_demo_gate.v``        gate SE tied low                   FAIL, second chain unknown after
+                                                               the flush
+``scan_demo_lag.v``         SE of the second chain from a      FAIL, 3 SE pins lagging, 1 flop
+                            flop                               without scan
+``interface_swapped.rst``   port map with ``u_tile0`` and      FAIL, 76 bits reach another owner
+                            ``u_tile1`` exchanged, given to    or bit than the table gives
+                            ``ppe_top --spec``
+==========================  =================================  ====================================
+
+A run without OpenROAD in the path, a run of a level with no database and a
+run with ``SCAN_TIMEOUT=5`` each ended in FAIL.

@@ -7,8 +7,8 @@
 module ppe_scan_tb;
 
   localparam int CHAINS  = `SCAN_CHAINS;
-  localparam int FLUSH   = 400;
-  localparam int WINDOW  = 400;
+  localparam int FLUSH   = `SCAN_WINDOW;
+  localparam int WINDOW  = `SCAN_WINDOW;
   localparam int PATTERN = 128;
   localparam int CYCLES  = FLUSH + WINDOW + PATTERN;
 
