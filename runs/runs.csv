@@ -6,3 +6,4 @@ ppe_solver-place-1,ppe_solver,5b4afff4,placement,0.0,0.0,11.3,0,not routed,3606.
 ppe_solver-place-2,ppe_solver,68c936d5,placement,-98.9,-1178.4,11.4,15,not routed,3698.7,45.9,ppe_solver-place-2.rst
 ppe_top-place-1,ppe_top,093c3c80,global placement (failed in legalization),,,,,not routed,,,ppe_top-place-1.rst
 ppe_top-place-2,ppe_top,093c3c80,placement,0.0,0.0,15.1,1272,not routed,2664.5,6.4,ppe_top-place-2.rst
+ppe_solver-place-3,ppe_solver,998138ea,placement,0.0,0.0,11.3,0,not routed,3490.0,43.3,ppe_solver-place-3.rst

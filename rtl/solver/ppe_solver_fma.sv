@@ -1,11 +1,12 @@
 // ===========================================================================
-// ppe_solver_fma.sv  FP32 fused multiply-add, five pipeline stages
+// ppe_solver_fma.sv  FP32 fused multiply-add with operand registers
 // ===========================================================================
 
-// The operands must come from flops. The result is a flop output five cycles
-// after the operands are presented.
+// Operands are taken in a cycle with load high. The result is a flop output
+// six cycles later: the operand registers and five pipeline stages.
 module ppe_solver_fma (
   input  logic        clk,
+  input  logic        load,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic [31:0] operand_c,
@@ -13,49 +14,67 @@ module ppe_solver_fma (
 );
 
   // -------------------------------------------------------------------------
-  // Stage 1: unpack, partial products, alignment amount
+  // Operand registers: zero test and significand gating
   // -------------------------------------------------------------------------
 
+  // Subnormal operands count as zero. The significand is cleared before it
+  // is registered, because the exponent test and its fanout to every partial
+  // product leave too little of stage 1 for the multiplier.
+  logic        sign_a;
+  logic        sign_b;
+  logic        sign_c;
   logic [7:0]  exponent_a;
   logic [7:0]  exponent_b;
   logic [7:0]  exponent_c;
-  logic        zero_a;
-  logic        zero_b;
-  logic        zero_c;
-  logic        nan_a;
-  logic        nan_b;
-  logic        nan_c;
-  logic        infinite_a;
-  logic        infinite_b;
-  logic        infinite_c;
   logic [23:0] mantissa_a;
   logic [23:0] mantissa_b;
   logic [23:0] mantissa_c;
-  logic        sign_product;
-  logic        sign_addend;
 
-  assign exponent_a = operand_a[30:23];
-  assign exponent_b = operand_b[30:23];
-  assign exponent_c = operand_c[30:23];
+  always_ff @(posedge clk) begin
+    if (load) begin
+      sign_a <= operand_a[31];
+      sign_b <= operand_b[31];
+      sign_c <= operand_c[31];
+      exponent_a <= operand_a[30:23];
+      exponent_b <= operand_b[30:23];
+      exponent_c <= operand_c[30:23];
+      mantissa_a <= (operand_a[30:23] == 8'd0) ? 24'd0 : {1'b1, operand_a[22:0]};
+      mantissa_b <= (operand_b[30:23] == 8'd0) ? 24'd0 : {1'b1, operand_b[22:0]};
+      mantissa_c <= (operand_c[30:23] == 8'd0) ? 24'd0 : {1'b1, operand_c[22:0]};
+    end
+  end
 
-  // Subnormal operands count as zero
-  assign zero_a = exponent_a == 8'd0;
-  assign zero_b = exponent_b == 8'd0;
-  assign zero_c = exponent_c == 8'd0;
+  // -------------------------------------------------------------------------
+  // Stage 1: special cases, partial products, alignment amount
+  // -------------------------------------------------------------------------
 
-  assign nan_a = (exponent_a == 8'hFF) && (operand_a[22:0] != 23'd0);
-  assign nan_b = (exponent_b == 8'hFF) && (operand_b[22:0] != 23'd0);
-  assign nan_c = (exponent_c == 8'hFF) && (operand_c[22:0] != 23'd0);
-  assign infinite_a = (exponent_a == 8'hFF) && (operand_a[22:0] == 23'd0);
-  assign infinite_b = (exponent_b == 8'hFF) && (operand_b[22:0] == 23'd0);
-  assign infinite_c = (exponent_c == 8'hFF) && (operand_c[22:0] == 23'd0);
+  logic zero_a;
+  logic zero_b;
+  logic zero_c;
+  logic nan_a;
+  logic nan_b;
+  logic nan_c;
+  logic infinite_a;
+  logic infinite_b;
+  logic infinite_c;
+  logic sign_product;
+  logic sign_addend;
 
-  assign mantissa_a = zero_a ? 24'd0 : {1'b1, operand_a[22:0]};
-  assign mantissa_b = zero_b ? 24'd0 : {1'b1, operand_b[22:0]};
-  assign mantissa_c = zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
+  // Only a zero exponent clears the fraction, so the NaN and infinity tests
+  // still read the operand's own fraction.
+  assign zero_a = !mantissa_a[23];
+  assign zero_b = !mantissa_b[23];
+  assign zero_c = !mantissa_c[23];
 
-  assign sign_product = operand_a[31] ^ operand_b[31];
-  assign sign_addend = operand_c[31];
+  assign nan_a = (exponent_a == 8'hFF) && (mantissa_a[22:0] != 23'd0);
+  assign nan_b = (exponent_b == 8'hFF) && (mantissa_b[22:0] != 23'd0);
+  assign nan_c = (exponent_c == 8'hFF) && (mantissa_c[22:0] != 23'd0);
+  assign infinite_a = (exponent_a == 8'hFF) && (mantissa_a[22:0] == 23'd0);
+  assign infinite_b = (exponent_b == 8'hFF) && (mantissa_b[22:0] == 23'd0);
+  assign infinite_c = (exponent_c == 8'hFF) && (mantissa_c[22:0] == 23'd0);
+
+  assign sign_product = sign_a ^ sign_b;
+  assign sign_addend = sign_c;
 
   // Special results
   logic infinite_product;

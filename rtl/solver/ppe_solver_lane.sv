@@ -73,15 +73,12 @@ module ppe_solver_lane
   end
 
   // -------------------------------------------------------------------------
-  // Operand registers
+  // Operand select
   // -------------------------------------------------------------------------
 
   logic [31:0] a_next;
   logic [31:0] b_next;
   logic [31:0] c_next;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
-  logic [31:0] operand_c;
 
   always_comb begin
     case (a_select)
@@ -122,19 +119,13 @@ module ppe_solver_lane
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      operand_a <= a_next;
-      operand_b <= b_next;
-      operand_c <= c_next;
-    end
-  end
-
+  // The operand registers are inside the FMA
   ppe_solver_fma u_fma (
     .clk       (clk),
-    .operand_a (operand_a),
-    .operand_b (operand_b),
-    .operand_c (operand_c),
+    .load      (load),
+    .operand_a (a_next),
+    .operand_b (b_next),
+    .operand_c (c_next),
     .result    (result)
   );
 
