@@ -71,7 +71,7 @@ FLOOR_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/place.mk flow/lib/scan_sw
 	flow/lib/pins.tcl flow/lib/macros.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.mk \
 	flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
 PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
-	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl
+	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/fastroute.tcl)
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
@@ -309,3 +309,31 @@ check-scan: $(addprefix check-scan-,$(LEVELS))
 # netlist in place
 check-scan-full: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/place.done)
 	scripts/scan/scan.sh ppe_top --full
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Each level is built to its hand-off views and judged by the sign-off
+# command in both modes at every corner. The top's run reads the
+# partitions' runs, so they come first. A verdict other than PASS or OPEN
+# is kept and reported at the end, so that every level and script runs.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff check-scan-final
+signoff-ppe_top: signoff-ppe_tile signoff-ppe_solver
+
+signoff-%: $(BUILD)/%/stamps/handoff.done
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+		echo $$? > $(SIGNOFF_OUT)/$*.status
+	tail -1 $(SIGNOFF_OUT)/$*.log
+
+# The finished levels' chains, flushed across the hierarchy
+check-scan-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/final.done)
+	scripts/scan/scan.sh ppe_top --full --stage final
+
+signoff: $(addprefix signoff-,$(LEVELS)) check-fourstate check-scan-final
+	@failed=0; for level in $(LEVELS); do \
+		verdict=$$(tail -1 $(SIGNOFF_OUT)/$$level.log); echo "$$level: $$verdict"; \
+		[ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || failed=1; \
+	done; exit $$failed

@@ -102,7 +102,14 @@ set_output_delay {*}$reference -min 0           [get_ports {scan_out[*]}]
 # Timed only in the flow, where it is free. It reaches the partitions
 # without a register, and each partition leaves 40% of the period to the
 # top, so the test logic outside gets 20% as on the chains.
+#
+# scan_en changes only between shift and capture, and a tester holds it for
+# a whole scan clock period around each change, so the flow gives its setup
+# the scan period of 10 cycles. Both sign-off modes hold it constant, and
+# neither contains this exception.
 if {![info exists held_scan_enable]} {
     set_input_delay {*}$reference -max $scan_share [get_ports scan_en]
     set_input_delay {*}$reference -min 0           [get_ports scan_en]
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
 }

@@ -7,3 +7,4 @@ ppe_solver-place-2,ppe_solver,68c936d5,placement,-98.9,-1178.4,11.4,15,not route
 ppe_top-place-1,ppe_top,093c3c80,global placement (failed in legalization),,,,,not routed,,,ppe_top-place-1.rst
 ppe_top-place-2,ppe_top,093c3c80,placement,0.0,0.0,15.1,1272,not routed,2664.5,6.4,ppe_top-place-2.rst
 ppe_solver-place-3,ppe_solver,998138ea,placement,0.0,0.0,11.3,0,not routed,3490.0,43.3,ppe_solver-place-3.rst
+ppe_top-place-3,ppe_top,de21fb4,placement,-386.4,-10416.5,15.2,730,not routed,2598.7,6.2,ppe_top-place-3.rst

@@ -26,3 +26,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # join its group first.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2700 700}
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/fences.tcl
+
+# Global routing layers, for the trial route of placement and the router
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ppe_top/fastroute.tcl

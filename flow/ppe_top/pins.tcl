@@ -21,7 +21,11 @@ place_pin_row [concat [pins_matching tap_out_valid] [pins_matching tap_out_first
 # Scan
 # ---------------------------------------------------------------------------
 # Each partition's slice of the scan bus sits under that partition's own
-# scan pins, and the top's own chains at the west end.
+# scan pins. The top's own chains are stitched in stripes of equal flop
+# count from west to east, so their pins stand south of the stripes and
+# outside the solver's span: two for the tap's west stage and the block
+# buffers, one for the middle of the die, eight for the ring stop and the
+# sequencer east of the solver, and one for the tap's east stage.
 proc scan_slice { low high } {
   set pins {}
   for { set bit $low } { $bit <= $high } { incr bit } {
@@ -30,7 +34,10 @@ proc scan_slice { low high } {
   return $pins
 }
 
-place_pin_row [scan_slice 0 11] south M5 [expr { $core_x0 + 12.0 }] [expr { $core_x0 + 21.0 }]
+set own_scan_x [list 25.0 60.0 200.0 505.0 509.0 513.0 517.0 521.0 525.0 529.0 533.0 590.0]
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} x $own_scan_x {
+  place_pin_row [scan_slice $bit $bit] south M5 $x [expr { $x + 1.0 }]
+}
 foreach index {0 1 2 3} {
   set low  [expr { 12 + 16 * $index }]
   set x0   [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x $index]]
