@@ -332,7 +332,21 @@ signoff-%: $(BUILD)/%/stamps/handoff.done
 check-scan-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/final.done)
 	scripts/scan/scan.sh ppe_top --full --stage final
 
-signoff: $(addprefix signoff-,$(LEVELS)) check-fourstate check-scan-final
+# Flat timing across the hierarchy on the sign-off runs' netlists and SPEF,
+# and the targets that the sign-off command does not measure
+.PHONY: check-flat check-targets check-selftest
+check-flat: $(addprefix signoff-,$(LEVELS))
+	scripts/flat/flat_timing.sh
+
+check-targets-%: $(BUILD)/%/stamps/final.done
+	scripts/targets/targets.sh $*
+
+check-targets: $(addprefix check-targets-,$(LEVELS))
+
+check-selftest:
+	scripts/targets/selftest.sh
+
+signoff: $(addprefix signoff-,$(LEVELS)) check-fourstate check-scan-final check-flat check-targets
 	@failed=0; for level in $(LEVELS); do \
 		verdict=$$(tail -1 $(SIGNOFF_OUT)/$$level.log); echo "$$level: $$verdict"; \
 		[ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || failed=1; \

@@ -32,6 +32,7 @@ function_job=$!
 check designs   python3 designs/generate.py --check
 check model     python3 -m pytest -q tests/model
 check fourstate scripts/fourstate/fourstate.sh rtl
+check selftest  scripts/targets/selftest.sh
 
 # Constraints of the levels that CI does not place, on quick netlists
 for level in ppe_solver ppe_top; do

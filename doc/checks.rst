@@ -1,16 +1,17 @@
 .. ===========================================================================
-.. checks.rst  Four-state reset and scan shift checks
+.. checks.rst  Project checks beside the sign-off command
 .. ===========================================================================
 
-=====================================================
-Cavansite-PPE checks: four-state reset and scan shift
-=====================================================
+=====================
+Cavansite-PPE checks
+=====================
 
-Two short simulations cover what the sign-off command does not measure. The
-four-state check shows that no control output of the estimator is unknown
-after a reset, and the scan check shifts a pattern through every scan chain
-of a placed level. Both run in Icarus Verilog, print one verdict line
-(``FOURSTATE PASS`` or ``SCAN PASS``) and exit with status 0 only on a pass.
+Two short simulations and two scripts cover what the sign-off command does
+not measure. The four-state check shows that no control output of the
+estimator is unknown after a reset, and the scan check shifts a pattern
+through every scan chain of a placed level. Both run in Icarus Verilog,
+print one verdict line (``FOURSTATE PASS`` or ``SCAN PASS``) and exit with
+status 0 only on a pass.
 Each fails with a non-zero status when it cannot run, that is when a tool,
 file or netlist is missing, Icarus cannot build the design, the run ends
 without a verdict or the run exceeds its time limit.
@@ -360,3 +361,277 @@ File                        Content                            Result
 
 A run without OpenROAD in the path, a run of a level with no database and a
 run with ``SCAN_TIMEOUT=5`` each ended in FAIL.
+
+3. Flat timing
+==============
+
+3.1 Operation
+-------------
+
+``scripts/flat/flat_timing.sh`` times the top with the netlists of all five
+partition instances in place of their timing views, so that every path that
+crosses a partition pin is timed from register to register with the
+parasitics of both levels. It reads the sign-off output folder of each level
+(``build/signoff/<level>`` unless given), which holds ``layout/final.v`` and
+``parasitics/<corner>.spef``. Each mode (``func`` and ``shift``) is timed at
+each corner (``SS`` and ``FF``) in an OpenSTA session of its own, two
+sessions at a time, with 4 threads each. A session reads the following
+inputs.
+
+==================  ==================================================================
+Input               Content
+==================  ==================================================================
+Liberty             the kit's NLDM libraries (AO, INVBUF, OA, SEQ and SIMPLE) of RVT,
+                    LVT and SLVT at the corner, and the views of ``fakeram_256x64``,
+                    ``fakeregfile_128x64`` and ``fakeram7_64x256``
+Netlists            ``final.v`` of the tile, the solver and the top, linked as
+                    ``ppe_top``
+Parasitics          the top's SPEF, each partition's SPEF under its instance path,
+                    and the joined nets of section 3.2
+Constraints         ``constraints/ppe_top_<mode>.sdc`` with clocks propagated, and
+                    the 10% derate of the partitions' SRAMs, which only the
+                    partitions' own files set
+==================  ==================================================================
+
+A session fails on each condition of the following table. Any line of a
+tool that is not one of the script's own verdicts or figures also fails the
+run, as does a session that ends early, so a SPEF that names an object the
+netlist does not hold fails through the timer's warning.
+
+==============  ==================================================================
+Check           Fails when
+==============  ==================================================================
+annotation      a driver with a load has no parasitics, or a load is outside
+                its driver's network
+setup, hold     the worst slack of the mode and corner is negative, or no path
+                is timed
+skew            a group of clock pins in the following table is empty or not
+                reached by the clock
+==============  ==================================================================
+
+Each session also prints the five worst paths of each check, the worst path
+through the pins of each partition instance, and the latest clock arrival
+(minimum, mean and maximum) at each of the groups below. The skew between
+the group means is reported with no limit, because the slack of the paths
+between the groups is what is judged. Full path reports are written to
+``setup.rpt`` and ``hold.rpt`` in the session's folder.
+
+=================  ==================================================
+Group              Clock pins
+=================  ==================================================
+``top``            the top's own flops
+``block buffers``  ``clk`` of the two ``fakeram7_64x256`` instances
+``u_tile0`` ...    the flops inside each partition instance
+=================  ==================================================
+
+3.2 Nets at partition pins
+--------------------------
+
+OpenSTA keeps a net that crosses a partition pin as two parasitic networks,
+one read from each level's SPEF, and times each driver with its own side
+only. On the placed top the net from ``place6851`` to the block bus input
+buffer of ``u_tile0`` then lost 1.42 fF of wire and the buffer's pin, so
+its load fell from 32.9 fF to 31.0 fF and the slew at the buffer was taken
+as 87 ps instead of 138 ps. ``scripts/flat/join_spef.tcl`` therefore writes
+``boundary.spef``, in which each such net is one network named after its
+driver's side, with the partition pin as an inner node. It is read after the
+levels' own files and replaces both sides. Coupling capacitance of these
+nets is grounded, as OpenSTA does by default. The script also copies each
+SPEF for the timer. A flat layout whose names hold a slash comes with ``|``
+as the divider, and the copy escapes each slash, because the linked netlist
+has real hierarchy. Units and name maps are taken from each file.
+
+3.3 Running
+-----------
+
+The check is run with ``scripts/flat/flat_timing.sh``, or with ``scripts/flat/
+flat_timing.sh TILE SOLVER TOP`` for other sign-off folders, given in that
+order. Logs, the joined SPEF and the reports are written to
+``build/checks/flat/``. The options are given in the following table.
+
+=======================  ======================================================
+Option                   Effect
+=======================  ======================================================
+``--ideal``              clocks left ideal for databases without a clock tree,
+                         and no skew measured
+``--modes LIST``         modes to time (``"func shift"``)
+``--corners LIST``       corners to time (``"SS FF"``)
+``--constraints DIR``    folder of the mode files (``constraints``)
+``--out DIR``            output folder
+=======================  ======================================================
+
+``FLAT_TIMEOUT`` sets the time limit of each step (3,600 s).
+
+3.4 Limits
+----------
+
+Port budgets follow the top's mode file, whose reference register is taken
+from the mean clock arrival over every register of the flat design, while
+the top's own sign-off takes the top's registers only. Port slack can
+therefore differ by the difference of the two means. A net at a partition
+pin with more than one driver stops the join. The check gives no limit for
+skew, and it does not time the typical corner.
+
+3.5 Results
+-----------
+
+No level has a routed database yet, so the check was run on sign-off
+folders written in ``build/checks2/placed2`` from the placed databases of
+the three levels (the top placed with 12 own chains). The netlists were
+written by ``write_verilog`` without taps and fill, and the SPEF by
+``estimate_parasitics -placement`` with the kit's layer resistance and
+capacitance, the same file for both corners. Clocks were ideal
+(``--ideal``), because no level has a clock tree yet, and the results are
+given in the following table (ps).
+
+=====  ======  ======================  ======================  ========================================
+Mode   Corner  Setup WNS, TNS          Hold WNS, TNS           Worst path
+=====  ======  ======================  ======================  ========================================
+func   SS      -386.4, -386.4          15.2, 0                 setup, ``u_tap_east_stage`` to
+                                                               ``scan_out[11]``
+shift  SS      4,129.8, 0              15.2, 0                 hold, ``tap_in_*`` to
+                                                               ``u_tap_west_stage``
+func   FF      -351.0, -351.0          -14.7, -1,254.8         hold, ``u_solver/u_lane0`` FMA result
+                                       (191 endpoints)         to ``u_matrix_bank1``
+shift  FF      4,284.6, 0              -4.6, -18.4             hold, ``column_read_enable[3]`` to
+                                       (4 endpoints)           ``u_column_bank3`` in each tile
+=====  ======  ======================  ======================  ========================================
+
+The only setup failure is the top's own chain 11, whose last flop stands in
+the east margin. Its buffer drives 125 fF of placed wire to the scan pin on
+the south edge, which arrives after 1,156 ps against 770 ps. The next worst
+setup path at ``SS`` has 6.3 ps (``scan_out[9]``), then 10.1 ps in the
+solver and 10.2 ps in the tile. The worst path through the pins of each
+partition has at least 221.1 ps of setup slack (``u_replay`` to the block
+bus of ``u_tile3``) and 58.9 ps of hold slack at ``SS``. The hold failures
+at ``FF`` lie inside the partitions, which have no hold repair before the
+clock tree. The four sessions took 6 minutes. A run with propagated clocks
+on the same folders ended in FAIL with latencies of up to 65 ns on the
+unbuffered clock nets, as expected, and showed only that the skew section
+runs at full size (17 minutes). A run with the default folders ended in
+FAIL, because no level has a sign-off output yet.
+
+4. Targets of a finished level
+==============================
+
+4.1 Operation
+-------------
+
+``scripts/targets/targets.sh`` holds a finished level's database to the
+targets that the sign-off command does not measure. It runs
+``scripts/targets/targets.tcl`` in OpenROAD on ``build/flow/<level>/final.odb``
+and takes the numbers from ``flow/<level>/targets.tcl``. The checks are
+given in the following table.
+
+================  ====================================================================  ========================
+Check             Rule                                                                  Numbers
+================  ====================================================================  ========================
+``utilization``   Standard cells with buffers, clock tree, taps and ties, without fill  ``target_utilization``
+                  or decap, over the core less the macro footprints within it (design
+                  review, finding R12).
+``slvt-share``    SLVT cells over the placed cells, which leave out taps, fill and      at most 32%
+                  decap.
+``channels``      Between two partitions, the channel to the nearest partition to the   ``target_channel``,
+                  east and to the north. Between any other macros, the channel is       ``target_keepout``
+                  closed below two keep-outs, so that no row fits, or at least 10 um
+                  wide.
+``pin-sides``     Every signal pin lies on the edge of the first rule that matches it.  ``target_pin_sides``
+``scan-chains``   Each chain is traced from ``scan_in[i]`` through SI and QN, and       ``target_chains``,
+                  through buffers and inverters, to ``scan_out[i]``. Every scan flop    ``target_chain_limit``
+                  is on exactly one chain and no flop is without scan. A chain that
+                  enters a partition pin belongs to the partition.
+``tap-latency``   Each ``tap_out`` bit is traced back through D and QN of registers,    3 registers
+                  buffers and inverters, and must reach the ``tap_in`` bit of the same
+                  name over exactly 3 registers and an even number of inversions.
+================  ====================================================================  ========================
+
+The tap latency is traced only where the level has ``tap_out`` ports, which
+is the top. A channel between macros that is neither closed nor 10 um wide
+leaves a strip of rows that the macros' pins crowd. The 10 um is the
+smallest channel that the floorplan plans between partitions. The run fails on a missing database or
+numbers file, a missing number and any line that is not a verdict, a figure
+or an OpenROAD note.
+
+4.2 Running
+-----------
+
+A level is checked with ``scripts/targets/targets.sh <level>``. ``--odb
+FILE`` takes another database, for example ``build/flow/ppe_tile/placed.odb``,
+``--rules FILE`` another numbers file, and ``--out DIR`` moves the log from
+``build/checks/targets/<level>/``. ``TARGETS_TIMEOUT`` sets the time limit
+(900 s).
+
+4.3 Limits
+----------
+
+The check measures the database and not the flow's settings, which the
+placement check holds in CI. Routing layers, placement legality, keep-outs
+of the placed cells and macro orientation are left to that check and to
+the sign-off command. The tap trace is structural, so it shows the register
+count and the bit order, and the testbench shows the latency in simulation.
+Chain lengths are traced in the database and are not compared with the
+flow's chain report.
+
+4.4 Results
+-----------
+
+No level has a final database yet, so the check was run on the placed
+databases with ``--odb build/flow/<level>/placed.odb``. The results are
+given in the following table.
+
+==============  ===========  ==========  =================================  ==========  ===============  ===========
+Level           Utilization  SLVT share  Channels (um)                      Pins        Chains           Tap
+==============  ===========  ==========  =================================  ==========  ===============  ===========
+``ppe_tile``    43.5%        25.7%       2.02 (stacked banks), 45.39 to     434         16 of 324        no port
+                                         107.55
+``ppe_solver``  43.3%        18.9%       60.27, 60.33                       238         12 of 234 and    no port
+                                                                                        235
+``ppe_top``     6.2%         18.5%       partitions 10.97 to 11.02, block   675         12 of 283 and    178 bits,
+                                         buffers 13.98, others 26.30 and                284              3 registers
+                                         136.14
+==============  ===========  ==========  =================================  ==========  ===============  ===========
+
+Every level passed. The utilization of the placed databases has no clock
+tree and no hold buffers yet, so it lies below the routed figure. A run of
+``ppe_top`` on its default database ended in FAIL, because no
+``final.odb`` exists yet.
+
+5. Cases
+========
+
+Both scripts are run on small cases of their own by
+``scripts/targets/selftest.sh``, which takes about a minute and writes to
+``build/checks/selftest/``. A base case of each check must pass, and each
+other case is the base with one edit, a sed script in
+``tests/cases/checks/<check>/`` whose header names the edited file and the
+line that the check must print. The flat base has a top with one flop at
+each end of a chain through the four tile instances and the solver, each
+partition holding an input buffer and a flop, and a block buffer on the
+clock. Its tile SPEF uses plain names, the solver's a name map in pF and
+ohm, and the top's the ``|`` divider with a slash in a name. The targets
+base is a 100 um by 40 um level in DEF with five scan flops on two chains,
+three of them forwarding ``tap_in_first``, two register files 2 um apart and
+two partition blocks 11 um apart. The results are given in the following
+table.
+
+=========  =======================  ==========================================  ==========================================
+Check      Case                     Edit                                        Result
+=========  =======================  ==========================================  ==========================================
+flat       ``base``                                                             PASS, setup 329.8 ps, hold 9.2 ps
+flat       ``setup``                40 ps clock                                 FAIL, setup WNS -630.1 ps
+flat       ``hold``                 400 ps hold uncertainty                     FAIL, hold WNS -382.8 ps
+flat       ``annotation``           top's input net left out of the SPEF        FAIL, annotation, ``data_in``
+flat       ``spef_names``           tile SPEF names an unknown instance         FAIL, unparsed line (Warning 1648)
+flat       ``spef_syntax``          unknown line in a partition port net        FAIL, join-spef, unparsed line
+flat       ``parasitics_missing``   solver SPEF removed                         FAIL, no parasitics
+targets    ``base``                                                             PASS
+targets    ``utilization``          rows over 3 um by 1 um                      FAIL, utilization 56.2%
+targets    ``slvt_share``           two more flops on SLVT                      FAIL, slvt-share 42.9%
+targets    ``macro_channel``        register files 5 um apart                   FAIL, channels
+targets    ``partition_channel``    partitions 15 um apart                      FAIL, channels
+targets    ``pin_side``             ``tap_out_first`` on the north edge         FAIL, pin-sides
+targets    ``chain_length``         fourth flop on a chain held to three        FAIL, scan-chains, chain 1 holds 4 flops
+targets    ``tap_latency``          tap output taken after the second register  FAIL, tap-latency, 2 registers
+targets    ``rules_missing``        ``target_chain_limit`` removed              FAIL, input
+targets    ``database_missing``     DEF removed                                 FAIL, no database
+=========  =======================  ==========================================  ==========================================

@@ -1,0 +1,3 @@
+# file: ppe_solver/parasitics/SS.spef
+# remove
+# expect: no parasitics

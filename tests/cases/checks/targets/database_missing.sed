@@ -1,0 +1,3 @@
+# file: level.def
+# remove
+# expect: no database
