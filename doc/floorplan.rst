@@ -120,17 +120,17 @@ Every pin is on M5 on the south edge, in the order of the top's buses.
 The positions are given in the following table as fractions of the tile
 width, west to east.
 
-=========================================  ============
-Pins                                       Span
-=========================================  ============
+==========================================  ============
+Pins                                        Span
+==========================================  ============
 ``blk_valid``, ``blk_index``, ``blk_data``  0.02 to 0.38
-``seq_*``                                  0.39 to 0.42
-``col_in_valid``, ``col_in_data``          0.43 to 0.56
-``clk``, ``rst_n``, ``scan_en``            0.57 to 0.58
-``col_out_valid``, ``col_out_data``        0.59 to 0.72
-``reg_*``                                  0.73 to 0.89
-``scan_in``, ``scan_out``                  0.90 to 0.97
-=========================================  ============
+``seq_*``                                   0.39 to 0.42
+``col_in_valid``, ``col_in_data``           0.43 to 0.56
+``clk``, ``rst_n``, ``scan_en``             0.57 to 0.58
+``col_out_valid``, ``col_out_data``         0.59 to 0.72
+``reg_*``                                   0.73 to 0.89
+``scan_in``, ``scan_out``                   0.90 to 0.97
+==========================================  ============
 
 4. Solver
 =========
@@ -199,6 +199,20 @@ the M5 straps run on across every SRAM and a macro grid adds the M4 to M5
 vias. At the top the M5 straps cross each block buffer and reach M8 by via
 stacks, and the M8 straps reach the partitions' M5 supply pins by via
 stacks.
+
+The static drop budget of 3% of the supply is split into 0.5% inside each
+partition and 2.5% at the top. The top is fed at points that model the
+DSP's bumps, a 16 um pad every 50 um for each rail, each pad given as four
+feed points along the M9 strap under it. The SRAMs' power for the drop
+analysis is given in the following table.
+
+======================  ==========
+SRAM                    Power (mW)
+======================  ==========
+``fakeram_256x64``      1.5
+``fakeram7_64x256``     2.5
+``fakeregfile_128x64``  1.0
+======================  ==========
 
 7. Scan
 =======

@@ -25,25 +25,25 @@ The engine's report (``build/flow/ppe_tile/synth_cells.txt``) reads:
 The cells per unit are given in the following table, with the largest
 sub-units of the FFT datapath.
 
-=====================================  ======  =====
-Unit                                   Cells   Share
-=====================================  ======  =====
-``u_fft_datapath``                     42,614  61.0%
-  ``u_half`` (complex multiplier)      7,868
-  ``u_unit_x`` (complex multiplier)    7,868
-  ``u_unit_y`` (complex multiplier)    7,868
-  ``u_butterfly``                      6,163
-  own logic                            5,934
-  ``u_dispersion``                     1,734
+========================================  =========  =====
+Unit                                      Cells      Share
+========================================  =========  =====
+``u_fft_datapath``                        42,614     61.0%
+  ``u_half`` (complex multiplier)         7,868
+  ``u_unit_x`` (complex multiplier)       7,868
+  ``u_unit_y`` (complex multiplier)       7,868
+  ``u_butterfly``                         6,163
+  own logic                               5,934
+  ``u_dispersion``                        1,734
   ``u_half_twiddle``, ``u_unit_twiddle``  3,379
-  ``u_column_packer``                  1,434
-``u_row_update``                       5,406   7.7%
-tile own logic                         4,345   6.2%
-``g_lane[0..3].u_mac_lane``            4 x 3,084  17.7%
-``u_error_lane``                       2,797   4.0%
-``u_fft_sequencer``                    1,365   2.0%
-others                                 1,013   1.4%
-=====================================  ======  =====
+  ``u_column_packer``                     1,434
+``u_row_update``                          5,406      7.7%
+tile own logic                            4,345      6.2%
+``g_lane[0..3].u_mac_lane``               4 x 3,084  17.7%
+``u_error_lane``                          2,797      4.0%
+``u_fft_sequencer``                       1,365      2.0%
+others                                    1,013      1.4%
+========================================  =========  =====
 
 The three complex multipliers (eight 16 x 9 bit products each, on both
 bytes of a 17-bit twiddle) take a third of the tile. A trial with Yosys's

@@ -11,18 +11,18 @@ ppe_solver-place-2, in the die of 628.020 x 250.560 um. The top's own
 netlist has 11,644 cells (106% of the 11,000 planned) and 3,407 flops. Its
 units are given in the following table.
 
-======================  =====  =====  =====
-Unit                    Cells  Share  Flops
-======================  =====  =====  =====
-``u_ring_stop``         6,944  59.6%  2,075
-``u_sequencer``         1,201  10.3%  244
-``u_replay``            1,139  9.8%   207
-``u_capture``           637    5.5%   225
-``u_tap_*_stage``       3 x 356  9.2%  3 x 178
-``u_registers``         334    2.9%   23
-``u_hub``               196    1.7%   65
-``u_reset_control``     82     0.7%   34
-======================  =====  =====  =====
+===================  =======  =====  =======
+Unit                 Cells    Share  Flops
+===================  =======  =====  =======
+``u_ring_stop``      6,944    59.6%  2,075
+``u_sequencer``      1,201    10.3%  244
+``u_replay``         1,139    9.8%   207
+``u_capture``        637      5.5%   225
+``u_tap_*_stage``    3 x 356  9.2%   3 x 178
+``u_registers``      334      2.9%   23
+``u_hub``            196      1.7%   65
+``u_reset_control``  82       0.7%   34
+===================  =======  =====  =======
 
 The run failed twice before it placed, and each failure changed the
 top's settings.

@@ -98,6 +98,6 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 [power]
 workload = "test=workload"
-# SRAM power for the drop analysis, per the specification's power section
+# SRAM power for the drop analysis, per the floorplan document, section 6
 macro_mw.fakeram_256x64     = 1.5
 macro_mw.fakeregfile_128x64 = 1.0

@@ -116,7 +116,7 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 # outline and an M9 strap under every bump column of its rail.
 [power]
 workload = "test=workload"
-# SRAM power for the drop analysis, per the specification's power section
+# SRAM power for the drop analysis, per the floorplan document, section 6
 macro_mw.fakeram7_64x256 = 2.5
 sources.VDD = [
     ["M9", 50.000, 16.500], ["M9", 50.000, 20.500], ["M9", 50.000, 24.500], ["M9", 50.000, 28.500],
