@@ -8,3 +8,4 @@ ppe_top-place-1,ppe_top,093c3c80,global placement (failed in legalization),,,,,n
 ppe_top-place-2,ppe_top,093c3c80,placement,0.0,0.0,15.1,1272,not routed,2664.5,6.4,ppe_top-place-2.rst
 ppe_solver-place-3,ppe_solver,998138ea,placement,0.0,0.0,11.3,0,not routed,3490.0,43.3,ppe_solver-place-3.rst
 ppe_top-place-3,ppe_top,de21fb4,placement,-386.4,-10416.5,15.2,730,not routed,2598.7,6.2,ppe_top-place-3.rst
+ppe_top-place-4,ppe_top,47c9cc5c,placement,0.0,0.0,1.9,95,not routed,2576.7,6.2,ppe_top-place-4.rst
