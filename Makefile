@@ -11,6 +11,10 @@ LEVELS     := ppe_tile ppe_solver ppe_top
 PARTITIONS := ppe_tile ppe_solver
 CORNERS    := WC TC BC
 
+# Detailed routing stops after this many passes, so that a marker that no
+# pass can clear does not hold the run for hours. What is left is reported.
+ROUTE_ITERATIONS := 30
+
 # ---------------------------------------------------------------------------
 # Design inputs
 # ---------------------------------------------------------------------------
@@ -76,7 +80,7 @@ REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key
-ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key
+ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/route.key flow/lib/final.tcl
 
 # The top reads its partitions as macros, through the views of their
@@ -110,7 +114,7 @@ $(BUILD)/$(1)/stamps/grt.key: FORCE $(BUILD)/$(1)/stamps/cts.key
 	$$(call write_key,$$@,$$(abspath $$(call GRT_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
-	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),)
+	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),$(ROUTE_ITERATIONS))
 
 $(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/route.key
 	$$(call write_key,$$@,$$(abspath $$(call FINAL_INPUTS,$(1))),)
@@ -133,7 +137,9 @@ $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/stamps/grt.done
 	rm -f $(call result,$(1))/5_2_* $(call result,$(1))/5_3_* $(call result,$(1))/5_route* \
 		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
-	$(call orfs_late,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_late,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/lib/route_prep.tcl \
+		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
 	cp $(call result,$(1))/5_route.sdc $(BUILD)/$(1)/routed.sdc
 	touch $$@
