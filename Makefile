@@ -81,7 +81,10 @@ CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tc
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
-FINAL_INPUTS = $(BUILD)/$(1)/stamps/route.key flow/lib/final.tcl
+FINAL_INPUTS = $(BUILD)/$(1)/stamps/route.key flow/lib/final.tcl $(FINAL_GDS_$(1))
+
+# The top's GDS holds the partitions' own.
+FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
 
 # The top reads its partitions as macros, through the views of their
 # placed databases.
@@ -147,7 +150,7 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/st
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/route.done
 	rm -f $(call result,$(1))/6_*
 	$(call orfs_late,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call orfs_late,$(1)) do-gds
+	$(call orfs_late,$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
 	cp $(call result,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
 	cp $(call result,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
 	cp $(call result,$(1))/6_final.v $(BUILD)/$(1)/final.v
