@@ -81,7 +81,8 @@ CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tc
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
-FINAL_INPUTS = $(BUILD)/$(1)/stamps/route.key flow/lib/final.tcl $(FINAL_GDS_$(1))
+ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl
+FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 
 # The top's GDS holds the partitions' own.
 FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
@@ -119,7 +120,10 @@ $(BUILD)/$(1)/stamps/grt.key: FORCE $(BUILD)/$(1)/stamps/cts.key
 $(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
 	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),$(ROUTE_ITERATIONS))
 
-$(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/route.key
+$(BUILD)/$(1)/stamps/eco.key: FORCE $(BUILD)/$(1)/stamps/route.key
+	$$(call write_key,$$@,$$(abspath $$(call ECO_INPUTS,$(1))),$(ROUTE_ITERATIONS))
+
+$(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/eco.key
 	$$(call write_key,$$@,$$(abspath $$(call FINAL_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps/place.done
@@ -139,7 +143,7 @@ $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps
 
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/stamps/grt.done
 	rm -f $(call result,$(1))/5_2_* $(call result,$(1))/5_3_* $(call result,$(1))/5_route* \
-		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
+		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/eco.done $(BUILD)/$(1)/stamps/final.done
 	$(call orfs_late,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/lib/route_prep.tcl \
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -147,7 +151,18 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/st
 	cp $(call result,$(1))/5_route.sdc $(BUILD)/$(1)/routed.sdc
 	touch $$@
 
-$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/route.done
+# Timing repair on the routed database, which it leaves unchanged where
+# both corners meet timing
+$(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps/route.done
+	rm -f $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
+	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
+	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
+	$(call orfs_late,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
+	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
+	touch $$@
+
+$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/eco.done
 	rm -f $(call result,$(1))/6_*
 	$(call orfs_late,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call orfs_late,$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
@@ -192,7 +207,7 @@ $(BUILD)/$(1)/place_summary.txt: $(BUILD)/$(1)/stamps/report.key $(BUILD)/$(1)/s
 		RUN_LOG_NAME_STEM=3_report ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
 		REPORT_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
 .PHONY: check-place-$(1) image-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth_cells.txt
 floorplan-$(1): $(BUILD)/$(1)/stamps/floorplan.done
@@ -200,6 +215,7 @@ place-$(1): $(BUILD)/$(1)/synth_cells.txt $(BUILD)/$(1)/place_summary.txt
 cts-$(1): $(BUILD)/$(1)/stamps/cts.done
 grt-$(1): $(BUILD)/$(1)/stamps/grt.done
 route-$(1): $(BUILD)/$(1)/stamps/route.done
+eco-$(1): $(BUILD)/$(1)/stamps/eco.done
 final-$(1): $(BUILD)/$(1)/stamps/final.done
 
 check-place-$(1): $(BUILD)/$(1)/stamps/place.done
