@@ -9,3 +9,5 @@ ppe_top-place-2,ppe_top,093c3c80,placement,0.0,0.0,15.1,1272,not routed,2664.5,6
 ppe_solver-place-3,ppe_solver,998138ea,placement,0.0,0.0,11.3,0,not routed,3490.0,43.3,ppe_solver-place-3.rst
 ppe_top-place-3,ppe_top,de21fb4,placement,-386.4,-10416.5,15.2,730,not routed,2598.7,6.2,ppe_top-place-3.rst
 ppe_top-place-4,ppe_top,47c9cc5c,placement,0.0,0.0,1.9,95,not routed,2576.7,6.2,ppe_top-place-4.rst
+ppe_tile-route-1,ppe_tile,8c1efa78,detailed route (stopped at 31 markers),-7.2,-31.8,15.0,0,31,,,ppe_tile-route-1.rst
+ppe_solver-route-1,ppe_solver,8f70e6a4,detailed route (stopped at 20 markers),-0.3,-0.3,15.0,0,20,,,ppe_tile-route-1.rst
