@@ -10,11 +10,11 @@ profile returns as a packet on the management ring. The top level
 `ppe_top` holds four hardened step tiles (`ppe_tile`), one hardened solver
 (`ppe_solver`) and 33 SRAMs. The design is not signed off.
 
-![Placed step tile, run ppe_tile-place-2](runs/ppe_tile-place-2.png)
+![Placed top level, run ppe_top-place-4](runs/ppe_top-place-4.png)
 
 ## Targets and results
 
-The figures below come from commit `3a6bbe9` and the runs named. Figures
+The figures below come from commit `a363b4b` and the runs named. Figures
 that rest on the SRAMs' typical-only views are estimates. Placement
 figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 30 ps setup uncertainty.
@@ -23,49 +23,61 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 |---|---|---|---|
 | Tile block, FFT passes and accumulation | at most 40,000 cycles | 34,723 cycles | bench `workload` (`FIGURE tile_block_cycles`) |
 | Solve, gather to last profile word | at most 30,000 cycles | 23,563 cycles | bench `workload` (`FIGURE solve_cycles`) |
-| Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run | bench, all runs |
+| Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench |
 | Tile cells | 22,000 (estimate) | 69,878 synthesized (3.2 times) | ppe_tile-synth-1 |
-| Solver cells | 19,000 (estimate) | 28,391 synthesized (1.5 times) | ppe_solver-place-1 |
-| Top own cells | 11,000 (estimate) | about 8,100 (Yosys, partitions as black boxes) | RTL count, not a flow run |
+| Solver cells | 19,000 (estimate) | 27,572 synthesized (1.45 times) | ppe_solver-place-3 |
+| Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 |
-| Solver placed setup | WNS no worse than -50 ps | +10.2 ps on the solver RTL before the table change; -98.9 ps on the current RTL, in lane 1's FMA first stage (open) | ppe_solver-place-1, ppe_solver-place-2 |
-| Top placed setup | WNS no worse than -50 ps | worst slack +10.8 ps against the partitions' placed views (estimate); trial global route overflows on 1,272 resources | ppe_top-place-2 |
-| Top scan chains | at most 350 flops | 8 chains of 425 to 426 (open: 3,407 own flops need at least 10 chains, and the interface fixes 8) | ppe_top-place-2 |
+| Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 |
+| Top placed setup | WNS no worse than -50 ps | worst slack +37.5 ps against the partitions' placed views (estimate); trial global route overflow 95 | ppe_top-place-4 |
 | Tile utilization | about 50% with the base netlist | 43.5% at placement | ppe_tile-place-2 |
-| Solver utilization | 52% | 44.8% at placement | ppe_solver-place-1 |
-| SLVT share | at most 32% of cells | tile 25.7%, solver 18.5% | ppe_tile-place-2, ppe_solver-place-1 |
-| Scan chains | at most 350 flops (400 limit) | tile 16 chains of 324, solver 12 of at most 235 | ppe_tile-place-2, ppe_solver-place-1; the scan shift check flushed the solver and the tile's earlier placement |
-| Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 27 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` |
+| Solver utilization | 52% | 43.3% at placement | ppe_solver-place-3 |
+| SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` |
+| Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level at commit `226e72c` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` |
 
 The tile and solver outlines were derived again from their first
 synthesis, because both are well above the estimates, and the die grew to
 628 x 251 um (floorplan document). LANES 4 is the only value that meets the
 cycle budget with the fixed lane schedule.
 
+## RTL freeze
+
+The RTL is frozen at commit `f8131a1`. From then on an RTL change needs a
+reason from a report, a review or a failing test. The measured outlines
+and the utilization they give at placement are given below.
+
+| Level | Outline (um) | Utilization at placement | Run |
+|---|---|---|---|
+| `ppe_tile` | 143.208 x 175.230 | 43.5% | ppe_tile-place-2 |
+| `ppe_solver` | 164.592 x 62.100 | 43.3% | ppe_solver-place-3 |
+| `ppe_top` (die) | 628.020 x 250.560 | 6.2% of the free core by the top's own cells | ppe_top-place-4 |
+
 ## Status
 
 Closed: the specification, the interface specification and the review
 table (doc/), the bit-accurate reference model with its tests, the RTL of
 all three levels, the self-checking top-level testbench (nine runs, all
-bit-exact against the model, 17.8 s), the four-state reset check and the
-scan shift simulation of the placed partitions.
+bit-exact against the model), placement of every level within the timing
+target, the four-state reset check, the scan shift simulation of every
+level and across the hierarchy, the flat timing and targets scripts
+(seen to fail on bad inputs, not yet run on routed levels), the flow
+stages from the clock tree to GDS and hand-off views, and line and branch
+coverage above 90% at every level by the sign-off command's own check.
 
 Open:
 
-- The solver's current RTL misses placed setup by 98.9 ps in the first FMA
-  stage of lane 1 (run ppe_solver-place-2); the operand test and gating
-  belong one stage earlier.
-- `ppe_top` is placed (ppe_top-place-2) but its trial global route
-  overflows over the solver, where the ring wires climbed; the ring pins
-  have since moved east of the solver, and that run has not been made.
-- The top's own 3,407 flops need at least 10 chains of 350, but the
-  interface specification gives the top 8 scan ports, so its chains hold
-  425 flops. The port map must grow before the chains can meet the limit.
-- No level has been routed, so no whole sign-off run exists. Every check
-  that needs a routed database stands in `signoff/pending`.
-- Coverage, gate-level simulation, equivalence and flat timing have not
-  been run through the sign-off command.
+- Routing: the first detailed routes of the partitions stalled on signal
+  pins that overlap supply straps at the die edge (ppe_tile-route-1); the
+  straps are now cut back to the core before detailed routing, and the
+  second routes are running. The top is routed after its partitions.
+- No level has a whole sign-off run yet. Every check that needs a routed
+  database stands in `signoff/pending`.
+- The tile's synthesized netlist has 66,779 cells without buffers and ties,
+  779 over the sign-off ceiling of 66,000 (1.5 times the 44,000 planned).
+  The solver's 27,572 pass.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
 
@@ -75,7 +87,7 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. It also needs
 OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Icarus Verilog, GNU make and Python 3
-with numpy and pytest (`.ci/run` installs pytest when it is missing).
+with numpy and pytest (`.ci/run` installs them from apt when missing).
 
 ## Use
 
@@ -86,10 +98,15 @@ with numpy and pytest (`.ci/run` installs pytest when it is missing).
 | `python3 -m pytest tests/model` | the reference model's tests |
 | `python3 model/gen_cases.py`, `python3 tests/gen_solver_cases.py`, `python3 tests/gen_top_cases.py` | regenerate the test vectors |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `ppe_tile`, `ppe_solver` or `ppe_top` |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree, global and detailed routing, the ECO on the routed database, fill and GDS |
+| `make handoff-LEVEL` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make check-place-LEVEL` | the placed design against the floorplan and scan targets |
-| `make check-fourstate`, `make check-scan-LEVEL` | the four-state reset check and the scan shift simulation |
+| `make check-fourstate`, `make check-scan-LEVEL`, `make check-scan-full` | the four-state reset check and the scan shift simulation, per level and across the hierarchy |
+| `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
+| `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 23 minutes on 15 cores from a clean clone, most of it in the tile's
-synthesis and global placement. The build folder `build/` can be a link to
+`make ci` took 21 minutes on 15 cores from a clean clone with an empty
+home folder (13 checks), most of it in the tile's synthesis and global
+placement. The build folder `build/` can be a link to
 a cache folder; every result is rebuilt from committed files.
