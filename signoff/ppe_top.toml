@@ -85,15 +85,15 @@ model = ["sim/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "ppe_tile"
-lef  = "$flow/ppe_tile/views/ppe_tile.lef"
-gds  = "$flow/ppe_tile/final.gds"
-lib  = { slow = "$flow/ppe_tile/views/ppe_tile_WC.lib", typical = "$flow/ppe_tile/views/ppe_tile_TC.lib", fast = "$flow/ppe_tile/views/ppe_tile_BC.lib" }
+lef  = "$flow/ppe_tile/handoff/ppe_tile.lef"
+gds  = "$flow/ppe_tile/handoff/ppe_tile.gds"
+lib  = { slow = "$flow/ppe_tile/handoff/ppe_tile_WC.lib", typical = "$flow/ppe_tile/handoff/ppe_tile_TC.lib", fast = "$flow/ppe_tile/handoff/ppe_tile_BC.lib" }
 
 [[macro]]
 name = "ppe_solver"
-lef  = "$flow/ppe_solver/views/ppe_solver.lef"
-gds  = "$flow/ppe_solver/final.gds"
-lib  = { slow = "$flow/ppe_solver/views/ppe_solver_WC.lib", typical = "$flow/ppe_solver/views/ppe_solver_TC.lib", fast = "$flow/ppe_solver/views/ppe_solver_BC.lib" }
+lef  = "$flow/ppe_solver/handoff/ppe_solver.lef"
+gds  = "$flow/ppe_solver/handoff/ppe_solver.gds"
+lib  = { slow = "$flow/ppe_solver/handoff/ppe_solver_WC.lib", typical = "$flow/ppe_solver/handoff/ppe_solver_TC.lib", fast = "$flow/ppe_solver/handoff/ppe_solver_BC.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan
