@@ -87,14 +87,11 @@ FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 # The top's GDS holds the partitions' own.
 FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
 
-# The top reads its partitions as macros, through the views of their
-# placed databases.
-VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/abstract.done)
-VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
-
-# The top's tree and routing time the partitions by their hand-off views.
-CTS_VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
-CTS_VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(BUILD)/$(p)/handoff/$(p)_$(c).lib))
+# The top reads its partitions as macros, through their hand-off views, so
+# its layout is made with the LEF that it is signed off with.
+VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
+VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).lef \
+	$(foreach c,$(CORNERS),$(BUILD)/$(p)/handoff/$(p)_$(c).lib))
 
 
 # ---------------------------------------------------------------------------
@@ -111,8 +108,8 @@ $(BUILD)/$(1)/stamps/floorplan.key: FORCE $(BUILD)/$(1)/stamps/synth.key
 $(BUILD)/$(1)/stamps/place.key: FORCE $(BUILD)/$(1)/stamps/floorplan.key
 	$$(call write_key,$$@,$$(abspath $$(call PLACE_INPUTS,$(1))),)
 
-$(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key $$(CTS_VIEWS_$(1))
-	$$(call write_key,$$@,$$(abspath $$(call CTS_INPUTS,$(1)) $$(CTS_VIEW_FILES_$(1))),)
+$(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key
+	$$(call write_key,$$@,$$(abspath $$(call CTS_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/grt.key: FORCE $(BUILD)/$(1)/stamps/cts.key
 	$$(call write_key,$$@,$$(abspath $$(call GRT_INPUTS,$(1))),)
@@ -234,29 +231,6 @@ clean-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-
-# ---------------------------------------------------------------------------
-# Partition views for the top
-# ---------------------------------------------------------------------------
-# Each corner is written in a session of its own, because a session with
-# several corners loaded gives every view the slow clock-to-output.
-define abstract_rules
-$(BUILD)/$(1)/stamps/views.key: FORCE $(BUILD)/$(1)/stamps/place.key
-	$$(call write_key,$$@,$$(abspath $(BUILD)/$(1)/stamps/place.key flow/lib/abstract.tcl),$(CORNERS))
-
-$(BUILD)/$(1)/stamps/abstract.done: $(BUILD)/$(1)/stamps/views.key $(BUILD)/$(1)/stamps/place.done
-	mkdir -p $(BUILD)/$(1)/views
-	$(foreach corner,$(CORNERS),$(call orfs,$(1)) run CORNER=$(corner) \
-		RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=4_views_$(corner) \
-		ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
-		VIEW_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)/views &&) true
-	touch $$@
-
-.PHONY: views-$(1)
-views-$(1): $(BUILD)/$(1)/stamps/abstract.done
-endef
-
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 # ---------------------------------------------------------------------------
 # Hand-off views

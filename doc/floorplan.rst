@@ -155,8 +155,9 @@ Pins                                       Span
 5. Top level
 ============
 
-The partitions are placed from their abstracts (LEF, and Liberty for each
-corner written in a session of its own) in R0. The block buffers face each
+The partitions are placed from their hand-off views in R0: the LEF of the
+finished partition and its Liberty for each corner, written in a session
+of its own on the extracted SPEF. The block buffers face each
 other across 14 um of capture and replay logic (MY and R0). The three tap
 forwarding stages are held by fences over the height of the tile row:
 ``u_tap_west_stage`` in the west margin, ``u_tap_middle_stage`` in the

@@ -3,24 +3,19 @@
 # ===========================================================================
 
 # Runs once per corner in its own session, with CORNER set, so the engine's
-# library list holds that corner only. A routed database comes with its
-# extracted SPEF (VIEW_SPEF); a placed one is timed on placement estimates.
+# library list holds that corner only. The finished database is timed on its
+# extracted SPEF (VIEW_SPEF) with the built tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
 
 # The level's own SDC is read without the clock port's driving cell, which
 # write_timing_model would add into every arc, and without source latency.
-set routed [expr { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" }]
 set ::skip_clock_driver 1
-set ::clock_tree_built $routed
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { $routed } {
-  read_spef $::env(VIEW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)
