@@ -333,8 +333,13 @@ of the specification at 84 chains                                        map as 
 
 The full run shows that each top-level chain is exactly as long as the
 partition chain behind it, so no flop sits on a scan path at the top
-(design review, finding R10). The check of the top is to be repeated once
-the top is placed with 88 chains, with both commands of the top.
+(design review, finding R10).
+
+After the top was placed again with 88 chains (ppe_top-place-4),
+``scripts/scan/scan.sh ppe_top`` passed: the map agrees with section 7 of
+the interface specification, the twelve own chains hold 283 and 284
+flops, every pattern returns with no error, all 3,407 top flops are on the
+chains and 3,426 SE pins follow ``scan_en``.
 
 The failing cases are kept in ``tests/cases/scan``. The flat netlists hold
 five scan flops on one chain and three on a second chain behind a clock
