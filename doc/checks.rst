@@ -339,7 +339,10 @@ After the top was placed again with 88 chains (ppe_top-place-4),
 ``scripts/scan/scan.sh ppe_top`` passed: the map agrees with section 7 of
 the interface specification, the twelve own chains hold 283 and 284
 flops, every pattern returns with no error, all 3,407 top flops are on the
-chains and 3,426 SE pins follow ``scan_en``.
+chains and 3,426 SE pins follow ``scan_en``. ``scripts/scan/scan.sh ppe_top
+--full`` on the same databases passed too: all 88 chains flush across the
+hierarchy, with every flop of the top and of the five partition instances
+on a chain.
 
 The failing cases are kept in ``tests/cases/scan``. The flat netlists hold
 five scan flops on one chain and three on a second chain behind a clock
