@@ -154,8 +154,10 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps
 	rm -f $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
 	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
 	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
+	$(call orfs_late,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_time \
+		ECO_STEP=time
 	$(call orfs_late,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
+		ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	touch $$@
 
@@ -205,7 +207,7 @@ $(BUILD)/$(1)/place_summary.txt: $(BUILD)/$(1)/stamps/report.key $(BUILD)/$(1)/s
 		REPORT_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
-.PHONY: check-place-$(1) image-$(1) clean-$(1)
+.PHONY: check-place-$(1) image-$(1) image-final-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth_cells.txt
 floorplan-$(1): $(BUILD)/$(1)/stamps/floorplan.done
 place-$(1): $(BUILD)/$(1)/synth_cells.txt $(BUILD)/$(1)/place_summary.txt
@@ -225,6 +227,11 @@ image-$(1): $(BUILD)/$(1)/stamps/place.done
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/image.tcl \
 		RUN_LOG_NAME_STEM=3_image ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
 		IMAGE_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.png
+
+image-final-$(1): $(BUILD)/$(1)/stamps/final.done
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/image.tcl \
+		RUN_LOG_NAME_STEM=6_image ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/final.odb \
+		IMAGE_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/final.png
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)

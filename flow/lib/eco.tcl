@@ -2,25 +2,26 @@
 # eco.tcl  Timing repair on the routed database
 # ===========================================================================
 
-# Runs in the engine's session with both corners loaded. Reads the routed
-# database, times it on extracted parasitics at each corner, and repairs
-# setup and hold where either misses. Only new and resized cells move, and
-# only their nets are routed again. A clean database is written unchanged.
+# Runs twice in the engine's session with both corners loaded. The first run
+# (ECO_STEP time) extracts the routed database and times it at each corner.
+# Extraction drops the router's patches from the database in memory, so the
+# second run (ECO_STEP repair) reads the database afresh with that SPEF and
+# repairs setup and hold where either misses. A clean database is written
+# unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_eco.spef
+set verdict $::env(RESULTS_DIR)/5_eco.slack
 
 # ---------------------------------------------------------------------------
 # Extracted parasitics
 # ---------------------------------------------------------------------------
 # One extraction corner, read for each timing corner, since a single read
 # leaves the fast corner on the slow corner's annotation.
-proc eco_extract { } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
+proc eco_read_spef { spef } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -31,51 +32,56 @@ proc eco_slack { } {
   return [expr { min([worst_slack -max], [worst_slack -min]) }]
 }
 
-eco_extract
-set before [eco_slack]
-utl::info FLW 991 "eco: worst slack before repair [format %.1f $before] ps"
+if { $::env(ECO_STEP) eq "time" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  eco_read_spef $spef
+  set before [eco_slack]
+  utl::info FLW 991 "eco: worst slack before repair [format %.1f $before] ps"
+  set channel [open $verdict w]
+  puts $channel $before
+  close $channel
+  exit
+}
 
-if { $before < 0 } {
-  # Cells in place are locked, so the legalizer moves only what repair adds
-  # or resizes.
-  set block [ord::get_db_block]
+set channel [open $verdict r]
+set before [string trim [read $channel]]
+close $channel
+eco_read_spef $spef
+
+# Setup is repaired by swapping cells for faster ones of the same footprint
+# only, so no cell moves and no wire changes. The routed database keeps no
+# global routes, and any move that rebuilds a net stops on them (RSZ-0074).
+set block [ord::get_db_block]
+# The global router follows every swap once it is started, and the swap
+# crashes it otherwise.
+if { [worst_slack -max] < 0 } {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+  global_route -end_incremental
+}
+
+# Hold buffers are new cells: they are legalized with every placed cell
+# locked, and only their nets are routed again.
+if { [worst_slack -min] < 0 } {
   remove_fillers
-  set locked {}
+  set placed {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend placed [$inst getName]
     }
   }
-  set masters [dict create]
-  foreach inst $locked {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
   global_route -start_incremental
-  repair_timing_helper -setup -hold
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
-  foreach inst $locked {
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  # Nets on a new or resized cell lose their wires and are routed again.
   set touched 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -86,17 +92,16 @@ if { $before < 0 } {
       }
     }
   }
-  utl::info FLW 992 "eco: $touched nets to route again"
+  check_placement -verbose
+  utl::info FLW 992 "eco: $touched nets of hold buffers to route again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   filler_placement $::env(FILL_CELLS)
   global_connect
-
-  eco_extract
-  set after [eco_slack]
-  utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps"
 }
+set after [eco_slack]
+utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, on the routed parasitics"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
