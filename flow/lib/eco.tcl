@@ -45,21 +45,19 @@ if { $::env(ECO_STEP) eq "time" } {
   exit
 }
 
-set channel [open $verdict r]
-set before [string trim [read $channel]]
-close $channel
 eco_read_spef $spef
 
-# Setup is repaired by swapping cells for faster ones of the same footprint
-# only, so no cell moves and no wire changes. The routed database keeps no
-# global routes, and any move that rebuilds a net stops on them (RSZ-0074).
+# Setup is repaired by threshold-voltage swaps only, which keep every cell's
+# outline and pins, so no cell moves and no wire changes. The routed
+# database keeps no global routes, so any move that rebuilds a net stops on
+# them (RSZ-0074), and a larger drive strength overlapped its neighbours.
 set block [ord::get_db_block]
 # The global router follows every swap once it is started, and the swap
 # crashes it otherwise.
 if { [worst_slack -max] < 0 } {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -skip_buffering \
+    -repair_tns $::env(TNS_END_PERCENT) -sequence vt_swap -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
   global_route -end_incremental
 }
