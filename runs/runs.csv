@@ -12,3 +12,4 @@ ppe_top-place-4,ppe_top,47c9cc5c,placement,0.0,0.0,1.9,95,not routed,2576.7,6.2,
 ppe_tile-route-1,ppe_tile,8c1efa78,detailed route (stopped at 31 markers),-7.2,-31.8,15.0,0,31,,,ppe_tile-route-1.rst
 ppe_solver-route-1,ppe_solver,8f70e6a4,detailed route (stopped at 20 markers),-0.3,-0.3,15.0,0,20,,,ppe_tile-route-1.rst
 ppe_solver-route-2,ppe_solver,a77b7aee,GDS and sign-off,4.1,0.0,3.8,0,0,3705.6,55.7,ppe_solver-route-2.rst
+ppe_tile-route-2,ppe_tile,e9da4d98,GDS and sign-off (ECO broke placement),0.0,0.0,-4.6,0,5 shorts 53 opens,9563.9,47.0,ppe_tile-route-2.rst

@@ -10,11 +10,11 @@ profile returns as a packet on the management ring. The top level
 `ppe_top` holds four hardened step tiles (`ppe_tile`), one hardened solver
 (`ppe_solver`) and 33 SRAMs. The design is not signed off.
 
-![Placed top level, run ppe_top-place-4](runs/ppe_top-place-4.png)
+![Routed solver, run ppe_solver-route-2](runs/ppe_solver-route-2.png)
 
 ## Targets and results
 
-The figures below come from commit `a363b4b` and the runs named. Figures
+The figures below come from the runs named, the latest at commit `6a0c1c1`. Figures
 that rest on the SRAMs' typical-only views are estimates. Placement
 figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 30 ps setup uncertainty.
@@ -31,8 +31,11 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 |
 | Top placed setup | WNS no worse than -50 ps | worst slack +37.5 ps against the partitions' placed views (estimate); trial global route overflow 95 | ppe_top-place-4 |
-| Tile utilization | about 50% with the base netlist | 43.5% at placement | ppe_tile-place-2 |
-| Solver utilization | 52% | 43.3% at placement | ppe_solver-place-3 |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.1 ps (SS), hold +3.8 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 26 checks passed, clocks and electrical open | ppe_solver-route-2 |
+| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.30% | ppe_solver-route-2 |
+| Tile routed timing | setup and hold not negative | setup met after the ECO's swaps; hold -4.6 ps at FF on one path; 72 pins over the slew limit | ppe_tile-route-2 |
+| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-2 (`scripts/targets/targets.sh`) |
+| Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-2 (`scripts/targets/targets.sh`) |
 | SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level at commit `226e72c` |
@@ -61,23 +64,28 @@ Closed: the specification, the interface specification and the review
 table (doc/), the bit-accurate reference model with its tests, the RTL of
 all three levels, the self-checking top-level testbench (nine runs, all
 bit-exact against the model), placement of every level within the timing
-target, the four-state reset check, the scan shift simulation of every
-level and across the hierarchy, the flat timing and targets scripts
-(seen to fail on bad inputs, not yet run on routed levels), the flow
-stages from the clock tree to GDS and hand-off views, and line and branch
-coverage above 90% at every level by the sign-off command's own check.
+target, the solver's route and GDS with its first whole sign-off run, the
+four-state reset check, the scan shift simulation of every level and
+across the hierarchy, the targets script (passing on the routed tile and
+solver), the flat timing script (seen to fail on bad inputs, waiting for
+the top's final netlist), the flow stages from the clock tree to GDS and
+hand-off views, and line and branch coverage above 90% at every level by
+the sign-off command's own check.
 
 Open:
 
-- Routing: the first detailed routes of the partitions stalled on signal
-  pins that overlap supply straps at the die edge (ppe_tile-route-1); the
-  straps are now cut back to the core before detailed routing, and the
-  second routes are running. The top is routed after its partitions.
-- No level has a whole sign-off run yet. Every check that needs a routed
-  database stands in `signoff/pending`.
+- The solver is routed and judged whole once (ppe_solver-route-2). Its
+  misses are one SI pin over the slew limit, four scan inputs without a
+  port buffer and two clock pins over the clock slew limit.
+- The tile is routed and finished, but the ECO's larger drive strengths
+  overlapped their neighbours, so its sign-off run judged a broken layout
+  (ppe_tile-route-2). The ECO now swaps threshold voltage only, which has
+  not been run yet.
+- The top has no clock tree or route yet. It is now built against the
+  partitions' hand-off views from synthesis on, which has not been run.
+- Every miss stands in `signoff/pending` with its figure.
 - The tile's synthesized netlist has 66,779 cells without buffers and ties,
   779 over the sign-off ceiling of 66,000 (1.5 times the 44,000 planned).
-  The solver's 27,572 pass.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
 
