@@ -52,7 +52,8 @@ The checks that still miss are listed below.
   port buffer, since repair removed those buffers after stitching.
 - clocks: two clock pins with 142 ps of slew at TT against 60 ps, on the
   leaf net that took an SRAM clock pin after the tree (``res_data[15]``).
-- record: runs/signoff.csv has no row yet.
 
-The SRAM power is the specification's figure, so power and drop are
-estimates.
+A third run with ``--record`` on the same files gave the same figures,
+SIGNOFF OPEN with 26 checks passed and clocks and electrical open, and
+wrote runs/signoff.csv. The SRAM power is the specification's figure, so
+power and drop are estimates.

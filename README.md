@@ -14,7 +14,7 @@ profile returns as a packet on the management ring. The top level
 
 ## Targets and results
 
-The figures below come from the runs named, the latest at commit `6a0c1c1`. Figures
+The figures below come from the runs named, the latest at commit `19933a8`. Figures
 that rest on the SRAMs' typical-only views are estimates. Placement
 figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 30 ps setup uncertainty.
