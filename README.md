@@ -14,32 +14,32 @@ profile returns as a packet on the management ring. The top level
 
 ## Targets and results
 
-The figures below come from the runs named, the latest at commit `19933a8`. Figures
+The figures below come from the runs and commits named. Figures
 that rest on the SRAMs' typical-only views are estimates. Placement
 figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 30 ps setup uncertainty.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Tile block, FFT passes and accumulation | at most 40,000 cycles | 34,723 cycles | bench `workload` (`FIGURE tile_block_cycles`) |
-| Solve, gather to last profile word | at most 30,000 cycles | 23,563 cycles | bench `workload` (`FIGURE solve_cycles`) |
-| Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` |
-| LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench |
-| Tile cells | 22,000 (estimate) | 69,878 synthesized (3.2 times) | ppe_tile-synth-1 |
-| Solver cells | 19,000 (estimate) | 27,572 synthesized (1.45 times) | ppe_solver-place-3 |
-| Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 |
-| Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 |
-| Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 |
-| Top placed setup | WNS no worse than -50 ps | worst slack +37.5 ps against the partitions' placed views (estimate); trial global route overflow 95 | ppe_top-place-4 |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.1 ps (SS), hold +3.8 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 26 checks passed, clocks and electrical open | ppe_solver-route-2 |
-| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.30% | ppe_solver-route-2 |
-| Tile routed timing | setup and hold not negative | setup met after the ECO's swaps; hold -4.6 ps at FF on one path; 72 pins over the slew limit | ppe_tile-route-2 |
-| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-2 (`scripts/targets/targets.sh`) |
-| Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-2 (`scripts/targets/targets.sh`) |
-| SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` |
-| Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level at commit `226e72c` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Tile block, FFT passes and accumulation | at most 40,000 cycles | 34,723 cycles | bench `workload` (`FIGURE tile_block_cycles`) | `19933a8` (bench in the solver's sign-off run) |
+| Solve, gather to last profile word | at most 30,000 cycles | 23,563 cycles | bench `workload` (`FIGURE solve_cycles`) | `19933a8` (bench in the solver's sign-off run) |
+| Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` | bench `edfb58f` (CI); placed top `de21fb4` |
+| LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
+| Tile cells | 22,000 (estimate) | 69,878 synthesized (3.2 times) | ppe_tile-synth-1 | `3a6bbe9` |
+| Solver cells | 19,000 (estimate) | 27,572 synthesized (1.45 times) | ppe_solver-place-3 | `f8131a1` |
+| Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
+| Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 | `3a6bbe9` |
+| Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
+| Top placed setup | WNS no worse than -50 ps | worst slack +37.5 ps against the partitions' placed views (estimate); trial global route overflow 95 | ppe_top-place-4 | `6e4b19c` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.1 ps (SS), hold +3.8 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 26 checks passed, clocks and electrical open | ppe_solver-route-2 | `50cba7f` |
+| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.30% | ppe_solver-route-2 | `50cba7f` |
+| Tile routed timing | setup and hold not negative | setup met after the ECO's swaps; hold -4.6 ps at FF on one path; 72 pins over the slew limit | ppe_tile-route-2 | `50cba7f` |
+| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-2 (`scripts/targets/targets.sh`) | `3a6bbe9`, `50cba7f` |
+| Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-2 (`scripts/targets/targets.sh`) | `f8131a1`, `50cba7f` |
+| SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 | `3a6bbe9`, `f8131a1`, `6e4b19c` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
+| Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | solver `f8131a1`; every level again in CI at `edfb58f` |
 
 The tile and solver outlines were derived again from their first
 synthesis, because both are well above the estimates, and the die grew to
@@ -53,7 +53,7 @@ reason from a report, a review or a failing test. The measured outlines
 and the utilization they give at placement are given below.
 
 | Level | Outline (um) | Utilization at placement | Run |
-|---|---|---|---|
+|---|---|---|---|---|
 | `ppe_tile` | 143.208 x 175.230 | 43.5% | ppe_tile-place-2 |
 | `ppe_solver` | 164.592 x 62.100 | 43.3% | ppe_solver-place-3 |
 | `ppe_top` (die) | 628.020 x 250.560 | 6.2% of the free core by the top's own cells | ppe_top-place-4 |
@@ -78,9 +78,12 @@ Open:
   misses are one SI pin over the slew limit, four scan inputs without a
   port buffer and two clock pins over the clock slew limit.
 - The tile is routed and finished, but the ECO's larger drive strengths
-  overlapped their neighbours, so its sign-off run judged a broken layout
-  (ppe_tile-route-2). The ECO now swaps threshold voltage only, which has
-  not been run yet.
+  overlapped their neighbours (5 shorts, 53 opens), so its sign-off run
+  judged a broken layout (ppe_tile-route-2). That run was stopped before
+  its routing, DRC, power, drop, gate-level, equivalence and RTL checks
+  ended. It also missed hold by 4.6 ps at FF, slew at 72 pins and clock
+  slew at 6 pins. The ECO now swaps threshold voltage only, which has not
+  been run yet.
 - The top has no clock tree or route yet. It is now built against the
   partitions' hand-off views from synthesis on, which has not been run.
 - Every miss stands in `signoff/pending` with its figure.
