@@ -79,7 +79,7 @@ PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
-GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key
+GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl)
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
@@ -133,7 +133,7 @@ $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps
 
 $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps/cts.done
 	rm -f $(call result,$(1))/5_* $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/route.done
-	$(call orfs_late,$(1)) do-5_1_grt
+	$(call orfs_late,$(1)) $(if $(wildcard flow/$(1)/grt.tcl),PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/$(1)/grt.tcl) do-5_1_grt
 	cp $(call result,$(1))/5_1_grt.odb $(BUILD)/$(1)/grt.odb
 	cp $(call result,$(1))/5_1_grt.sdc $(BUILD)/$(1)/grt.sdc
 	touch $$@

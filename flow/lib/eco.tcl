@@ -1,18 +1,29 @@
 # ===========================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Repair on the routed database
 # ===========================================================================
 
 # Runs twice in the engine's session with both corners loaded. The first run
 # (ECO_STEP time) extracts the routed database and times it at each corner.
 # Extraction drops the router's patches from the database in memory, so the
 # second run (ECO_STEP repair) reads the database afresh with that SPEF and
-# repairs setup and hold where either misses. A clean database is written
-# unchanged.
+# repairs it: the SRAM clock pins get a driver of their own, ports without a
+# buffer get one, slew and capacitance misses are repaired, then setup and
+# hold. Unchanged cells stay where they are; new and resized cells are
+# legalized around them and only their nets are routed again. A database
+# that needs none of this is written unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_eco.spef
 set verdict $::env(RESULTS_DIR)/5_eco.slack
+
+# Hold is repaired to a margin of 8 ps: sign-off read the solver's worst
+# hold 2.7 ps below the flow's extracted figure (ppe_solver-route-2), and
+# flat timing reads hold inside a partition a few ps worse than the
+# partition alone. The stages before routing keep 15 ps, but a trial at
+# 20 ps found 1,281 endpoints below it on the solver's routed database and
+# was adding a buffer an iteration.
+set eco_hold_margin 8
 
 # ---------------------------------------------------------------------------
 # Extracted parasitics
@@ -29,6 +40,7 @@ proc eco_slack { } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
   return [expr { min([worst_slack -max], [worst_slack -min]) }]
 }
 
@@ -46,60 +58,163 @@ if { $::env(ECO_STEP) eq "time" } {
 }
 
 eco_read_spef $spef
-
-# Setup is repaired by threshold-voltage swaps only, which keep every cell's
-# outline and pins, so no cell moves and no wire changes. The routed
-# database keeps no global routes, so any move that rebuilds a net stops on
-# them (RSZ-0074), and a larger drive strength overlapped its neighbours.
 set block [ord::get_db_block]
-# The global router follows every swap once it is started, and the swap
-# crashes it otherwise.
-if { [worst_slack -max] < 0 } {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -sequence vt_swap -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
-  global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Edits
+# ---------------------------------------------------------------------------
+# Every cell's master before the edits, to tell new and resized cells from
+# unchanged ones afterwards.
+set eco_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold buffers are new cells: they are legalized with every placed cell
-# locked, and only their nets are routed again.
-if { [worst_slack -min] < 0 } {
-  remove_fillers
-  set placed {}
+remove_fillers
+# The global router follows every edit once it is started, and an edit
+# crashes it otherwise (signal 11 in addDirtyNet).
+global_route -start_incremental
+
+# SRAM clock pins hang on a leaf net of the register tree after the tree is
+# built. Each pin is 25 fF, so the leaf's other sinks and the SRAM pin itself
+# saw clock slews over 60 ps (ppe_tile-route-2, ppe_solver-route-2). Each
+# SRAM's clock pins get a clock buffer of their own beside them, which the
+# leaf net drives.
+proc eco_sram_clock_buffers { } {
+  set block [ord::get_db_block]
+  set count 0
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend placed [$inst getName]
-    }
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  detailed_placement
-  set touched 0
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-      $inst setPlacementStatus PLACED
+    if { ![string match fake* [[$inst getMaster] getName]] } {
       continue
     }
+    set nets [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+      if { [[$iterm getMTerm] getName] in {clk wclk rclk} && $net != "NULL" } {
+        dict lappend nets [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
       }
     }
+    dict for {net pins} $nets {
+      lassign [[$block findITerm [lindex $pins 0]] getAvgXY] ok x y
+      set dbu [$block getDbUnitsPerMicron]
+      set name eco_sram_clk_$count
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $pins \
+        -location [list [expr { $x / double($dbu) - 3.0 }] [expr { $y / double($dbu) }]] \
+        -buffer_name $name -net_name ${name}_net
+      incr count
+    }
   }
-  check_placement -verbose
-  utl::info FLW 992 "eco: $touched nets of hold buffers to route again"
-  global_route -end_incremental
+  utl::info FLW 994 "eco: $count SRAM clock buffers"
+}
+
+# Each input port meets a buffer first. Timing repair before routing may
+# remove a port buffer, and sign-off's electrical check names such ports
+# (ppe_solver-route-2: scan_in[7] to scan_in[10]). Clock ports are left to
+# the tree.
+proc eco_port_buffers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$bterm getIoType] ne "INPUT"
+         || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports } {
+      continue
+    }
+    set loads {}
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set buffered 0
+      }
+    }
+    if { $buffered } {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set name eco_port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -load_pins $loads \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    utl::info FLW 995 "eco: port buffer $name"
+    incr count
+  }
+  utl::info FLW 995 "eco: $count port buffers"
+}
+
+eco_sram_clock_buffers
+eco_port_buffers
+
+# Slew and capacitance, then setup and hold. Setup moves stay within a
+# cell's place as far as they can: threshold-voltage swaps first, then
+# larger drive strengths, which are legalized below.
+# Slew is repaired to 10% inside the limit: sign-off read one solver pin at
+# 332.6 ps against 320 (ppe_solver-route-2) where the flow's extraction
+# read it within the limit.
+repair_design -slew_margin 10 -verbose
+if { [worst_slack -max] < 0 } {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -sequence vt_swap,sizeup -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+}
+if { [worst_slack -min] < $eco_hold_margin } {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
+# A trial left 15 tile pins up to 2.5 ps over the slew limit after the
+# setup repair, so slew is repaired once more at the end.
+repair_design -slew_margin 10 -verbose
+
+# ---------------------------------------------------------------------------
+# Legalization and routing of what changed
+# ---------------------------------------------------------------------------
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $eco_masters $name]
+       && [dict get $eco_masters $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 996 "eco: [llength $changed] new or resized cells"
+detailed_placement
+set touched 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+check_placement -verbose
+utl::info FLW 992 "eco: $touched nets to route again"
+global_route -end_incremental
+if { $touched > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
+filler_placement $::env(FILL_CELLS)
+global_connect
 set after [eco_slack]
-utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, on the routed parasitics"
+utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, partly on estimated parasitics"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
