@@ -81,7 +81,7 @@ CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tc
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl)
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
-ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl
+ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 
 # The top's GDS holds the partitions' own.

@@ -60,6 +60,16 @@ if { $::env(ECO_STEP) eq "time" } {
 eco_read_spef $spef
 set block [ord::get_db_block]
 
+# A level may keep its routing as it is (flow/LEVEL/eco_routed.tcl sets
+# ::eco_route_edits to 0). Setup is then repaired by threshold-voltage
+# swaps alone, which keep each cell's outline and pins, and nothing is
+# placed or routed again.
+set ::eco_route_edits 1
+set eco_settings $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_routed.tcl
+if { [file exists $eco_settings] } {
+  source $eco_settings
+}
+
 # ---------------------------------------------------------------------------
 # Edits
 # ---------------------------------------------------------------------------
@@ -148,6 +158,38 @@ proc eco_port_buffers { } {
     incr count
   }
   utl::info FLW 995 "eco: $count port buffers"
+}
+
+if { !$::eco_route_edits } {
+  if { [worst_slack -max] < 0 } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -repair_tns $::env(TNS_END_PERCENT) -sequence vt_swap -skip_buffering \
+      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+  }
+  # The repair adds larger drive strengths even when asked for swaps only
+  # (ppe_tile-route-2), and those overlap their neighbours: each cell whose
+  # outline changed gets its old master back.
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $eco_masters $name] } {
+      continue
+    }
+    set old [[ord::get_db] findMaster [dict get $eco_masters $name]]
+    if { [[$inst getMaster] getWidth] != [$old getWidth] } {
+      $inst swapMaster $old
+      incr reverted
+    }
+  }
+  utl::info FLW 997 "eco: swaps only; $reverted resized cells given their old master back"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set after [eco_slack]
+  utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, on the routed parasitics"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
 }
 
 eco_sram_clock_buffers
