@@ -54,3 +54,11 @@ not pass:
 The port-buffer miss of route-2 is closed. The flow does not extract the
 database again after the ECO's routing, which is a known weakness of the
 stage.
+
+A second run, ``signoff run signoff/ppe_solver.toml --record``, was made
+on the same database after the clocks row was removed. It gave SIGNOFF
+OPEN with 27 checks passed and electrical open, and it wrote
+runs/signoff.csv. The scan flush on the finished netlist
+(``scripts/scan/scan.sh ppe_solver --stage final``) and the targets script
+both pass: utilization 46.5% by R12's definition, SLVT 19.1%, and 12 chains
+of 234 to 235 flops.

@@ -13,3 +13,7 @@ ppe_tile-route-1,ppe_tile,8c1efa78,detailed route (stopped at 31 markers),-7.2,-
 ppe_solver-route-1,ppe_solver,8f70e6a4,detailed route (stopped at 20 markers),-0.3,-0.3,15.0,0,20,,,ppe_tile-route-1.rst
 ppe_solver-route-2,ppe_solver,a77b7aee,GDS and sign-off,4.1,0.0,3.8,0,0,3705.6,55.7,ppe_solver-route-2.rst
 ppe_tile-route-2,ppe_tile,e9da4d98,GDS and sign-off (ECO broke placement),0.0,0.0,-4.6,0,5 shorts 53 opens,9563.9,47.0,ppe_tile-route-2.rst
+ppe_solver-route-3,ppe_solver,3a6252b9,GDS and sign-off,4.4,0.0,4.5,0,0,3707.1,55.8,ppe_solver-route-3.rst
+ppe_tile-route-3,ppe_tile,2ac08f65,ECO detailed route (stopped at 349 markers),1.3,0.0,9.0,0,349,,,ppe_tile-route-3.rst
+ppe_top-route-1,ppe_top,c0d4ae14,global route (failed in legalization after slew repair),0.0,,-112.9,22,not routed,2571.9,6.2,ppe_top-route-1.rst
+ppe_tile-route-4,ppe_tile,d967e302,GDS and sign-off,3.4,0.0,11.5,0,0,9467.4,55.9,ppe_tile-route-4.rst

@@ -80,11 +80,6 @@ foreach inst [$block getInsts] {
   dict set eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
-# The global router follows every edit once it is started, and an edit
-# crashes it otherwise (signal 11 in addDirtyNet).
-global_route -start_incremental
-
 # SRAM clock pins hang on a leaf net of the register tree after the tree is
 # built. Each pin is 25 fF, so the leaf's other sinks and the SRAM pin itself
 # saw clock slews over 60 ps (ppe_tile-route-2, ppe_solver-route-2). Each
@@ -160,37 +155,71 @@ proc eco_port_buffers { } {
   utl::info FLW 995 "eco: $count port buffers"
 }
 
+# Threshold-voltage swaps by odb alone: each combinational cell on a path
+# that misses setup takes the SLVT flavour of its master, which has the same
+# outline and pins, so its wires stay as routed and keep their extracted
+# parasitics. The resizer's own swaps go through the global router, whose
+# incremental pass took the routing off the swapped cells' nets (153 open
+# nets in the tile's sign-off of this stage's earlier form).
+proc eco_vt_swaps { } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set total 0
+  for { set pass 0 } { $pass < 30 && [worst_slack -max] < 0 } { incr pass } {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set cell [$pin instance]
+        if { $cell eq "NULL" || $cell eq "" } {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if { $inst eq "NULL" } {
+          continue
+        }
+        set master [$inst getMaster]
+        set name [$master getName]
+        if { [$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] } {
+          continue
+        }
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && [$net getSigType] eq "CLOCK" } {
+            set on_clock 1
+          }
+        }
+        set fast [$db findMaster ${stem}SL]
+        if { $on_clock || $fast eq "NULL" || [$fast getWidth] != [$master getWidth] } {
+          continue
+        }
+        $inst swapMaster $fast
+        incr swapped
+      }
+    }
+    utl::info FLW 997 "eco: pass $pass, $swapped cells swapped to SLVT, worst setup [format %.1f [worst_slack -max]] ps"
+    if { $swapped == 0 } {
+      break
+    }
+    incr total $swapped
+  }
+  return $total
+}
+
 if { !$::eco_route_edits } {
-  if { [worst_slack -max] < 0 } {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-      -repair_tns $::env(TNS_END_PERCENT) -sequence vt_swap -skip_buffering \
-      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
-  }
-  # The repair adds larger drive strengths even when asked for swaps only
-  # (ppe_tile-route-2), and those overlap their neighbours: each cell whose
-  # outline changed gets its old master back.
-  set reverted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $eco_masters $name] } {
-      continue
-    }
-    set old [[ord::get_db] findMaster [dict get $eco_masters $name]]
-    if { [[$inst getMaster] getWidth] != [$old getWidth] } {
-      $inst swapMaster $old
-      incr reverted
-    }
-  }
-  utl::info FLW 997 "eco: swaps only; $reverted resized cells given their old master back"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  set total [eco_vt_swaps]
   set after [eco_slack]
-  utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, on the routed parasitics"
+  utl::info FLW 993 "eco: swaps only, $total cells; worst slack after repair [format %.1f $after] ps, on the routed parasitics"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
+
+remove_fillers
+# The global router follows every edit once it is started, and an edit
+# crashes it otherwise (signal 11 in addDirtyNet).
+global_route -start_incremental
 
 eco_sram_clock_buffers
 eco_port_buffers

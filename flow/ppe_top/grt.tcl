@@ -17,3 +17,19 @@ set_global_routing_layer_adjustment M6-M7 0.05
 # can detour around them, rather than stopping the stage.
 set ::env(GLOBAL_ROUTE_ARGS) \
   "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# Slew repair after global routing buffers long wires, and places some of
+# the new buffers over the partitions, where there are no rows. The
+# engine's legalization after it took the stock reach (500 sites, 100
+# rows), and 194 of 603 buffers found no row within it (DPL-0036 in the
+# first global route against the hand-off views). As in the clock tree
+# stage, every legalization here takes the level's reach, and cells in a
+# tap fence join its group first. This wrapper has not yet been run.
+source $::env(PROJECT_ROOT)/flow/lib/fences.tcl
+if { [info commands grt_legalize_stock] eq "" } {
+  rename detailed_placement grt_legalize_stock
+}
+proc detailed_placement { args } {
+  fences_adopt
+  grt_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+}

@@ -30,12 +30,13 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 | `3a6bbe9` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
-| Top placed setup | WNS no worse than -50 ps | worst slack +37.5 ps against the partitions' placed views (estimate); trial global route overflow 95 | ppe_top-place-4 | `6e4b19c` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.1 ps (SS), hold +3.8 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 26 checks passed, clocks and electrical open | ppe_solver-route-2 | `50cba7f` |
-| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.30% | ppe_solver-route-2 | `50cba7f` |
-| Tile routed timing | setup and hold not negative | setup met after the ECO's swaps; hold -4.6 ps at FF on one path; 72 pins over the slew limit | ppe_tile-route-2 | `50cba7f` |
-| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-2 (`scripts/targets/targets.sh`) | `3a6bbe9`, `50cba7f` |
-| Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-2 (`scripts/targets/targets.sh`) | `f8131a1`, `50cba7f` |
+| Top placed setup | WNS no worse than -50 ps | worst slack +35.3 ps against the partitions' hand-off views (ideal clocks); trial global route overflow 90 | ppe_top-route-1 | `5df047f` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.4 ps (SS), hold +4.5 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 27 checks passed, electrical open (8 pins over the slew limit) | ppe_solver-route-3 | `5df047f` (database), sign-off at `4c5313d` |
+| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.38% | ppe_solver-route-3 | `5df047f` |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +3.4 ps (SS), hold +11.5 ps (FF); no router or DRC marker; LVS clean; electrical (72 pins over the slew limit), clocks (6 pins over the clock slew limit), drop, gate-level simulation and size open | ppe_tile-route-4 | this record's commit |
+| Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.64% on VSS (misses) | ppe_tile-route-4 | this record's commit |
+| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, this record's commit |
+| Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-3 (`scripts/targets/targets.sh`) | `f8131a1`, `5df047f` |
 | SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 | `3a6bbe9`, `f8131a1`, `6e4b19c` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
@@ -64,31 +65,36 @@ Closed: the specification, the interface specification and the review
 table (doc/), the bit-accurate reference model with its tests, the RTL of
 all three levels, the self-checking top-level testbench (nine runs, all
 bit-exact against the model), placement of every level within the timing
-target, the solver's route and GDS with its first whole sign-off run, the
-four-state reset check, the scan shift simulation of every level and
-across the hierarchy, the targets script (passing on the routed tile and
-solver), the flat timing script (seen to fail on bad inputs, waiting for
-the top's final netlist), the flow stages from the clock tree to GDS and
-hand-off views, and line and branch coverage above 90% at every level by
-the sign-off command's own check.
+target, the routes, GDS and hand-off views of both partitions with a whole
+sign-off run each, the four-state reset check, the scan shift simulation
+of every level, across the hierarchy on the placed netlists, and on each
+partition's finished netlist, the targets script (passing on the finished
+tile and solver), the flat timing script (seen to fail on bad inputs,
+waiting for the top's final netlist), the flow stages from the clock tree
+to GDS and hand-off views, and line and branch coverage above 90% at every
+level by the sign-off command's own check.
 
 Open:
 
-- The solver is routed and judged whole once (ppe_solver-route-2). Its
-  misses are one SI pin over the slew limit, four scan inputs without a
-  port buffer and two clock pins over the clock slew limit.
-- The tile is routed and finished, but the ECO's larger drive strengths
-  overlapped their neighbours (5 shorts, 53 opens), so its sign-off run
-  judged a broken layout (ppe_tile-route-2). That run was stopped before
-  its routing, DRC, power, drop, gate-level, equivalence and RTL checks
-  ended. It also missed hold by 4.6 ps at FF, slew at 72 pins and clock
-  slew at 6 pins. The ECO now swaps threshold voltage only, which has not
-  been run yet.
-- The top has no clock tree or route yet. It is now built against the
-  partitions' hand-off views from synthesis on, which has not been run.
+- Solver (ppe_solver-route-3): `SIGNOFF OPEN`, with 27 checks passed. Only
+  electrical is open: 8 pins are over the slew limit at SS, worst 341.4 ps
+  against 320 ps.
+- Tile (ppe_tile-route-4): routed with no marker. Setup and hold are met,
+  and DRC and LVS are clean. Five checks are open. Electrical has 72 pins
+  over the slew limit, and clocks has 6 pins over the clock slew limit.
+  Static drop on VSS is 0.64% against 0.5%. Gate-level runs started from
+  seed 3 or all ones stop on a solver assertion that is checked before
+  reset. Size is 66,779 cells against 66,000. The ECO that would
+  fix slew and clock slew places and routes new cells, and on the tile its
+  detailed routing did not converge (ppe_tile-route-3). The tile's ECO
+  therefore swaps threshold voltage only.
+- Top (ppe_top-route-1): built against the partitions' hand-off views up
+  to its clock tree. After the tree, hold misses by 112.9 ps on 2,344
+  endpoints, because register arrivals spread from 625 to 967 ps. Global
+  routing then failed in legalization after slew repair. The top has no
+  routed database, GDS or sign-off run, and flat timing and the finished
+  scan flush across the hierarchy wait for it.
 - Every miss stands in `signoff/pending` with its figure.
-- The tile's synthesized netlist has 66,779 cells without buffers and ties,
-  779 over the sign-off ceiling of 66,000 (1.5 times the 44,000 planned).
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
 
