@@ -33,9 +33,9 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Top placed setup | WNS no worse than -50 ps | worst slack +35.3 ps against the partitions' hand-off views (ideal clocks); trial global route overflow 90 | ppe_top-route-1 | `5df047f` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.4 ps (SS), hold +4.5 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 27 checks passed, electrical open (8 pins over the slew limit) | ppe_solver-route-3 | `5df047f` (database), sign-off at `4c5313d` |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.38% | ppe_solver-route-3 | `5df047f` |
-| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +3.4 ps (SS), hold +11.5 ps (FF); no router or DRC marker; LVS clean; electrical (72 pins over the slew limit), clocks (6 pins over the clock slew limit), drop, gate-level simulation and size open | ppe_tile-route-4 | this record's commit |
-| Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.64% on VSS (misses) | ppe_tile-route-4 | this record's commit |
-| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, this record's commit |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +3.4 ps (SS), hold +11.5 ps (FF); no router or DRC marker; LVS clean; electrical (72 pins over the slew limit), clocks (6 pins over the clock slew limit), drop, gate-level simulation and size open | ppe_tile-route-4 | `790fee8` |
+| Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.64% on VSS (misses) | ppe_tile-route-4 | `790fee8` |
+| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, `790fee8` |
 | Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-3 (`scripts/targets/targets.sh`) | `f8131a1`, `5df047f` |
 | SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 | `3a6bbe9`, `f8131a1`, `6e4b19c` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
