@@ -17,7 +17,8 @@ profile returns as a packet on the management ring. The top level
 The figures below come from the runs and commits named. Figures
 that rest on the SRAMs' typical-only views are estimates. Placement
 figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
-30 ps setup uncertainty.
+30 ps setup uncertainty. A row that reads open names what is missing or
+missed, and each such item also stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -26,6 +27,7 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` | bench `edfb58f` (CI); placed top `de21fb4` |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 (estimate) | 69,878 synthesized (3.2 times) | ppe_tile-synth-1 | `3a6bbe9` |
+| Tile cells at sign-off | at most 66,000 without buffers and ties | 66,779 (open: misses by 779) | ppe_tile-route-4 (sign-off size check) | `790fee8` |
 | Solver cells | 19,000 (estimate) | 27,572 synthesized (1.45 times) | ppe_solver-place-3 | `f8131a1` |
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 | `3a6bbe9` |
@@ -35,10 +37,14 @@ figures are at the slow corner with ideal clocks, scan flops, 5% OCV and
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.38% | ppe_solver-route-3 | `5df047f` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +3.4 ps (SS), hold +11.5 ps (FF); no router or DRC marker; LVS clean; electrical (72 pins over the slew limit), clocks (6 pins over the clock slew limit), drop, gate-level simulation and size open | ppe_tile-route-4 | `790fee8` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.64% on VSS (misses) | ppe_tile-route-4 | `790fee8` |
+| Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top; after its clock tree hold -112.9 ps on 2,344 endpoints, setup met; global route failed in legalization | ppe_top-route-1 | `5df047f` |
+| Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-1 | `5df047f` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | no figure |
 | Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, `790fee8` |
 | Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-3 (`scripts/targets/targets.sh`) | `f8131a1`, `5df047f` |
-| SLVT share | at most 32% of cells | tile 25.7%, solver 18.9%, top 18.3% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4 | `3a6bbe9`, `f8131a1`, `6e4b19c` |
+| SLVT share | at most 32% of cells | placed: tile 25.7%, solver 18.9%, top 18.3%; finished: tile 24.2%, solver 19.1% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; ppe_tile-route-4, ppe_solver-route-3 (`scripts/targets/targets.sh`) | `3a6bbe9`, `f8131a1`, `6e4b19c`; `790fee8`, `5df047f` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
+| Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush; the top's finished flush across the hierarchy is open (no finished top) | ppe_tile-route-4, ppe_solver-route-3 (`scripts/scan/scan.sh LEVEL --stage final`) | `790fee8`, `5df047f` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | solver `f8131a1`; every level again in CI at `edfb58f` |
 
