@@ -449,8 +449,14 @@ module ppe_solver_control
   assign load_sources = {operand_valid, gather_active, spawn_next, reduce_add, reduce_final,
                          recip_first, recip_refine, recip_next, recip_alpha, beta_operation};
 
+  // The check starts at the first reset: before it the state is arbitrary.
+  // The flag drives nothing but the assertion, so synthesis removes it.
+  logic load_check = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      load_check <= 1'b1;
+    end else if (load_check) begin
       assert ((load_sources & (load_sources - 10'd1)) == 10'd0);
     end
   end
