@@ -81,17 +81,27 @@ CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tc
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl)
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
-ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl)
+ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) \
+	$(LATE_FILES_$(1))
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 
 # The top's GDS holds the partitions' own.
 FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
 
-# The top reads its partitions as macros, through their hand-off views, so
-# its layout is made with the LEF that it is signed off with.
-VIEWS_ppe_top      = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
-VIEW_FILES_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).lef \
-	$(foreach c,$(CORNERS),$(BUILD)/$(p)/handoff/$(p)_$(c).lib))
+# The top reads its partitions as macros. Its layout stages, synthesis to
+# detailed route, read the plan views that each partition writes after its
+# clock tree, so the top is built while the partitions route. Its ECO stage
+# and every later one read the finished partitions' hand-off views: the ECO
+# times and repairs the top with their Liberty, and first requires their LEF
+# to equal the plan LEF that the layout was made with.
+part_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(1)/$(p).lef \
+	$(foreach c,$(CORNERS),$(BUILD)/$(p)/$(1)/$(p)_$(c).lib))
+
+VIEWS_ppe_top       = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/plan.done)
+VIEW_FILES_ppe_top  = $(call part_views,plan)
+LATE_VIEWS_ppe_top  = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
+LATE_FILES_ppe_top  = $(call part_views,handoff)
+LATE_SWITCH_ppe_top = PARTITION_VIEWS=handoff
 
 
 # ---------------------------------------------------------------------------
@@ -150,21 +160,22 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/st
 
 # Timing repair on the routed database, which it leaves unchanged where
 # both corners meet timing
-$(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps/route.done
+$(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps/route.done $(LATE_VIEWS_$(1))
 	rm -f $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
+	$(foreach p,$(if $(LATE_VIEWS_$(1)),$(PARTITIONS)),cmp $(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
 	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
 	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
-	$(call orfs_late,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_time \
-		ECO_STEP=time
-	$(call orfs_late,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_time ECO_STEP=time
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	touch $$@
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/eco.done
 	rm -f $(call result,$(1))/6_*
-	$(call orfs_late,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call orfs_late,$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
 	cp $(call result,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
 	cp $(call result,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
 	cp $(call result,$(1))/6_final.v $(BUILD)/$(1)/final.v
@@ -255,7 +266,7 @@ $(BUILD)/$(1)/stamps/handoff.key: FORCE $(BUILD)/$(1)/stamps/final.key
 $(BUILD)/$(1)/stamps/handoff.done: $(BUILD)/$(1)/stamps/handoff.key $(BUILD)/$(1)/stamps/final.done
 	rm -rf $(BUILD)/$(1)/handoff
 	mkdir -p $(BUILD)/$(1)/handoff
-	$(foreach corner,$(CORNERS),$(call orfs,$(1)) run CORNER=$(corner) \
+	$(foreach corner,$(CORNERS),$(call orfs,$(1)) $(LATE_SWITCH_$(1)) run CORNER=$(corner) \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
 		ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/final.odb \
 		VIEW_SPEF=$(PROJECT_ROOT)/$(call result,$(1))/6_final.spef \
@@ -271,6 +282,29 @@ handoff-$(1): $(BUILD)/$(1)/stamps/handoff.done
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Plan views of a partition: LEF and each corner's Liberty, written from the
+# database after its clock tree on placement parasitics, one session a
+# corner. The top's layout stages read them.
+define plan_rules
+$(BUILD)/$(1)/stamps/plan.key: FORCE $(BUILD)/$(1)/stamps/cts.key
+	$$(call write_key,$$@,$$(abspath $(BUILD)/$(1)/stamps/cts.key flow/lib/abstract.tcl \
+		$(SDC_$(1))),$(CORNERS))
+
+$(BUILD)/$(1)/stamps/plan.done: $(BUILD)/$(1)/stamps/plan.key $(BUILD)/$(1)/stamps/cts.done
+	rm -rf $(BUILD)/$(1)/plan
+	mkdir -p $(BUILD)/$(1)/plan
+	$(foreach corner,$(CORNERS),$(call orfs,$(1)) run CORNER=$(corner) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=4_plan_$(corner) \
+		ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/cts.odb VIEW_SPEF= \
+		VIEW_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)/plan &&) true
+	touch $$@
+
+.PHONY: plan-$(1)
+plan-$(1): $(BUILD)/$(1)/stamps/plan.done
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call plan_rules,$(level))))
 
 FORCE:
 

@@ -4,7 +4,9 @@
 
 # Runs once per corner in its own session, with CORNER set, so the engine's
 # library list holds that corner only. The finished database is timed on its
-# extracted SPEF (VIEW_SPEF) with the built tree.
+# extracted SPEF (VIEW_SPEF) with the built tree. The plan views, written
+# from the database after the clock tree, have no SPEF (VIEW_SPEF empty) and
+# are timed on placement parasitics.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
@@ -15,7 +17,11 @@ set ::skip_clock_driver 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+if { $::env(VIEW_SPEF) ne "" } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

@@ -6,13 +6,18 @@ export DESIGN_NAME     = ppe_top
 export DESIGN_NICKNAME = ppe_top
 export PLATFORM        = asap7
 
-# The partitions are macros here, read through their hand-off views: the
-# LEF that the layout is made with, and each corner's Liberty.
+# The partitions are macros here, read through their views: the LEF that
+# the layout is made with, and each corner's Liberty. The layout stages read
+# the plan views, written from each partition's database after its clock
+# tree, so that the top can be built while the partitions route. The ECO
+# stage and every later one read the hand-off views of the finished
+# partitions (PARTITION_VIEWS = handoff), whose LEF must equal the plan's.
 VIEWS = $(VIEW_ROOT)
+PARTITION_VIEWS ?= plan
 
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-                         $(VIEWS)/ppe_tile/handoff/ppe_tile.lef \
-                         $(VIEWS)/ppe_solver/handoff/ppe_solver.lef
+                         $(VIEWS)/ppe_tile/$(PARTITION_VIEWS)/ppe_tile.lef \
+                         $(VIEWS)/ppe_solver/$(PARTITION_VIEWS)/ppe_solver.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
-                         $(VIEWS)/ppe_tile/handoff/ppe_tile_$(CORNER).lib \
-                         $(VIEWS)/ppe_solver/handoff/ppe_solver_$(CORNER).lib
+                         $(VIEWS)/ppe_tile/$(PARTITION_VIEWS)/ppe_tile_$(CORNER).lib \
+                         $(VIEWS)/ppe_solver/$(PARTITION_VIEWS)/ppe_solver_$(CORNER).lib
