@@ -29,3 +29,8 @@ export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/fences.tcl
 
 # Global routing layers, for the trial route of placement and the router
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ppe_top/fastroute.tcl
+
+# Repair before routing keeps 20% below the slew limit. Without a margin,
+# global routing's detours over the tile row left 459 slew misses, whose
+# repair took 45 minutes (ppe_top-route-1).
+export SLEW_MARGIN = 20

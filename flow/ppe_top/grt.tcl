@@ -33,3 +33,7 @@ proc detailed_placement { args } {
   fences_adopt
   grt_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
 }
+
+# Repair after global routing keeps 10% below the slew limit, less than
+# placement's 20% (floorplan.mk), which already buffered the long nets.
+set ::env(SLEW_MARGIN) 10
