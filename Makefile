@@ -83,7 +83,7 @@ CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tc
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl)
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) \
-	$(LATE_FILES_$(1))
+	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 
 # The top's GDS holds the partitions' own.
@@ -94,7 +94,8 @@ FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
 # clock tree, so the top is built while the partitions route. Its ECO stage
 # and every later one read the finished partitions' hand-off views: the ECO
 # times and repairs the top with their Liberty, and first requires their LEF
-# to equal the plan LEF that the layout was made with.
+# to lie within the plan LEF that the layout was made with
+# (scripts/views/lef_within.py).
 part_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(1)/$(p).lef \
 	$(foreach c,$(CORNERS),$(BUILD)/$(p)/$(1)/$(p)_$(c).lib))
 
@@ -163,7 +164,8 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/st
 # both corners meet timing
 $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps/route.done $(LATE_VIEWS_$(1))
 	rm -f $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
-	$(foreach p,$(if $(LATE_VIEWS_$(1)),$(PARTITIONS)),cmp $(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
+	$(foreach p,$(if $(LATE_VIEWS_$(1)),$(PARTITIONS)),python3 scripts/views/lef_within.py \
+		$(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
 	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
 	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \

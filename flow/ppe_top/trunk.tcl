@@ -23,8 +23,8 @@
 # Hook scripts are sourced inside a procedure, so shared state is global.
 
 set ::trunk_buffer    BUFx12_ASAP7_75t_L
-set ::trunk_pad       BUFx2_ASAP7_75t_L
-set ::trunk_pitch     70.0
+set ::trunk_pad       BUFx4_ASAP7_75t_L
+set ::trunk_pitch     90.0
 set ::trunk_tolerance 6.0
 
 # Centre of an instance in um
@@ -77,12 +77,21 @@ proc trunk_tile_row { } {
   return [list $y0 $y1]
 }
 
-# Region of a register at x, y (um)
+# Region of a register at x, y (um). In the tile row the registers stand
+# in the margins and the channels, which are told apart by the gaps
+# between them (::trunk_columns, the x where each column starts); each
+# column is split in two halves. The south band is cut into 80 um bins.
 proc trunk_region { x y } {
   lassign $::trunk_row y0 y1
   if { $y >= $y0 } {
+    set column 0
+    foreach start $::trunk_columns {
+      if { $x >= $start } {
+        set column [lsearch -exact $::trunk_columns $start]
+      }
+    }
     set half [expr { $y < ($y0 + $y1) / 2.0 ? 0 : 1 }]
-    return "row[expr { int(floor($x / 20.0)) }]_$half"
+    return "column${column}_$half"
   }
   return "south[expr { int(floor($x / 80.0)) }]"
 }
@@ -101,6 +110,7 @@ proc trunk_split { } {
   set regions [dict create]
   set ::trunk_gated_nets {}
   set blocks 0
+  set registers {}
   foreach iterm [$root getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -118,7 +128,27 @@ proc trunk_split { } {
     if { ![string match SDF* $name] && ![string match DFF* $name] && ![string match DLL* $name] } {
       utl::error FLW 970 "trunk: clock sink [$inst getName] ($name) is no register, gate or partition"
     }
-    lassign [trunk_center $inst] x y
+    lappend registers $iterm
+  }
+
+  # Columns of the tile row: a gap of more than 15 um starts a new one
+  set xs {}
+  foreach iterm $registers {
+    lassign [trunk_center [$iterm getInst]] x y
+    if { $y >= [lindex $::trunk_row 0] } {
+      lappend xs $x
+    }
+  }
+  set ::trunk_columns {}
+  set last -1e9
+  foreach x [lsort -real $xs] {
+    if { $x - $last > 15.0 } {
+      lappend ::trunk_columns $x
+    }
+    set last $x
+  }
+  foreach iterm $registers {
+    lassign [trunk_center [$iterm getInst]] x y
     dict lappend regions [trunk_region $x $y] $iterm
   }
 
@@ -179,23 +209,35 @@ proc trunk_registers { iterm } {
   return $pins
 }
 
+# Place of a sink pin (um): a partition's clock pin lies on its edge
+proc trunk_pin_xy { iterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  if { !$ok } {
+    return [trunk_center [$iterm getInst]]
+  }
+  return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
 proc trunk_pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc trunk_arrival { iterm } {
-  set arrival [get_property [sta::find_pin [trunk_pin_name $iterm]] arrival_max_rise]
+# Arrival (ps) at a pin: the latest (slow corner) or the earliest (fast)
+proc trunk_arrival { iterm { kind max } } {
+  set arrival [get_property [sta::find_pin [trunk_pin_name $iterm]] arrival_${kind}_rise]
   if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
     utl::error FLW 973 "trunk: no clock arrival at [trunk_pin_name $iterm]"
   }
   return $arrival
 }
 
-# Mean clock latency inside a partition (ps): the mean of its slow view's
-# minimum and maximum rising clock tree paths
-proc trunk_block_latency { master_name } {
+# Mean clock latency inside a partition (ps) at a corner (WC or BC): the
+# mean of its view's minimum and maximum rising clock tree paths
+proc trunk_block_latency { master_name corner } {
   foreach lib $::env(ADDITIONAL_LIBS) {
     if { [string match */${master_name}_*.lib $lib] } {
+      regsub {_[A-Z]+\.lib$} $lib _${corner}.lib lib
       set text [read [set file [open $lib]]]
       close $file
       set values {}
@@ -276,31 +318,70 @@ proc trunk_add_buffer { master name x y in_net } {
   return $net
 }
 
-# Chain i: pads delay buffers beside the root, then the path buffers, then
-# the sink
-proc trunk_chain { index iterm pads } {
+# Delay ladder of a spine node: a chain of delay buffers beside the node,
+# whose k-th net is k buffers later than the node. Branches that need the
+# same delay hang on the same step, so they share their clock path up to it.
+proc trunk_ladder_net { node step } {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster $::trunk_buffer]
-  set pad [[ord::get_db] findMaster $::trunk_pad]
-  set names {}
-  set net [$block findNet trunk_root_net]
-  lassign $::trunk_root_xy xr yr
-  for { set k 0 } { $k < $pads } { incr k } {
-    set name trunk_c${index}_pad$k
-    set net [trunk_add_buffer $pad $name [expr { $xr + 1.0 + ($k % 12) * 1.0 }] [expr { $yr + 2.0 + ($index % 8) * 1.0 }] $net]
-    lappend names $name
+  if { ![info exists ::trunk_ladder($node)] } {
+    set ::trunk_ladder($node) [list $::trunk_node_net($node)]
   }
-  lassign [trunk_center [$iterm getInst]] xs ys
+  lassign $::trunk_node_xy($node) xn yn
+  while { [llength $::trunk_ladder($node)] <= $step } {
+    set k [llength $::trunk_ladder($node)]
+    set name trunk_n[string map {- m} $node]_pad$k
+    set net [trunk_add_buffer [[ord::get_db] findMaster $::trunk_pad] $name \
+      [expr { $xn + 1.0 + ($k % 12) * 1.0 }] [expr { $yn - 3.0 + ($k / 12) * 1.0 }] \
+      [$block findNet [lindex $::trunk_ladder($node) end]]]
+    lappend ::trunk_ladder($node) [$net getName]
+  }
+  return [$block findNet [lindex $::trunk_ladder($node) $step]]
+}
+
+# Arrival (ps) at the output of a ladder step's driver
+proc trunk_step_arrival { node step { kind max } } {
+  set block [ord::get_db_block]
+  trunk_ladder_net $node $step
+  set net [$block findNet [lindex $::trunk_ladder($node) $step]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [trunk_arrival $iterm $kind]
+    }
+  }
+  utl::error FLW 980 "trunk: no driver on [$net getName]"
+}
+
+# Ladder steps that no branch uses are taken off
+proc trunk_ladder_trim { node used } {
+  set block [ord::get_db_block]
+  while { [llength $::trunk_ladder($node)] - 1 > $used } {
+    set k [expr { [llength $::trunk_ladder($node)] - 1 }]
+    trunk_remove [list trunk_n[string map {- m} $node]_pad$k]
+    set ::trunk_ladder($node) [lrange $::trunk_ladder($node) 0 end-1]
+  }
+}
+
+# A branch: the buffers of its path from its spine node to the sink, driven
+# from the node's ladder. Returns the first pin of the branch.
+proc trunk_branch { index iterm node } {
+  set block [ord::get_db_block]
+  lassign $::trunk_node_xy($node) xn yn
+  set net [$block findNet $::trunk_node_net($node)]
+  set first $iterm
+  lassign [trunk_pin_xy $iterm] xs ys
   set k 0
-  foreach {x y} [trunk_path_points $xr $yr $xs $ys] {
-    set name trunk_c${index}_b$k
-    set net [trunk_add_buffer $buffer $name $x $y $net]
-    lappend names $name
+  foreach {x y} [trunk_path_points $xn $yn $xs $ys] {
+    set name trunk_s${index}_b$k
+    set net [trunk_add_buffer [[ord::get_db] findMaster $::trunk_buffer] $name $x $y $net]
+    if { $k == 0 } {
+      set first [[$block findInst $name] findITerm A]
+    }
     incr k
   }
   $iterm disconnect
   $iterm connect $net
-  return $names
+  set ::trunk_branch_buffers($index) $k
+  return $first
 }
 
 proc trunk_remove { names } {
@@ -316,109 +397,227 @@ proc trunk_remove { names } {
   }
 }
 
+# The trunk: a root buffer beside the clock port, a stub up to the channel
+# below the tile row, and a spine along that channel to the west and to the
+# east, with a buffer at every pitch (the nodes). Each sink branches off
+# the node nearest its x, so sinks that lie close together share most of
+# their clock path, which keeps the derates' uncommon part short.
 proc trunk_build { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [$block findNet $::trunk_root_name]
   set ::trunk_boxes [trunk_obstacles]
+  set buffer [[ord::get_db] findMaster $::trunk_buffer]
+  set ::trunk_core_x1 [expr { [[$block getCoreArea] xMax] / double($dbu) }]
 
-  # Root buffer beside the clock port, inside the core
   set pin [lindex [[$block findBTerm clk] getBPins] 0]
   set box [$pin getBBox]
   set xr [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set yr [expr { max(3.0, [$box yMin] / double($dbu) + 3.0) }]
-  set ::trunk_root_xy [list $xr $yr]
+
+  # The tree builder's wire repair may have buffered the root net: those
+  # buffers are taken out, since the trunk replaces them.
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [string match trunk_* [$inst getName]] \
+        || ![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      set loads {}
+      foreach load [$out getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads $load
+        }
+      }
+      foreach other [$inst getITerms] {
+        $other disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      foreach load $loads {
+        $load connect $root
+      }
+      incr removed
+      set again 1
+      break
+    }
+  }
+  utl::info FLW 978 "trunk: $removed buffers taken off the root net"
+
   set sinks {}
+  set xmin $xr
+  set xmax $xr
   foreach iterm [$root getITerms] {
     if { [$iterm isInputSignal] } {
       lappend sinks $iterm
+      lassign [trunk_pin_xy $iterm] x y
+      set xmin [expr { min($xmin, $x) }]
+      set xmax [expr { max($xmax, $x) }]
     }
   }
-  set root_net [odb::dbNet_create $block trunk_root_net]
-  $root_net setSigType CLOCK
-  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] trunk_root]
-  $root_buffer setLocation [expr { int($xr * $dbu) }] [expr { int($yr * $dbu) }]
-  $root_buffer setPlacementStatus PLACED
-  [$root_buffer findITerm A] connect $root
-  [$root_buffer findITerm Y] connect $root_net
 
-  # Each sink: its registers, or its partition's own latency
+  # Root, stub and spine
+  set net [trunk_add_buffer $buffer trunk_root $xr $yr $root]
+  lassign $::trunk_row row_y0
+  set spine [expr { $row_y0 - 5.5 }]
+  set k 0
+  foreach {x y} [concat [trunk_path_points $xr $yr $xr $spine] $xr $spine] {
+    set net [trunk_add_buffer $buffer trunk_stub$k $x $y $net]
+    incr k
+  }
+  set ::trunk_node_xy(0) [list $xr $spine]
+  set ::trunk_node_net(0) [$net getName]
+  set nodes [list 0]
+  foreach {side sign limit} [list west -1 $xmin east 1 $xmax] {
+    set net [$block findNet $::trunk_node_net(0)]
+    for { set k 1 } { 1 } { incr k } {
+      set x [expr { $xr + $sign * $k * $::trunk_pitch }]
+      if { $sign * ($x - $limit) > $::trunk_pitch / 2.0 || $x < 2.0 || $x > $::trunk_core_x1 - 2.0 } {
+        break
+      }
+      set node [expr { $sign * $k }]
+      set net [trunk_add_buffer $buffer trunk_${side}$k $x $spine $net]
+      set ::trunk_node_xy($node) [list $x $spine]
+      set ::trunk_node_net($node) [$net getName]
+      lappend nodes $node
+    }
+  }
+
+  # Each sink: its node, its registers or its partition's own latency
   set count [llength $sinks]
   for { set i 0 } { $i < $count } { incr i } {
     set iterm [lindex $sinks $i]
+    lassign [trunk_pin_xy $iterm] xs ys
+    set best 0
+    foreach node $nodes {
+      if { abs([lindex $::trunk_node_xy($node) 0] - $xs) < abs([lindex $::trunk_node_xy($best) 0] - $xs) } {
+        set best $node
+      }
+    }
+    set sink_node($i) $best
     set master [[$iterm getInst] getMaster]
     if { [$master isBlock] } {
-      set inner($i) [trunk_block_latency [$master getName]]
+      set inner($i,max) [trunk_block_latency [$master getName] WC]
+      set inner($i,min) [trunk_block_latency [$master getName] BC]
     } else {
       set registers($i) [trunk_registers $iterm]
     }
     set pads($i) 0
-    set chain($i) [trunk_chain $i $iterm 0]
+    set step($i) 20.0
+    set first($i) [trunk_branch $i $iterm $best]
   }
 
-  # Pads until every sink's mean register arrival is within the tolerance
-  # of the latest. A pad's delay is learned from the first round.
-  set pad_delay 12.0
-  for { set round 0 } { $round < 8 } { incr round } {
+  # Delay: each sink hangs on the step of its node's ladder that brings its
+  # mean register arrival nearest to the target at both corners: the step
+  # with the smallest of the larger of the two errors. The ladders' delay is
+  # in cells and the spine's largely in wire, so a sink balanced at the slow
+  # corner alone came out 51 ps late at the fast one. The target at each
+  # corner is the latest arrival of any of the top's own register sinks on
+  # its node's own net; the partitions, whose latency is in their views,
+  # take the step nearest to it and set no target. A round
+  # measures the arrival at every ladder step and each branch's delay below
+  # its step, then moves the branches; rounds repeat while loads shift.
+  for { set round 0 } { $round < 6 } { incr round } {
     estimate_parasitics -placement
-    set latest -1e9
-    for { set i 0 } { $i < $count } { incr i } {
-      set at [trunk_arrival [lindex $sinks $i]]
-      if { [info exists inner($i)] } {
-        set mean($i) [expr { $at + $inner($i) }]
-      } else {
-        set sum 0.0
-        foreach reg $registers($i) {
-          set sum [expr { $sum + [trunk_arrival $reg] }]
-        }
-        set mean($i) [expr { $sum / max(1, [llength $registers($i)]) }]
+    # The target is taken in the first two rounds and then held, since a
+    # branch that moves changes the load, and so the arrival, of the steps
+    # that the others hang on: recomputed every round it swung between
+    # 545 and 588 ps at the slow corner.
+    set measure_target [expr { $round <= 1 }]
+    if { $measure_target } {
+      foreach kind {max min} {
+        set target($kind) -1e9
       }
-      if { $round > 0 && $pads($i) != $last_pads($i) } {
-        set step [expr { ($mean($i) - $last_mean($i)) / ($pads($i) - $last_pads($i)) }]
-        if { $step > 2.0 } {
-          set pad_delay $step
-        }
-      }
-      set latest [expr { max($latest, $mean($i)) }]
     }
+    for { set i 0 } { $i < $count } { incr i } {
+      set node $sink_node($i)
+      foreach kind {max min} {
+        set at [trunk_arrival [lindex $sinks $i] $kind]
+        if { [info exists inner($i,$kind)] } {
+          set mean($i,$kind) [expr { $at + $inner($i,$kind) }]
+        } else {
+          set sum 0.0
+          foreach reg $registers($i) {
+            set sum [expr { $sum + [trunk_arrival $reg $kind] }]
+          }
+          set mean($i,$kind) [expr { $sum / max(1, [llength $registers($i)]) }]
+        }
+        set below($i,$kind) [expr { $mean($i,$kind) - [trunk_step_arrival $node $pads($i) $kind] }]
+        if { $measure_target && ![info exists inner($i,$kind)] } {
+          set target($kind) [expr { max($target($kind), [trunk_step_arrival $node 0 $kind] + $below($i,$kind)) }]
+        }
+      }
+    }
+    # Ladders long enough for every sink, at 10 ps a step at least
+    foreach node $nodes {
+      set need 0
+      for { set i 0 } { $i < $count } { incr i } {
+        if { $sink_node($i) == $node } {
+          set gap [expr { $target(max) - [trunk_step_arrival $node 0] - $below($i,max) }]
+          set need [expr { max($need, int(ceil($gap / 10.0)) + 1) }]
+        }
+      }
+      if { $need > 0 } {
+        trunk_ladder_net $node $need
+      }
+    }
+    estimate_parasitics -placement
     set worst 0.0
     set changed 0
     for { set i 0 } { $i < $count } { incr i } {
-      set last_mean($i) $mean($i)
-      set last_pads($i) $pads($i)
-      set deficit [expr { $latest - $mean($i) }]
-      set worst [expr { max($worst, $deficit) }]
-      set add [expr { int(floor($deficit / $pad_delay + 0.5)) }]
-      if { $deficit > $::trunk_tolerance && $add > 0 } {
-        set pads($i) [expr { $pads($i) + $add }]
-        trunk_remove [lsearch -all -inline -glob $chain($i) *_pad*]
-        set path [lsearch -all -inline -glob $chain($i) *_b*]
-        set first [expr { [llength $path] ? [[$block findInst [lindex $path 0]] findITerm A] : [lindex $sinks $i] }]
-        # Rebuild: pads between the root and the first element
-        set names {}
-        set net $root_net
-        lassign $::trunk_root_xy xr yr
-        for { set k 0 } { $k < $pads($i) } { incr k } {
-          set name trunk_c${i}_pad$k
-          set net [trunk_add_buffer [[ord::get_db] findMaster $::trunk_pad] $name \
-            [expr { $xr + 1.0 + ($k % 12) * 1.0 }] [expr { $yr + 2.0 + ($i % 8) * 1.0 }] $net]
-          lappend names $name
+      set node $sink_node($i)
+      set best $pads($i)
+      set best_error 1e9
+      for { set k 0 } { $k < [llength $::trunk_ladder($node)] } { incr k } {
+        set error 0.0
+        foreach kind {max min} {
+          set error [expr { max($error, abs([trunk_step_arrival $node $k $kind] + $below($i,$kind) - $target($kind))) }]
         }
-        $first disconnect
-        $first connect $net
-        set chain($i) [concat $names $path]
+        if { $error < $best_error } {
+          set best_error $error
+          set best $k
+        }
+      }
+      foreach kind {max min} {
+        set worst [expr { max($worst, abs($mean($i,$kind) - $target($kind))) }]
+      }
+      set mean($i) $mean($i,max)
+      if { $best != $pads($i) } {
+        set pads($i) $best
+        $first($i) disconnect
+        $first($i) connect [trunk_ladder_net $node $best]
         incr changed
       }
     }
-    utl::info FLW 976 [format "trunk: round %d, latest mean arrival %.1f ps, worst deficit %.1f ps, %d chains padded, pad %.1f ps" \
-      $round $latest $worst $changed $pad_delay]
+    utl::info FLW 976 [format "trunk: round %d, target mean arrival %.1f ps slow, %.1f ps fast, worst error before it %.1f ps, %d branches moved" \
+      $round $target(max) $target(min) $worst $changed]
     if { !$changed } {
       break
     }
   }
+  set total 0
+  foreach node $nodes {
+    set used 0
+    for { set i 0 } { $i < $count } { incr i } {
+      if { $sink_node($i) == $node } {
+        set used [expr { max($used, $pads($i)) }]
+      }
+    }
+    if { [info exists ::trunk_ladder($node)] } {
+      trunk_ladder_trim $node $used
+      incr total [expr { [llength $::trunk_ladder($node)] - 1 }]
+    }
+  }
   for { set i 0 } { $i < $count } { incr i } {
     set iterm [lindex $sinks $i]
-    utl::info FLW 977 [format "trunk: sink %s, %d buffers, %d pads, mean register arrival %.1f ps" \
-      [trunk_pin_name $iterm] [llength $chain($i)] $pads($i) $mean($i)]
+    incr total $::trunk_branch_buffers($i)
+    utl::info FLW 977 [format "trunk: sink %s, node %d, ladder step %d, %d path buffers, mean register arrival %.1f ps slow, %.1f ps fast" \
+      [trunk_pin_name $iterm] $sink_node($i) $pads($i) $::trunk_branch_buffers($i) $mean($i,max) $mean($i,min)]
   }
+  utl::info FLW 979 "trunk: [llength $nodes] spine nodes, $total delay and branch buffers"
 }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# selftest.sh  Flat timing and targets checks on their own cases
+# selftest.sh  Flat timing, targets and views checks on their own cases
 # ===========================================================================
 # Usage: scripts/targets/selftest.sh [--out DIR]
 
@@ -48,6 +48,12 @@ EOF
   scripts/targets/targets.sh ppe_case --odb "$folder/level.odb" --rules "$folder/rules.tcl" --out "$folder/out"
 }
 
+# A partition's hand-off LEF against its plan LEF
+run_views() {
+  local folder=$1
+  python3 scripts/views/lef_within.py "$folder/plan.lef" "$folder/handoff.lef"
+}
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
@@ -55,7 +61,7 @@ EOF
 # header names the file, the line the check must print and, with
 # '# remove', a file taken away instead.
 problems=0
-for check in flat targets; do
+for check in flat targets views; do
   folder=$out/$check/base
   rm -rf "$out/$check"
   mkdir -p "$out/$check"

@@ -1,0 +1,3 @@
+# file: handoff.lef
+# expect: cannot read
+# remove

@@ -1,0 +1,3 @@
+# file: handoff.lef
+# expect: size differs
+s/SIZE 20.0 BY 10.0 ;/SIZE 20.0 BY 10.27 ;/
