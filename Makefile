@@ -15,6 +15,12 @@ CORNERS    := WC TC BC
 # pass can clear does not hold the run for hours. What is left is reported.
 ROUTE_ITERATIONS := 30
 
+# The ECO extracts, times and repairs the routed database, twice: the
+# first pass times the nets that it routes again on estimates, and the
+# solver's sign-off found 20 slew misses and a hold miss of 12.8 ps on such
+# nets after a single pass (ppe_solver-route-4).
+ECO_PASSES := 1 2
+
 # ---------------------------------------------------------------------------
 # Design inputs
 # ---------------------------------------------------------------------------
@@ -130,7 +136,7 @@ $(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
 	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),$(ROUTE_ITERATIONS))
 
 $(BUILD)/$(1)/stamps/eco.key: FORCE $(BUILD)/$(1)/stamps/route.key
-	$$(call write_key,$$@,$$(abspath $$(call ECO_INPUTS,$(1))),$(ROUTE_ITERATIONS))
+	$$(call write_key,$$@,$$(abspath $$(call ECO_INPUTS,$(1))),$(ROUTE_ITERATIONS) $(ECO_PASSES))
 
 $(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/eco.key
 	$$(call write_key,$$@,$$(abspath $$(call FINAL_INPUTS,$(1))),)
@@ -168,10 +174,11 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps
 		$(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
 	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
 	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
+	$(foreach pass,$(ECO_PASSES),\
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_time ECO_STEP=time
+		RUN_LOG_NAME_STEM=5_4_eco_time$(pass) ECO_STEP=time && \
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
+		RUN_LOG_NAME_STEM=5_4_eco$(pass) ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) &&) true
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	touch $$@
 

@@ -2,7 +2,9 @@
 # eco.tcl  Repair on the routed database
 # ===========================================================================
 
-# Runs twice in the engine's session with both corners loaded. The first run
+# Runs twice in the engine's session with both corners loaded, and the
+# Makefile repeats the pair (ECO_PASSES) so that the second pass times the
+# nets that the first routed again on extracted parasitics. The first run
 # (ECO_STEP time) extracts the routed database and times it at each corner.
 # Extraction drops the router's patches from the database in memory, so the
 # second run (ECO_STEP repair) reads the database afresh with that SPEF and
@@ -100,6 +102,20 @@ proc eco_sram_clock_buffers { } {
       }
     }
     dict for {net pins} $nets {
+      # A net that a buffer drives to this SRAM's clock pins alone already
+      # has its own buffer (from the clock tree stage or an earlier pass)
+      set loads 0
+      set driver ""
+      foreach iterm [[$block findNet $net] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [[[$iterm getInst] getMaster] getName]
+        } else {
+          incr loads
+        }
+      }
+      if { $loads == [llength $pins] && [regexp {^BUF} $driver] } {
+        continue
+      }
       lassign [[$block findITerm [lindex $pins 0]] getAvgXY] ok x y
       set dbu [$block getDbUnitsPerMicron]
       set name eco_sram_clk_$count
