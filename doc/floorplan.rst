@@ -229,3 +229,43 @@ section 7, and each chain holds at most 350 flops. Each clock root gets its
 own chains, and clock gates count as their source clock, so no chain mixes
 clocks and no lockup latch is needed. A chain never ends on a flop that
 captures an input port directly.
+
+8. Clock trees
+==============
+
+Each partition's tree is built by the flow's tree builder on M5's wire
+values with BUFx12 buffers. The SRAMs' clock pins are taken off the net
+before the tree, hung on the leaf net of the nearest flop below the same
+root after it, and given a BUFx12 of their own beside the pin, so that
+their 25 fF pins do not load a leaf (``flow/lib/clock.tcl``,
+``flow/ppe_tile/clock.tcl``). Each partition's insertion delay is written
+into its timing views as the minimum and maximum clock tree paths of its
+clock pin, from which the top takes each partition's mean register
+arrival.
+
+The top's tree is built in two parts (``flow/ppe_top/trunk.tcl``):
+
+- Before the tree, the top's registers are split into regions: each margin
+  and channel of the tile row in two halves by height, and the south band
+  in 80 um bins. Each region gets a tap buffer at the centroid of its
+  registers. The tree builder builds a tree below each tap and below each
+  clock gate, and nothing above them.
+- After the tree, a trunk of BUFx12 buffers runs from a root buffer beside
+  the clock pin up to the channel between the south band and the tile row,
+  and along that channel to the west and to the east, with a buffer (a
+  node) every 90 um. Each sink of the clock pin (region taps, clock gates,
+  partition clock pins) branches off the node nearest to it. Each node has
+  a ladder of BUFx4 delay buffers, and each branch hangs on the step of
+  its node's ladder that brings the mean arrival at its registers nearest
+  to a common target at both the slow and the fast corner. A partition's
+  mean register arrival is its pin's arrival plus the mean of its view's
+  minimum and maximum clock tree paths. The target is the latest mean
+  arrival of the top's own register sinks without delay.
+
+Sinks that lie close together share their clock path up to their node or
+ladder step, which keeps the uncommon part of launch and capture paths,
+and with it the derates' pessimism, short. The ladders' delay is in cells
+and the trunk's largely in wire, which scale differently between corners,
+so a branch balanced at one corner is off at the other. The chosen step
+takes the smaller of the two errors. The figures of the first build are
+given in the run record ppe_top-route-2.

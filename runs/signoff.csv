@@ -2,30 +2,30 @@ name,figure,value
 ppe_solver,bench_cycles,244809
 ppe_solver,bench_solve_cycles,23563
 ppe_solver,bench_tile_block_cycles,34723
-ppe_solver,cell_area_um2,3707.08
+ppe_solver,cell_area_um2,3678.59
 ppe_solver,core_area_um2,9736.17
 ppe_solver,die_area_um2,10221.2
 ppe_solver,excepted_endpoints,0
 ppe_solver,exceptions,2
-ppe_solver,hold_slack_ns,0.004527
+ppe_solver,hold_slack_ns,0.008184
 ppe_solver,period_ns,1
-ppe_solver,power_mw,19.2325
-ppe_solver,setup_slack_ns,0.004389
-ppe_solver,synth_cells,27572
+ppe_solver,power_mw,19.2071
+ppe_solver,setup_slack_ns,0.007999
+ppe_solver,synth_cells,27555
 ppe_solver,timed_endpoints,11958
-ppe_solver,wire_length_um,156390
+ppe_solver,wire_length_um,154225
 ppe_tile,bench_cycles,244809
 ppe_tile,bench_solve_cycles,23563
 ppe_tile,bench_tile_block_cycles,34723
-ppe_tile,cell_area_um2,9467.38
+ppe_tile,cell_area_um2,9385.19
 ppe_tile,core_area_um2,24411.2
 ppe_tile,die_area_um2,25094.3
 ppe_tile,excepted_endpoints,0
 ppe_tile,exceptions,2
-ppe_tile,hold_slack_ns,0.011528
+ppe_tile,hold_slack_ns,0.006688
 ppe_tile,period_ns,1
-ppe_tile,power_mw,48.5046
-ppe_tile,setup_slack_ns,0.003433
+ppe_tile,power_mw,48.4653
+ppe_tile,setup_slack_ns,0.004497
 ppe_tile,synth_cells,71257
 ppe_tile,timed_endpoints,22034
-ppe_tile,wire_length_um,362523
+ppe_tile,wire_length_um,355545

@@ -15,6 +15,10 @@
 # that needs none of this is written unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The engine's stages set the cells that repair may not use themselves, and
+# this session must too: without it, slew repair drove long nets with
+# HB1xp67 hold buffers (wire5650 in ppe_solver-route-4, 496 ps of slew).
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_eco.spef
 set verdict $::env(RESULTS_DIR)/5_eco.slack
