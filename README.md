@@ -10,7 +10,7 @@ profile returns as a packet on the management ring. The top level
 `ppe_top` holds four hardened step tiles (`ppe_tile`), one hardened solver
 (`ppe_solver`) and 33 SRAMs. The design is not signed off.
 
-![Routed solver, run ppe_solver-route-2](runs/ppe_solver-route-2.png)
+![Routed step tile, run ppe_tile-route-5](runs/ppe_tile-route-5.png)
 
 ## Targets and results
 
@@ -27,16 +27,16 @@ missed, and each such item also stands in `signoff/pending`.
 | Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` | bench `edfb58f` (CI); placed top `de21fb4` |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 (estimate) | 69,878 synthesized (3.2 times) | ppe_tile-synth-1 | `3a6bbe9` |
-| Tile cells at sign-off | at most 66,000 without buffers and ties | 66,779 (open: misses by 779) | ppe_tile-route-4 (sign-off size check) | `790fee8` |
+| Tile cells at sign-off | at most 66,000 without buffers and ties | 66,779 (open: misses by 779) | ppe_tile-route-5 (sign-off size check) | `ddc4eac` |
 | Solver cells | 19,000 (estimate) | 27,572 synthesized (1.45 times) | ppe_solver-place-3 | `f8131a1` |
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 | `3a6bbe9` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
-| Top placed setup | WNS no worse than -50 ps | worst slack +35.3 ps against the partitions' hand-off views (ideal clocks); trial global route overflow 90 | ppe_top-route-1 | `5df047f` |
+| Top placed setup | WNS no worse than -50 ps | worst slack +14.8 ps against the partitions' plan views (ideal clocks); trial global route overflow 87 | ppe_top-route-2 | `cb26c54` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.4 ps (SS), hold +4.5 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 27 checks passed, electrical open (8 pins over the slew limit) | ppe_solver-route-3 | `5df047f` (database), sign-off at `4c5313d` |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.38% | ppe_solver-route-3 | `5df047f` |
-| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +3.4 ps (SS), hold +11.5 ps (FF); no router or DRC marker; LVS clean; electrical (72 pins over the slew limit), clocks (6 pins over the clock slew limit), drop, gate-level simulation and size open | ppe_tile-route-4 | `790fee8` |
-| Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.64% on VSS (misses) | ppe_tile-route-4 | `790fee8` |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +4.5 ps (SS), hold +6.7 ps (FF); no router or DRC marker; LVS clean; clock slew 48.1 ps at TT; `SIGNOFF OPEN` with 26 checks passed, size and drop open | ppe_tile-route-5 | `ddc4eac` |
+| Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.658% on VSS (misses) | ppe_tile-route-5 | `ddc4eac` |
 | Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top; after its clock tree hold -112.9 ps on 2,344 endpoints, setup met; global route failed in legalization | ppe_top-route-1 | `5df047f` |
 | Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-1 | `5df047f` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | no figure |
