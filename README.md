@@ -33,18 +33,18 @@ missed, and each such item also stands in `signoff/pending`.
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 | `3a6bbe9` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
 | Top placed setup | WNS no worse than -50 ps | worst slack +14.8 ps against the partitions' plan views (ideal clocks); trial global route overflow 87 | ppe_top-route-2 | `cb26c54` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +4.4 ps (SS), hold +4.5 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF OPEN` with 27 checks passed, electrical open (8 pins over the slew limit) | ppe_solver-route-3 | `5df047f` (database), sign-off at `4c5313d` |
-| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.38% | ppe_solver-route-3 | `5df047f` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off at `aabfedd` |
+| Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +4.5 ps (SS), hold +6.7 ps (FF); no router or DRC marker; LVS clean; clock slew 48.1 ps at TT; `SIGNOFF OPEN` with 26 checks passed, size and drop open | ppe_tile-route-5 | `ddc4eac` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.658% on VSS (misses) | ppe_tile-route-5 | `ddc4eac` |
-| Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top; after its clock tree hold -112.9 ps on 2,344 endpoints, setup met; global route failed in legalization | ppe_top-route-1 | `5df047f` |
+| Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top yet; after its clock tree (own trunk) setup -0.2 ps and hold +15.0 ps with 5,396 hold buffers; global route 7 gcells over | ppe_top-route-2 | `cb26c54` |
 | Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-1 | `5df047f` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | no figure |
-| Tile utilization | about 50% with the base netlist | 43.5% at placement; 47.0% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, `790fee8` |
-| Solver utilization | 52% | 43.3% at placement; 46.5% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-3 (`scripts/targets/targets.sh`) | `f8131a1`, `5df047f` |
-| SLVT share | at most 32% of cells | placed: tile 25.7%, solver 18.9%, top 18.3%; finished: tile 24.2%, solver 19.1% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; ppe_tile-route-4, ppe_solver-route-3 (`scripts/targets/targets.sh`) | `3a6bbe9`, `f8131a1`, `6e4b19c`; `790fee8`, `5df047f` |
+| Tile utilization | about 50% with the base netlist | 43.5% at placement; 46.6% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-5 (`scripts/targets/targets.sh`) | `3a6bbe9`, `ddc4eac` |
+| Solver utilization | 52% | 43.3% at placement; 46.1% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `f8131a1`, `ddc4eac` |
+| SLVT share | at most 32% of cells | placed: tile 25.7%, solver 18.9%, top 17.9%; finished: tile 24.4%, solver 19.1% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-route-2; ppe_tile-route-5, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, `f8131a1`, `cb26c54`; `ddc4eac` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
-| Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush; the top's finished flush across the hierarchy is open (no finished top) | ppe_tile-route-4, ppe_solver-route-3 (`scripts/scan/scan.sh LEVEL --stage final`) | `790fee8`, `5df047f` |
+| Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush; the top's finished flush across the hierarchy is open (no finished top) | ppe_tile-route-5, ppe_solver-route-4 (`scripts/scan/scan.sh LEVEL --stage final`) | `ddc4eac` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | solver `f8131a1`; every level again in CI at `edfb58f` |
 
@@ -72,34 +72,30 @@ table (doc/), the bit-accurate reference model with its tests, the RTL of
 all three levels, the self-checking top-level testbench (nine runs, all
 bit-exact against the model), placement of every level within the timing
 target, the routes, GDS and hand-off views of both partitions with a whole
-sign-off run each, the four-state reset check, the scan shift simulation
-of every level, across the hierarchy on the placed netlists, and on each
-partition's finished netlist, the targets script (passing on the finished
-tile and solver), the flat timing script (seen to fail on bad inputs,
-waiting for the top's final netlist), the flow stages from the clock tree
-to GDS and hand-off views, and line and branch coverage above 90% at every
-level by the sign-off command's own check.
+sign-off run each (the solver `SIGNOFF PASS`), the four-state reset check,
+the scan shift simulation of every level, across the hierarchy on the
+placed netlists, and on each partition's finished netlist, the targets
+script (passing on the finished tile and solver), the flat timing script
+(seen to fail on bad inputs, waiting for the top's final netlist), the
+check that a partition's hand-off LEF lies within the plan LEF that the
+top was laid out with, the flow stages from the clock tree to GDS and
+hand-off views, and line and branch coverage above 90% at every level by
+the sign-off command's own check.
 
 Open:
 
-- Solver (ppe_solver-route-3): `SIGNOFF OPEN`, with 27 checks passed. Only
-  electrical is open: 8 pins are over the slew limit at SS, worst 341.4 ps
-  against 320 ps.
-- Tile (ppe_tile-route-4): routed with no marker. Setup and hold are met,
-  and DRC and LVS are clean. Five checks are open. Electrical has 72 pins
-  over the slew limit, and clocks has 6 pins over the clock slew limit.
-  Static drop on VSS is 0.64% against 0.5%. Gate-level runs started from
-  seed 3 or all ones stop on a solver assertion that is checked before
-  reset. Size is 66,779 cells against 66,000. The ECO that would
-  fix slew and clock slew places and routes new cells, and on the tile its
-  detailed routing did not converge (ppe_tile-route-3). The tile's ECO
-  therefore swaps threshold voltage only.
-- Top (ppe_top-route-1): built against the partitions' hand-off views up
-  to its clock tree. After the tree, hold misses by 112.9 ps on 2,344
-  endpoints, because register arrivals spread from 625 to 967 ps. Global
-  routing then failed in legalization after slew repair. The top has no
-  routed database, GDS or sign-off run, and flat timing and the finished
-  scan flush across the hierarchy wait for it.
+- Tile (ppe_tile-route-5): `SIGNOFF OPEN` with 26 checks passed. Size is
+  66,779 cells against 66,000, and the static drop on VSS is 0.658%
+  against 0.5%, at a clock buffer.
+- Top (ppe_top-route-2): built against the partitions' plan views, which
+  let it start while the partitions routed. Its clock tree is the project's
+  own trunk (floorplan document, section 8): mean register arrivals of the
+  trunk's sinks lie within 529 to 608 ps at SS and 271 to 348 ps at FF,
+  against 625 to 967 ps at SS with the stock tree. Hold repair after the
+  tree inserted 5,396 buffers. Global routing took 51 minutes and left 7
+  gcells over by one track, and its slew repair 71 minutes (667 misses).
+  The top has no routed database, GDS or sign-off run yet, and flat timing
+  and the finished scan flush across the hierarchy wait for it.
 - Every miss stands in `signoff/pending` with its figure.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
@@ -123,13 +119,14 @@ with numpy and pytest (`.ci/run` installs them from apt when missing).
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `ppe_tile`, `ppe_solver` or `ppe_top` |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree, global and detailed routing, the ECO on the routed database, fill and GDS |
 | `make handoff-LEVEL` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make plan-ppe_tile`, `make plan-ppe_solver` | plan views (LEF, Liberty per corner) from a partition's database after its clock tree, which the top's layout stages read; the top's ECO and later stages read the hand-off views |
 | `make check-place-LEVEL` | the placed design against the floorplan and scan targets |
 | `make check-fourstate`, `make check-scan-LEVEL`, `make check-scan-full` | the four-state reset check and the scan shift simulation, per level and across the hierarchy |
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 21 minutes on 15 cores from a clean clone with an empty
-home folder (13 checks), most of it in the tile's synthesis and global
-placement. The build folder `build/` can be a link to
+`make ci` took 13 minutes on 15 cores from a clean clone with an empty
+home folder (13 checks, at `f8a6f98`), most of it in the tile's synthesis
+and global placement. The build folder `build/` can be a link to
 a cache folder; every result is rebuilt from committed files.
