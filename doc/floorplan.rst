@@ -253,7 +253,7 @@ The top's tree is built in two parts (``flow/ppe_top/trunk.tcl``):
 - After the tree, a trunk of BUFx12 buffers runs from a root buffer beside
   the clock pin up to the channel between the south band and the tile row,
   and along that channel to the west and to the east, with a buffer (a
-  node) every 90 um. Each sink of the clock pin (region taps, clock gates,
+  node) every 60 um. Each sink of the clock pin (region taps, clock gates,
   partition clock pins) branches off the node nearest to it. Each node has
   a ladder of BUFx4 delay buffers, and each branch hangs on the step of
   its node's ladder that brings the mean arrival at its registers nearest

@@ -66,3 +66,33 @@ and the third tile, the router then took the non-default rule off one
 clock net (GRT-0273) and ran 30 more, and finished with 7 gcells over by
 one track (M2, M5, M6 and M7). Slew repair after it (10% margin) took
 about 1,000 nets every 3 to 7 minutes.
+
+Trunk pitch
+-----------
+
+Three sessions of the clock tree stage alone (the stage's steps up to the
+trunk and the SDC read again, no repair, THREADS 3 each, on this run's
+placed database) compared the spine pitch. Spread of the mean register
+arrivals of the trunk's register and gate sinks, and hold before repair:
+
+=========  ================  ================  ================  ==========================
+Pitch      SS (ps)           FF (ps)           Spine nodes       Hold endpoints below 0
+=========  ================  ================  ================  ==========================
+90 um      529.2 to 608.4    271.4 to 347.8    7                 1,201 (worst -119.9 ps)
+60 um      575.3 to 610.0    291.5 to 329.3    10                1,238 (worst -86.6 ps)
+45 um      635.9 to 687.0    326.2 to 355.1    14                1,125 (worst -86.4 ps)
+=========  ================  ================  ================  ==========================
+
+Shorter segments make the spine's delay more a matter of cells, like the
+ladders', so the corners agree better. The trunk now uses 60 um. Most of
+the hold endpoints left are scan shift paths inside the ring stop (562 at
+60 um) and the tap inputs of ``u_tap_west_stage`` (178), which hold repair
+buffers.
+
+State at the end of the session
+-------------------------------
+
+The global route stage had finished its slew repair and its legalization
+(228 s, largest move 151.1 um) and was in the incremental global route
+after it when the session ended, so the stage left no database. The
+pitch change reruns the top from its clock tree stage.

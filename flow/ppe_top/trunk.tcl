@@ -24,7 +24,11 @@
 
 set ::trunk_buffer    BUFx12_ASAP7_75t_L
 set ::trunk_pad       BUFx4_ASAP7_75t_L
-set ::trunk_pitch     90.0
+# A spine of 90 um segments is mostly wire delay and the ladders are all
+# cells, so the branches balanced at both corners still spread 79 ps at SS
+# and 76 ps at FF. At 60 um they spread 35 and 38 ps, at 45 um 51 and 29 ps
+# with 100 ps more insertion (ppe_top-route-2, tree stage trials).
+set ::trunk_pitch     60.0
 set ::trunk_tolerance 6.0
 
 # Centre of an instance in um
