@@ -94,5 +94,13 @@ State at the end of the session
 
 The global route stage had finished its slew repair and its legalization
 (228 s, largest move 151.1 um) and was in the incremental global route
-after it when the session ended, so the stage left no database. The
-pitch change reruns the top from its clock tree stage.
+after it when it was stopped, since the trunk had changed and the stage
+could not end in the session's time; it left no database. The clock tree
+stage was run again with the 60 um trunk (``make cts-ppe_top THREADS=8``,
+commit ``077a164``): 10 spine nodes and 72 ladder and branch buffers,
+hold repair found 2,003 endpoints below the margin and inserted 5,096
+buffers, and the stage ended at setup -23.8 ps and hold +15.0 ps (with
+the margin). The setup miss is the enable of ``u_capture``'s write clock
+gate, whose clock pin arrives a gate and a tree earlier than the
+registers that it gates, and which the stage's setup repair left at one
+endpoint (RSZ-0062).

@@ -37,7 +37,7 @@ missed, and each such item also stands in `signoff/pending`.
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +4.5 ps (SS), hold +6.7 ps (FF); no router or DRC marker; LVS clean; clock slew 48.1 ps at TT; `SIGNOFF OPEN` with 26 checks passed, size and drop open | ppe_tile-route-5 | `ddc4eac` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.658% on VSS (misses) | ppe_tile-route-5 | `ddc4eac` |
-| Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top yet; after its clock tree (own trunk) setup -0.2 ps and hold +15.0 ps with 5,396 hold buffers; global route 7 gcells over | ppe_top-route-2 | `cb26c54` |
+| Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top yet; after its clock tree (own trunk, 60 um spine) setup -23.8 ps at the enable of a clock gate and hold +15.0 ps with 5,096 hold buffers; global route with the earlier 90 um trunk left 7 gcells over | ppe_top-route-2 | `077a164` |
 | Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-1 | `5df047f` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | no figure |
 | Tile utilization | about 50% with the base netlist | 43.5% at placement; 46.6% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-5 (`scripts/targets/targets.sh`) | `3a6bbe9`, `ddc4eac` |
@@ -89,13 +89,15 @@ Open:
   against 0.5%, at a clock buffer.
 - Top (ppe_top-route-2): built against the partitions' plan views, which
   let it start while the partitions routed. Its clock tree is the project's
-  own trunk (floorplan document, section 8): mean register arrivals of the
-  trunk's sinks lie within 529 to 608 ps at SS and 271 to 348 ps at FF,
-  against 625 to 967 ps at SS with the stock tree. Hold repair after the
-  tree inserted 5,396 buffers. Global routing took 51 minutes and left 7
-  gcells over by one track, and its slew repair 71 minutes (667 misses).
-  The top has no routed database, GDS or sign-off run yet, and flat timing
-  and the finished scan flush across the hierarchy wait for it.
+  own trunk (floorplan document, section 8). With a 60 um spine the mean
+  register arrivals of the trunk's register and gate sinks lie within 575 to 610 ps at SS and
+  291 to 329 ps at FF, against 625 to 967 ps at SS with the stock tree.
+  After the tree, hold is met with 5,096 hold buffers and setup misses by
+  23.8 ps at the enable of `u_capture`'s write clock gate. With the earlier
+  90 um spine, global routing took 51 minutes and left 7 gcells over by one
+  track, and its slew repair took 71 minutes (667 misses). The top has no
+  routed database, GDS or sign-off run yet, and flat timing and the
+  finished scan flush across the hierarchy wait for it.
 - Every miss stands in `signoff/pending` with its figure.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
@@ -126,7 +128,7 @@ with numpy and pytest (`.ci/run` installs them from apt when missing).
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 13 minutes on 15 cores from a clean clone with an empty
-home folder (13 checks, at `f8a6f98`), most of it in the tile's synthesis
+`make ci` took 9.5 minutes on 15 cores from a clean clone with an empty
+home folder (13 checks, at `077a164`), most of it in the tile's synthesis
 and global placement. The build folder `build/` can be a link to
 a cache folder; every result is rebuilt from committed files.
