@@ -28,21 +28,21 @@ missed, and each such item also stands in `signoff/pending`.
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 (estimate) | 69,878 synthesized (3.2 times) | ppe_tile-synth-1 | `3a6bbe9` |
 | Tile cells at sign-off | at most 66,000 without buffers and ties | 66,779 (open: misses by 779) | ppe_tile-route-5 (sign-off size check) | `ddc4eac` |
-| Solver cells | 19,000 (estimate) | 27,572 synthesized (1.45 times) | ppe_solver-place-3 | `f8131a1` |
+| Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times); 25,446 without buffers and ties at sign-off | ppe_solver-route-4 | `c4da25c` (RTL), sign-off at `aabfedd` |
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +10.2 ps | ppe_tile-place-2 | `3a6bbe9` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
-| Top placed setup | WNS no worse than -50 ps | worst slack +14.8 ps against the partitions' plan views (ideal clocks); trial global route overflow 87 | ppe_top-route-2 | `cb26c54` |
+| Top placed setup | WNS no worse than -50 ps | worst slack +14.8 ps against the partitions' plan views (ideal clocks); trial global route overflow 87 | ppe_top-route-2 | `600ad9f` (placement inputs) |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off at `aabfedd` |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +4.5 ps (SS), hold +6.7 ps (FF); no router or DRC marker; LVS clean; clock slew 48.1 ps at TT; `SIGNOFF OPEN` with 26 checks passed, size and drop open | ppe_tile-route-5 | `ddc4eac` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.658% on VSS (misses) | ppe_tile-route-5 | `ddc4eac` |
 | Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top yet; after its clock tree (own trunk, 60 um spine) setup -23.8 ps at the enable of a clock gate and hold +15.0 ps with 5,096 hold buffers; global route with the earlier 90 um trunk left 7 gcells over | ppe_top-route-2 | `077a164` |
-| Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-1 | `5df047f` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | no figure |
+| Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-2 (reached the clock tree) | `077a164` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | not run, no figure |
 | Tile utilization | about 50% with the base netlist | 43.5% at placement; 46.6% routed by R12's definition | ppe_tile-place-2, ppe_tile-route-5 (`scripts/targets/targets.sh`) | `3a6bbe9`, `ddc4eac` |
 | Solver utilization | 52% | 43.3% at placement; 46.1% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `f8131a1`, `ddc4eac` |
-| SLVT share | at most 32% of cells | placed: tile 25.7%, solver 18.9%, top 17.9%; finished: tile 24.4%, solver 19.1% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-route-2; ppe_tile-route-5, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, `f8131a1`, `cb26c54`; `ddc4eac` |
+| SLVT share | at most 32% of cells | placed: tile 25.7%, solver 18.9%, top 17.9%; finished: tile 24.4%, solver 19.1% | ppe_tile-place-2, ppe_solver-place-3, ppe_top-route-2; ppe_tile-route-5, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `3a6bbe9`, `f8131a1`, `600ad9f`; `ddc4eac` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
 | Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush; the top's finished flush across the hierarchy is open (no finished top) | ppe_tile-route-5, ppe_solver-route-4 (`scripts/scan/scan.sh LEVEL --stage final`) | `ddc4eac` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
