@@ -108,7 +108,9 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. It also needs
 OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Icarus Verilog, GNU make and Python 3
-with numpy and pytest (`.ci/run` installs them from apt when missing).
+with numpy and pytest (`.ci/run` installs them when missing: from PyPI into
+a python3 of the user's own, such as a pyenv build, or from apt for the
+system's python3).
 
 ## Use
 
