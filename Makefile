@@ -95,21 +95,32 @@ FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 # The top's GDS holds the partitions' own.
 FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
 
-# The top reads its partitions as macros. Its layout stages, synthesis to
-# detailed route, read the plan views that each partition writes after its
-# clock tree, so the top is built while the partitions route. Its ECO stage
-# and every later one read the finished partitions' hand-off views: the ECO
-# times and repairs the top with their Liberty, and first requires their LEF
-# to lie within the plan LEF that the layout was made with
-# (scripts/views/lef_within.py).
+# The top reads its partitions as macros, through views that each partition
+# writes: the hand-off views of the finished partition (TOP_VIEWS=handoff,
+# the default, which a release build uses), or the plan views written from
+# its database after its clock tree (TOP_VIEWS=plan), so that the top can be
+# laid out while the partitions route. With plan views, the top's ECO stage
+# and every later one read the hand-off views: the ECO times and repairs
+# the top with their Liberty, and first requires their LEF to lie within
+# the plan LEF that the layout was made with (scripts/views/lef_within.py).
+# The plan views' timing is that of a placed partition: in the tile's,
+# clock-to-output was 45 to 132 ps later and the clock tree 47 ps longer at
+# SS than in its hand-off views, which a top balanced to them turns into
+# hold misses at its registers that take the tile's outputs.
+# The engine's setup for the top (flow/ppe_top/setup.mk) falls back to the
+# plan views only when it is called without this make, which names them.
+TOP_VIEWS ?= handoff
+export PARTITION_VIEWS = $(TOP_VIEWS)
 part_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(1)/$(p).lef \
 	$(foreach c,$(CORNERS),$(BUILD)/$(p)/$(1)/$(p)_$(c).lib))
 
-VIEWS_ppe_top       = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/plan.done)
-VIEW_FILES_ppe_top  = $(call part_views,plan)
+VIEWS_ppe_top       = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/$(TOP_VIEWS).done)
+VIEW_FILES_ppe_top  = $(call part_views,$(TOP_VIEWS))
+ifeq ($(TOP_VIEWS),plan)
 LATE_VIEWS_ppe_top  = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
 LATE_FILES_ppe_top  = $(call part_views,handoff)
 LATE_SWITCH_ppe_top = PARTITION_VIEWS=handoff
+endif
 
 
 # ---------------------------------------------------------------------------
