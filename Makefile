@@ -84,7 +84,7 @@ PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
 	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/fastroute.tcl)
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
-	$(wildcard flow/$(1)/trunk.tcl flow/$(1)/clock_post.tcl) \
+	$(wildcard flow/$(1)/trunk.tcl flow/$(1)/clock_post.tcl flow/$(1)/fences.tcl) \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl)
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl

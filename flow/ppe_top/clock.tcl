@@ -19,11 +19,12 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -obstructio
 # The engine legalizes the tree right after building it with the stock
 # reach, and cells that the tree builder leaves over the tile row then have
 # no row within it. Every legalization of this stage takes the level's own
-# reach, and cells standing in a tap fence join its group first.
-source $::env(PROJECT_ROOT)/flow/lib/fences.tcl
+# reach, and cells standing in a tap fence, or between one and the die
+# edge, join its group first.
+source $::env(PROJECT_ROOT)/flow/ppe_top/fences.tcl
 rename detailed_placement clock_legalize_stock
 proc detailed_placement { args } {
-  fences_adopt
+  fences_adopt_edge
   clock_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
 }
 

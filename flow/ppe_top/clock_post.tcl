@@ -15,5 +15,8 @@ repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Slack after legalization, which moves cells up to the level's reach
+estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

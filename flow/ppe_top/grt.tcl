@@ -24,13 +24,13 @@ set ::env(GLOBAL_ROUTE_ARGS) \
 # rows), and 194 of 603 buffers found no row within it (DPL-0036 in the
 # first global route against the hand-off views). As in the clock tree
 # stage, every legalization here takes the level's reach, and cells in a
-# tap fence join its group first. This wrapper has not yet been run.
-source $::env(PROJECT_ROOT)/flow/lib/fences.tcl
+# tap fence, or between one and the die edge, join its group first.
+source $::env(PROJECT_ROOT)/flow/ppe_top/fences.tcl
 if { [info commands grt_legalize_stock] eq "" } {
   rename detailed_placement grt_legalize_stock
 }
 proc detailed_placement { args } {
-  fences_adopt
+  fences_adopt_edge
   grt_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
 }
 

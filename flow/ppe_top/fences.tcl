@@ -1,0 +1,56 @@
+# ===========================================================================
+# fences.tcl  Top level: cells at the die edge join the tap fences
+# ===========================================================================
+
+source $::env(PROJECT_ROOT)/flow/lib/fences.tcl
+
+# Repair puts a port's buffers at the port, on the die edge, which lies
+# outside the core and so outside the tap fences. The detailed placer then
+# keeps them out of the fences as well, and two hold buffers of
+# tap_in_data[154] were legalized 153 and 156 um away (ppe_top-route-3).
+# Cells between a fence and a die edge within 5 um of it are moved onto
+# the fence before the fences adopt their cells.
+proc fences_adopt_edge { } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reach [expr { 5 * [$block getDbUnitsPerMicron] }]
+  set moved 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region == "NULL" } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set wide_x0 [expr { $x0 - [$die xMin] < $reach ? [$die xMin] : $x0 }]
+      set wide_y0 [expr { $y0 - [$die yMin] < $reach ? [$die yMin] : $y0 }]
+      set wide_x1 [expr { [$die xMax] - $x1 < $reach ? [$die xMax] : $x1 }]
+      set wide_y1 [expr { [$die yMax] - $y1 < $reach ? [$die yMax] : $y1 }]
+      foreach inst [$block getInsts] {
+        if { [$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] } {
+          continue
+        }
+        set cell [$inst getBBox]
+        set x [expr { ([$cell xMin] + [$cell xMax]) / 2 }]
+        set y [expr { ([$cell yMin] + [$cell yMax]) / 2 }]
+        if { $x < $wide_x0 || $x > $wide_x1 || $y < $wide_y0 || $y > $wide_y1 } {
+          continue
+        }
+        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+          continue
+        }
+        set width [expr { [$cell xMax] - [$cell xMin] }]
+        set height [expr { [$cell yMax] - [$cell yMin] }]
+        set new_x [expr { min(max([$cell xMin], $x0), $x1 - $width) }]
+        set new_y [expr { min(max([$cell yMin], $y0), $y1 - $height) }]
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 972 "fences: $moved cells moved from the die edge onto a fence"
+  fences_adopt
+}
