@@ -30,6 +30,7 @@ function_job=$!
 
 # Design descriptions, reference model and the reset check
 check designs   python3 designs/generate.py --check
+check bumps     python3 scripts/power/bump_sources.py --check
 check model     python3 -m pytest -q tests/model
 check fourstate scripts/fourstate/fourstate.sh rtl
 check selftest  scripts/targets/selftest.sh

@@ -204,7 +204,12 @@ stacks.
 The static drop budget of 3% of the supply is split into 0.5% inside each
 partition and 2.5% at the top. The top is fed at points that model the
 DSP's bumps, a 16 um pad every 50 um for each rail, each pad given as four
-feed points along the M9 strap under it. The SRAMs' power for the drop
+feed points along the M9 strap under it. The two bump grids are centred on
+the core, with VSS offset by 25 um in x and y from VDD, which gives 60 pads
+for each rail on the 628 x 251 um die. The M9 straps run at a 25 um pitch
+in line with the bump columns, so that a strap of its own rail lies within
+1 um of each pad's centre. ``scripts/power/bump_sources.py`` writes the
+feed points into the top's sign-off configuration. The SRAMs' power for the drop
 analysis is given in the following table.
 
 ======================  ==========

@@ -111,62 +111,135 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 # The supplies are fed where the DSP's bumps sit: a 16 um pad every 50 um
 # for each rail, the VSS grid offset by 25 um in x and y from the VDD grid,
-# centred on the core. Each pad is four points along the M9 strap of its
-# rail under the pad's centre. The points assume the planned 425 x 170 um
-# outline and an M9 strap under every bump column of its rail.
+# centred on the core of the 628 x 251 um die. Each pad is four points
+# along the M9 strap of its rail nearest the pad's centre.
 [power]
 workload = "test=workload"
 # SRAM power for the drop analysis, per the floorplan document, section 6
 macro_mw.fakeram7_64x256 = 2.5
+# feed points: begin (written by scripts/power/bump_sources.py)
 sources.VDD = [
-    ["M9", 50.000, 16.500], ["M9", 50.000, 20.500], ["M9", 50.000, 24.500], ["M9", 50.000, 28.500],
-    ["M9", 50.000, 66.500], ["M9", 50.000, 70.500], ["M9", 50.000, 74.500], ["M9", 50.000, 78.500],
-    ["M9", 50.000, 116.500], ["M9", 50.000, 120.500], ["M9", 50.000, 124.500], ["M9", 50.000, 128.500],
-    ["M9", 100.000, 16.500], ["M9", 100.000, 20.500], ["M9", 100.000, 24.500], ["M9", 100.000, 28.500],
-    ["M9", 100.000, 66.500], ["M9", 100.000, 70.500], ["M9", 100.000, 74.500], ["M9", 100.000, 78.500],
-    ["M9", 100.000, 116.500], ["M9", 100.000, 120.500], ["M9", 100.000, 124.500], ["M9", 100.000, 128.500],
-    ["M9", 150.000, 16.500], ["M9", 150.000, 20.500], ["M9", 150.000, 24.500], ["M9", 150.000, 28.500],
-    ["M9", 150.000, 66.500], ["M9", 150.000, 70.500], ["M9", 150.000, 74.500], ["M9", 150.000, 78.500],
-    ["M9", 150.000, 116.500], ["M9", 150.000, 120.500], ["M9", 150.000, 124.500], ["M9", 150.000, 128.500],
-    ["M9", 200.000, 16.500], ["M9", 200.000, 20.500], ["M9", 200.000, 24.500], ["M9", 200.000, 28.500],
-    ["M9", 200.000, 66.500], ["M9", 200.000, 70.500], ["M9", 200.000, 74.500], ["M9", 200.000, 78.500],
-    ["M9", 200.000, 116.500], ["M9", 200.000, 120.500], ["M9", 200.000, 124.500], ["M9", 200.000, 128.500],
-    ["M9", 250.000, 16.500], ["M9", 250.000, 20.500], ["M9", 250.000, 24.500], ["M9", 250.000, 28.500],
-    ["M9", 250.000, 66.500], ["M9", 250.000, 70.500], ["M9", 250.000, 74.500], ["M9", 250.000, 78.500],
-    ["M9", 250.000, 116.500], ["M9", 250.000, 120.500], ["M9", 250.000, 124.500], ["M9", 250.000, 128.500],
-    ["M9", 300.000, 16.500], ["M9", 300.000, 20.500], ["M9", 300.000, 24.500], ["M9", 300.000, 28.500],
-    ["M9", 300.000, 66.500], ["M9", 300.000, 70.500], ["M9", 300.000, 74.500], ["M9", 300.000, 78.500],
-    ["M9", 300.000, 116.500], ["M9", 300.000, 120.500], ["M9", 300.000, 124.500], ["M9", 300.000, 128.500],
-    ["M9", 350.000, 16.500], ["M9", 350.000, 20.500], ["M9", 350.000, 24.500], ["M9", 350.000, 28.500],
-    ["M9", 350.000, 66.500], ["M9", 350.000, 70.500], ["M9", 350.000, 74.500], ["M9", 350.000, 78.500],
-    ["M9", 350.000, 116.500], ["M9", 350.000, 120.500], ["M9", 350.000, 124.500], ["M9", 350.000, 128.500],
-    ["M9", 400.000, 16.500], ["M9", 400.000, 20.500], ["M9", 400.000, 24.500], ["M9", 400.000, 28.500],
-    ["M9", 400.000, 66.500], ["M9", 400.000, 70.500], ["M9", 400.000, 74.500], ["M9", 400.000, 78.500],
-    ["M9", 400.000, 116.500], ["M9", 400.000, 120.500], ["M9", 400.000, 124.500], ["M9", 400.000, 128.500],
+    ["M9", 27.510, 6.780], ["M9", 27.510, 10.780], ["M9", 27.510, 14.780], ["M9", 27.510, 18.780],
+    ["M9", 77.510, 6.780], ["M9", 77.510, 10.780], ["M9", 77.510, 14.780], ["M9", 77.510, 18.780],
+    ["M9", 127.510, 6.780], ["M9", 127.510, 10.780], ["M9", 127.510, 14.780], ["M9", 127.510, 18.780],
+    ["M9", 177.510, 6.780], ["M9", 177.510, 10.780], ["M9", 177.510, 14.780], ["M9", 177.510, 18.780],
+    ["M9", 227.510, 6.780], ["M9", 227.510, 10.780], ["M9", 227.510, 14.780], ["M9", 227.510, 18.780],
+    ["M9", 277.510, 6.780], ["M9", 277.510, 10.780], ["M9", 277.510, 14.780], ["M9", 277.510, 18.780],
+    ["M9", 327.510, 6.780], ["M9", 327.510, 10.780], ["M9", 327.510, 14.780], ["M9", 327.510, 18.780],
+    ["M9", 377.510, 6.780], ["M9", 377.510, 10.780], ["M9", 377.510, 14.780], ["M9", 377.510, 18.780],
+    ["M9", 427.510, 6.780], ["M9", 427.510, 10.780], ["M9", 427.510, 14.780], ["M9", 427.510, 18.780],
+    ["M9", 477.510, 6.780], ["M9", 477.510, 10.780], ["M9", 477.510, 14.780], ["M9", 477.510, 18.780],
+    ["M9", 527.510, 6.780], ["M9", 527.510, 10.780], ["M9", 527.510, 14.780], ["M9", 527.510, 18.780],
+    ["M9", 577.510, 6.780], ["M9", 577.510, 10.780], ["M9", 577.510, 14.780], ["M9", 577.510, 18.780],
+    ["M9", 27.510, 56.780], ["M9", 27.510, 60.780], ["M9", 27.510, 64.780], ["M9", 27.510, 68.780],
+    ["M9", 77.510, 56.780], ["M9", 77.510, 60.780], ["M9", 77.510, 64.780], ["M9", 77.510, 68.780],
+    ["M9", 127.510, 56.780], ["M9", 127.510, 60.780], ["M9", 127.510, 64.780], ["M9", 127.510, 68.780],
+    ["M9", 177.510, 56.780], ["M9", 177.510, 60.780], ["M9", 177.510, 64.780], ["M9", 177.510, 68.780],
+    ["M9", 227.510, 56.780], ["M9", 227.510, 60.780], ["M9", 227.510, 64.780], ["M9", 227.510, 68.780],
+    ["M9", 277.510, 56.780], ["M9", 277.510, 60.780], ["M9", 277.510, 64.780], ["M9", 277.510, 68.780],
+    ["M9", 327.510, 56.780], ["M9", 327.510, 60.780], ["M9", 327.510, 64.780], ["M9", 327.510, 68.780],
+    ["M9", 377.510, 56.780], ["M9", 377.510, 60.780], ["M9", 377.510, 64.780], ["M9", 377.510, 68.780],
+    ["M9", 427.510, 56.780], ["M9", 427.510, 60.780], ["M9", 427.510, 64.780], ["M9", 427.510, 68.780],
+    ["M9", 477.510, 56.780], ["M9", 477.510, 60.780], ["M9", 477.510, 64.780], ["M9", 477.510, 68.780],
+    ["M9", 527.510, 56.780], ["M9", 527.510, 60.780], ["M9", 527.510, 64.780], ["M9", 527.510, 68.780],
+    ["M9", 577.510, 56.780], ["M9", 577.510, 60.780], ["M9", 577.510, 64.780], ["M9", 577.510, 68.780],
+    ["M9", 27.510, 106.780], ["M9", 27.510, 110.780], ["M9", 27.510, 114.780], ["M9", 27.510, 118.780],
+    ["M9", 77.510, 106.780], ["M9", 77.510, 110.780], ["M9", 77.510, 114.780], ["M9", 77.510, 118.780],
+    ["M9", 127.510, 106.780], ["M9", 127.510, 110.780], ["M9", 127.510, 114.780], ["M9", 127.510, 118.780],
+    ["M9", 177.510, 106.780], ["M9", 177.510, 110.780], ["M9", 177.510, 114.780], ["M9", 177.510, 118.780],
+    ["M9", 227.510, 106.780], ["M9", 227.510, 110.780], ["M9", 227.510, 114.780], ["M9", 227.510, 118.780],
+    ["M9", 277.510, 106.780], ["M9", 277.510, 110.780], ["M9", 277.510, 114.780], ["M9", 277.510, 118.780],
+    ["M9", 327.510, 106.780], ["M9", 327.510, 110.780], ["M9", 327.510, 114.780], ["M9", 327.510, 118.780],
+    ["M9", 377.510, 106.780], ["M9", 377.510, 110.780], ["M9", 377.510, 114.780], ["M9", 377.510, 118.780],
+    ["M9", 427.510, 106.780], ["M9", 427.510, 110.780], ["M9", 427.510, 114.780], ["M9", 427.510, 118.780],
+    ["M9", 477.510, 106.780], ["M9", 477.510, 110.780], ["M9", 477.510, 114.780], ["M9", 477.510, 118.780],
+    ["M9", 527.510, 106.780], ["M9", 527.510, 110.780], ["M9", 527.510, 114.780], ["M9", 527.510, 118.780],
+    ["M9", 577.510, 106.780], ["M9", 577.510, 110.780], ["M9", 577.510, 114.780], ["M9", 577.510, 118.780],
+    ["M9", 27.510, 156.780], ["M9", 27.510, 160.780], ["M9", 27.510, 164.780], ["M9", 27.510, 168.780],
+    ["M9", 77.510, 156.780], ["M9", 77.510, 160.780], ["M9", 77.510, 164.780], ["M9", 77.510, 168.780],
+    ["M9", 127.510, 156.780], ["M9", 127.510, 160.780], ["M9", 127.510, 164.780], ["M9", 127.510, 168.780],
+    ["M9", 177.510, 156.780], ["M9", 177.510, 160.780], ["M9", 177.510, 164.780], ["M9", 177.510, 168.780],
+    ["M9", 227.510, 156.780], ["M9", 227.510, 160.780], ["M9", 227.510, 164.780], ["M9", 227.510, 168.780],
+    ["M9", 277.510, 156.780], ["M9", 277.510, 160.780], ["M9", 277.510, 164.780], ["M9", 277.510, 168.780],
+    ["M9", 327.510, 156.780], ["M9", 327.510, 160.780], ["M9", 327.510, 164.780], ["M9", 327.510, 168.780],
+    ["M9", 377.510, 156.780], ["M9", 377.510, 160.780], ["M9", 377.510, 164.780], ["M9", 377.510, 168.780],
+    ["M9", 427.510, 156.780], ["M9", 427.510, 160.780], ["M9", 427.510, 164.780], ["M9", 427.510, 168.780],
+    ["M9", 477.510, 156.780], ["M9", 477.510, 160.780], ["M9", 477.510, 164.780], ["M9", 477.510, 168.780],
+    ["M9", 527.510, 156.780], ["M9", 527.510, 160.780], ["M9", 527.510, 164.780], ["M9", 527.510, 168.780],
+    ["M9", 577.510, 156.780], ["M9", 577.510, 160.780], ["M9", 577.510, 164.780], ["M9", 577.510, 168.780],
+    ["M9", 27.510, 206.780], ["M9", 27.510, 210.780], ["M9", 27.510, 214.780], ["M9", 27.510, 218.780],
+    ["M9", 77.510, 206.780], ["M9", 77.510, 210.780], ["M9", 77.510, 214.780], ["M9", 77.510, 218.780],
+    ["M9", 127.510, 206.780], ["M9", 127.510, 210.780], ["M9", 127.510, 214.780], ["M9", 127.510, 218.780],
+    ["M9", 177.510, 206.780], ["M9", 177.510, 210.780], ["M9", 177.510, 214.780], ["M9", 177.510, 218.780],
+    ["M9", 227.510, 206.780], ["M9", 227.510, 210.780], ["M9", 227.510, 214.780], ["M9", 227.510, 218.780],
+    ["M9", 277.510, 206.780], ["M9", 277.510, 210.780], ["M9", 277.510, 214.780], ["M9", 277.510, 218.780],
+    ["M9", 327.510, 206.780], ["M9", 327.510, 210.780], ["M9", 327.510, 214.780], ["M9", 327.510, 218.780],
+    ["M9", 377.510, 206.780], ["M9", 377.510, 210.780], ["M9", 377.510, 214.780], ["M9", 377.510, 218.780],
+    ["M9", 427.510, 206.780], ["M9", 427.510, 210.780], ["M9", 427.510, 214.780], ["M9", 427.510, 218.780],
+    ["M9", 477.510, 206.780], ["M9", 477.510, 210.780], ["M9", 477.510, 214.780], ["M9", 477.510, 218.780],
+    ["M9", 527.510, 206.780], ["M9", 527.510, 210.780], ["M9", 527.510, 214.780], ["M9", 527.510, 218.780],
+    ["M9", 577.510, 206.780], ["M9", 577.510, 210.780], ["M9", 577.510, 214.780], ["M9", 577.510, 218.780],
 ]
 sources.VSS = [
-    ["M9", 25.000, 41.500], ["M9", 25.000, 45.500], ["M9", 25.000, 49.500], ["M9", 25.000, 53.500],
-    ["M9", 25.000, 91.500], ["M9", 25.000, 95.500], ["M9", 25.000, 99.500], ["M9", 25.000, 103.500],
-    ["M9", 25.000, 141.500], ["M9", 25.000, 145.500], ["M9", 25.000, 149.500], ["M9", 25.000, 153.500],
-    ["M9", 75.000, 41.500], ["M9", 75.000, 45.500], ["M9", 75.000, 49.500], ["M9", 75.000, 53.500],
-    ["M9", 75.000, 91.500], ["M9", 75.000, 95.500], ["M9", 75.000, 99.500], ["M9", 75.000, 103.500],
-    ["M9", 75.000, 141.500], ["M9", 75.000, 145.500], ["M9", 75.000, 149.500], ["M9", 75.000, 153.500],
-    ["M9", 125.000, 41.500], ["M9", 125.000, 45.500], ["M9", 125.000, 49.500], ["M9", 125.000, 53.500],
-    ["M9", 125.000, 91.500], ["M9", 125.000, 95.500], ["M9", 125.000, 99.500], ["M9", 125.000, 103.500],
-    ["M9", 125.000, 141.500], ["M9", 125.000, 145.500], ["M9", 125.000, 149.500], ["M9", 125.000, 153.500],
-    ["M9", 175.000, 41.500], ["M9", 175.000, 45.500], ["M9", 175.000, 49.500], ["M9", 175.000, 53.500],
-    ["M9", 175.000, 91.500], ["M9", 175.000, 95.500], ["M9", 175.000, 99.500], ["M9", 175.000, 103.500],
-    ["M9", 175.000, 141.500], ["M9", 175.000, 145.500], ["M9", 175.000, 149.500], ["M9", 175.000, 153.500],
-    ["M9", 225.000, 41.500], ["M9", 225.000, 45.500], ["M9", 225.000, 49.500], ["M9", 225.000, 53.500],
-    ["M9", 225.000, 91.500], ["M9", 225.000, 95.500], ["M9", 225.000, 99.500], ["M9", 225.000, 103.500],
-    ["M9", 225.000, 141.500], ["M9", 225.000, 145.500], ["M9", 225.000, 149.500], ["M9", 225.000, 153.500],
-    ["M9", 275.000, 41.500], ["M9", 275.000, 45.500], ["M9", 275.000, 49.500], ["M9", 275.000, 53.500],
-    ["M9", 275.000, 91.500], ["M9", 275.000, 95.500], ["M9", 275.000, 99.500], ["M9", 275.000, 103.500],
-    ["M9", 275.000, 141.500], ["M9", 275.000, 145.500], ["M9", 275.000, 149.500], ["M9", 275.000, 153.500],
-    ["M9", 325.000, 41.500], ["M9", 325.000, 45.500], ["M9", 325.000, 49.500], ["M9", 325.000, 53.500],
-    ["M9", 325.000, 91.500], ["M9", 325.000, 95.500], ["M9", 325.000, 99.500], ["M9", 325.000, 103.500],
-    ["M9", 325.000, 141.500], ["M9", 325.000, 145.500], ["M9", 325.000, 149.500], ["M9", 325.000, 153.500],
-    ["M9", 375.000, 41.500], ["M9", 375.000, 45.500], ["M9", 375.000, 49.500], ["M9", 375.000, 53.500],
-    ["M9", 375.000, 91.500], ["M9", 375.000, 95.500], ["M9", 375.000, 99.500], ["M9", 375.000, 103.500],
-    ["M9", 375.000, 141.500], ["M9", 375.000, 145.500], ["M9", 375.000, 149.500], ["M9", 375.000, 153.500],
+    ["M9", 50.510, 31.780], ["M9", 50.510, 35.780], ["M9", 50.510, 39.780], ["M9", 50.510, 43.780],
+    ["M9", 100.510, 31.780], ["M9", 100.510, 35.780], ["M9", 100.510, 39.780], ["M9", 100.510, 43.780],
+    ["M9", 150.510, 31.780], ["M9", 150.510, 35.780], ["M9", 150.510, 39.780], ["M9", 150.510, 43.780],
+    ["M9", 200.510, 31.780], ["M9", 200.510, 35.780], ["M9", 200.510, 39.780], ["M9", 200.510, 43.780],
+    ["M9", 250.510, 31.780], ["M9", 250.510, 35.780], ["M9", 250.510, 39.780], ["M9", 250.510, 43.780],
+    ["M9", 300.510, 31.780], ["M9", 300.510, 35.780], ["M9", 300.510, 39.780], ["M9", 300.510, 43.780],
+    ["M9", 350.510, 31.780], ["M9", 350.510, 35.780], ["M9", 350.510, 39.780], ["M9", 350.510, 43.780],
+    ["M9", 400.510, 31.780], ["M9", 400.510, 35.780], ["M9", 400.510, 39.780], ["M9", 400.510, 43.780],
+    ["M9", 450.510, 31.780], ["M9", 450.510, 35.780], ["M9", 450.510, 39.780], ["M9", 450.510, 43.780],
+    ["M9", 500.510, 31.780], ["M9", 500.510, 35.780], ["M9", 500.510, 39.780], ["M9", 500.510, 43.780],
+    ["M9", 550.510, 31.780], ["M9", 550.510, 35.780], ["M9", 550.510, 39.780], ["M9", 550.510, 43.780],
+    ["M9", 600.510, 31.780], ["M9", 600.510, 35.780], ["M9", 600.510, 39.780], ["M9", 600.510, 43.780],
+    ["M9", 50.510, 81.780], ["M9", 50.510, 85.780], ["M9", 50.510, 89.780], ["M9", 50.510, 93.780],
+    ["M9", 100.510, 81.780], ["M9", 100.510, 85.780], ["M9", 100.510, 89.780], ["M9", 100.510, 93.780],
+    ["M9", 150.510, 81.780], ["M9", 150.510, 85.780], ["M9", 150.510, 89.780], ["M9", 150.510, 93.780],
+    ["M9", 200.510, 81.780], ["M9", 200.510, 85.780], ["M9", 200.510, 89.780], ["M9", 200.510, 93.780],
+    ["M9", 250.510, 81.780], ["M9", 250.510, 85.780], ["M9", 250.510, 89.780], ["M9", 250.510, 93.780],
+    ["M9", 300.510, 81.780], ["M9", 300.510, 85.780], ["M9", 300.510, 89.780], ["M9", 300.510, 93.780],
+    ["M9", 350.510, 81.780], ["M9", 350.510, 85.780], ["M9", 350.510, 89.780], ["M9", 350.510, 93.780],
+    ["M9", 400.510, 81.780], ["M9", 400.510, 85.780], ["M9", 400.510, 89.780], ["M9", 400.510, 93.780],
+    ["M9", 450.510, 81.780], ["M9", 450.510, 85.780], ["M9", 450.510, 89.780], ["M9", 450.510, 93.780],
+    ["M9", 500.510, 81.780], ["M9", 500.510, 85.780], ["M9", 500.510, 89.780], ["M9", 500.510, 93.780],
+    ["M9", 550.510, 81.780], ["M9", 550.510, 85.780], ["M9", 550.510, 89.780], ["M9", 550.510, 93.780],
+    ["M9", 600.510, 81.780], ["M9", 600.510, 85.780], ["M9", 600.510, 89.780], ["M9", 600.510, 93.780],
+    ["M9", 50.510, 131.780], ["M9", 50.510, 135.780], ["M9", 50.510, 139.780], ["M9", 50.510, 143.780],
+    ["M9", 100.510, 131.780], ["M9", 100.510, 135.780], ["M9", 100.510, 139.780], ["M9", 100.510, 143.780],
+    ["M9", 150.510, 131.780], ["M9", 150.510, 135.780], ["M9", 150.510, 139.780], ["M9", 150.510, 143.780],
+    ["M9", 200.510, 131.780], ["M9", 200.510, 135.780], ["M9", 200.510, 139.780], ["M9", 200.510, 143.780],
+    ["M9", 250.510, 131.780], ["M9", 250.510, 135.780], ["M9", 250.510, 139.780], ["M9", 250.510, 143.780],
+    ["M9", 300.510, 131.780], ["M9", 300.510, 135.780], ["M9", 300.510, 139.780], ["M9", 300.510, 143.780],
+    ["M9", 350.510, 131.780], ["M9", 350.510, 135.780], ["M9", 350.510, 139.780], ["M9", 350.510, 143.780],
+    ["M9", 400.510, 131.780], ["M9", 400.510, 135.780], ["M9", 400.510, 139.780], ["M9", 400.510, 143.780],
+    ["M9", 450.510, 131.780], ["M9", 450.510, 135.780], ["M9", 450.510, 139.780], ["M9", 450.510, 143.780],
+    ["M9", 500.510, 131.780], ["M9", 500.510, 135.780], ["M9", 500.510, 139.780], ["M9", 500.510, 143.780],
+    ["M9", 550.510, 131.780], ["M9", 550.510, 135.780], ["M9", 550.510, 139.780], ["M9", 550.510, 143.780],
+    ["M9", 600.510, 131.780], ["M9", 600.510, 135.780], ["M9", 600.510, 139.780], ["M9", 600.510, 143.780],
+    ["M9", 50.510, 181.780], ["M9", 50.510, 185.780], ["M9", 50.510, 189.780], ["M9", 50.510, 193.780],
+    ["M9", 100.510, 181.780], ["M9", 100.510, 185.780], ["M9", 100.510, 189.780], ["M9", 100.510, 193.780],
+    ["M9", 150.510, 181.780], ["M9", 150.510, 185.780], ["M9", 150.510, 189.780], ["M9", 150.510, 193.780],
+    ["M9", 200.510, 181.780], ["M9", 200.510, 185.780], ["M9", 200.510, 189.780], ["M9", 200.510, 193.780],
+    ["M9", 250.510, 181.780], ["M9", 250.510, 185.780], ["M9", 250.510, 189.780], ["M9", 250.510, 193.780],
+    ["M9", 300.510, 181.780], ["M9", 300.510, 185.780], ["M9", 300.510, 189.780], ["M9", 300.510, 193.780],
+    ["M9", 350.510, 181.780], ["M9", 350.510, 185.780], ["M9", 350.510, 189.780], ["M9", 350.510, 193.780],
+    ["M9", 400.510, 181.780], ["M9", 400.510, 185.780], ["M9", 400.510, 189.780], ["M9", 400.510, 193.780],
+    ["M9", 450.510, 181.780], ["M9", 450.510, 185.780], ["M9", 450.510, 189.780], ["M9", 450.510, 193.780],
+    ["M9", 500.510, 181.780], ["M9", 500.510, 185.780], ["M9", 500.510, 189.780], ["M9", 500.510, 193.780],
+    ["M9", 550.510, 181.780], ["M9", 550.510, 185.780], ["M9", 550.510, 189.780], ["M9", 550.510, 193.780],
+    ["M9", 600.510, 181.780], ["M9", 600.510, 185.780], ["M9", 600.510, 189.780], ["M9", 600.510, 193.780],
+    ["M9", 50.510, 231.780], ["M9", 50.510, 235.780], ["M9", 50.510, 239.780], ["M9", 50.510, 243.780],
+    ["M9", 100.510, 231.780], ["M9", 100.510, 235.780], ["M9", 100.510, 239.780], ["M9", 100.510, 243.780],
+    ["M9", 150.510, 231.780], ["M9", 150.510, 235.780], ["M9", 150.510, 239.780], ["M9", 150.510, 243.780],
+    ["M9", 200.510, 231.780], ["M9", 200.510, 235.780], ["M9", 200.510, 239.780], ["M9", 200.510, 243.780],
+    ["M9", 250.510, 231.780], ["M9", 250.510, 235.780], ["M9", 250.510, 239.780], ["M9", 250.510, 243.780],
+    ["M9", 300.510, 231.780], ["M9", 300.510, 235.780], ["M9", 300.510, 239.780], ["M9", 300.510, 243.780],
+    ["M9", 350.510, 231.780], ["M9", 350.510, 235.780], ["M9", 350.510, 239.780], ["M9", 350.510, 243.780],
+    ["M9", 400.510, 231.780], ["M9", 400.510, 235.780], ["M9", 400.510, 239.780], ["M9", 400.510, 243.780],
+    ["M9", 450.510, 231.780], ["M9", 450.510, 235.780], ["M9", 450.510, 239.780], ["M9", 450.510, 243.780],
+    ["M9", 500.510, 231.780], ["M9", 500.510, 235.780], ["M9", 500.510, 239.780], ["M9", 500.510, 243.780],
+    ["M9", 550.510, 231.780], ["M9", 550.510, 235.780], ["M9", 550.510, 239.780], ["M9", 550.510, 243.780],
+    ["M9", 600.510, 231.780], ["M9", 600.510, 235.780], ["M9", 600.510, 239.780], ["M9", 600.510, 243.780],
 ]
+# feed points: end
