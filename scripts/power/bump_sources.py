@@ -33,7 +33,7 @@ END = "# feed points: end"
 def strap_centres(net):
     centres = []
     x = STRAP_FIRST[net]
-    while x < DIE[0]:
+    while x + STRAP_WIDTH / 2 <= DIE[0]:
         centres.append(x)
         x += STRAP_PITCH
     return centres
