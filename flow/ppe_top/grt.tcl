@@ -18,6 +18,24 @@ set_global_routing_layer_adjustment M6-M7 0.05
 set ::env(GLOBAL_ROUTE_ARGS) \
   "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
+# The clock nets lose the tree's non-default rule (double spacing). With
+# it, every 30 passes that left gcells over in the channel above the
+# solver's east end ended by taking the rule off one clock net (GRT-0273)
+# and starting 30 more. Three such rounds took 71 minutes and left 134
+# gcells over (ppe_top-route-2, third global route).
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The engine's slew repair on global route parasitics took about 3 minutes
+# for each 1,000 drivers, and over an hour for the top (ppe_top-route-2).
+# The stage repairs setup and hold only (grt_post.tcl), and slew misses are
+# judged at sign-off.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(POST_GLOBAL_ROUTE_TCL) $::env(PROJECT_ROOT)/flow/ppe_top/grt_post.tcl
+
 # Slew repair after global routing buffers long wires, and places some of
 # the new buffers over the partitions, where there are no rows. The
 # engine's legalization after it took the stock reach (500 sites, 100
@@ -33,7 +51,3 @@ proc detailed_placement { args } {
   fences_adopt_edge
   grt_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
 }
-
-# Repair after global routing keeps 10% below the slew limit, less than
-# placement's 20% (floorplan.mk), which already buffered the long nets.
-set ::env(SLEW_MARGIN) 10
