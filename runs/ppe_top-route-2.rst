@@ -104,3 +104,21 @@ the margin). The setup miss is the enable of ``u_capture``'s write clock
 gate, whose clock pin arrives a gate and a tree earlier than the
 registers that it gates, and which the stage's setup repair left at one
 endpoint (RSZ-0062).
+
+Global route with the 60 um trunk
+---------------------------------
+
+The stage was run once more on the clock tree database of ``077a164``
+(``make grt-ppe_top THREADS=8 TOP_VIEWS=plan``, commit ``ddf7c9e``). The
+router ran three rounds of 30 passes, each ended by taking the
+non-default rule off one clock net (GRT-0273:
+``clknet_0_u_ring_stop/u_profile_buffer/shift_clock``, then
+``clknet_0_trunk_tap_10_net``), and finished after 71 minutes with 134
+gcells over. The overflow after each fifth pass of the second and third
+rounds was 86, 138, 103 and 134, so the rounds did not converge. Its slew
+repair then reached 6,000 of about 22,000 drivers in 15 minutes, and the
+stage was stopped. By then the same placement and tree were known to be
+wrong in two ways that the flow's figures had hidden (ppe_top-route-3):
+hold buffers of the tap inputs stood far outside their fence, and the
+partitions' plan views differ from their hand-off views, so this database
+was not taken further.

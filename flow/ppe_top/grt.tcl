@@ -14,9 +14,21 @@ set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 
 # A few gcells over by one track are left to the detailed router, which
-# can detour around them, rather than stopping the stage.
+# can detour around them, rather than stopping the stage. The engine's
+# incremental routes after repair are given the same allowance, since
+# without it the first of them stopped the stage on the overflow left by
+# the full route (GRT-0116).
 set ::env(GLOBAL_ROUTE_ARGS) \
   "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+if { [info commands grt_route_stock] eq "" } {
+  rename global_route grt_route_stock
+}
+proc global_route { args } {
+  if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+    lappend args -allow_congestion
+  }
+  grt_route_stock {*}$args
+}
 
 # The clock nets lose the tree's non-default rule (double spacing). With
 # it, every 30 passes that left gcells over in the channel above the
