@@ -14,18 +14,24 @@ set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 
 # A few gcells over by one track are left to the detailed router, which
-# can detour around them, rather than stopping the stage. The engine's
-# incremental routes after repair are given the same allowance, since
-# without it the first of them stopped the stage on the overflow left by
-# the full route (GRT-0116).
+# can detour around them, rather than stopping the stage.
 set ::env(GLOBAL_ROUTE_ARGS) \
   "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# The engine wraps its power recovery in an incremental route even when
+# nothing changes. After a route that leaves overflow, the incremental
+# route's end stopped the stage on that overflow (GRT-0116), and with the
+# overflow allowed it dropped the routes, so that the next parasitics
+# estimate stopped the stage (EST-0005). Each failure came after a full
+# route of 27 minutes (ppe_top-route-3). The stage changes no cell after
+# the route, so incremental routes are skipped.
 if { [info commands grt_route_stock] eq "" } {
   rename global_route grt_route_stock
 }
 proc global_route { args } {
-  if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
-    lappend args -allow_congestion
+  if { "-start_incremental" in $args || "-end_incremental" in $args } {
+    utl::info FLW 967 "global route: incremental route skipped, no cell changed"
+    return
   }
   grt_route_stock {*}$args
 }
@@ -42,24 +48,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # The engine's slew repair on global route parasitics took about 3 minutes
-# for each 1,000 drivers, and over an hour for the top (ppe_top-route-2).
-# The stage repairs setup and hold only (grt_post.tcl), and slew misses are
-# judged at sign-off.
+# for each 1,000 drivers, and over an hour for the top (ppe_top-route-2),
+# and its repairs need incremental routes. The stage repairs nothing after
+# the route: it reports slack and slew on the route's parasitics
+# (grt_post.tcl), and the ECO and sign-off judge them after extraction.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(POST_GLOBAL_ROUTE_TCL) $::env(PROJECT_ROOT)/flow/ppe_top/grt_post.tcl
-
-# Slew repair after global routing buffers long wires, and places some of
-# the new buffers over the partitions, where there are no rows. The
-# engine's legalization after it took the stock reach (500 sites, 100
-# rows), and 194 of 603 buffers found no row within it (DPL-0036 in the
-# first global route against the hand-off views). As in the clock tree
-# stage, every legalization here takes the level's reach, and cells in a
-# tap fence, or between one and the die edge, join its group first.
-source $::env(PROJECT_ROOT)/flow/ppe_top/fences.tcl
-if { [info commands grt_legalize_stock] eq "" } {
-  rename detailed_placement grt_legalize_stock
-}
-proc detailed_placement { args } {
-  fences_adopt_edge
-  grt_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
-}

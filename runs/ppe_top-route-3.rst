@@ -1,0 +1,65 @@
+.. ===========================================================================
+.. ppe_top-route-3.rst  Top against the hand-off views, routed and signed off
+.. ===========================================================================
+
+ppe_top-route-3: top against the partitions' hand-off views
+===========================================================
+
+Run by ``make grt-ppe_top THREADS=8``, then the route, ECO and final
+stages, in a build folder of its own that holds the finished partitions
+of ppe_tile-route-5 and ppe_solver-route-4, from synthesis on. Picture:
+ppe_top-route-3.png.
+
+Hand-off views from synthesis on
+--------------------------------
+
+The top had been laid out against plan views, written from each
+partition's database after its clock tree. Compared one arc at a time,
+the tile's hand-off Liberty at SS gives clock-to-output 45 to 132 ps
+earlier (median 73 ps), input setup 2 to 83 ps larger and input hold 6 to
+88 ps smaller than its plan view, and a clock tree 47 ps shorter. The
+solver's views differ by up to 142 ps at its scan outputs. A top balanced
+and repaired on the plan views would meet the hand-off views with hold
+misses at every register that takes a tile output, which the top's ECO,
+which swaps threshold voltage only, cannot repair. Since both partitions
+are finished, the top now reads their hand-off views from synthesis on
+(``TOP_VIEWS=handoff``, the default); plan views stay available for an
+early start.
+
+Placement and clock tree
+------------------------
+
+Placement ends at +26.5 ps at SS with ideal clocks. The trunk
+(floorplan document, section 8) has 10 spine nodes and 78 delay and
+branch buffers. Mean register arrivals of its sinks lie between 558.9 and
+606.3 ps at SS and 291.9 and 319.7 ps at FF; the partitions' clock pins,
+with their views' own latency, read 573.3 to 594.2 ps at SS and 325.7 to
+354.4 ps at FF. The stage's hold repair inserted 4,456 hold buffers.
+
+The stage printed setup -57.4 ps and hold +15.0 ps at its end, but those
+figures were taken before the last legalization. Timed again on the
+written database, the worst setup path read -538.2 ps: two hold buffers
+of ``tap_in_data[154]`` stood 153 and 156 um from their port. Repair puts
+a port's buffers at the port, on the die edge, which lies outside the core
+and so outside the tap fences; the fences did not adopt them, and the
+detailed placer kept them out of the fence as it keeps every other cell.
+The stage and the global route stage now move a cell that stands between
+a fence and a die edge within 5 um of it onto the fence before the fences
+adopt their cells (``flow/ppe_top/fences.tcl``), and the stage estimates
+parasitics again before it reports. After the fix 253 cells were moved
+onto a fence, the largest legalization move fell from 156.1 to 32.2 um,
+and the stage reads setup -59.0 ps and hold +14.8 ps. The setup miss is a
+tap forwarding path, ``u_tap_middle_stage`` to ``u_tap_east_stage`` over
+about 310 um, whose launch clock arrives 111 ps after its capture clock.
+
+Supply feed points
+------------------
+
+The feed points of the top's sign-off configuration had been laid out for
+the planned 425 x 170 um outline, and lay off the M9 straps, which ran at
+a 21.6 um pitch. The M9 straps now run at 25 um in line with the bump
+columns (``flow/ppe_top/pdn.tcl``), and ``scripts/power/bump_sources.py``
+writes 60 pads for each rail, four points each, centred on the core of
+the 628 x 251 um die (floorplan document, section 6). CI checks that the
+configuration holds what the script writes; the check was seen to fail on
+a copy with one point moved by 0.01 um.
