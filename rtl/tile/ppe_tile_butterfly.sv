@@ -73,20 +73,21 @@ module ppe_tile_butterfly (
     return rounded[15:0];
   endfunction
 
-  // Component order is x_i, x_q, y_i, y_q, so c^1 is the partner of c
+  // Component order is x_i, x_q, y_i, y_q, so c^1 is the partner of c.
+  // The sign of j t3 is applied to its operand, so one adder serves both
+  // directions.
+  logic signed [17:0] j_term [4];
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       even_sum[16*c +: 16]        = halve(18'(t0[c]) + 18'(t2[c]));
       even_difference[16*c +: 16] = halve(18'(t0[c]) - 18'(t2[c]));
     end
     for (int p = 0; p < 2; p++) begin
-      if (odd_plus_j) begin
-        odd_result[32*p +: 16]      = halve(18'(t1[2*p]) - 18'(t3[2*p+1]));
-        odd_result[32*p + 16 +: 16] = halve(18'(t1[2*p+1]) + 18'(t3[2*p]));
-      end else begin
-        odd_result[32*p +: 16]      = halve(18'(t1[2*p]) + 18'(t3[2*p+1]));
-        odd_result[32*p + 16 +: 16] = halve(18'(t1[2*p+1]) - 18'(t3[2*p]));
-      end
+      j_term[2*p]   = odd_plus_j ? -18'(t3[2*p+1]) : 18'(t3[2*p+1]);
+      j_term[2*p+1] = odd_plus_j ? 18'(t3[2*p]) : -18'(t3[2*p]);
+      odd_result[32*p +: 16]      = halve(18'(t1[2*p]) + j_term[2*p]);
+      odd_result[32*p + 16 +: 16] = halve(18'(t1[2*p+1]) + j_term[2*p+1]);
     end
   end
 

@@ -18,36 +18,28 @@ module ppe_tile_complex_multiplier (
   logic signed [8:0] sine_low;
   logic signed [8:0] sine_high;
 
-  logic signed [23:0] real_cosine_low;
-  logic signed [23:0] imag_sine_low;
-  logic signed [23:0] real_sine_low;
-  logic signed [23:0] imag_cosine_low;
-  logic signed [24:0] real_cosine_high;
-  logic signed [24:0] imag_sine_high;
-  logic signed [24:0] real_sine_high;
-  logic signed [24:0] imag_cosine_high;
-
   assign cosine_low  = signed'({1'b0, cosine[7:0]});
   assign cosine_high = cosine[16:8];
   assign sine_low    = signed'({1'b0, sine[7:0]});
   assign sine_high   = sine[16:8];
 
-  // First stage: the eight partial products, each registered alone
+  // First stage: low and high halves of both parts
+  // Each half is one sum of two products, so it takes a single tree and
+  // a single carry adder before its register.
+  logic signed [25:0] real_low;
+  logic signed [25:0] imag_low;
+  logic signed [25:0] real_high;
+  logic signed [25:0] imag_high;
+
   always_ff @(posedge clk) begin
-    real_cosine_low  <= 24'(real_in) * 24'(cosine_low);
-    imag_sine_low    <= 24'(imag_in) * 24'(sine_low);
-    real_sine_low    <= 24'(real_in) * 24'(sine_low);
-    imag_cosine_low  <= 24'(imag_in) * 24'(cosine_low);
-    real_cosine_high <= 25'(real_in) * 25'(cosine_high);
-    imag_sine_high   <= 25'(imag_in) * 25'(sine_high);
-    real_sine_high   <= 25'(real_in) * 25'(sine_high);
-    imag_cosine_high <= 25'(imag_in) * 25'(cosine_high);
+    real_low  <= 26'(real_in) * 26'(cosine_low) - 26'(imag_in) * 26'(sine_low);
+    imag_low  <= 26'(real_in) * 26'(sine_low) + 26'(imag_in) * 26'(cosine_low);
+    real_high <= 26'(real_in) * 26'(cosine_high) - 26'(imag_in) * 26'(sine_high);
+    imag_high <= 26'(real_in) * 26'(sine_high) + 26'(imag_in) * 26'(cosine_high);
   end
 
   // Second stage: recombine
-  assign real_out = ((35'(real_cosine_high) - 35'(imag_sine_high)) <<< 8) +
-                    35'(real_cosine_low) - 35'(imag_sine_low);
-  assign imag_out = ((35'(real_sine_high) + 35'(imag_cosine_high)) <<< 8) +
-                    35'(real_sine_low) + 35'(imag_cosine_low);
+  assign real_out = (35'(real_high) <<< 8) + 35'(real_low);
+  assign imag_out = (35'(imag_high) <<< 8) + 35'(imag_low);
 
 endmodule

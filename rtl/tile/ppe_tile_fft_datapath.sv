@@ -340,14 +340,34 @@ module ppe_tile_fft_datapath
   assign power_rounded = 20'((power_sum + 36'd32768) >> 16);
   assign power_limited = (power_rounded > 20'd65535) ? 17'd65535 : 17'(power_rounded);
 
+  // Scale and rotation round the same sums at different points, so each
+  // sum is aligned first and one rounder serves both modes
+  logic signed [26:0] x_real_aligned;
+  logic signed [26:0] x_imag_aligned;
+  logic signed [26:0] y_real_aligned;
+  logic signed [26:0] y_imag_aligned;
+
+  always_comb begin
+    if (unit_mode_sum == MODE_SCALE) begin
+      x_real_aligned = x_real_sum;
+      x_imag_aligned = x_imag_sum[34:8];
+      y_real_aligned = y_real_sum;
+      y_imag_aligned = y_imag_sum[34:8];
+    end else begin
+      x_real_aligned = 27'(signed'(x_real_sum[26:6]));
+      x_imag_aligned = 27'(signed'(x_imag_sum[34:14]));
+      y_real_aligned = 27'(signed'(y_real_sum[26:6]));
+      y_imag_aligned = 27'(signed'(y_imag_sum[34:14]));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    case (unit_mode_sum)
-      MODE_POWER: unit_result <= {47'd0, power_limited};
-      MODE_SCALE: unit_result <= {round_scale(y_imag_sum[34:8]), round_scale(y_real_sum),
-                                  round_scale(x_imag_sum[34:8]), round_scale(x_real_sum)};
-      default:    unit_result <= {round_rotation(y_imag_sum[34:14]), round_rotation(y_real_sum[26:6]),
-                                  round_rotation(x_imag_sum[34:14]), round_rotation(x_real_sum[26:6])};
-    endcase
+    if (unit_mode_sum == MODE_POWER) begin
+      unit_result <= {47'd0, power_limited};
+    end else begin
+      unit_result <= {round_scale(y_imag_aligned), round_scale(y_real_aligned),
+                      round_scale(x_imag_aligned), round_scale(x_real_aligned)};
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -51,11 +51,20 @@ module ppe_tile_mac_lane #(
   // Products of one bin, one polarization each, then their sum
   // ---------------------------------------------------------------------------
 
+  // Sum of two signed 8 x 8 products, taken as unsigned products less the
+  // sign terms, which maps to a smaller tree than signed products. The sum
+  // is exact modulo 2^17.
+  function automatic logic signed [16:0] pair_product(input logic [15:0] first,
+                                                      input logic [15:0] second);
+    return signed'(17'(first[7:0]) * 17'(second[7:0]) + 17'(first[15:8]) * 17'(second[15:8]) -
+                   ((17'(first[7] ? second[7:0] : 8'd0) + 17'(second[7] ? first[7:0] : 8'd0) +
+                     17'(first[15] ? second[15:8] : 8'd0) + 17'(second[15] ? first[15:8] : 8'd0)) << 8) +
+                   ((17'(first[7] & second[7]) + 17'(first[15] & second[15])) << 16));
+  endfunction
+
   always_ff @(posedge clk) begin
-    x_product      <= 17'(signed'(local_bin[7:0]))   * 17'(signed'(broadcast_bin[7:0])) +
-                      17'(signed'(local_bin[15:8]))  * 17'(signed'(broadcast_bin[15:8]));
-    y_product      <= 17'(signed'(local_bin[23:16])) * 17'(signed'(broadcast_bin[23:16])) +
-                      17'(signed'(local_bin[31:24])) * 17'(signed'(broadcast_bin[31:24]));
+    x_product      <= pair_product(local_bin[15:0], broadcast_bin[15:0]);
+    y_product      <= pair_product(local_bin[31:16], broadcast_bin[31:16]);
     product_clear  <= bin_clear;
     product_column <= bin_column;
   end

@@ -40,8 +40,25 @@ module ppe_tile_row_update (
     end
   end
 
+  // Increments are at most 34 bits wide, so the upper 30 bits of the sum
+  // only step up or down by one and take an incrementer, not an adder
+  logic [34:0] low_sum;
+  logic [29:0] high_sum;
+
+  assign low_sum = 35'(stored[33:0]) + 35'(increment[33:0]);
+
+  always_comb begin
+    if (low_sum[34] && !increment[63]) begin
+      high_sum = stored[63:34] + 30'd1;
+    end else if (!low_sum[34] && increment[63]) begin
+      high_sum = stored[63:34] - 30'd1;
+    end else begin
+      high_sum = stored[63:34];
+    end
+  end
+
   // The first block of an estimate writes instead of adding
-  assign total = block_first ? increment : stored + increment;
+  assign total = block_first ? increment : {high_sum, low_sum[33:0]};
 
   always_ff @(posedge clk) begin
     if (add_row) begin
