@@ -20,3 +20,5 @@ ppe_tile-route-4,ppe_tile,d967e302,GDS and sign-off,3.4,0.0,11.5,0,0,9467.4,55.9
 ppe_solver-route-4,ppe_solver,e441eca0,GDS and sign-off (SIGNOFF PASS),8.0,0.0,8.2,0,0,3677.5,55.5,ppe_solver-route-4.rst
 ppe_tile-route-5,ppe_tile,a9549b5a,GDS and sign-off (SIGNOFF OPEN),4.5,0.0,6.7,0,0,9385.2,55.5,ppe_tile-route-5.rst
 ppe_top-route-2,ppe_top,ff09e7ed,clock tree (global route stopped),-23.8,-23.8,15.0,,not routed,,,ppe_top-route-2.rst
+ppe_tile-synth-2,ppe_tile,d2c47140,synthesis,,,,,,8079.9,,ppe_tile-synth-2.rst
+ppe_tile-place-3,ppe_tile,8fc0020f,placement,0.0,0.0,1.2,0,not routed,8726.6,42.9,ppe_tile-synth-2.rst
