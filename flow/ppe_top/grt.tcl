@@ -20,10 +20,8 @@ set ::env(GLOBAL_ROUTE_ARGS) \
 
 # The engine wraps its power recovery in an incremental route even when
 # nothing changes. After a route that leaves overflow, the incremental
-# route's end stopped the stage on that overflow (GRT-0116), and with the
-# overflow allowed it dropped the routes, so that the next parasitics
-# estimate stopped the stage (EST-0005). Each failure came after a full
-# route of 27 minutes (ppe_top-route-3). The stage changes no cell after
+# route's end stopped the stage on that overflow (GRT-0116, after a full
+# route of 27 minutes in ppe_top-route-3). The stage changes no cell after
 # the route, so incremental routes are skipped.
 if { [info commands grt_route_stock] eq "" } {
   rename global_route grt_route_stock
@@ -54,3 +52,8 @@ foreach net [[ord::get_db_block] getNets] {
 # (grt_post.tcl), and the ECO and sign-off judge them after extraction.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(POST_GLOBAL_ROUTE_TCL) $::env(PROJECT_ROOT)/flow/ppe_top/grt_post.tcl
+
+# ASAP7 has no antenna rules, and the engine's antenna repair after a
+# route that leaves overflow dropped the routes, so that the next
+# parasitics estimate stopped the stage (EST-0005, ppe_top-route-3).
+set ::env(SKIP_ANTENNA_REPAIR) 1

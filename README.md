@@ -123,7 +123,7 @@ system's python3).
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `ppe_tile`, `ppe_solver` or `ppe_top` |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree, global and detailed routing, the ECO on the routed database, fill and GDS |
 | `make handoff-LEVEL` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make plan-ppe_tile`, `make plan-ppe_solver` | plan views (LEF, Liberty per corner) from a partition's database after its clock tree, which the top's layout stages read; the top's ECO and later stages read the hand-off views |
+| `make plan-ppe_tile`, `make plan-ppe_solver` | plan views (LEF, Liberty per corner) from a partition's database after its clock tree; with `TOP_VIEWS=plan` the top's layout stages read them, so that the top can start while the partitions route, and its ECO and later stages read the hand-off views. By default the top reads the hand-off views from synthesis on |
 | `make check-place-LEVEL` | the placed design against the floorplan and scan targets |
 | `make check-fourstate`, `make check-scan-LEVEL`, `make check-scan-full` | the four-state reset check and the scan shift simulation, per level and across the hierarchy |
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
