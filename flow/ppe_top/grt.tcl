@@ -32,6 +32,9 @@ proc global_route { args } {
     return
   }
   grt_route_stock {*}$args
+
+  # The routed database is kept before the engine's later steps
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_routed.odb
 }
 
 # The clock nets lose the tree's non-default rule (double spacing). With
