@@ -21,6 +21,11 @@ ROUTE_ITERATIONS := 30
 # nets after a single pass (ppe_solver-route-4).
 ECO_PASSES := 1 2
 
+# The top's ECO keeps its routing and swaps threshold voltage only, so a
+# second pass would time the same wires again.
+ECO_PASSES_ppe_top := 1
+eco_passes = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
+
 # ---------------------------------------------------------------------------
 # Design inputs
 # ---------------------------------------------------------------------------
@@ -147,7 +152,7 @@ $(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
 	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),$(ROUTE_ITERATIONS))
 
 $(BUILD)/$(1)/stamps/eco.key: FORCE $(BUILD)/$(1)/stamps/route.key
-	$$(call write_key,$$@,$$(abspath $$(call ECO_INPUTS,$(1))),$(ROUTE_ITERATIONS) $(ECO_PASSES))
+	$$(call write_key,$$@,$$(abspath $$(call ECO_INPUTS,$(1))),$(ROUTE_ITERATIONS) $(call eco_passes,$(1)))
 
 $(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/eco.key
 	$$(call write_key,$$@,$$(abspath $$(call FINAL_INPUTS,$(1))),)
@@ -185,7 +190,7 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps
 		$(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
 	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
 	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
-	$(foreach pass,$(ECO_PASSES),\
+	$(foreach pass,$(call eco_passes,$(1)),\
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_time$(pass) ECO_STEP=time && \
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \

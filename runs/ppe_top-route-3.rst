@@ -63,3 +63,35 @@ writes 60 pads for each rail, four points each, centred on the core of
 the 628 x 251 um die (floorplan document, section 6). CI checks that the
 configuration holds what the script writes; the check was seen to fail on
 a copy with one point moved by 0.01 um.
+
+Global route
+------------
+
+With the clock tree's non-default rule kept, the first round of 30
+passes ended at 114 gcells over, the router took the rule off
+``clknet_0_trunk_tap_9_net`` (GRT-0273) and started a second round, as in
+every earlier route of the top (ppe_top-route-2). The stage was stopped
+and now takes the rule off every clock net first: one round of 30 passes
+in 26 to 28 minutes, ending with 112 gcells over by one track (9 at most
+on one horizontal layer), all in the channel between the solver's east
+end and the third tile (x 340 to 400 um, y 60 to 80 um), where the buses
+from the hub to the third and fourth tiles pass.
+
+Three stage runs then failed after the route, each costing a full route:
+
+- The engine wraps its power recovery in an incremental route, whose end
+  stopped on the overflow left by the full route (GRT-0116), since only
+  the full route was allowed it. The stage now skips incremental routes,
+  as it changes no cell after the route.
+- With the overflow allowed there too, the next parasitics estimate
+  stopped with EST-0005 (no global route).
+- With incremental routes skipped, the same EST-0005 followed the
+  engine's antenna repair, which therefore drops the routes of a route
+  that left overflow. ASAP7 has no antenna rules, so the top's global
+  route stage skips antenna repair, and it writes the routed database as
+  soon as the route ends.
+
+The engine's slew repair on global route parasitics, which took over an
+hour on the top, and its setup and hold repair are not run either: each
+needs incremental routes. The stage reports slack and slew on the route's
+parasitics, and the ECO and sign-off judge them on extracted parasitics.
