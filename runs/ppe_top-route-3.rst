@@ -95,3 +95,27 @@ The engine's slew repair on global route parasitics, which took over an
 hour on the top, and its setup and hold repair are not run either: each
 needs incremental routes. The stage reports slack and slew on the route's
 parasitics, and the ECO and sign-off judge them on extracted parasitics.
+
+On the route's parasitics the top reads setup -607.0 ps, hold -118.0 ps
+and a setup TNS of -63,359 ps, with 645 pins over the slew limit, the
+worst 1,325.6 ps against 320 ps:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   place8289/A                           320.00 1325.55 -1005.55 (VIOLATED)
+   place8359/A                           320.00 1240.72 -920.72 (VIOLATED)
+   place7911/A                           320.00 1138.61 -818.61 (VIOLATED)
+
+These are the repeaters that placement put on the tap forwarding nets. The
+net into ``place8289`` runs from (317.5, 74.8) um, at the south-west
+corner of the third tile, to (470.3, 163.6) um, in the channel between
+the third and fourth tiles, driven by a BUFx3. Its route uses M3 for 133
+um of guides, M4 41, M5 105, M6 110 and M7 137. Placement's repair (20%
+slew margin) had judged such nets on the placer's estimate of the wires,
+and found them within the limit. The slew repair that the stage no longer
+runs is what buffered them in the route of ppe_top-route-2 (667 misses at
+a 10% margin). The next run needs the long nets judged at placement with
+the resistance of the layers that they are routed on, or routed on M6 and
+M7 (the router's resistance-aware mode), and the slew repair after the
+route brought back once the top routes without overflow.
