@@ -63,3 +63,59 @@ writes 60 pads for each rail, four points each, centred on the core of
 the 628 x 251 um die (floorplan document, section 6). CI checks that the
 configuration holds what the script writes; the check was seen to fail on
 a copy with one point moved by 0.01 um.
+
+Global route
+------------
+
+With the clock tree's non-default rule kept, the first round of 30
+passes ended at 114 gcells over, the router took the rule off
+``clknet_0_trunk_tap_9_net`` (GRT-0273) and started a second round, as in
+every earlier route of the top (ppe_top-route-2). The stage was stopped
+and now takes the rule off every clock net first: one round of 30 passes
+in 26 to 28 minutes, ending with 112 gcells over by one track (9 at most
+on one horizontal layer), all in the channel between the solver's east
+end and the third tile (x 340 to 400 um, y 60 to 80 um), where the buses
+from the hub to the third and fourth tiles pass.
+
+Three stage runs then failed after the route, each costing a full route:
+
+- The engine wraps its power recovery in an incremental route, whose end
+  stopped on the overflow left by the full route (GRT-0116), since only
+  the full route was allowed it. The stage now skips incremental routes,
+  as it changes no cell after the route.
+- With the overflow allowed there too, the next parasitics estimate
+  stopped with EST-0005 (no global route).
+- With incremental routes skipped, the same EST-0005 followed the
+  engine's antenna repair, which therefore drops the routes of a route
+  that left overflow. ASAP7 has no antenna rules, so the top's global
+  route stage skips antenna repair, and it writes the routed database as
+  soon as the route ends.
+
+The engine's slew repair on global route parasitics, which took over an
+hour on the top, and its setup and hold repair are not run either: each
+needs incremental routes. The stage reports slack and slew on the route's
+parasitics, and the ECO and sign-off judge them on extracted parasitics.
+
+On the route's parasitics the top reads setup -607.0 ps, hold -118.0 ps
+and a setup TNS of -63,359 ps, with 645 pins over the slew limit, the
+worst 1,325.6 ps against 320 ps:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   place8289/A                           320.00 1325.55 -1005.55 (VIOLATED)
+   place8359/A                           320.00 1240.72 -920.72 (VIOLATED)
+   place7911/A                           320.00 1138.61 -818.61 (VIOLATED)
+
+These are the repeaters that placement put on the tap forwarding nets. The
+net into ``place8289`` runs from (317.5, 74.8) um, at the south-west
+corner of the third tile, to (470.3, 163.6) um, in the channel between
+the third and fourth tiles, driven by a BUFx3. Its route uses M3 for 133
+um of guides, M4 41, M5 105, M6 110 and M7 137. Placement's repair (20%
+slew margin) had judged such nets on the placer's estimate of the wires,
+and found them within the limit. The slew repair that the stage no longer
+runs is what buffered them in the route of ppe_top-route-2 (667 misses at
+a 10% margin). The next run needs the long nets judged at placement with
+the resistance of the layers that they are routed on, or routed on M6 and
+M7 (the router's resistance-aware mode), and the slew repair after the
+route brought back once the top routes without overflow.
