@@ -5,10 +5,10 @@
 ppe_top-route-3: top against the partitions' hand-off views
 ===========================================================
 
-Run by ``make grt-ppe_top THREADS=8``, then the route, ECO and final
-stages, in a build folder of its own that holds the finished partitions
-of ppe_tile-route-5 and ppe_solver-route-4, from synthesis on. Picture:
-ppe_top-route-3.png.
+Run by ``make grt-ppe_top THREADS=8`` and ``make final-ppe_top
+THREADS=14``, in a build folder of its own that holds the finished
+partitions of ppe_tile-route-5 and ppe_solver-route-4, from synthesis on.
+Picture (the database after global route): ppe_top-route-3.png.
 
 Hand-off views from synthesis on
 --------------------------------
@@ -119,3 +119,34 @@ a 10% margin). The next run needs the long nets judged at placement with
 the resistance of the layers that they are routed on, or routed on M6 and
 M7 (the router's resistance-aware mode), and the slew repair after the
 route brought back once the top routes without overflow.
+
+Detailed route
+--------------
+
+``make final-ppe_top THREADS=14`` started the detailed route on the global
+route's database (commit ``5d984ba``). Violations after each pass:
+
+=====  ==========  ============
+Pass   Violations  Time (min)
+=====  ==========  ============
+0      9,359       10.2
+1      1,406       11.3
+2      962         1.9
+3      297         2.1
+4      128         1.1
+5      99          1.9
+=====  ==========  ============
+
+The sixth pass, the router's first over guide tiles, then ran one worker
+on a single thread for over 20 minutes (``drt::FlexDR::guideTilesFlow``
+in ``processWorkersBatch``, read from the running process). The stage had
+not ended when the session's results were committed, so the top has no
+routed database, ECO, GDS or sign-off run from this run, and flat timing
+and the finished scan flush across the hierarchy were not run.
+
+Not checked
+-----------
+
+Timing on extracted parasitics, the ECO, the GDS, sign-off, flat timing
+and the scan flush of the finished top. The slew and timing misses above
+are on global route parasitics only.

@@ -32,13 +32,13 @@ missed, and each such item also stands in `signoff/pending`.
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +9.4 ps | ppe_tile-place-3 | `a8dc84b` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
-| Top placed setup | WNS no worse than -50 ps | worst slack +14.8 ps against the partitions' plan views (ideal clocks); trial global route overflow 87 | ppe_top-route-2 | `600ad9f` (placement inputs) |
+| Top placed setup | WNS no worse than -50 ps | worst slack +26.5 ps against the partitions' hand-off views (ideal clocks) | ppe_top-route-3 | `76c429b` (placement inputs) |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off at `aabfedd` |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +4.5 ps (SS), hold +6.7 ps (FF); no router or DRC marker; LVS clean; clock slew 48.1 ps at TT; `SIGNOFF OPEN` with 26 checks passed, size and drop open | ppe_tile-route-5 | `ddc4eac` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.658% on VSS (misses) | ppe_tile-route-5 | `ddc4eac` |
-| Top routed timing at sign-off | setup and hold not negative at every corner | open: no routed top yet; after its clock tree (own trunk, 60 um spine) setup -23.8 ps at the enable of a clock gate and hold +15.0 ps with 5,096 hold buffers; global route with the earlier 90 um trunk left 7 gcells over | ppe_top-route-2 | `077a164` |
-| Top static drop | at most 2.5% with the plan's bump feed points | open: no routed top, not measured | ppe_top-route-2 (reached the clock tree) | `077a164` |
+| Top routed timing at sign-off | setup and hold not negative at every corner | open: not signed off. After the tree setup -59.0 ps on a tap forwarding path and hold +14.8 ps with 4,456 hold buffers; on the global route's parasitics setup -607.0 ps, hold -118.0 ps and 645 slew misses on the long tap nets, with 112 gcells over; detailed route at 99 violations after 5 passes, not ended | ppe_top-route-3 | `76c429b` (tree), `424ac4b` (global route) |
+| Top static drop | at most 2.5% with the plan's bump feed points | open: not measured; the feed points now follow the bump map of the measured die (120 pads, `scripts/power/bump_sources.py`) | ppe_top-route-3 | `76c429b` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | not run, no figure |
 | Tile utilization | about 50% with the base netlist | 42.9% at placement; 46.6% routed by R12's definition | ppe_tile-place-3, ppe_tile-route-5 (`scripts/targets/targets.sh`) | `a8dc84b`, `ddc4eac` |
 | Solver utilization | 52% | 43.3% at placement; 46.1% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `f8131a1`, `ddc4eac` |
@@ -89,17 +89,20 @@ Open:
   against 0.5%, at a clock buffer. The RTL since ppe_tile-synth-2
   synthesizes to 63,282 cells, which passes the size check. That netlist
   is placed (ppe_tile-place-3) but not yet routed or signed off.
-- Top (ppe_top-route-2): built against the partitions' plan views, which
-  let it start while the partitions routed. Its clock tree is the project's
-  own trunk (floorplan document, section 8). With a 60 um spine the mean
-  register arrivals of the trunk's register and gate sinks lie within 575 to 610 ps at SS and
-  291 to 329 ps at FF, against 625 to 967 ps at SS with the stock tree.
-  After the tree, hold is met with 5,096 hold buffers and setup misses by
-  23.8 ps at the enable of `u_capture`'s write clock gate. With the earlier
-  90 um spine, global routing took 51 minutes and left 7 gcells over by one
-  track, and its slew repair took 71 minutes (667 misses). The top has no
-  routed database, GDS or sign-off run yet, and flat timing and the
-  finished scan flush across the hierarchy wait for it.
+- Top (ppe_top-route-3): laid out against the partitions' hand-off views
+  from synthesis on, since the plan views time the tile's outputs up to
+  132 ps later. Its clock tree is the project's own trunk (floorplan
+  document, section 8). Its global route leaves 112 gcells over by one
+  track in the channel between the solver's east end and the third tile,
+  and the stage runs neither repair nor antenna repair after the route,
+  since each of the engine's steps there stopped the stage or dropped the
+  routes once overflow was left. On the route's parasitics the top misses
+  setup by 607 ps and hold by 118 ps, with 645 slew misses, on the long tap
+  forwarding nets, whose repeaters placement had judged on its own wire
+  estimate. Its detailed route reached 99 violations after 5 passes and
+  had not ended when the results were committed. The top has no routed
+  database, GDS or sign-off run yet, and flat timing and
+  the finished scan flush across the hierarchy wait for it.
 - Every miss stands in `signoff/pending` with its figure.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
@@ -132,7 +135,7 @@ system's python3).
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 9.5 minutes on 15 cores from a clean clone with an empty
-home folder (13 checks, at `077a164`), most of it in the tile's synthesis
+`make ci` took 10.6 minutes on 15 cores from a clean clone with an empty
+home folder (14 checks, at `361b5c4`), most of it in the tile's synthesis
 and global placement. The build folder `build/` can be a link to
 a cache folder; every result is rebuilt from committed files.
