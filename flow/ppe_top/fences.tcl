@@ -51,6 +51,6 @@ proc fences_adopt_edge { } {
       }
     }
   }
-  utl::info FLW 972 "fences: $moved cells moved from the die edge onto a fence"
+  utl::info FLW 968 "fences: $moved cells moved from the die edge onto a fence"
   fences_adopt
 }
