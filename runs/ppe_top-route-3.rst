@@ -138,7 +138,7 @@ Pass   Violations  Time (min)
 =====  ==========  ============
 
 The sixth pass, the router's first over guide tiles, then ran one worker
-on a single thread for over 20 minutes (``drt::FlexDR::guideTilesFlow``
+on a single thread for over 40 minutes (``drt::FlexDR::guideTilesFlow``
 in ``processWorkersBatch``, read from the running process). The stage had
 not ended when the session's results were committed, so the top has no
 routed database, ECO, GDS or sign-off run from this run, and flat timing
