@@ -27,7 +27,7 @@ missed, and each such item also stands in `signoff/pending`.
 | Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` | bench `edfb58f` (CI); placed top `de21fb4` |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 (estimate) | 67,486 synthesized (3.1 times) | ppe_tile-synth-2 | `a8dc84b` |
-| Tile cells at sign-off | at most 66,000 without buffers and ties | 63,282 on the synthesized netlist (the routed ppe_tile-route-5 holds the earlier netlist of 66,779) | ppe_tile-synth-2 (sign-off size check) | `a8dc84b` |
+| Tile cells at sign-off | at most 66,000 without buffers and ties | open for the signed-off netlist: 66,779 in ppe_tile-route-5 (misses by 779); the RTL since ppe_tile-synth-2 synthesizes to 63,282, not yet routed | ppe_tile-route-5, ppe_tile-synth-2 (sign-off size check) | `ddc4eac`, `a8dc84b` |
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times); 25,446 without buffers and ties at sign-off | ppe_solver-route-4 | `c4da25c` (RTL), sign-off at `aabfedd` |
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack +9.4 ps | ppe_tile-place-3 | `a8dc84b` |
@@ -48,7 +48,7 @@ missed, and each such item also stands in `signoff/pending`.
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | solver `f8131a1`; every level again in CI at `edfb58f` |
 
-The tile and solver outlines were derived again from their first
+Run ppe_tile-place-3 is recorded in runs/ppe_tile-synth-2.rst. The tile and solver outlines were derived again from their first
 synthesis, because both are well above the estimates, and the die grew to
 628 x 251 um (floorplan document). LANES 4 is the only value that meets the
 cycle budget with the fixed lane schedule.
