@@ -48,7 +48,8 @@ missed, and each such item also stands in `signoff/pending`.
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | solver `f8131a1`; every level again in CI at `edfb58f` |
 
-Run ppe_tile-place-3 is recorded in runs/ppe_tile-synth-2.rst. The tile and solver outlines were derived again from their first
+Run ppe_tile-place-3 is recorded in runs/ppe_tile-synth-2.rst. The tile and
+solver outlines were derived again from their first
 synthesis, because both are well above the estimates, and the die grew to
 628 x 251 um (floorplan document). LANES 4 is the only value that meets the
 cycle budget with the fixed lane schedule.
