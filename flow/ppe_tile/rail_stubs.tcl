@@ -50,18 +50,31 @@ proc rail_stubs_block { } {
     lappend pairs [list $x0 $x1]
   }
 
-  # Stubs of every cut row end, keyed by their x extent.
+  # End caps and taps are already placed, and a blockage over them fails
+  # the placement checks, so each stub leaves them out.
+  array set fixed {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || ![$inst isFixed] } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+
+  # Stubs of every cut row end, keyed by their x extent
   array set stubs {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set rx0 [$box xMin]
     set rx1 [$box xMax]
+    set y0  [$box yMin]
+    set intervals {}
     if { $rx0 > [$core xMin] } {
       foreach pair $pairs {
         lassign $pair p0 p1
         if { $p0 >= $rx0 } {
           if { $p0 > $rx0 && $p0 < $rx1 } {
-            lappend stubs([list $rx0 $p0]) [list [$box yMin] [$box yMax]]
+            lappend intervals [list $rx0 $p0]
           }
           break
         }
@@ -72,10 +85,30 @@ proc rail_stubs_block { } {
         lassign $pair p0 p1
         if { $p1 <= $rx1 } {
           if { $p1 < $rx1 && $p1 > $rx0 } {
-            lappend stubs([list $p1 $rx1]) [list [$box yMin] [$box yMax]]
+            lappend intervals [list $p1 $rx1]
           }
           break
         }
+      }
+    }
+    set cells {}
+    if { [info exists fixed($y0)] } {
+      set cells [lsort -integer -index 0 $fixed($y0)]
+    }
+    foreach interval $intervals {
+      lassign $interval x0 x1
+      foreach cell $cells {
+        lassign $cell c0 c1
+        if { $c1 <= $x0 || $c0 >= $x1 } {
+          continue
+        }
+        if { $c0 > $x0 } {
+          lappend stubs([list $x0 $c0]) [list $y0 [$box yMax]]
+        }
+        set x0 [expr { max($x0, $c1) }]
+      }
+      if { $x1 > $x0 } {
+        lappend stubs([list $x0 $x1]) [list $y0 [$box yMax]]
       }
     }
   }
