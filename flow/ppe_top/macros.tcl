@@ -19,6 +19,21 @@ foreach tile $tiles x $tile_x {
 }
 macro_place $solver $solver_x $solver_y R0
 
+# The channel between the solver and the tile row (11 um) carries the buses
+# from the hub to the third and fourth tiles. The placer filled its east end
+# with logic of the ring stop and the hub, whose pins took the tracks that
+# the buses needed, and global route left 112 gcells over by one track in
+# x 340 to 400 um (ppe_top-route-3). A soft blockage over that end keeps
+# global placement out, and legalization may still put buffers there. The
+# global placer counts a blockage as fixed area in every region, the tap
+# fences too, and diverged (GPL-0305) with one over the whole channel, so
+# the blockage covers only the last 61 um of the solver and 5 um beyond.
+set solver_box [[lindex $solver 0] getBBox]
+set blockage [odb::dbBlockage_create [ord::get_db_block] \
+  [expr { [$solver_box xMax] - round(61.0 * $dbu) }] [$solver_box yMax] \
+  [expr { [$solver_box xMax] + round(5.0 * $dbu) }] [expr { round($tile_y * $dbu) }]]
+$blockage setSoft
+
 # ---------------------------------------------------------------------------
 # Block buffers
 # ---------------------------------------------------------------------------

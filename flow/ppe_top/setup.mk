@@ -7,13 +7,14 @@ export DESIGN_NICKNAME = ppe_top
 export PLATFORM        = asap7
 
 # The partitions are macros here, read through their views: the LEF that
-# the layout is made with, and each corner's Liberty. The layout stages read
-# the plan views, written from each partition's database after its clock
-# tree, so that the top can be built while the partitions route. The ECO
-# stage and every later one read the hand-off views of the finished
-# partitions (PARTITION_VIEWS = handoff), whose LEF must equal the plan's.
+# the layout is made with, and each corner's Liberty. A release build reads
+# the hand-off views of the finished partitions from synthesis on. The plan
+# views, written from each partition's database after its clock tree, let
+# the top be laid out while the partitions route, and the ECO stage and
+# every later one then read the hand-off views, whose LEF must lie within
+# the plan's. The Makefile sets PARTITION_VIEWS (TOP_VIEWS there).
 VIEWS = $(VIEW_ROOT)
-PARTITION_VIEWS ?= plan
+PARTITION_VIEWS ?= handoff
 
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
                          $(VIEWS)/ppe_tile/$(PARTITION_VIEWS)/ppe_tile.lef \
