@@ -46,7 +46,7 @@ missed, and each such item also stands in `signoff/pending`.
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
 | Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush; the top's finished flush across the hierarchy is open (no finished top) | ppe_tile-route-5, ppe_solver-route-4 (`scripts/scan/scan.sh LEVEL --stage final`) | `ddc4eac` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile and top pass; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | solver `f8131a1`; every level again in CI at `edfb58f` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20, its one survivor among all modules equivalent (ppe_tile-mutants-1); top passes; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | tile `9f5caf8`; solver `f8131a1`; every level again in CI at `edfb58f` |
 
 Run ppe_tile-place-3 is recorded in runs/ppe_tile-synth-2.rst. The tile and
 solver outlines were derived again from their first
