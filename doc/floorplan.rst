@@ -171,7 +171,12 @@ partition pins on the top's tracks. The top places without the
 routability mode of the global placer, whose congestion map overflows over
 the whole tile row, and legalizes with a reach of 2,700 um by 700 um (the
 whole die), so that repair buffers on the buses over the tiles can reach a
-channel.
+channel. A soft placement blockage covers the east end of the channel
+between the solver and the tile row, the last 61 um of the solver and 5 um
+beyond it. Global placement had filled it with ring stop and hub logic,
+whose pins took the tracks of the buses to ``u_tile2`` and ``u_tile3``,
+and global route overflowed there. Legalization may still put buffers in
+it.
 
 The tap pins are on M6, ``tap_in_*`` on the west edge and ``tap_out_*`` on
 the east edge, within the height of the tile row, so the forwarded beat
@@ -197,9 +202,11 @@ Top            M2 to M7         M1 and M2 rails, M5 straps, M8 and M9 mesh
 
 The SRAMs carry their supplies as M4 stripes and have no M5 obstruction, so
 the M5 straps run on across every SRAM and a macro grid adds the M4 to M5
-vias. At the top the M5 straps cross each block buffer and reach M8 by via
-stacks, and the M8 straps reach the partitions' M5 supply pins by via
-stacks.
+vias. Where an SRAM cuts a row, the rails between the cut and the first
+strap pair are fed from one side only, so a hard placement blockage keeps
+cells off each such stub in the tile (729.5 um2 in eight blockages). At the
+top the M5 straps cross each block buffer and reach M8 by via stacks, and
+the M8 straps reach the partitions' M5 supply pins by via stacks.
 
 The static drop budget of 3% of the supply is split into 0.5% inside each
 partition and 2.5% at the top. The top is fed at points that model the
