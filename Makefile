@@ -92,7 +92,7 @@ CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tc
 	$(wildcard flow/$(1)/trunk.tcl flow/$(1)/clock_post.tcl flow/$(1)/fences.tcl) \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_post.tcl)
-ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl
+ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
@@ -175,7 +175,7 @@ $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/stamps/grt.done
 	rm -f $(call result,$(1))/5_2_* $(call result,$(1))/5_3_* $(call result,$(1))/5_route* \
 		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/eco.done $(BUILD)/$(1)/stamps/final.done
-	$(call orfs_late,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/lib/route_prep.tcl \
+	$(call orfs_late,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/$(or $(wildcard flow/$(1)/route.tcl),flow/lib/route_prep.tcl) \
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
