@@ -17,15 +17,15 @@ ppe_solver,wire_length_um,154188
 ppe_tile,bench_cycles,244809
 ppe_tile,bench_solve_cycles,23563
 ppe_tile,bench_tile_block_cycles,34723
-ppe_tile,cell_area_um2,9385.19
+ppe_tile,cell_area_um2,9236.58
 ppe_tile,core_area_um2,24411.2
 ppe_tile,die_area_um2,25094.3
 ppe_tile,excepted_endpoints,0
 ppe_tile,exceptions,2
-ppe_tile,hold_slack_ns,0.006688
+ppe_tile,hold_slack_ns,0.006689
 ppe_tile,period_ns,1
-ppe_tile,power_mw,48.4653
-ppe_tile,setup_slack_ns,0.004497
-ppe_tile,synth_cells,71257
-ppe_tile,timed_endpoints,22034
-ppe_tile,wire_length_um,355545
+ppe_tile,power_mw,48.3609
+ppe_tile,setup_slack_ns,-0.012654
+ppe_tile,synth_cells,67486
+ppe_tile,timed_endpoints,20802
+ppe_tile,wire_length_um,334753
