@@ -1,20 +1,18 @@
 # ===========================================================================
-# route.tcl  Top level detailed routing in rounds
+# route.tcl  Top level detailed routing, optimization passes only
 # ===========================================================================
 
 source $::env(PROJECT_ROOT)/flow/lib/route_prep.tcl
 
-# Once fewer than about 100 violations are left, the router switches to
-# workers over the guides of the violating nets. On the top those follow
-# the long buses over the tile row, and the first such pass ran one worker
-# on a single thread for over 40 minutes, twice (ppe_top-route-3 after 99
-# violations, and again after 86 on a route with no overflow). The top
-# routes instead in rounds of ROUTE_PASSES passes, each round starting
-# from the wires of the last, until no violation is left or a round
-# clears none.
-set ::route_passes 4
-set ::route_rounds 3
-
+# Once fewer than 100 violations are left after a pass, the router's later
+# passes work over the guides of the violating nets, which on the top
+# follow the long buses across the tile row. Each time, the first such pass
+# ran one worker on a single thread without end: over 40 minutes after 99
+# violations (ppe_top-route-3), and again after 86 and after 65 on routes
+# with no overflow (ppe_top-route-4). A second call of the router starts
+# again from its first pass, so it cannot take over from there. The top
+# therefore stops after the four optimization passes (0 to 3), and the
+# violations left stand in the sign-off's routing and DRC results.
 if { [info commands drt_route_stock] eq "" } {
   rename detailed_route drt_route_stock
 }
@@ -23,16 +21,6 @@ proc detailed_route { args } {
   if { $index >= 0 } {
     set args [lreplace $args $index [expr { $index + 1 }]]
   }
-  set best -1
-  for { set round 1 } { $round <= $::route_rounds } { incr round } {
-    set start [clock seconds]
-    drt_route_stock {*}$args -droute_end_iter $::route_passes
-    set count [detailed_route_num_drvs]
-    utl::info FLW 987 [format "route: round %d ended with %d violations after %.1f minutes" \
-      $round $count [expr { ([clock seconds] - $start) / 60.0 }]]
-    if { $count == 0 || ($best >= 0 && $count >= $best) } {
-      break
-    }
-    set best $count
-  }
+  drt_route_stock {*}$args -droute_end_iter 3
+  utl::info FLW 987 "route: [detailed_route_num_drvs] violations left after passes 0 to 3"
 }
