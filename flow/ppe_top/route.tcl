@@ -9,7 +9,7 @@ source $::env(PROJECT_ROOT)/flow/lib/route_prep.tcl
 # follow the long buses across the tile row. There the first such pass ran
 # one worker on a single thread: for over 40 minutes after 99 violations
 # without ending (ppe_top-route-3), and likewise after 86 and after 65 on
-# routes with no overflow, stopped after 3 and 5 minutes (ppe_top-route-4).
+# routes with no overflow, stopped after 3 and 4 minutes (ppe_top-route-4).
 # A second call of the router starts again from its first pass, so it
 # cannot take over from there. The top therefore stops after the four
 # optimization passes (0 to 3), and the violations left stand in the
