@@ -96,7 +96,7 @@ proc keep_net { lines } {
           lappend caps [list [expand [lindex $words 1]] [expr { [lindex $words 2] * $cap_scale }]]
         } elseif { [llength $words] == 4 } {
           set node [expand [lindex $words 1]]
-          if { ![starts_with $node $name:] } {
+          if { ![starts_with $node $name:] && $node ni [lmap pin $conn { lindex $pin 1 }] } {
             set node [expand [lindex $words 2]]
           }
           lappend caps [list $node [expr { [lindex $words 3] * $cap_scale }]]
