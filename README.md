@@ -10,7 +10,7 @@ profile returns as a packet on the management ring. The top level
 `ppe_top` holds four hardened step tiles (`ppe_tile`), one hardened solver
 (`ppe_solver`) and 33 SRAMs. The design is not signed off.
 
-![Routed step tile, run ppe_tile-route-5](runs/ppe_tile-route-5.png)
+![Finished top level, run ppe_top-route-4](runs/ppe_top-route-4.png)
 
 ## Targets and results
 
@@ -27,24 +27,24 @@ missed, and each such item also stands in `signoff/pending`.
 | Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` | bench `edfb58f` (CI); placed top `de21fb4` |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 (estimate) | 67,486 synthesized (3.1 times) | ppe_tile-synth-2 | `a8dc84b` |
-| Tile cells at sign-off | at most 66,000 without buffers and ties | open for the signed-off netlist: 66,779 in ppe_tile-route-5 (misses by 779); the RTL since ppe_tile-synth-2 synthesizes to 63,282, not yet routed | ppe_tile-route-5, ppe_tile-synth-2 (sign-off size check) | `ddc4eac`, `a8dc84b` |
+| Tile cells at sign-off | at most 66,000 without buffers and ties | 63,282 (66,779 in ppe_tile-route-5 before the RTL change) | ppe_tile-route-6 (sign-off size check) | `5109093` |
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times); 25,446 without buffers and ties at sign-off | ppe_solver-route-4 | `c4da25c` (RTL), sign-off at `aabfedd` |
 | Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
-| Tile placed setup | WNS no worse than -50 ps | worst slack +9.4 ps | ppe_tile-place-3 | `a8dc84b` |
+| Tile placed setup | WNS no worse than -50 ps | worst slack -1.0 ps (+9.4 ps in ppe_tile-place-3 before the rail-stub blockages) | ppe_tile-route-6 | `5109093` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
-| Top placed setup | WNS no worse than -50 ps | worst slack +26.5 ps against the partitions' hand-off views (ideal clocks) | ppe_top-route-3 | `76c429b` (placement inputs) |
+| Top placed setup | WNS no worse than -50 ps | worst slack +11.5 ps against the partitions' hand-off views (ideal clocks) | ppe_top-route-4 | `24f0052` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off at `aabfedd` |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
-| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +4.5 ps (SS), hold +6.7 ps (FF); no router or DRC marker; LVS clean; clock slew 48.1 ps at TT; `SIGNOFF OPEN` with 26 checks passed, size and drop open | ppe_tile-route-5 | `ddc4eac` |
-| Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload (34.8 mW in the SRAMs); 0.658% on VSS (misses) | ppe_tile-route-5 | `ddc4eac` |
-| Top routed timing at sign-off | setup and hold not negative at every corner | open: not signed off. After the tree setup -59.0 ps on a tap forwarding path and hold +14.8 ps with 4,456 hold buffers; on the global route's parasitics setup -607.0 ps, hold -118.0 ps and 645 slew misses on the long tap nets, with 112 gcells over; detailed route at 99 violations after 5 passes, not ended | ppe_top-route-3 | `76c429b` (tree), `424ac4b` (global route) |
-| Top static drop | at most 2.5% with the plan's bump feed points | open: not measured; the feed points now follow the bump map of the measured die (120 pads, `scripts/power/bump_sources.py`) | ppe_top-route-3 | `76c429b` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: not run, it needs the top's final netlist and SPEF | `scripts/flat/flat_timing.sh` | not run, no figure |
-| Tile utilization | about 50% with the base netlist | 42.9% at placement; 46.6% routed by R12's definition | ppe_tile-place-3, ppe_tile-route-5 (`scripts/targets/targets.sh`) | `a8dc84b`, `ddc4eac` |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | open: setup -12.7 ps (SS, 3 endpoints of one multiplier, TNS -18.9 ps), hold +6.7 ps (FF); no router or DRC marker; LVS clean | ppe_tile-route-6 | `5109093` |
+| Tile power and static drop | drop at most 0.5% inside a partition | 48.4 mW in the workload; 0.29% on VDD and on VSS (0.658% on VSS in ppe_tile-route-5, before the rail-stub blockages) | ppe_tile-route-6 | `5109093` |
+| Top routed timing at sign-off | setup and hold not negative at every corner | open: setup -506.1 ps (SS) on the long repeater segments of the block and tap buses, hold -61.6 ps (SS) and -52.9 ps (FF) on scan inputs; 781 slew misses; 65 router violations, 7 shorts in LVS | ppe_top-route-4 | `24f0052` (to global route), `1179280` (detailed route on) |
+| Top static drop | at most 2.5% with the plan's bump feed points | open: 8.98% on VDD and 6.68% on VSS with the 120 bump pads as feed points | ppe_top-route-4 | `1179280` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: func setup -878.7 ps (SS), hold -9.8 ps (SS) and -26.5 ps (FF); shift hold -36.8 ps (FF); in shift only part of the clock pins are reached | `scripts/flat/flat_timing.sh` on the sign-off runs of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `1179280` |
+| Tile utilization | about 50% with the base netlist | 45.9% routed by R12's definition | ppe_tile-route-6 (`scripts/targets/targets.sh`) | `5109093` |
 | Solver utilization | 52% | 43.3% at placement; 46.1% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `f8131a1`, `ddc4eac` |
-| SLVT share | at most 32% of cells | placed: tile 27.8%, solver 18.9%, top 17.9%; finished: tile 24.4%, solver 19.1% | ppe_tile-place-3, ppe_solver-place-3, ppe_top-route-2; ppe_tile-route-5, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `a8dc84b`, `f8131a1`, `600ad9f`; `ddc4eac` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 324, solver 12 of at most 235, top 12 of at most 284; every chain flushed | ppe_tile-place-2, ppe_solver-place-3, ppe_top-place-4; `make check-scan` | `3a6bbe9`, `f8131a1`, `7f7ff17` |
-| Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush; the top's finished flush across the hierarchy is open (no finished top) | ppe_tile-route-5, ppe_solver-route-4 (`scripts/scan/scan.sh LEVEL --stage final`) | `ddc4eac` |
+| SLVT share | at most 32% of cells | finished: tile 27.9%, solver 19.1%, top 16.4% | ppe_tile-route-6, ppe_solver-route-4, ppe_top-route-4 (`scripts/targets/targets.sh`) | `5109093`, `ddc4eac`, `1179280` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305, solver 12 of at most 235, top 12 of 283 to 284 | ppe_tile-route-6, ppe_solver-place-3, ppe_top-route-4 (`scripts/targets/targets.sh`) | `5109093`, `f8131a1`, `1179280` |
+| Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush alone; all 88 chains of the top flush across the hierarchy | ppe_tile-route-6, ppe_solver-route-4, ppe_top-route-4 (`scripts/scan/scan.sh LEVEL --stage final`, `--full` for the top) | `5109093`, `ddc4eac`, `1179280` |
 | Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20, its one survivor among all modules equivalent (ppe_tile-mutants-1); top passes; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | tile `9f5caf8`; solver `f8131a1`; every level again in CI at `edfb58f` |
 
@@ -57,8 +57,14 @@ cycle budget with the fixed lane schedule.
 ## RTL freeze
 
 The RTL is frozen at commit `f8131a1`. From then on an RTL change needs a
-reason from a report, a review or a failing test. The measured outlines
-and the utilization they give at placement are given below.
+reason from a report, a review or a failing test. Two changes have been
+made since, each for a report line: the solver's load-source assertion is
+checked only from the first reset on (`c4da25c`, the tile's gate-level
+runs from seed 3 and all ones stopped on it before reset), and the tile's
+multipliers and adders were rewritten as exact integer equivalents
+(`a8dc84b`, the sign-off size check read 66,779 cells against 66,000 in
+ppe_tile-route-5). The measured outlines and the utilization they give at
+placement are given below.
 
 | Level | Outline (um) | Utilization at placement | Run |
 |---|---|---|---|---|
@@ -68,43 +74,37 @@ and the utilization they give at placement are given below.
 
 ## Status
 
+Every level has a routed database, a GDS, hand-off views and a whole
+sign-off run in both modes, the project's own scripts have run on the
+finished levels, coverage is measured by the sign-off command, and the
+RTL freeze is recorded above. Only the solver is signed off.
+
 Closed: the specification, the interface specification and the review
 table (doc/), the bit-accurate reference model with its tests, the RTL of
 all three levels, the self-checking top-level testbench (nine runs, all
 bit-exact against the model), placement of every level within the timing
-target, the routes, GDS and hand-off views of both partitions with a whole
-sign-off run each (the solver `SIGNOFF PASS`), the four-state reset check,
-the scan shift simulation of every level, across the hierarchy on the
-placed netlists, and on each partition's finished netlist, the targets
-script (passing on the finished tile and solver), the flat timing script
-(seen to fail on bad inputs, waiting for the top's final netlist), the
-check that a partition's hand-off LEF lies within the plan LEF that the
-top was laid out with, the flow stages from the clock tree to GDS and
-hand-off views, and line and branch coverage above 90% at every level by
-the sign-off command's own check.
+target, the four-state reset check, the scan shift simulation of every
+level and across the hierarchy on the finished netlists, the targets
+script (passing on every finished level), line and branch coverage above
+90% at every level, and the tile's size and drop (ppe_tile-route-6).
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- Tile (ppe_tile-route-5): `SIGNOFF OPEN` with 26 checks passed. Size
-  was 66,779 cells against 66,000, and the static drop on VSS is 0.658%
-  against 0.5%, at a clock buffer. The RTL since ppe_tile-synth-2
-  synthesizes to 63,282 cells, which passes the size check. That netlist
-  is placed (ppe_tile-place-3) but not yet routed or signed off.
-- Top (ppe_top-route-3): laid out against the partitions' hand-off views
-  from synthesis on, since the plan views time the tile's outputs up to
-  132 ps later. Its clock tree is the project's own trunk (floorplan
-  document, section 8). Its global route leaves 112 gcells over by one
-  track in the channel between the solver's east end and the third tile,
-  and the stage runs neither repair nor antenna repair after the route,
-  since each of the engine's steps there stopped the stage or dropped the
-  routes once overflow was left. On the route's parasitics the top misses
-  setup by 607 ps and hold by 118 ps, with 645 slew misses, on the long tap
-  forwarding nets, whose repeaters placement had judged on its own wire
-  estimate. Its detailed route reached 99 violations after 5 passes and
-  had not ended when the results were committed. The top has no routed
-  database, GDS or sign-off run yet, and flat timing and
-  the finished scan flush across the hierarchy wait for it.
-- Every miss stands in `signoff/pending` with its figure.
+- Tile (ppe_tile-route-6): `SIGNOFF OPEN` with 27 checks passed. Setup
+  misses by 12.7 ps on three endpoints of one multiplier.
+- Top (ppe_top-route-4): global route ends with no overflow, but the
+  repeaters of the long block and tap buses sit in the channels with
+  segments of 250 um and more, routed partly on M2 and M3, which gives
+  setup -506 ps and 781 slew misses. The detailed route stops after its
+  four optimization passes with 65 violations, since every later pass over
+  guide tiles ran single-threaded without end (`flow/ppe_top/route.tcl`).
+  The grid over the partitions drops 8.98% on VDD against 2.5%, and its M5
+  to M8 via arrays break the V6 spacing rule.
+- Flat timing (`scripts/flat/flat_timing.sh`) runs and fails with the
+  top's own misses; in shift mode it reaches only part of the clock pins.
+- `make signoff` runs flat timing on each level's sign-off folder. The
+  solver's folder of ppe_solver-route-4 held no SPEF, so the flat run of
+  ppe_top-route-4 took the solver's netlist and SPEF from `--only` runs.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
 
