@@ -125,7 +125,8 @@ lvs                    7 shorts at the same places
 drc                    28,593 V6 spacing and 478 M6 width markers in the
                        grid's M5 to M8 via arrays; 30 from the router
 ir                     8.98% on VDD, 6.68% on VSS against 2.5%
-levels                 tile OPEN; the solver's run predates the tile RTL
+levels                 tile OPEN; the solver's run predated the tile RTL
+                       (run again since, PASS)
 =====================  ======================================================
 
 The drop and the V6 markers come from the top's grid. The partitions'
@@ -138,9 +139,13 @@ Flat timing
 -----------
 
 ``scripts/flat/flat_timing.sh`` ran for the first time on the finished
-levels (tile of ppe_tile-route-6, solver from ``--only parasitics`` and
-``--only slack,corners`` runs of ppe_solver-route-4's database, since its
-sign-off folder held no SPEF, and this top). Its first attempt stopped on
+levels (tile of ppe_tile-route-6, solver of ppe_solver-route-4, this
+top). The solver's sign-off folder from its earlier run held no SPEF, so
+the first runs took the solver's netlist and SPEF from ``--only`` runs.
+The solver's whole sign-off was then run again (its bench reads the tile
+RTL of ppe_tile-synth-2, which the top's levels check found newer than
+its run): ``SIGNOFF PASS``, 28 checks, with its SPEF in place, and flat
+timing with the default folders gave the same figures (8.7 minutes). Its first attempt stopped on
 unparsed lines: the joiner grounded a coupling capacitor on the wrong side
 when the net's own node was a pin rather than an inner node, and OpenSTA
 warned of nodes of other nets. With that fixed it reads:

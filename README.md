@@ -33,13 +33,13 @@ missed, and each such item also stands in `signoff/pending`.
 | Tile placed setup | WNS no worse than -50 ps | worst slack -1.0 ps (+9.4 ps in ppe_tile-place-3 before the rail-stub blockages) | ppe_tile-route-6 | `5109093` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
 | Top placed setup | WNS no worse than -50 ps | worst slack +11.5 ps against the partitions' hand-off views (ideal clocks) | ppe_top-route-4 | `24f0052` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off at `aabfedd` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off again at `ba9f088` with the tile RTL of ppe_tile-synth-2 in its bench |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | open: setup -12.7 ps (SS, 3 endpoints of one multiplier, TNS -18.9 ps), hold +6.7 ps (FF); no router or DRC marker; LVS clean | ppe_tile-route-6 | `5109093` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.4 mW in the workload; 0.29% on VDD and on VSS (0.658% on VSS in ppe_tile-route-5, before the rail-stub blockages) | ppe_tile-route-6 | `5109093` |
 | Top routed timing at sign-off | setup and hold not negative at every corner | open: setup -506.1 ps (SS) on the long repeater segments of the block and tap buses, hold -61.6 ps (SS) and -52.9 ps (FF) on scan inputs; 781 slew misses; 65 router violations, 7 shorts in LVS | ppe_top-route-4 | `24f0052` (to global route), `1179280` (detailed route on) |
 | Top static drop | at most 2.5% with the plan's bump feed points | open: 8.98% on VDD and 6.68% on VSS with the 120 bump pads as feed points | ppe_top-route-4 | `1179280` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: func setup -878.7 ps (SS), hold -9.8 ps (SS) and -26.5 ps (FF); shift hold -36.8 ps (FF); in shift only part of the clock pins are reached | `scripts/flat/flat_timing.sh` on the sign-off runs of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `1179280` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: func setup -878.7 ps (SS), hold -9.8 ps (SS) and -26.5 ps (FF); shift hold -36.8 ps (FF); in shift only part of the clock pins are reached | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `ba9f088` |
 | Tile utilization | about 50% with the base netlist | 45.9% routed by R12's definition | ppe_tile-route-6 (`scripts/targets/targets.sh`) | `5109093` |
 | Solver utilization | 52% | 43.3% at placement; 46.1% routed by R12's definition | ppe_solver-place-3, ppe_solver-route-4 (`scripts/targets/targets.sh`) | `f8131a1`, `ddc4eac` |
 | SLVT share | at most 32% of cells | finished: tile 27.9%, solver 19.1%, top 16.4% | ppe_tile-route-6, ppe_solver-route-4, ppe_top-route-4 (`scripts/targets/targets.sh`) | `5109093`, `ddc4eac`, `1179280` |
@@ -102,9 +102,6 @@ Open (each in `signoff/pending` with its figure):
   to M8 via arrays break the V6 spacing rule.
 - Flat timing (`scripts/flat/flat_timing.sh`) runs and fails with the
   top's own misses; in shift mode it reaches only part of the clock pins.
-- `make signoff` runs flat timing on each level's sign-off folder. The
-  solver's folder of ppe_solver-route-4 held no SPEF, so the flat run of
-  ppe_top-route-4 took the solver's netlist and SPEF from `--only` runs.
 - At a release the extra bench of the solver does not count, and the top
   bench alone catches 22 of 30 of the solver's mutants.
 
