@@ -133,7 +133,7 @@ system's python3).
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 10.6 minutes on 15 cores from a clean clone with an empty
-home folder (14 checks, at `361b5c4`), most of it in the tile's synthesis
+`make ci` took 10.1 minutes on 15 cores from a clean clone with an empty
+home folder (14 checks, at `383e5cd`), most of it in the tile's synthesis
 and global placement. The build folder `build/` can be a link to
 a cache folder; every result is rebuilt from committed files.
