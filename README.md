@@ -24,20 +24,20 @@ missed, and each such item also stands in `signoff/pending`.
 |---|---|---|---|---|
 | Tile block, FFT passes and accumulation | at most 40,000 cycles | 34,723 cycles | bench `workload` (`FIGURE tile_block_cycles`) | `19933a8` (bench in the solver's sign-off run) |
 | Solve, gather to last profile word | at most 30,000 cycles | 23,563 cycles | bench `workload` (`FIGURE solve_cycles`) | `19933a8` (bench in the solver's sign-off run) |
-| Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the placed top | bench, all runs; `scripts/targets/targets.sh` | bench `edfb58f` (CI); placed top `de21fb4` |
+| Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run; 3 registers on each of 178 tap bits in the finished top | bench, all runs; ppe_top-route-4 (`scripts/targets/targets.sh`) | bench `edfb58f` (CI); finished top `1179280` |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 (estimate) | 67,486 synthesized (3.1 times) | ppe_tile-synth-2 | `a8dc84b` |
 | Tile cells at sign-off | at most 66,000 without buffers and ties | 63,282 (66,779 in ppe_tile-route-5 before the RTL change) | ppe_tile-route-6 (sign-off size check) | `5109093` |
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times); 25,446 without buffers and ties at sign-off | ppe_solver-route-4 | `c4da25c` (RTL), sign-off at `aabfedd` |
-| Top own cells | 11,000 (estimate) | 11,644 synthesized | ppe_top-place-1 | `a368c4c` |
+| Top own cells | 11,000 (estimate) | 11,648 synthesized | ppe_top-route-4 (sign-off size check) | `24f0052` |
 | Tile placed setup | WNS no worse than -50 ps | worst slack -1.0 ps (+9.4 ps in ppe_tile-place-3 before the rail-stub blockages) | ppe_tile-route-6 | `5109093` |
 | Solver placed setup | WNS no worse than -50 ps | worst slack +10.1 ps | ppe_solver-place-3 | `f8131a1` |
 | Top placed setup | WNS no worse than -50 ps | worst slack +11.5 ps against the partitions' hand-off views (ideal clocks) | ppe_top-route-4 | `24f0052` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off again at `ba9f088` with the tile RTL of ppe_tile-synth-2 in its bench |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +8.0 ps (SS), hold +8.2 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-4 | `ddc4eac` (database), sign-off again at `1179280` with the tile RTL of ppe_tile-synth-2 in its bench |
 | Solver power and static drop | drop at most 0.5% inside a partition | 19.2 mW in the workload (15.2 mW in the SRAMs, the specification's figures); 0.395% | ppe_solver-route-4 | `ddc4eac` |
 | Tile routed timing at sign-off | setup and hold not negative at every corner | open: setup -12.7 ps (SS, 3 endpoints of one multiplier, TNS -18.9 ps), hold +6.7 ps (FF); no router or DRC marker; LVS clean | ppe_tile-route-6 | `5109093` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.4 mW in the workload; 0.29% on VDD and on VSS (0.658% on VSS in ppe_tile-route-5, before the rail-stub blockages) | ppe_tile-route-6 | `5109093` |
-| Top routed timing at sign-off | setup and hold not negative at every corner | open: setup -506.1 ps (SS) on the long repeater segments of the block and tap buses, hold -61.6 ps (SS) and -52.9 ps (FF) on scan inputs; 781 slew misses; 65 router violations, 7 shorts in LVS | ppe_top-route-4 | `24f0052` (to global route), `1179280` (detailed route on) |
+| Top routed timing at sign-off | setup and hold not negative at every corner | open: setup -506.1 ps (SS, 65 endpoints) on the long repeater segments of the block and tap buses; hold -61.6 ps (SS) and -52.9 ps (FF) on scan inputs; 781 slew and 34 capacitance misses; clock slew 234.1 ps on 44 register pins and port register skew up to 64.5 ps; 65 router violations, 7 shorts in LVS; 28,593 V6 spacing and 478 M6 width markers in the grid's via arrays, 30 DRC markers from the router | ppe_top-route-4 | `24f0052` (to global route), `1179280` (detailed route on) |
 | Top static drop | at most 2.5% with the plan's bump feed points | open: 8.98% on VDD and 6.68% on VSS with the 120 bump pads as feed points | ppe_top-route-4 | `1179280` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner | open: func setup -878.7 ps (SS), hold -9.8 ps (SS) and -26.5 ps (FF); shift hold -36.8 ps (FF); in shift only part of the clock pins are reached | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `ba9f088` |
 | Tile utilization | about 50% with the base netlist | 45.9% routed by R12's definition | ppe_tile-route-6 (`scripts/targets/targets.sh`) | `5109093` |
@@ -45,7 +45,7 @@ missed, and each such item also stands in `signoff/pending`.
 | SLVT share | at most 32% of cells | finished: tile 27.9%, solver 19.1%, top 16.4% | ppe_tile-route-6, ppe_solver-route-4, ppe_top-route-4 (`scripts/targets/targets.sh`) | `5109093`, `ddc4eac`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305, solver 12 of at most 235, top 12 of 283 to 284 | ppe_tile-route-6, ppe_solver-place-3, ppe_top-route-4 (`scripts/targets/targets.sh`) | `5109093`, `f8131a1`, `1179280` |
 | Scan flush on the finished netlists | every chain flushes | tile 16 chains and solver 12 chains flush alone; all 88 chains of the top flush across the hierarchy | ppe_tile-route-6, ppe_solver-route-4, ppe_top-route-4 (`scripts/scan/scan.sh LEVEL --stage final`, `--full` for the top) | `5109093`, `ddc4eac`, `1179280` |
-| Line and branch coverage of the bench | 90% | top 99.1% of lines and 98.4% of branches; tile 100% and 100%; solver 99.6% and 98.7% with its unit bench, 97.9% and 96.4% by the top bench alone | `signoff run --only coverage` on each level | `226e72c` |
+| Line and branch coverage of the bench | 90% | top 99.2% of lines and 98.3% of branches; tile 100% and 100%; solver 99.6% and 98.4% (with its unit bench) | sign-off runs of ppe_top-route-4, ppe_tile-route-6 and ppe_solver-route-4 (coverage check) | `1179280`, `84f58c0`, `1179280` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20, its one survivor among all modules equivalent (ppe_tile-mutants-1); top passes; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | tile `9f5caf8`; solver `f8131a1`; every level again in CI at `edfb58f` |
 
 Run ppe_tile-place-3 is recorded in runs/ppe_tile-synth-2.rst. The tile and
