@@ -47,3 +47,10 @@ max = 40000
 [[goal]]
 figure = "bench_solve_cycles"
 max = 30000
+
+# Outline: four tiles at their outline goal in a row with channels of at
+# most 12 um, a south band tall enough for the solver, and a width of
+# about 2.5 times the height: about 145,000 um2, held here with 3% to spare.
+[[goal]]
+figure = "die_area_um2"
+max = 150000
