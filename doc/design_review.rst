@@ -13,7 +13,10 @@ The implementation plan was reviewed against the requirements by working
 concrete cases through it. Every finding below has a failing case that was
 shown on the plan, the fix that the specification now carries, and the
 test or run that covers it. Findings R1 to R15 came from the first review,
-R16 to R18 from a second reading of the plan. The severity is the effect
+R16 to R18 from a second reading of the plan, and F1 to F5 from a reading
+of the closure and final-drop plans after RTL freeze, against the routed
+runs of the base revision. L1 to L6 came from a review of the final
+revision's plan (specification, section 8) before its RTL was written. The severity is the effect
 on the delivered estimate or on sign-off if the fault had stayed.
 
 The findings and their coverage are given in the following table. Bench
@@ -185,3 +188,107 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
        FFT input and the error.
      - Model tests of the tap format; every bench comparison with the
        model uses these definitions.
+   * - F1
+     - The first tile outline goal (22,800 um2) assumed a final drop of
+       2,000 cells. At 8% of a 63,282-cell tile the drop is about 5,000
+       cells, which routed at 15.5% over synthesis gives 55.5% in that
+       outline, and the outline cannot change after closure.
+     - high
+     - The outline goal is 23,400 um2. The final drop's RTL is synthesized
+       before the tile outline is fixed, and the outline is sized for 54%
+       with that netlist (floorplan document, section 2).
+     - The targets script's utilization on both revisions, and the
+       sign-off goal ``die_area_um2``.
+   * - F2
+     - A fourth tap register, one bank in each channel, reads as five
+       registers with the west and east stages, which breaks the 4-cycle
+       latency.
+     - medium
+     - Three registers, with fixed repeater banks in the channels between
+       ``u_tile0`` and ``u_tile1`` and between ``u_tile2`` and ``u_tile3``,
+       so that a repeated stage spans at most one tile and a channel. A
+       fourth register only if global route shows that those segments
+       cannot close, with the specification and bench moved to 4 cycles.
+     - The bench's tap latency assertion and the top's sign-off slack.
+   * - F3
+     - A project script that compares the two revisions' outlines and pins
+       repeats the sign-off command's frozen check.
+     - low
+     - Each final-revision configuration carries a frozen table with the
+       base database as its start, which keeps ports, pins, pin order and
+       outline. Its report is the comparison that is handed back. An own
+       script checks only the partitions' places and orientations at the
+       top.
+     - The frozen check in the final tile and top runs.
+   * - F4
+     - At a release an extra bench counts for neither coverage nor
+       mutants, and the top bench alone catches 22 of 30 solver mutants.
+     - medium
+     - At most two top-bench runs that reach the solver's special cases
+       (loading and iteration registers, all-zero and full-scale tap
+       data), and coverage and mutants measured without the extra bench
+       before the release.
+     - ``signoff run --release`` at every level.
+   * - F5
+     - A hard placement blockage over the channel under the tile row would
+       cover the top's clock trunk and its trunk, branch and delay
+       buffers.
+     - medium
+     - The trunk and its buffers are a planned bank, placed by script with
+       the bus banks before the blockage is made.
+     - The top's placement and clocks checks.
+   * - L1
+     - The plan's 820 table flops need an enable multiplexer each on
+       ASAP7, and the weight multiply with rounding adds about 950 cells,
+       so the drop was about twice the plan's count and the first final
+       synthesis was 679 um2 over the base, which would route at 54.4% in
+       the largest tile outline that the goal allows.
+     - medium
+     - Each table register sits behind a clock gate, the copy at the block
+       start is dropped, and the weight is 11 bits. The final synthesis is
+       378.6 um2 and 3,099 cells over the base (ppe_tile-final-synth-1).
+     - The targets script's routed utilization on the final tile (at most
+       54%).
+   * - L2
+     - Weights above 1.0 do not scale a column by the weight: at 0x800
+       the column gain falls 11% short and 6,620 of 65,536 column values
+       clip, so a fiber with twice the reference coefficient is estimated
+       about 13% low.
+     - medium
+     - The reference fiber is the one with the largest coefficient, so
+       every weight is at most 1.0. ``NL_WEIGHT`` holds 0 to 0x400, and a
+       larger value is taken as 0x400 (interface specification,
+       section 4.1).
+     - Model test of a two-fiber link with weights at most 1.0.
+   * - L3
+     - A table written while blocks run mixes two versions in one
+       estimate: with ``BLOCKS = 4`` and one weight changed during block 2,
+       ``p_3`` comes out 1.077 times its value instead of 1 or 2 times.
+     - medium
+     - The tables are written while the tiles are idle, and the outcome of
+       a write during an estimate is stated (each entry is read at the
+       start of its step, specification, section 8.4).
+     - Final-revision bench run with a table write during an estimate.
+   * - L4
+     - The final revision had no sign-off configuration and no comparison
+       of outlines and pins.
+     - medium
+     - Final-revision configurations for the tile and the top with the
+       same limits and a frozen table (F3).
+     - Sign-off runs of both final configurations.
+   * - L5
+     - The Kerr pass is 128 cycles longer a step, so a block buffer is
+       freed 1,024 cycles later and a continuous burst gives other blocks
+       than the base: the profile is equal bit for bit only for the same
+       captured blocks. ``TILE_INFO`` and ``BLOCK_CYCLES`` read differently.
+     - low
+     - The claim is limited to the same captured blocks, and the two reads
+       that differ are listed (specification, section 8.3).
+     - The base bench runs on the final RTL, whose blocks arrive while a
+       buffer is free.
+   * - L6
+     - The outcome of a table write in the cycle of a block or step start
+       was not stated.
+     - low
+     - The interface specification, section 4.3, gives both cases.
+     - Not covered yet: no bench run writes in that exact cycle.

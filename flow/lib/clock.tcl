@@ -63,7 +63,7 @@ proc clock_net_below { leaf root } {
 # Each SRAM clock pin joins the leaf net of the nearest flop below its old
 # net, so the SRAM is clocked with the registers around it and a gated
 # clock never takes the place of a free one.
-proc clock_attach_srams { } {
+proc clock_attach_srams_leaf { } {
   set block [ord::get_db_block]
   foreach entry $::clock_sram_pins {
     lassign $entry iterm root
@@ -99,6 +99,52 @@ proc clock_attach_srams { } {
     }
     $iterm connect $best_net
   }
+}
+
+# Each SRAM clock pin is 25 fF. Hung straight on a leaf net, the leaf's
+# sinks and the SRAM pins saw clock slews of 121.5 ps against the 60 ps
+# limit (ppe_tile-route-4). So every SRAM's clock pins get a clock buffer
+# of their own, placed beside the edge that holds them and driven from the
+# leaf net that the pins were given. The buffers are made in odb, because
+# insert_buffer stops on EST-0104 (inconsistent parasitics state) once the
+# stage has estimated parasitics.
+proc clock_attach_srams { } {
+  clock_attach_srams_leaf
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach entry $::clock_sram_pins {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set pins {}
+    foreach other [$inst getITerms] {
+      if { [[$other getMTerm] getName] in {clk wclk rclk} && [$other getNet] eq $net } {
+        lappend pins $other
+      }
+    }
+    # An SRAM whose pins share a net is buffered once
+    if { [lindex $pins 0] ne $iterm } {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set box [$inst getBBox]
+    set side [expr { $x - [$box xMin] < [$box xMax] - $x ? -3.0 : 3.0 }]
+    set name clock_sram_buf_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    $buffer setLocation [expr { int($x + $side * $dbu) }] $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach load $pins {
+      $load disconnect
+      $load connect $out
+    }
+    incr count
+  }
+  utl::info FLW 962 "clock: $count SRAM clock buffers"
 }
 
 # Port budgets follow the clock's mean arrival once the tree is built, so

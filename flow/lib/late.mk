@@ -8,21 +8,18 @@ include $(PROJECT_ROOT)/flow/$(LEVEL)/config.mk
 # Corners
 # ---------------------------------------------------------------------------
 # From the clock tree on, timing is repaired at the slow and the fast corner
-# together. The SRAM views are typical only and serve both. At the top, the
-# partitions are timed by their hand-off views from here on, each corner by
-# its own.
-LATE_LIBS = $(subst /views/,/handoff/,$(ADDITIONAL_LIBS))
-
+# together. The SRAM views are typical only and serve both. At the top, each
+# partition is timed by its own view of the corner.
 export CORNERS      = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LATE_LIBS)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _WC.lib,_BC.lib,$(LATE_LIBS))
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _WC.lib,_BC.lib,$(ADDITIONAL_LIBS))
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # Hold inside a partition reads a few ps worse in flat timing than alone, so
 # the partitions keep a margin of 15 ps.
-export SETUP_SLACK_MARGIN  = 0
+export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN   = 15
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1

@@ -16,7 +16,7 @@ proc partition_grid { strap_pitch } {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
-    -offset [expr { $strap_pitch / 2 }] -extend_to_boundary
+    -offset [expr { $strap_pitch / 2 }]
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
 

@@ -23,3 +23,6 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
+
+# Setup margin of the repair after placement (ps)
+export PLACE_SETUP_MARGIN    ?= 10

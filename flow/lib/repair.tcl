@@ -3,10 +3,12 @@
 # ===========================================================================
 
 # The engine leaves timing repair to the clock tree stage. Placement is
-# judged at the slow corner, so setup is repaired here on ideal clocks.
+# judged at the slow corner, so setup is repaired here on ideal clocks, to
+# the level's margin for what the tree and routing will take.
+set place_margin $::env(PLACE_SETUP_MARGIN)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $place_margin -repair_tns 100 -skip_last_gasp -verbose
 
 # ---------------------------------------------------------------------------
 # Vt balance
@@ -61,7 +63,7 @@ if { $excess > 0 } {
   }
   utl::info FLW 951 "Vt balance: $swapped of [llength [dict get $cells SL]] SLVT cells to LVT"
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_vt_swap \
+  repair_timing -setup -setup_margin $place_margin -repair_tns 100 -skip_last_gasp -skip_vt_swap \
     -skip_crit_vt_swap
 }
 

@@ -6,6 +6,7 @@ set target_cells        19000
 # Utilization before the clock tree and hold buffers sits below the routed
 # figure, and never above it (52% is the routed target).
 set target_utilization  {40.0 52.0}
+set target_routed_utilization {base {46.0 52.0}}
 set target_chains       12
 set target_chain_limit  350
 set target_top_layer    M5

@@ -6,6 +6,10 @@ set target_cells        22000
 # Utilization before the clock tree and hold buffers sits below the routed
 # figure, and never above it (54% is the routed limit with the final netlist).
 set target_utilization  {40.0 54.0}
+
+# Routed, by revision: about 50% with the base netlist, at most 54% with
+# the final one
+set target_routed_utilization {base {47.0 53.0} final {50.0 54.0}}
 set target_chains       16
 set target_chain_limit  350
 set target_top_layer    M5

@@ -2,12 +2,13 @@
 # floorplan.mk  Top level outline and placement settings
 # ===========================================================================
 
-export DIE_AREA  = 0 0 628.02 250.56
-export CORE_AREA = 1.08 1.08 626.94 249.48
+export DIE_AREA  = 0 0 609.444 243.81
+export CORE_AREA = 1.08 1.08 608.364 242.73
 
 export FOOTPRINT_TCL         = $(PROJECT_ROOT)/flow/ppe_top/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(PROJECT_ROOT)/flow/ppe_top/macros.tcl
 export PDN_TCL               = $(PROJECT_ROOT)/flow/ppe_top/pdn.tcl
+export POST_TAPCELL_TCL      = $(PROJECT_ROOT)/flow/ppe_top/buses.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/ppe_top/eco.tcl
 
 export PLACE_DENSITY = 0.50
@@ -26,6 +27,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # join its group first.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2700 700}
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/fences.tcl
+export PRE_RESIZE_TCL        = $(PROJECT_ROOT)/flow/ppe_top/channels.tcl
 
 # Global routing layers, for the trial route of placement and the router
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ppe_top/fastroute.tcl

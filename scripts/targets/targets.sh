@@ -2,7 +2,7 @@
 # ===========================================================================
 # targets.sh  Floorplan, Vt, scan and tap targets of a finished level
 # ===========================================================================
-# Usage: scripts/targets/targets.sh LEVEL [--odb FILE] [--rules FILE] [--out DIR]
+# Usage: scripts/targets/targets.sh LEVEL [--odb FILE] [--rules FILE] [--out DIR] [--revision base|final]
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -11,6 +11,7 @@ level=""
 odb=""
 rules=""
 out=""
+revision=base
 time_limit=${TARGETS_TIMEOUT:-900}
 
 while [ $# -gt 0 ]; do
@@ -18,6 +19,7 @@ while [ $# -gt 0 ]; do
     --odb)   odb=$2; shift ;;
     --rules) rules=$2; shift ;;
     --out)   out=$2; shift ;;
+    --revision) revision=$2; shift ;;
     ppe_*)   level=$1 ;;
     *)       echo "FAIL  targets: unknown argument $1"; echo "TARGETS FAIL"; exit 1 ;;
   esac
@@ -41,7 +43,7 @@ done
 [ -r "$rules" ] || fail "no targets $rules"
 mkdir -p "$out"
 
-TARGETS_ODB=$odb TARGETS_RULES=$rules \
+TARGETS_ODB=$odb TARGETS_RULES=$rules TARGETS_REVISION=$revision \
   timeout $time_limit openroad -threads 4 -no_init -no_splash -exit scripts/targets/targets.tcl \
   > "$out/targets.log" 2>&1
 status=$?

@@ -79,6 +79,18 @@ foreach inst $macros {
 set free_area [expr { [um [$core dx]] * [um [$core dy]] - $macro_area }]
 set utilization [expr { 100.0 * $cell_area / $free_area }]
 lassign $target_utilization low high
+
+# A partition's routed utilization has a target of its own in each revision
+set revision base
+if { [info exists ::env(TARGETS_REVISION)] && $::env(TARGETS_REVISION) ne "" } {
+  set revision $::env(TARGETS_REVISION)
+}
+if { [info exists target_routed_utilization] } {
+  if { ![dict exists $target_routed_utilization $revision] } {
+    give_up "no routed utilization target for revision $revision"
+  }
+  lassign [dict get $target_routed_utilization $revision] low high
+}
 verdict utilization [expr { $utilization >= $low && $utilization <= $high }] \
   [format "%.1f%% (%g to %g), %.1f um2 of cells over %.1f um2" $utilization $low $high $cell_area $free_area]
 
