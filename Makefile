@@ -27,6 +27,74 @@ ECO_PASSES_ppe_top := 1
 eco_passes = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 
 # ---------------------------------------------------------------------------
+# Revisions
+# ---------------------------------------------------------------------------
+# REVISION=final builds every level from a copy of the frozen sources with
+# the patches of eco/final applied, into its own build folder
+# (build/final/flow unless BUILD is given). The copy holds rtl/ and every
+# other folder that a patch touches. It is made again when the content of
+# those folders or of the patches changes, and the levels read their RTL
+# and SDC from it. The base revision (REVISION=base, the default) reads
+# the sources in place.
+REVISION ?= base
+
+ifneq ($(REVISION),base)
+ifeq ($(origin BUILD),file)
+BUILD := build/$(REVISION)/flow
+endif
+
+REVISION_SOURCE  := $(BUILD)/source
+REVISION_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/$(REVISION)/*.patch))
+$(if $(REVISION_PATCHES),,$(error no patch in eco/$(REVISION)))
+REVISION_TOUCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(REVISION_PATCHES))
+REVISION_FOLDERS := $(sort rtl $(foreach file,$(REVISION_TOUCHED),$(firstword $(subst /, ,$(file)))))
+REVISION_INPUTS  := $(REVISION_PATCHES) $(shell find $(REVISION_FOLDERS) -type f | sort)
+
+# The SystemVerilog files of one folder in the copy, those that a patch
+# adds included
+revised = $(addprefix $(REVISION_SOURCE)/,$(sort $(wildcard $(1)/*.sv) \
+	$(foreach file,$(filter %.sv,$(REVISION_TOUCHED)),$(if $(filter $(1)/,$(dir $(file))),$(file)))))
+
+RTL_ppe_tile   := $(call revised,rtl) $(call revised,rtl/tile)
+RTL_ppe_solver := $(call revised,rtl) $(call revised,rtl/solver)
+RTL_ppe_top    := $(call revised,rtl) $(call revised,rtl/top)
+ifneq ($(filter constraints,$(REVISION_FOLDERS)),)
+$(foreach level,$(LEVELS),$(eval SDC_$(level) := $(REVISION_SOURCE)/constraints/$(level).sdc))
+endif
+
+# The base sign-off folder is never written from another revision.
+override SIGNOFF_OUT := build/$(REVISION)/signoff
+
+$(REVISION_SOURCE)/stamps/copy.key: FORCE
+	$(call write_key,$@,$(abspath $(REVISION_INPUTS)),$(REVISION_FOLDERS))
+
+$(REVISION_SOURCE)/stamps/copy.done: $(REVISION_SOURCE)/stamps/copy.key
+	rm -rf $(addprefix $(REVISION_SOURCE)/,$(REVISION_FOLDERS))
+	cp -r $(REVISION_FOLDERS) $(REVISION_SOURCE)/
+	$(foreach patch,$(REVISION_PATCHES),patch -p1 -s --fuzz=0 --no-backup-if-mismatch -r - \
+		-d $(REVISION_SOURCE) -i $(patch) &&) true
+	touch $@
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/synth.key): $(REVISION_SOURCE)/stamps/copy.done
+
+# The rules above must not become the default goal.
+.DEFAULT_GOAL :=
+endif
+
+# A revision other than the base can be placed from a finished base
+# database of the level, named by BASE_DB_<level> (for example
+# BASE_DB_ppe_tile=build/flow/ppe_tile/final.odb). Global placement is then
+# replaced by flow/lib/incremental_place.tcl, which keeps the place of every
+# instance that the revision shares with the base and legalizes the new
+# ones around them, and the stages before and after it run as usual.
+# Without it, the revision is placed from scratch.
+ifneq ($(REVISION),base)
+incremental = $(BASE_DB_$(1))
+endif
+INCREMENTAL_INPUTS = $(if $(call incremental,$(1)),flow/lib/incremental_place.tcl \
+	scripts/place/abacus.py $(BASE_DB_$(1)))
+
+# ---------------------------------------------------------------------------
 # Design inputs
 # ---------------------------------------------------------------------------
 RTL_COMMON     := $(sort $(wildcard rtl/*.sv))
@@ -86,13 +154,14 @@ FLOOR_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/place.mk flow/lib/scan_sw
 	flow/lib/pins.tcl flow/lib/macros.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.mk \
 	flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/rail_stubs.tcl)
 PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
-	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/fastroute.tcl)
+	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/fastroute.tcl) \
+	$(call INCREMENTAL_INPUTS,$(1))
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
 	$(wildcard flow/$(1)/trunk.tcl flow/$(1)/clock_post.tcl flow/$(1)/fences.tcl) \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_post.tcl)
-ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key flow/lib/route_prep.tcl $(wildcard flow/$(1)/route.tcl)
+ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
@@ -175,7 +244,7 @@ $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/stamps/grt.done
 	rm -f $(call result,$(1))/5_2_* $(call result,$(1))/5_3_* $(call result,$(1))/5_route* \
 		$(call result,$(1))/6_* $(BUILD)/$(1)/stamps/eco.done $(BUILD)/$(1)/stamps/final.done
-	$(call orfs_late,$(1)) PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/$(or $(wildcard flow/$(1)/route.tcl),flow/lib/route_prep.tcl) \
+	$(call orfs_late,$(1)) $(if $(wildcard flow/$(1)/route.tcl),PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/$(1)/route.tcl) \
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
@@ -232,10 +301,14 @@ $(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/floorplan.key $(BUILD)
 
 $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.key $(BUILD)/$(1)/stamps/floorplan.done
 	rm -f $(call result,$(1))/3_*
-	$(call orfs,$(1)) do-place
+	$(if $(call incremental,$(1)),$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop)
+	$(if $(call incremental,$(1)),$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/incremental_place.tcl \
+		RUN_LOG_NAME_STEM=3_3_place_gp BASE_DB=$(abspath $(BASE_DB_$(1))))
+	$(call orfs,$(1)) $(if $(call incremental,$(1)),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,do-place)
 	cp $(call result,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
 	cp $(call result,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc
 	cp $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+	$(if $(call incremental,$(1)),cp $(BUILD)/$(1)/reports/asap7/$(1)/base/incremental_place.txt $(BUILD)/$(1)/)
 	touch $$@
 
 $(BUILD)/$(1)/place_summary.txt: $(BUILD)/$(1)/stamps/report.key $(BUILD)/$(1)/stamps/place.done

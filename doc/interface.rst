@@ -240,13 +240,30 @@ within the window are given in the following table.
 ======  ==============  ====  ======  ===============================================  ==============
 Offset  Name            Type  Reset   Function                                         Taken
 ======  ==============  ====  ======  ===============================================  ==============
-0x00    TILE_INFO       RO            bits [1:0] tile index, bits [10:8] LANES
+0x00    TILE_INFO       RO            bits [1:0] tile index, bits [10:8] LANES,
+                                      bit 12 step tables (1 in the final revision)
 0x01    TILE_STATUS     RO    0       bit 0 FFT phase, bit 1 accumulation,
                                       bit 2 gather, bits [7:4] local step
 0x02    DISP_COEFF      RW    0       dispersion phase coefficient ``D`` (32 bits)     block start
+0x08+j  DISP_OFFSETj    RW    0       final revision: dispersion offset ``O_j`` of     step start
+                                      local step ``j`` (32 bits, modulo 2^32)
+0x10+j  NL_WEIGHTj      RW    0x400   final revision: nonlinear weight ``W_j`` of      step start
+                                      local step ``j``, bits [10:0], unsigned with
+                                      10 fraction bits (0x400 is 1.0)
 ======  ==============  ====  ======  ===============================================  ==============
 
-Offsets 0x03 to 0x1F are unmapped in the base revision.
+Offsets 0x03 to 0x1F are unmapped in the base revision. In the final
+revision ``j`` runs from 0 to 7, and offsets 0x03 to 0x07 and 0x18 to 0x1F
+are unmapped. A value above 0x400 written to ``NL_WEIGHTj`` is taken as
+0x400 and reads back as 0x400, and bits [31:11] read as zero. Entry ``j``
+of both tables is taken when local step ``j`` starts (specification,
+section 8.4). How the entries enter the passes is given in the
+specification, section 8.1.
+
+With both tables at their reset values, a final-revision tile gives the
+columns, row sums and error correlations of the base revision bit for bit
+for the same blocks. Two reads differ: ``TILE_INFO`` bit 12 reads 1, and
+``BLOCK_CYCLES`` reads 1,024 cycles more than in the base revision.
 
 4.2 Solver registers
 --------------------
@@ -275,6 +292,13 @@ Case                                                 Outcome
 ===================================================  ==================================================================
 Write to BLOCKS during an estimate                   taken at the next estimate start
 Write to DISP_COEFF during a block                   taken at the next block start; the running block is unchanged
+Write to DISP_COEFF with ``reg_wr`` at the tile in    taken at the next block start; one cycle earlier it is taken at
+the cycle of ``seq_block_start``                     this block start
+Write to DISP_OFFSETj or NL_WEIGHTj while the        taken when local step ``j`` next starts; a running step is
+tiles process a block                                unchanged, and an estimate that spans the write mixes both
+                                                     values, so the tables are written while the tiles are idle
+Write to DISP_OFFSETj or NL_WEIGHTj that meets the   taken at that start or at the next start of step ``j``; the
+start of local step ``j``                            order is free
 Write to ITERATIONS or LOADING during a solve        taken at the next solve start
 CTRL.ENABLE cleared during an estimate               capture stops at once (a block in capture is abandoned); blocks
                                                      already captured are processed; the estimate is then dropped

@@ -12,7 +12,7 @@ Cavansite-PPE reference model
 The reference model is a Python 3 package, ``model/ppe_model``, that uses
 numpy and no other library. It computes every value that the RTL stores or
 sends, bit for bit, from the arithmetic of the Cavansite-PPE specification
-(sections 2 to 5) and the formats of the Cavansite-PPE interface
+(sections 2 to 5 and 8) and the formats of the Cavansite-PPE interface
 specification (sections 2 to 4). Scripts put ``model/`` on ``sys.path`` and
 import the modules listed in the following table.
 
@@ -28,8 +28,16 @@ Module              Content
 ``ring``            ``header``, ``decode``, ``abort_word``, packet builders and the
                     register map
 ``capture``         ``blocks_from_stream`` and the cycle-based ``Capture`` state
-``link``            ``make_blocks``, synthetic tap blocks of a nonlinear link
+``link``            ``make_blocks``, synthetic tap blocks of a nonlinear link;
+                    ``mixed_fiber`` and ``step_tables`` for two fiber types
 ==================  ==============================================================
+
+The model covers both revisions of the tile. The step tables of the final
+revision (specification, section 8) are inputs: ``tile.Estimator`` takes
+``disp_offsets`` and ``nl_weights`` as register values, one row of eight
+for each tile, and ``column_from_spectrum`` and ``kerr`` take one entry.
+Left out, they stand at their reset values, which give the base
+revision.
 
 Integer arithmetic is exact. Transform values stay far inside numpy int64,
 and row sums and error correlations are Python integers reduced modulo 2^64
@@ -75,7 +83,12 @@ decided codes and forms, for each block, the received counts
 
 where ``C_s`` is the floating-point column of section 2.2 and ``n`` is Gaussian
 noise with a standard deviation of ``noise`` counts. ``disp_coeff`` is one
-link-wide value or one value for each tile. The factor 1/4 undoes the error
+link-wide value or one value for each tile. For a link of several fiber
+types, ``cumulative`` gives the dispersion at the start of each step and
+``nonlinear`` multiplies each step's term by its relative nonlinear
+coefficient. ``link.mixed_fiber`` builds both lists for two fiber types
+that meet at step 16, and ``link.step_tables`` gives the offsets and
+weights that program the tiles for such a link. The factor 1/4 undoes the error
 scale, so the error spectrum is ``sum of gain_s C_s`` before quantization and
 the solved profile reads directly in units of ``gain_s``. With a gain of 8
 the perturbation is about 5 counts rms, against 0.3 counts rms for the
@@ -172,7 +185,7 @@ Case                  Gather and settings                               Exponent
 ========
 
 The model tests run with ``python3 -m pytest tests/model`` in about 18 s
-(86 tests). They compare the transform with the floating-point DFT, the
+(111 tests). They compare the transform with the floating-point DFT, the
 FMA with exact rational arithmetic, and the solver with a numpy solution,
 and they cover the capture rule, the memory images and the gather order.
 
@@ -202,3 +215,48 @@ the solution. The test requires the peak at the nonlinear step, between
 0.7 and 1.2 times the gain, and every other entry below 0.15 times the
 peak. Six further seeds with 1 to 4 blocks and steps 0, 2, 7, 8, 13, 22
 and 31 (168 runs) all met these limits.
+
+5.1 Final revision
+------------------
+
+The tests of the final revision (``tests/model/test_final.py``) compute
+the committed base vectors of both tile cases again with the tables
+written at their reset values, and require every gather word and column
+bank word to be equal. They also check that the weight 1.0 leaves every
+power from 0 to 65535 unchanged, that an offset of ``D`` gives the column
+of the next step bit for bit, and that the weight 0.5 halves a column to
+within 3 counts.
+
+The profile tests use a link whose second fiber, from step 16 on, has 1.5
+times the dispersion and 0.6 times the nonlinear coefficient of the
+first. The following results were produced by
+``python3 model/link_profile.py --second-coeff 196608 --seed 2000 --steps
+0 15 16 17 24 31`` (``DISP_COEFF`` 131072, gain 8, noise 1.0 count, the
+tables programmed by ``link.step_tables``).
+
+====  ======  =======  =====  =============  ======
+Step  Blocks  Peak at  Peak   Largest other  Reason
+====  ======  =======  =====  =============  ======
+0     1       0        6.885  0.452          0
+0     4       0        7.158  0.137          0
+15    1       15       7.680  0.414          0
+15    4       15       7.727  0.278          0
+16    1       16       7.608  0.286          0
+16    4       16       7.463  0.170          0
+17    1       17       7.089  0.474          0
+17    4       17       7.280  0.135          0
+24    1       24       7.274  0.430          0
+24    4       24       7.391  0.151          0
+31    1       31       7.660  0.419          0
+31    4       31       7.505  0.160          0
+====  ======  =======  =====  =============  ======
+
+The tests hold these runs to the limits of the base profile test. Two
+links with a nonlinear step in each fiber must give both peaks within 0.7
+to 1.2 times their gains, and every other entry below 0.15 times the
+smaller gain. The same link estimated with the tables at reset, as a base chip
+would, gives a peak of 4.627 at step 16 (the weight is missing) and puts
+the peaks of steps 20 and 27 at steps 22 and 31. A test requires that
+loss. Three further seeds with 1, 2 and 4 blocks and steps 0, 7, 15, 16,
+17, 23, 24 and 31 (72 runs) all met the limits with the tables
+programmed.

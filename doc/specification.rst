@@ -42,8 +42,9 @@ specification.
 2. Operation
 ============
 
-The host writes the tile dispersion coefficients, the solver settings and
-``BLOCKS``, then sets ``CTRL.ENABLE``. From then on the top captures blocks
+The host writes the tile dispersion coefficients (in the final revision
+also the step tables of section 8), the solver settings and ``BLOCKS``,
+then sets ``CTRL.ENABLE``. From then on the top captures blocks
 from the tap whenever a block buffer is free, and the tiles process every
 captured block in turn. After ``BLOCKS`` blocks the row sums and error
 correlations of all tiles are gathered into the solver, which converts
@@ -356,3 +357,128 @@ setup uncertainty and 5% OCV. SRAM outputs (227 ps, 250 ps with the 10%
 derate on their typical-only views) are registered before any arithmetic.
 Every partition port is registered, and a partition budgets 60% of the
 period to the top.
+
+8. Final revision
+=================
+
+8.1 Step tables
+---------------
+
+The final revision gives each local step ``j`` of a tile its own
+cumulative dispersion and its own nonlinear weight, so that a link made of
+several fiber types can be estimated. Each tile holds two tables of eight
+entries, written by configuration packets (interface specification,
+section 4.1): the dispersion offsets ``O_j`` (``DISP_OFFSETj``) and the
+nonlinear weights ``W_j`` (``NL_WEIGHTj``, 0 to 1024). They change the
+passes of section 4.4 in two places, for global step ``s = 8t + j``:
+
+* passes 1 and 3 use ``D_s = (D s + O_j) mod 2^32``;
+* pass 2 weights the rounded power before it scales the sample, with
+  ``P'' = rnd(W_j P', 10)``, and each component becomes
+  ``sat16(rnd(P'' c, 9))``.
+
+The Kerr term is linear in the power, so the column of step ``s`` is
+``W_j / 1024`` times the column of the base revision at the same
+dispersion, apart from rounding. Weights are limited to 1.0, because a
+larger weight would clip the 8-bit column values well before it scaled
+them (at a weight of 2.0 the column grows by a factor of about 1.8 only).
+With ``W_j`` at most 1024, ``P''`` never exceeds ``P'``.
+
+8.2 Programming a link
+----------------------
+
+For a link whose step ``s`` starts at the cumulative dispersion ``C_s``
+(in the units of ``D``, with ``C_0 = 0``) and has the nonlinear
+coefficient ``g_s``, the host writes ``O_j = (C_s - D s) mod 2^32`` and
+``W_j = round(1024 g_s / g_max)`` in tile ``t``, where ``g_max`` is the
+largest nonlinear coefficient of the link. Any ``D`` gives the same
+``D_s``, and with ``D`` set to the per-step dispersion of the first fiber
+the offsets of the steps in that fiber are 0. The profile is then
+returned in units of the fiber with the largest coefficient.
+
+8.3 Base compatibility
+----------------------
+
+The offsets reset to 0 and the weights to 1024 (1.0). At these values
+``D_s`` is that of the base revision, and ``rnd(1024 P', 10) = P'`` for
+every ``P'``. A final-revision tile that is programmed only as a base one
+therefore gives the base columns, row sums and error correlations bit
+for bit for the same blocks, and the base profile for the same captured
+blocks. The tiles take 1,024 cycles more for each block (section 8.5), so
+a block buffer is freed later, and on a continuous burst the top can
+capture other blocks than the base revision would. ``BLOCK_CYCLES`` reads
+1,024 cycles more, and ``TILE_INFO`` bit 12 reads 1.
+
+8.4 Register timing
+-------------------
+
+The sequencer takes entry ``j`` of both tables when local step ``j``
+starts, in the cycle that ``TILE_STATUS`` bits [7:4] change to ``j``, and
+holds it to the end of the step. Unlike ``DISP_COEFF``, the tables are
+not copied at the block start, which saves 344 flops a tile. The host
+therefore writes the tables while the tiles are idle, before it sets
+``CTRL.ENABLE``. A write while the tiles process a block is taken when
+its step next starts, so an estimate that spans the write mixes both
+values (interface specification, section 4.3).
+
+Each of the 16 table registers is clocked through its own
+``ppe_clock_gate`` in place of a load multiplexer, which saves about
+100 um2 a tile. The gate is opened by the register's write strobe and by
+the reset, so a write always reaches its register and the reset values
+are loaded through the open gate. Section 6 keeps the configuration
+registers on the free clock so that no write is lost to a closed gate,
+and a table write opens its own gate, so the same holds for the tables.
+
+8.5 Schedule
+------------
+
+The weight is applied in two pipeline stages between the power and the
+scale operations of the Kerr butterfly, so that butterfly issues every
+10 cycles instead of 8. Pass 2 then takes 128 cycles more for each step.
+The tile's cycle budget for one block at four lanes is given in the
+following table.
+
+================================================  ==============
+Part                                              Cycles
+================================================  ==============
+Base revision (section 7.1)                       at most 36,008
+Kerr stage, 8 steps x 64 butterflies x 2 cycles   1,024
+Total, against 40,000                             at most 37,032
+================================================  ==============
+
+8.6 Scan
+--------
+
+The final revision adds 447 flops to the tile (4,908 to 5,355 in
+synthesis), so its 16 chains grow from 301 to 305 flops to about 333.
+They stay within the 350 flops of the base revision, without new scan
+ports.
+
+8.7 Size
+--------
+
+The final tile was synthesized with the flow's settings of the base (run
+ppe_tile-final-synth-1). Its cells per unit against the base netlist are
+given in the following table, buffers included.
+
+===================================  ===========  ===========  ========
+Unit                                 Base         Final        Change
+===================================  ===========  ===========  ========
+``u_registers`` (tables, 16 gates)   340          1,682        +1,342
+``u_fft_sequencer``                  1,365        2,287        +922
+``u_fft_datapath`` (weight)          41,343       42,582       +1,239
+``g_lane[0..3].u_mac_lane``          4 x 2,908    4 x 2,801    -428
+``u_accumulation_control``           497          521          +24
+Other units                          12,309       12,309       0
+Whole tile                           67,486       70,585       +3,099
+===================================  ===========  ===========  ========
+
+The cell area grows from 8,079.9 um2 to 8,458.5 um2 (+378.6 um2, 4.7%),
+and without buffers and ties the tile grows from 63,282 to 66,167 cells.
+The MAC lanes and the accumulation control did not change, and their
+-404 cells (-31.2 um2) are the spread of synthesis alone, so the tables
+themselves take about 3,500 cells and 410 um2. Routed with the growth of
+the base (14.3% to 15.5% over synthesis), the final tile would take 9,670
+to 9,770 um2, which is an estimate of 52.0% to 52.5% utilization in the
+tile outline of 138.564 x 168.48 um (18,614 um2 of core without the
+SRAMs).

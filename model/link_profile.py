@@ -2,7 +2,12 @@
 # ===========================================================================
 # link_profile.py  Profiles of synthetic links through the model
 # ===========================================================================
-"""Estimate the profile of synthetic links with the nonlinearity in one step."""
+"""Estimate the profile of synthetic links with the nonlinearity in one step.
+
+With --second-coeff the link turns into a second fiber type at step 16,
+and the estimator's step tables are programmed for it unless
+--reset-tables leaves them as in the base revision.
+"""
 
 import argparse
 import sys
@@ -23,14 +28,24 @@ def main():
     parser.add_argument("--noise", type=float, default=1.0)
     parser.add_argument("--disp-coeff", type=int, default=131072)
     parser.add_argument("--seed", type=int, default=1000)
+    parser.add_argument("--second-coeff", type=int, help="per-step dispersion of the second fiber")
+    parser.add_argument("--second-weight", type=float, default=0.6, help="its relative nonlinear coefficient")
+    parser.add_argument("--reset-tables", action="store_true")
     arguments = parser.parse_args()
+
+    cumulative = nonlinear = offsets = weights = None
+    if arguments.second_coeff is not None:
+        cumulative, nonlinear = link.mixed_fiber(arguments.disp_coeff, arguments.second_coeff,
+                                                 arguments.second_weight)
+        if not arguments.reset_tables:
+            offsets, weights = link.step_tables(arguments.disp_coeff, cumulative, nonlinear)
 
     print(f"{'step':>4}  {'blocks':>6}  {'peak at':>7}  {'peak':>7}  {'largest other':>13}  {'reason':>6}  {'iterations':>10}")
     for step in arguments.steps:
         for count in arguments.blocks:
-            estimator = tile.Estimator([arguments.disp_coeff] * tile.TILES)
+            estimator = tile.Estimator([arguments.disp_coeff] * tile.TILES, offsets, weights)
             blocks = link.make_blocks(count, arguments.seed + step, arguments.disp_coeff, {step: arguments.gain},
-                                      arguments.noise)
+                                      arguments.noise, cumulative, nonlinear)
             for index, block in enumerate(blocks):
                 estimator.add_block(block, index == 0)
             result = solver.solve(estimator.gather_words())

@@ -48,6 +48,13 @@ TILE_STATUS = 0x01
 DISP_COEFF = 0x02
 TILE_MAPPED = 3
 
+# Step tables of the final revision, entry j at the offset plus j
+DISP_OFFSET = 0x08
+NL_WEIGHT = 0x10
+TABLE_ENTRIES = 8
+TILE_INFO_TABLES = 1 << 12
+NL_WEIGHT_RESET = 0x400
+
 SOLVER_BASE = 0x0200
 SOLVER_INFO = 0x00
 SOLVER_STATUS = 0x01
@@ -87,11 +94,25 @@ def solver_register(offset):
     return SOLVER_BASE + offset
 
 
-def is_mapped(address):
+def final_reset_values():
+    """Reset values of the final revision: the base ones and both step tables of every tile."""
+    values = dict(RESET_VALUES)
+    for tile_index in range(4):
+        for entry in range(TABLE_ENTRIES):
+            values[tile_register(tile_index, DISP_OFFSET + entry)] = 0
+            values[tile_register(tile_index, NL_WEIGHT + entry)] = NL_WEIGHT_RESET
+    return values
+
+
+def is_mapped(address, final=False):
     if address <= SOLVE_CYCLES:
         return True
     if TILE_BASE <= address < TILE_BASE + 4 * TILE_STRIDE:
-        return (address - TILE_BASE) % TILE_STRIDE < TILE_MAPPED
+        offset = (address - TILE_BASE) % TILE_STRIDE
+        if final and (DISP_OFFSET <= offset < DISP_OFFSET + TABLE_ENTRIES or
+                      NL_WEIGHT <= offset < NL_WEIGHT + TABLE_ENTRIES):
+            return True
+        return offset < TILE_MAPPED
     if SOLVER_BASE <= address < SOLVER_BASE + SOLVER_MAPPED:
         return True
     return False

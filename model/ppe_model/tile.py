@@ -1,7 +1,12 @@
 # ===========================================================================
 # tile.py  Step tile: transform, columns, error and row sums
 # ===========================================================================
-"""Bit-accurate step tile: FFT passes, columns, error spectrum and row sums."""
+"""Bit-accurate step tile: FFT passes, columns, error spectrum and row sums.
+
+The step tables of the final revision (dispersion offsets and nonlinear
+weights, eight a tile) are inputs throughout. Left at their reset values
+they give the base revision.
+"""
 
 from collections import Counter
 
@@ -16,6 +21,12 @@ TILES = 4
 STEPS = STEPS_PER_TILE * TILES
 MASK64 = (1 << 64) - 1
 GATHER_WORDS = STEPS + TILES * (STEPS_PER_TILE * STEPS + STEPS_PER_TILE)
+
+# Step tables of the final revision at reset
+WEIGHT_FRACTION_BITS = 10
+WEIGHT_ONE = 1 << WEIGHT_FRACTION_BITS
+RESET_OFFSETS = (0,) * STEPS_PER_TILE
+RESET_WEIGHTS = (WEIGHT_ONE,) * STEPS_PER_TILE
 
 _COS = np.array(COS, dtype=np.int64)
 _SIN = np.array(SIN, dtype=np.int64)
@@ -129,9 +140,14 @@ def signed_bin(k):
     return np.where(k < POINTS // 2, k, k - POINTS)
 
 
-def phase_index(disp_coeff, step):
+def step_coefficient(disp_coeff, step, offset=0):
+    """D_s of a global step, with the step's dispersion offset."""
+    return (int(disp_coeff) * step + int(offset)) % (1 << 32)
+
+
+def phase_index(disp_coeff, step, offset=0):
     """e_k of every bin for a global step."""
-    step_coeff = (int(disp_coeff) * step) % (1 << 32)
+    step_coeff = step_coefficient(disp_coeff, step, offset)
     kk = signed_bin(np.arange(POINTS, dtype=np.int64))
     phase = (step_coeff * kk * kk) % (1 << 32)
     return phase >> 22
@@ -144,20 +160,27 @@ def _rotate_bins(spectrum, e):
     return result
 
 
-def kerr(samples):
+def weighted_power(power, weight):
+    """P'' = rnd(W P', 10) for a weight of at most 1.0, exact at 1.0."""
+    if not 0 <= int(weight) <= WEIGHT_ONE:
+        raise ValueError(f"weight {weight} outside 0 to {WEIGHT_ONE}")
+    return rnd(np.asarray(power, dtype=np.int64) * int(weight), WEIGHT_FRACTION_BITS)
+
+
+def kerr(samples, weight=WEIGHT_ONE):
     power = rnd(np.sum(samples * samples, axis=1), 16)
     capped = int(np.count_nonzero(power > 65535))
     if capped:
         saturations["power"] += capped
-    power = np.minimum(power, 65535)
+    power = weighted_power(np.minimum(power, 65535), weight)
     return sat16(rnd(power[:, None] * samples, 9), "kerr")
 
 
-def column_from_spectrum(launch, disp_coeff, step):
+def column_from_spectrum(launch, disp_coeff, step, offset=0, weight=WEIGHT_ONE):
     """Passes 1 to 3 for one global step, from the forward transform of 512 a."""
-    e = phase_index(disp_coeff, step)
+    e = phase_index(disp_coeff, step, offset)
     dispersed = fft(_rotate_bins(launch, e), inverse=True)
-    returned = _rotate_bins(fft(kerr(dispersed)), (1024 - e) % 1024)
+    returned = _rotate_bins(fft(kerr(dispersed, weight)), (1024 - e) % 1024)
     column = np.empty_like(returned)
     column[:, 0::2] = -returned[:, 1::2]
     column[:, 1::2] = returned[:, 0::2]
@@ -169,10 +192,10 @@ def launch_spectrum(block):
     return fft(512 * amplitude)
 
 
-def columns(block, tile_index, disp_coeff):
+def columns(block, tile_index, disp_coeff, offsets=RESET_OFFSETS, weights=RESET_WEIGHTS):
     """The tile's eight columns, (8, 256, 4) signed 8-bit values."""
     launch = launch_spectrum(block)
-    return np.stack([column_from_spectrum(launch, disp_coeff, STEPS_PER_TILE * tile_index + j)
+    return np.stack([column_from_spectrum(launch, disp_coeff, STEPS_PER_TILE * tile_index + j, offsets[j], weights[j])
                      for j in range(STEPS_PER_TILE)])
 
 
@@ -209,11 +232,29 @@ def error_words(spectrum):
 # Estimator
 # ---------------------------------------------------------------------------
 
-class Estimator:
-    """Four tiles in lockstep, accumulating row sums and error correlations."""
+def _tables(values, reset, limit=None):
+    """Register values as the tile holds them: 32 bits, or a weight taken as at most 1.0."""
+    if values is None:
+        return [list(reset) for _ in range(TILES)]
+    tables = [[int(value) & 0xFFFFFFFF for value in row] for row in values]
+    if limit is not None:
+        tables = [[min(value, limit) for value in row] for row in tables]
+    if len(tables) != TILES or any(len(row) != STEPS_PER_TILE for row in tables):
+        raise ValueError(f"a step table holds {STEPS_PER_TILE} entries for each of {TILES} tiles")
+    return tables
 
-    def __init__(self, disp_coeffs=(0, 0, 0, 0)):
+
+class Estimator:
+    """Four tiles in lockstep, accumulating row sums and error correlations.
+
+    disp_offsets and nl_weights are the final revision's register values,
+    one row of eight a tile; None leaves them at reset, as in the base.
+    """
+
+    def __init__(self, disp_coeffs=(0, 0, 0, 0), disp_offsets=None, nl_weights=None):
         self.disp_coeffs = [int(value) % (1 << 32) for value in disp_coeffs]
+        self.disp_offsets = _tables(disp_offsets, RESET_OFFSETS)
+        self.nl_weights = _tables(nl_weights, RESET_WEIGHTS, WEIGHT_ONE)
         self.row_sums = [[[0] * STEPS for _ in range(STEPS_PER_TILE)] for _ in range(TILES)]
         self.correlations = [[0] * STEPS_PER_TILE for _ in range(TILES)]
         self.columns = None
@@ -222,7 +263,8 @@ class Estimator:
 
     def add_block(self, block, first):
         launch = launch_spectrum(block)
-        self.columns = [np.stack([column_from_spectrum(launch, self.disp_coeffs[t], STEPS_PER_TILE * t + j)
+        self.columns = [np.stack([column_from_spectrum(launch, self.disp_coeffs[t], STEPS_PER_TILE * t + j,
+                                                       self.disp_offsets[t][j], self.nl_weights[t][j])
                                   for j in range(STEPS_PER_TILE)]) for t in range(TILES)]
         self.error = error_spectrum(block)
 
