@@ -401,6 +401,18 @@ Constraints         ``constraints/ppe_top_<mode>.sdc`` with clocks propagated, a
                     partitions' own files set
 ==================  ==================================================================
 
+Both mode files hold ``scan_en`` by case analysis, and in ``shift`` the
+value 1 reaches the ``SE`` pin of every clock gate (``ICGx1_ASAP7_75t_R``).
+OpenSTA then takes the gate's arc condition ``ENA | SE`` as true and drops
+the unconditional ``CLK`` to ``GCLK`` arc, which is the only arc of the cell
+with a rising output. Every register behind the gate is then left without a
+clock and goes untimed. The script therefore sets ``SE`` to 0 at the gates
+alone, straight after each ``set_case_analysis`` of the mode file and
+before the file measures the mean clock arrival for its port delays. The
+gate passes the clock as it does with ``SE`` at 1, its ``ENA`` check is
+timed in addition, and every scan flop keeps ``scan_en`` at 1. The session
+prints the number of gates opened in this way.
+
 A session fails on each condition of the following table. Any line of a
 tool that is not one of the script's own verdicts or figures also fails the
 run, as does a session that ends early, so a SPEF that names an object the
@@ -413,8 +425,8 @@ annotation      a driver with a load has no parasitics, or a load is outside
                 its driver's network
 setup, hold     the worst slack of the mode and corner is negative, or no path
                 is timed
-skew            a group of clock pins in the following table is empty or not
-                reached by the clock
+skew            a group of clock pins in the following table is empty, or one
+                of its pins is not reached by the clock or is held constant
 ==============  ==================================================================
 
 Each session also prints the five worst paths of each check, the worst path
@@ -480,44 +492,58 @@ therefore differ by the difference of the two means. A net at a partition
 pin with more than one driver stops the join. The check gives no limit for
 skew, and it does not time the typical corner.
 
+Clock gates are found by the cell name ``ICG*``. Only a gate whose ``SE``
+is held at 1 is opened, so a gate whose ``ENA`` is held at 1 still loses
+its registers and fails the skew check. The ``ENA`` check of an opened gate
+is timed in ``shift`` although the gate is held open in that mode.
+
 3.5 Results
 -----------
 
-No level has a routed database yet, so the check was run on sign-off
-folders written in ``build/checks2/placed2`` from the placed databases of
-the three levels (the top placed with 12 own chains). The netlists were
-written by ``write_verilog`` without taps and fill, and the SPEF by
-``estimate_parasitics -placement`` with the kit's layer resistance and
-capacitance, the same file for both corners. Clocks were ideal
-(``--ideal``), because no level has a clock tree yet, and the results are
-given in the following table (ps).
+The check was run on the default sign-off folders of the three levels, with
+propagated clocks. The four sessions took 14 minutes and the run ended in
+FLAT FAIL, with the results of the following table (ps).
 
-=====  ======  ======================  ======================  ========================================
-Mode   Corner  Setup WNS, TNS          Hold WNS, TNS           Worst path
-=====  ======  ======================  ======================  ========================================
-func   SS      -386.4, -386.4          15.2, 0                 setup, ``u_tap_east_stage`` to
-                                                               ``scan_out[11]``
-shift  SS      4,129.8, 0              15.2, 0                 hold, ``tap_in_*`` to
-                                                               ``u_tap_west_stage``
-func   FF      -351.0, -351.0          -14.7, -1,254.8         hold, ``u_solver/u_lane0`` FMA result
-                                       (191 endpoints)         to ``u_matrix_bank1``
-shift  FF      4,284.6, 0              -4.6, -18.4             hold, ``column_read_enable[3]`` to
-                                       (4 endpoints)           ``u_column_bank3`` in each tile
-=====  ======  ======================  ======================  ========================================
+=====  ======  ==========================  ======================  ======================================
+Mode   Corner  Setup WNS, TNS              Hold WNS, TNS           Worst path
+=====  ======  ==========================  ======================  ======================================
+func   SS      -878.7, -35,447.7           -9.8, -9.8              setup, ``u_replay`` to the block bus
+               (474 endpoints)             (1 endpoint)            of ``u_tile3``
+shift  SS      4,018.8, 0                  -9.8, -9.8              hold, ``scan_in[2]`` to
+                                           (1 endpoint)            ``u_sequencer``
+func   FF      -475.0, -2,516.4            -26.5, -388.9           hold, ``scan_in[14]`` to the first
+               (18 endpoints)              (42 endpoints)          flop of its chain in ``u_tile0``
+shift  FF      4,192.2, 0                  -26.5, -388.9           as ``func`` at ``FF``
+                                           (42 endpoints)
+=====  ======  ==========================  ======================  ======================================
 
-The only setup failure is the top's own chain 11, whose last flop stands in
-the east margin. Its buffer drives 125 fF of placed wire to the scan pin on
-the south edge, which arrives after 1,156 ps against 770 ps. The next worst
-setup path at ``SS`` has 6.3 ps (``scan_out[9]``), then 10.1 ps in the
-solver and 10.2 ps in the tile. The worst path through the pins of each
-partition has at least 221.1 ps of setup slack (``u_replay`` to the block
-bus of ``u_tile3``) and 58.9 ps of hold slack at ``SS``. The hold failures
-at ``FF`` lie inside the partitions, which have no hold repair before the
-clock tree. The four sessions took 6 minutes. A run with propagated clocks
-on the same folders ended in FAIL with latencies of up to 65 ns on the
-unbuffered clock nets, as expected, and showed only that the skew section
-runs at full size (17 minutes). A run with the default folders ended in
-FAIL, because no level has a sign-off output yet.
+Every clock pin of every group is reached in both modes. Before ``SE`` was
+set to 0 at the gates, ``shift`` lost the registers behind every gate, as
+given in the following table. A separate session at ``shift`` and ``FF``,
+which ran ``check_setup -unconstrained_endpoints`` after the script's steps,
+found 35,809 unconstrained endpoints before the change and none after it.
+
+=====================  ===============  ===============  ==================  ====================
+Run (``shift``)        Top              Each tile        Solver              Hold at ``FF``
+=====================  ===============  ===============  ==================  ====================
+``SE`` at 1            1,455 of 3,407   695 of 4,876     276 of 2,819        -36.8, -1,461.9
+                                                                             (206 endpoints)
+``SE`` set to 0        3,407 of 3,407   4,876 of 4,876   2,819 of 2,819      -26.5, -388.9
+                                                                             (42 endpoints)
+=====================  ===============  ===============  ==================  ====================
+
+With the gates passing the clock, the mean clock arrival that the mode file
+measures moves from 362.0 ps to 370.9 ps at ``FF``, and the port delays of
+``shift`` now count from the same register as those of ``func``, so both
+modes give the same hold figures. Of the 42 hold misses at ``FF``, 26 run
+from ``scan_in`` to the first flop of a chain in ``u_tile0`` (16) or
+``u_tile1`` (10). The flops of these two tiles are clocked at 407 ps to
+455 ps, against 348.8 ps at the reference register in ``u_solver``, because
+their ``clk`` pins hang at the end of the top's west trunk (267 ps and
+278 ps) and every tile adds 137 ps to 180 ps of its own tree. The same
+chains in ``u_tile2`` and ``u_tile3`` pass. The others are the top's own
+scan inputs and flops, the tap input register and three ``cfg_out_tdata``
+bits, each within 16.5 ps.
 
 4. Targets of a finished level
 ==============================

@@ -151,9 +151,42 @@ set sdc $::env(FLAT_CONSTRAINTS)/ppe_top_$mode.sdc
 if { ![file readable $sdc] } {
   give_up "cannot read $sdc"
 }
+
+# Clock gates under scan_en
+# With SE at 1 the timer takes the gate's condition (ENA | SE) as true and
+# drops its unconditional CLK to GCLK arc, the only one with a rising edge,
+# so every register behind the gate goes untimed. Right after each case
+# value of the mode file, SE is therefore set to 0 at the gates alone,
+# before the file measures the mean clock arrival for its port delays. The
+# gate stays open to the clock, its ENA check is timed as well, and the
+# scan flops keep scan_en at 1. The timer's warning that the value differs
+# from the propagated one is silenced for that step only.
+proc open_clock_gates { args } {
+  set test_enables {}
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    if { [sta::pin_sim_logic_value $pin] eq "1" } {
+      lappend test_enables $pin
+    }
+  }
+  if { [llength $test_enables] > 0 } {
+    suppress_msg 1521
+    set_case_analysis 0 $test_enables
+    sta::pin_sim_logic_value [lindex $test_enables 0]
+    unsuppress_msg 1521
+  }
+  incr ::opened_gates [llength $test_enables]
+}
+
+set opened_gates 0
+trace add execution set_case_analysis leave open_clock_gates
 if { [catch { source $sdc } message] } {
   give_up "$sdc: $message"
 }
+trace remove execution set_case_analysis leave open_clock_gates
+figure "clock gates" [format "%d gates, SE set to 0 at %d" \
+  [llength [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]] $opened_gates]
+
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
@@ -203,12 +236,14 @@ foreach {check side} {setup max hold min} {
 # ---------------------------------------------------------------------------
 # Latest rising arrival at the clock pins of the top's flops, of the block
 # buffers and of each partition's flops. Clock gates and the partitions'
-# SRAMs are left out.
+# SRAMs are left out. A clock pin held constant, such as one behind a
+# closed gate, reports an arrival of 0 and counts as not reached.
 proc latency_summary { name pins } {
   set times {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if { [string is double -strict $arrival] && abs($arrival) < 1e20 } {
+    set constant [expr { [sta::pin_sim_logic_value $pin] in {0 1} }]
+    if { !$constant && [string is double -strict $arrival] && abs($arrival) < 1e20 } {
       lappend times $arrival
     }
   }
