@@ -24,6 +24,12 @@ function_checks() {
   for level in ppe_tile ppe_solver ppe_top; do
     check "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/function-$level"
   done
+
+  # Final revision, on the patched copy of the sources
+  check copy-final make REVISION=final build/final/flow/source/stamps/copy.done
+  for level in ppe_tile ppe_top; do
+    check "function-${level}_final" signoff run "signoff/${level}_final.toml" --only lock,design,bench --out "$out/function-${level}_final"
+  done
 }
 function_checks &
 function_job=$!

@@ -669,3 +669,130 @@ targets    ``tap_latency``          tap output taken after the second register  
 targets    ``rules_missing``        ``target_chain_limit`` removed              FAIL, input
 targets    ``database_missing``     DEF removed                                 FAIL, no database
 =========  =======================  ==========================================  ==========================================
+
+6. Final-revision bench runs
+============================
+
+6.1 Runs
+--------
+
+The final revision is tested by the top-level testbench with the patch
+``eco/final/tb.patch``, which make applies to the copy in
+``build/final/flow/source`` together with the RTL patch. The patch leaves
+the ten base runs as they are and adds the two runs of the following
+table, so the final configurations hold the sign-off command's limit of
+twelve runs. It also sets ``TILE_INFO`` bit 12 in the expectation of the
+tile unit testbench.
+
+=================  ================================================================  ==============================
+Run (``+test=``)   Content                                                           Specification
+=================  ================================================================  ==============================
+``fibres``         ``TILE_INFO`` bit 12 and the table reset values, a link of two    sections 8.1 to 8.3
+                   fiber types estimated with the tables programmed, a short reset
+                   of 8 cycles during the FFT phase of the next estimate, every
+                   table read back at its reset value, and the same blocks
+                   estimated again with the base profile as the result
+``table_write``    every table register written and read back while idle (weights    interface specification,
+                   above 0x400 read as 0x400), each entry written alone, unmapped    sections 4.1 and 4.3
+                   offsets 0x03 to 0x07 and 0x18 to 0x1F, and six table writes
+                   while every tile runs local step 3 of the first block of a
+                   two-block estimate
+=================  ================================================================  ==============================
+
+In ``table_write`` the writes are queued once ``TILE_STATUS`` of tile 0
+shows step 3, and a read of ``TILE_STATUS`` of every tile behind them must
+still show step 3. Reads and writes are executed in packet order, so the
+writes are known to have met the running step 3 and no step start. The
+expected profile takes the entries of steps 5 and 7 in the first block and
+the entries of steps 1 and 3 in the second.
+
+6.2 Vectors
+-----------
+
+The cases in ``tests/cases/top_final/`` are written by
+``python3 tests/gen_final_cases.py`` from the reference model in about
+4 s. They use the files of ``tests/cases/top/`` and two more:
+``tables.hex`` holds the 64 table registers written before the estimate
+(each tile's ``DISP_OFFSET0`` to 7, then ``NL_WEIGHT0`` to 7), and
+``writes.hex`` holds the step during which the writes must land, their
+number, and an address and a value for each. The link has a second fiber
+from step 12 on, inside tile 1, with 1.5 times the dispersion (196,608
+against 131,072 a step) and 0.6 times the nonlinear coefficient of the
+first. ``DISP_COEFF`` is 131,072 on every tile, and the tables are those
+of ``link.step_tables``. The cases are listed in the following table.
+
+===============  ======  ===================  ========================  =====================================
+Case             Blocks  Nonlinear steps      Largest profile entries   Tables
+===============  ======  ===================  ========================  =====================================
+``mixed_link``   2       3, 14, 26 at gain 8  3, 14, 26                 programmed for the link
+``mixed_base``   2       as ``mixed_link``    3, 15, 31                 at reset
+``table_write``  2       5, 18, 29 at gain 8  5, 18, 29                 programmed, then the writes of the
+                                                                        following table
+===============  ======  ===================  ========================  =====================================
+
+The writes of ``table_write`` are given in the following table.
+
+======  ================  ==========  =========================================
+Tile    Register          Value       Taken
+======  ================  ==========  =========================================
+2       ``NL_WEIGHT3``    0x100       second block (step 3 is running)
+2       ``NL_WEIGHT5``    0x7FF       first block, as 0x400
+2       ``DISP_OFFSET5``  0x00300000  first block
+1       ``DISP_OFFSET3``  0x00100000  second block (step 3 is running)
+1       ``NL_WEIGHT1``    0x200       second block (step 1 has ended)
+3       ``NL_WEIGHT7``    0x80        first block
+======  ================  ==========  =========================================
+
+The generator stops with an error unless the programmed link puts its
+largest entries at the nonlinear steps, the tables at reset do not, and
+every other reading of the write timing gives another profile. The other
+readings are each single write moved to the other block, every write
+taken at once, every write taken at the next block, and no write taken.
+The profile comparison in the testbench is bit for bit, so each of these
+readings fails the run.
+
+6.3 Results
+-----------
+
+The runs made so far are listed in the following table. Each sign-off
+run is ``signoff run signoff/<name>.toml --only <checks>`` with a folder of
+its own, on the copy made by ``make REVISION=final
+build/final/flow/source/stamps/copy.done``. The fault rows are scratch
+copies of the final RTL outside the repository.
+
+=========================================  ============================================================
+Run                                        Result
+=========================================  ============================================================
+``ppe_tile_final``, lock, design, bench    PARTIAL, the three checks pass, 12 runs in 12.8 s of
+                                           simulation, ``tile_block_cycles`` 35,747, 45 s
+``ppe_top_final``, lock, design, bench     PARTIAL, the three checks pass, 43 s
+``ppe_tile_final``, coverage, mutants      PARTIAL, coverage 100% of 843 lines and 100% of 320
+                                           branches, mutants 29 of 30 and 17 of 20, with ``-j 3``
+                                           in 7 min 50 s
+Base testbench on the final RTL            every one of the ten runs passes, unpatched
+Tile unit testbench with the patch         PASS on the cases ``basic`` and ``fullscale``, 35,713
+                                           cycles a block
+Final testbench on the base RTL            ``fibres`` and ``table_write`` fail (``TILE_INFO`` bit 12,
+                                           table offsets unmapped)
+Fault, tables copied at the block start    ``table_write`` fails on the profile, ``fibres`` passes
+Fault, weights not reset                   ``fibres`` fails on the weights read after the reset,
+                                           ``table_write`` passes
+Random starts, seeds 2 to 7                ``fibres`` and ``table_write`` pass
+=========================================  ============================================================
+
+The four mutant survivors are the error lane's ``column_word[8]`` stuck
+at 1, whose held value is never read, and three in
+``ppe_tile_fft_datapath.sv``: the FFT unit's ``busy`` held high, which only
+keeps its clock gate open, the half unit's rotation condition held high,
+and a write condition of the even bank held high. The last two were not
+analyzed.
+
+6.4 Limits
+----------
+
+A table write that meets the start of its step, where the order is free,
+is not tested. The tables are judged through the profile and the read-back
+values, so a fault is found only where it changes a column. The reset
+during the estimate is a short reset in the FFT phase alone. The frozen
+check, gate-level simulation and the runs on the final netlists have not
+been run, because the final tile and top have no databases yet.
