@@ -13,11 +13,11 @@ from pathlib import Path
 
 # Die and core of the top, and its M9 straps (flow/ppe_top/pdn.tcl, as
 # placed in the floorplan database), in um
-DIE = (628.02, 250.56)
-CORE = (1.08, 1.08, 626.94, 249.48)
-STRAP_PITCH = 25.0
-STRAP_WIDTH = 1.6
-STRAP_FIRST = {"VSS": 25.51, "VDD": 27.51}
+DIE = (609.444, 243.81)
+CORE = (1.08, 1.08, 608.364, 242.73)
+STRAP_PITCH = 8.333
+STRAP_WIDTH = 2.0
+STRAP_FIRST = {"VDD": 7.401, "VSS": 10.401}
 
 # Bump map: a 16 um pad every 50 um for each rail, VSS offset by 25 um in x
 # and y from VDD, the two grids centred on the core
@@ -60,11 +60,12 @@ def feed_points(net):
     straps = strap_centres(net)
     points = []
     for x, y in pad_centres(net):
-        strap = min(straps, key=lambda centre: abs(centre - x))
-        # The pad must cover its rail's strap
-        if abs(strap - x) > (PAD - STRAP_WIDTH) / 2:
+        # Every strap of the pad's rail that lies wholly under the pad
+        under = [centre for centre in straps if abs(centre - x) <= (PAD - STRAP_WIDTH) / 2]
+        if not under:
             sys.exit(f"no {net} strap under the pad at {x}, {y}")
-        points.extend(("M9", strap, round(y + step, 3)) for step in POINT_STEPS)
+        for strap in under:
+            points.extend(("M9", strap, round(y + step, 3)) for step in POINT_STEPS)
     return points
 
 
@@ -99,7 +100,8 @@ def main():
         print(f"{path}: feed points up to date")
         return
     path.write_text(new)
-    print(f"{path}: {sum(1 for line in block().splitlines() if 'M9' in line) * 4} feed points written")
+    count = sum(len(feed_points(net)) for net in ("VDD", "VSS"))
+    print(f"{path}: {count} feed points written")
 
 
 if __name__ == "__main__":
