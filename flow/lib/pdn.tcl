@@ -14,13 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top reaches each strap by a via stack from M8 whose M6 plate may be
 # at most 0.64 um tall, so the strap's width sets the number of cut
 # columns. At 0.12 um a stack had one column of 8 cuts, and the top's
-# drop model read 3.04% on VDD against 2.5% (ppe_top-grid-1), so the
-# straps are 0.24 um wide.
+# drop model read 3.04% on VDD against 2.5% (ppe_top-grid-1). The
+# straps are 0.312 um wide, a width step of M5 that holds three columns.
 proc partition_grid { strap_pitch } {
   define_pdn_grid -name core -voltage_domains CORE -pins M5
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.24 -spacing 0.072 -pitch $strap_pitch \
+  add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch $strap_pitch \
     -offset [expr { $strap_pitch / 2 }]
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
