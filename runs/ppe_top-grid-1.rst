@@ -127,3 +127,58 @@ tap's M6 pins that fall on a stack band leave the margins without
 detours), and current density. The partition views were abstracts of the
 partitions' floorplans with the Liberty of earlier runs, which do not bear
 on the grid.
+
+Wider partition straps
+----------------------
+
+The partitions' M5 supply straps are set to 0.24 um in ``flow/lib/pdn.tcl``.
+The tech LEF gives M5 a width table (0.024, 0.12, 0.216, 0.312 um and up),
+and pdngen rounded the setting up to 0.312 um without a message, so the new
+floorplan databases of both partitions hold straps 0.312 um wide, still
+0.072 um apart in each pair. Abstracts were written from those databases,
+and the top's floorplan was rebuilt with the unchanged ``pdn.tcl`` in a
+build folder of its own (2 threads). The macros stand where they stood
+before. Every stack onto a partition strap now has 4 columns of 8 cuts at
+0.08 um on each of V5, V6 and V7, with M6 and M7 plates of 0.294 x 0.614 um.
+The stacks onto the top's own and the block buffers' 0.12 um straps still
+have one column.
+
+The drop was estimated again as described above, on the same feed points,
+currents and sheet resistance (0.401 ohm a square on M8 and M9). These are
+estimates on the floorplan, not the sign-off figure. They are given in the
+following table.
+
+====================================  ===============  ===============
+Figure (model)                        0.12 um straps   0.312 um straps
+====================================  ===============  ===============
+Cuts per stack on a partition strap   1 x 8            4 x 8
+Worst VDD drop (S)                    0.38%            0.37%
+Worst VSS drop (S)                    0.52%            0.52%
+Tile VDD node (C)                     3.04%            1.26%
+Tile VSS node (C)                     2.44%            1.42%
+Solver VDD / VSS node (C)             1.08% / 1.10%    0.54% / 0.46%
+Worst top cell, VDD / VSS (C)         0.56% / 1.10%    0.51% / 1.03%
+M6 height blocked over a tile         26.5%            26.5%
+M7 width blocked over a tile          6.8%             15.4%
+====================================  ===============  ===============
+
+Both models now stay below 2.5% on both rails, the worst being 1.42% on
+VSS at ``u_tile0`` in model C. Part of the gain comes from the strap
+itself, which has 2.6 times less resistance along the partition's centre
+line than at 0.12 um. The wider M7 plates block 15.4% of the M7 width over
+a tile, against 6.8% before.
+
+The same nine windows were checked with the kit's deck, run from a copy
+whose thread count was lowered to 1 and whose rules are unchanged. That
+copy gave the same 472 ``V6.S.1-2-3`` and 4 ``M6.W.2`` markers on the
+route-4 piece of ``u_tile0``. Inside the windows only five rule classes
+remain (``V2.M3.AUX.2``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``V6.M7.AUX.2``,
+``V7.M8.AUX.2``), all among those that stock blocks break too.
+``V6.M7.AUX.2`` is new and comes from the 4 column M7 plates (312 markers
+in the middle of ``u_tile0``). No ``V6.S`` or ``M6.W`` marker was found.
+The width markers on V1, V6, V7 and V8 all touch a cut edge and were set
+aside.
+
+The sign-off ir check on the routed top, the DRC of the whole die, routing
+over the wider plates and the partitions' own drop with the wider straps
+were not run.
