@@ -69,8 +69,11 @@ set block [ord::get_db_block]
 # A level may keep its routing as it is (flow/LEVEL/eco_routed.tcl sets
 # ::eco_route_edits to 0). Setup is then repaired by threshold-voltage
 # swaps alone, which keep each cell's outline and pins, and nothing is
-# placed or routed again.
+# placed or routed again. Such a level may let the swaps take flops too
+# (::eco_swap_flops 1).
 set ::eco_route_edits 1
+set ::eco_swap_flops 0
+set ::eco_flop_swaps {}
 set eco_settings $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_routed.tcl
 if { [file exists $eco_settings] } {
   source $eco_settings
@@ -79,13 +82,6 @@ if { [file exists $eco_settings] } {
 # ---------------------------------------------------------------------------
 # Edits
 # ---------------------------------------------------------------------------
-# Every cell's master before the edits, to tell new and resized cells from
-# unchanged ones afterwards.
-set eco_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set eco_masters [$inst getName] [[$inst getMaster] getName]
-}
-
 # SRAM clock pins hang on a leaf net of the register tree after the tree is
 # built. Each pin is 25 fF, so the leaf's other sinks and the SRAM pin itself
 # saw clock slews over 60 ps (ppe_tile-route-2, ppe_solver-route-2). Each
@@ -180,8 +176,11 @@ proc eco_port_buffers { } {
 # outline and pins, so its wires stay as routed and keep their extracted
 # parasitics. The resizer's own swaps go through the global router, whose
 # incremental pass took the routing off the swapped cells' nets (153 open
-# nets in the tile's sign-off of this stage's earlier form).
-proc eco_vt_swaps { } {
+# nets in the tile's sign-off of this stage's earlier form). With
+# flops set, the capture flop of such a path is swapped too, which takes
+# about 8 ps of setup time off an SDFHx1. Launch flops keep their flavour,
+# since a faster clock-to-output shortens the scan path to the next flop.
+proc eco_vt_swaps { flops } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set total 0
@@ -189,30 +188,37 @@ proc eco_vt_swaps { } {
     set swapped 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
                         -endpoint_path_count 1 -slack_max 0] {
+      set endpoint [get_full_name [$path_end pin]]
       foreach pin [[$path_end path] pins] {
         set cell [$pin instance]
         if { $cell eq "NULL" || $cell eq "" } {
           continue
         }
-        set inst [$block findInst [get_full_name $cell]]
-        if { $inst eq "NULL" } {
+        set inst [sta::sta_to_db_inst $cell]
+        if { $inst eq "NULL" || $inst eq "" } {
           continue
         }
         set master [$inst getMaster]
         set name [$master getName]
-        if { [$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] } {
+        set flop [$master isSequential]
+        if { ($flop && (!$flops || [get_full_name $pin] ne $endpoint))
+             || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] } {
           continue
         }
+        # Clock buffers and gates keep their flavour
         set on_clock 0
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if { $net != "NULL" && [$net getSigType] eq "CLOCK" } {
+          if { !$flop && $net != "NULL" && [$net getSigType] eq "CLOCK" } {
             set on_clock 1
           }
         }
         set fast [$db findMaster ${stem}SL]
         if { $on_clock || $fast eq "NULL" || [$fast getWidth] != [$master getWidth] } {
           continue
+        }
+        if { $flop } {
+          lappend ::eco_flop_swaps [list $inst $master]
         }
         $inst swapMaster $fast
         incr swapped
@@ -228,12 +234,39 @@ proc eco_vt_swaps { } {
 }
 
 if { !$::eco_route_edits } {
-  set total [eco_vt_swaps]
+  set hold_before [worst_slack -min]
+  set total [eco_vt_swaps $::eco_swap_flops]
+
+  # Nothing repairs hold in this mode, so the flops go back to their old
+  # flavour if their faster clock-to-output took hold below its margin.
+  set hold_floor [expr { min($hold_before, $eco_hold_margin) }]
+  if { [llength $::eco_flop_swaps] > 0 && [worst_slack -min] < $hold_floor } {
+    foreach entry $::eco_flop_swaps {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    utl::info FLW 988 "eco: [llength $::eco_flop_swaps] flop swaps undone, hold [format %.1f [worst_slack -min]] ps"
+    incr total -[llength $::eco_flop_swaps]
+  } elseif { [llength $::eco_flop_swaps] > 0 } {
+    utl::info FLW 988 "eco: [llength $::eco_flop_swaps] of the swaps are flops, hold [format %.1f [worst_slack -min]] ps"
+  }
   set after [eco_slack]
   utl::info FLW 993 "eco: swaps only, $total cells; worst slack after repair [format %.1f $after] ps, on the routed parasitics"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
+}
+
+# Swaps that keep the wires come first, before the global router is
+# started, so that they keep their routing and parasitics.
+set swapped [eco_vt_swaps 1]
+utl::info FLW 989 "eco: $swapped cells swapped to SLVT, worst setup [format %.1f [worst_slack -max]] ps"
+
+# Every cell's master before the other edits, to tell new and resized cells
+# from unchanged ones afterwards
+set eco_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
@@ -245,8 +278,10 @@ eco_sram_clock_buffers
 eco_port_buffers
 
 # Slew and capacitance, then setup and hold. Setup moves stay within a
-# cell's place as far as they can: threshold-voltage swaps first, then
-# larger drive strengths, which are legalized below.
+# cell's place as far as they can: swaps and larger drive strengths, which
+# are legalized below. Setup repair with buffers stopped on the tile at
+# RSZ-0074 (found route to 1 pins, expected 2), even after the global
+# router had followed the resizes, so it is not used.
 # Slew is repaired to 10% inside the limit: sign-off read one solver pin at
 # 332.6 ps against 320 (ppe_solver-route-2) where the flow's extraction
 # read it within the limit.
@@ -280,7 +315,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 996 "eco: [llength $changed] new or resized cells"
 detailed_placement
-set touched 0
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED
@@ -291,14 +325,25 @@ foreach inst $changed {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      incr touched
     }
   }
 }
 check_placement -verbose
-utl::info FLW 992 "eco: $touched nets to route again"
 global_route -end_incremental
-if { $touched > 0 } {
+
+# The resizer's edits take the routing off the nets of every cell that they
+# touch, not only those destroyed above (858 nets for 329 cells on the
+# tile), so the nets to route are counted by their missing wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+utl::info FLW 992 "eco: $unrouted nets to route again"
+
+if { $unrouted > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }

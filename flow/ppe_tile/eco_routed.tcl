@@ -2,9 +2,11 @@
 # eco_routed.tcl  Step tile: the ECO keeps the routing
 # ===========================================================================
 
-# The tile's ECO with new cells (7 SRAM clock buffers, 2 hold buffers, 86
-# resized cells, 166 nets routed again) started the detailed router at
-# 2,715 markers and still had 349 after 12 passes of 5 to 7 minutes each on
-# 8 threads. Until the cause is found, the tile's ECO swaps threshold
-# voltage only and routes nothing again.
+# An ECO that routes new and resized cells again stops in the detailed
+# router's first pass, which routes the whole tile again and loses the
+# access to a pin of an unchanged flop (DRT-1231, ppe_tile-eco-1). The
+# tile's ECO therefore swaps threshold voltage only, flops included, and
+# routes nothing again. Its last misses sit on multiplier carry chains
+# that are SLVT already, so the capture flops' setup time is what is left.
 set ::eco_route_edits 0
+set ::eco_swap_flops  1
