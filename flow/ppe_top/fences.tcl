@@ -53,4 +53,60 @@ proc fences_adopt_edge { } {
   }
   utl::info FLW 968 "fences: $moved cells moved from the die edge onto a fence"
   fences_adopt
+  fences_adopt_drivers
+}
+
+# The tree builder and repair place their buffers by their loads, and a
+# buffer that lands over a partition or in a blocked channel is legalized
+# to the nearest free row outside every fence: the middle tap stage's clock
+# tree buffers went 80 to 140 um away into the south band, with 400 ps of
+# wire. A buffer whose loads all stand in one fence joins that fence at
+# the centre of its loads, leaves first, until no buffer is left to join.
+proc fences_adopt_drivers { } {
+  set block [ord::get_db_block]
+  set joined 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] != "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set group ""
+      set count 0
+      set sx 0.0
+      set sy 0.0
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if { ![$load isInputSignal] } {
+            continue
+          }
+          set load_group [[$load getInst] getGroup]
+          if { $load_group == "NULL" || ($group ne "" && $load_group ne $group) } {
+            set group NULL
+            break
+          }
+          set group $load_group
+          set box [[$load getInst] getBBox]
+          set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
+          set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+          incr count
+        }
+        if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+          set group NULL
+        }
+      }
+      if { $group eq "" || $group eq "NULL" || $count == 0 } {
+        continue
+      }
+      $inst setLocation [expr { round($sx / $count) }] [expr { round($sy / $count) }]
+      $group addInst $inst
+      incr joined
+      set again 1
+    }
+  }
+  utl::info FLW 969 "fences: $joined buffers joined the fence of their loads"
 }

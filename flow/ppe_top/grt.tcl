@@ -13,6 +13,33 @@
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 
+# The partitions' views leave their core margins (about 1.06 um at the
+# top of a tile) free of obstruction on M1 to M5, and global route sent the
+# tap and block buses along those strips on M2 and M3, with slews of 1.3 to
+# 2.1 ns. The partitions own M1 to M5 over their whole outline, so routing
+# obstructions close the margins, except along the edge that holds a
+# partition's pins. A region adjustment of 100% on the same boxes raised
+# the capacity of M2 to M5 tenfold instead (GRT-0053, -960% to -4,900%).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_row [expr { round(1.2 * $dbu) }]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ni {ppe_tile ppe_solver} } {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if { [[$inst getMaster] getName] eq "ppe_tile" } {
+    incr y0 $pin_row
+  } else {
+    incr y1 -$pin_row
+  }
+  foreach layer {M2 M3 M4 M5} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] $y0 [$box xMax] $y1
+  }
+}
+
 # A few gcells over by one track are left to the detailed router, which
 # can detour around them, rather than stopping the stage.
 set ::env(GLOBAL_ROUTE_ARGS) \

@@ -1,5 +1,5 @@
 # ===========================================================================
-# macros.tcl  Top level partitions, block buffers and tap stages
+# macros.tcl  Top level partitions, block buffers and fences
 # ===========================================================================
 
 source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
@@ -19,21 +19,6 @@ foreach tile $tiles x $tile_x {
 }
 macro_place $solver $solver_x $solver_y R0
 
-# The channel between the solver and the tile row (11 um) carries the buses
-# from the hub to the third and fourth tiles. The placer filled its east end
-# with logic of the ring stop and the hub, whose pins took the tracks that
-# the buses needed, and global route left 112 gcells over by one track in
-# x 340 to 400 um (ppe_top-route-3). A soft blockage over that end keeps
-# global placement out, and legalization may still put buffers there. The
-# global placer counts a blockage as fixed area in every region, the tap
-# fences too, and diverged (GPL-0305) with one over the whole channel, so
-# the blockage covers only the last 61 um of the solver and 5 um beyond.
-set solver_box [[lindex $solver 0] getBBox]
-set blockage [odb::dbBlockage_create [ord::get_db_block] \
-  [expr { [$solver_box xMax] - round(61.0 * $dbu) }] [$solver_box yMax] \
-  [expr { [$solver_box xMax] + round(5.0 * $dbu) }] [expr { round($tile_y * $dbu) }]]
-$blockage setSoft
-
 # ---------------------------------------------------------------------------
 # Block buffers
 # ---------------------------------------------------------------------------
@@ -46,36 +31,79 @@ macro_place [lindex $buffers 0] $buffer_x $core_y0 MY
 macro_place [lindex $buffers 1] [expr { $buffer_x + $buffer_w + $buffer_gap }] $core_y0 R0
 
 # ---------------------------------------------------------------------------
-# Tap stages
+# Fences
 # ---------------------------------------------------------------------------
-# Fences hold the three forwarding stages at the west margin, in the channel
-# between u_tile1 and u_tile2, and at the east margin, each over the height
-# of the tile row.
-proc tap_fence { name stage x0 x1 y0 y1 } {
+# A fence holds every cell of its modules inside its boxes (um, lists of
+# corners). The legalizer then keeps every other cell out of it. Box edges
+# snap to the nearest row and site, since a cell that a box edge cuts fails
+# the placement check on its region.
+proc module_fence { name modules x0 x1 y0 y1 } {
   set block  [ord::get_db_block]
   set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-                            [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  lassign [core_box] core_x0 core_y0
+  foreach left $x0 right $x1 low $y0 high $y1 {
+    set corners {}
+    foreach x [list $left $right] y [list $low $high] {
+      lappend corners [expr { round(($core_x0 + round(($x - $core_x0) / 0.054) * 0.054) * $dbu) }] \
+        [expr { round(($core_y0 + round(($y - $core_y0) / 0.27) * 0.27) * $dbu) }]
+    }
+    lassign $corners box_x0 box_y0 box_x1 box_y1
+    odb::dbBox_create $region $box_x0 $box_y0 $box_x1 $box_y1
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set count 0
-  foreach inst [$block getInsts] {
-    if { [string match "$stage/*" [$inst getName]] } {
-      $group addInst $inst
-      incr count
+  foreach module $modules {
+    set count 0
+    foreach inst [$block getInsts] {
+      if { [string match "$module/*" [$inst getName]] } {
+        $group addInst $inst
+        incr count
+      }
     }
-  }
-  if { $count == 0 } {
-    utl::error FLW 941 "tap fence $name: no cells of $stage"
+    if { $count == 0 } {
+      utl::error FLW 941 "fence $name: no cells of $module"
+    }
   }
 }
 
+# Tap stages
+# The three forwarding stages stand at the west margin, in the channel
+# between u_tile1 and u_tile2, and at the east margin, each over the height
+# of the tile row.
 set keep 1.5
 set row_low [expr { $tile_y + 1.0 }]
-tap_fence tap_west u_tap_west_stage $core_x0 [expr { [lindex $tile_x 0] - $keep }] \
+module_fence tap_west u_tap_west_stage $core_x0 [expr { [lindex $tile_x 0] - $keep }] \
   $row_low $core_y1
-tap_fence tap_middle u_tap_middle_stage [expr { [lindex $tile_x 1] + $tile_w + $keep }] \
+module_fence tap_middle u_tap_middle_stage [expr { [lindex $tile_x 1] + $tile_w + $keep }] \
   [expr { [lindex $tile_x 2] - $keep }] $row_low $core_y1
-tap_fence tap_east u_tap_east_stage [expr { [lindex $tile_x 3] + $tile_w + $keep }] $core_x1 \
+module_fence tap_east u_tap_east_stage [expr { [lindex $tile_x 3] + $tile_w + $keep }] $core_x1 \
   $row_low $core_y1
+
+# South band
+# The ring stop stands east of the solver, between the ring pins and the
+# solver's res_ pins, and reaches the reg_ pins of every partition. The
+# reset control joins it beside the rst_n pin. The hub and the sequencer
+# stand west of the solver, near the middle of the col_ and seq_ pins of
+# the tiles and the solver's col_in and seq_ pins, the hub in the upper
+# half under its launch bank. The local registers, most of whose fields
+# the sequencer reads and writes, join the sequencer. The band under the
+# tile row (solver_y + solver_h to tile_y) stays clear of them.
+set band_y [expr { $solver_y + $solver_h - $keep }]
+set solver_x1 [expr { $solver_x + $solver_w }]
+module_fence ring_stop {u_ring_stop u_reset_control} [expr { $solver_x1 + $keep }] \
+  [expr { $solver_x1 + 95.0 }] $core_y0 $band_y
+module_fence hub u_hub [expr { $solver_x - 32.0 }] [expr { $solver_x - $keep }] \
+  [expr { $band_y - 28.0 }] $band_y
+module_fence sequencer {u_sequencer u_registers} [expr { $solver_x - 62.0 }] \
+  [expr { $solver_x - $keep }] $core_y0 [expr { $band_y - 30.0 }]
+
+# The capture and the replay stand in the gap between the block buffers,
+# which holds the write and read data pins of both, and in the strip above
+# them, where the launch bank of the block bus stands (buses.tcl).
+set buffer_y1 [expr { $core_y0 + [macro_height [lindex $buffers 0]] + $keep }]
+set gap_x0 [expr { $buffer_x + $buffer_w + $keep }]
+module_fence replay {u_replay u_capture} [list $gap_x0 $buffer_x] \
+  [list [expr { $buffer_x + $buffer_w + $buffer_gap - $keep }] [expr { $buffer_x + 2 * $buffer_w + $buffer_gap }]] \
+  [list $core_y0 $buffer_y1] [list $buffer_y1 $band_y]

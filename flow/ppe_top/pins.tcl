@@ -22,10 +22,14 @@ place_pin_row [concat [pins_matching tap_out_valid] [pins_matching tap_out_first
 # ---------------------------------------------------------------------------
 # Each partition's slice of the scan bus sits under that partition's own
 # scan pins. The top's own chains are stitched in stripes of equal flop
-# count from west to east, so their pins stand south of the stripes and
-# outside the solver's span: two for the tap's west stage and the block
-# buffers, one for the middle of the die, eight for the ring stop and the
-# sequencer east of the solver, and one for the tap's east stage.
+# count from west to east, and the fences set where the flops stand: the
+# west tap stage, the replay and capture between the block buffers, the
+# sequencer and the hub west of the solver, the middle tap stage, seven
+# stripes of the ring stop east of the solver and the east tap stage. Each
+# chain's pins stand at the south edge below its stripe, outside the
+# solver's span and the other pin rows. The ring stop's stripes lie under
+# the ring input pins, so their pins stand in the gap between those and
+# the scan slice of u_tile2.
 proc scan_slice { low high } {
   set pins {}
   for { set bit $low } { $bit <= $high } { incr bit } {
@@ -34,7 +38,15 @@ proc scan_slice { low high } {
   return $pins
 }
 
-set own_scan_x [list 25.0 60.0 200.0 505.0 509.0 513.0 517.0 521.0 525.0 529.0 533.0 590.0]
+set ring_x     [expr { $solver_x + $solver_w + 3.0 }]
+set ring_end_x [expr { $ring_x + 40.0 }]
+set own_scan_x [list [expr { $core_x0 + 5.0 }] \
+  [expr { [lindex $tile_x 0] + 4.0 + [macro_width [lindex [macros_matching fakeram7_64x256 *block_buffer0*] 0]] + 6.5 }] \
+  [expr { $solver_x - 32.0 }] [expr { $solver_x - 5.0 }]]
+for { set stripe 0 } { $stripe < 7 } { incr stripe } {
+  lappend own_scan_x [expr { $ring_end_x + 1.0 + 1.5 * $stripe }]
+}
+lappend own_scan_x [expr { $core_x1 - 6.0 }]
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} x $own_scan_x {
   place_pin_row [scan_slice $bit $bit] south M5 $x [expr { $x + 1.0 }]
 }
@@ -52,11 +64,10 @@ place_pin_row [scan_slice 76 87] south M5 $x0 [expr { $x0 + 6.0 }]
 # Just east of the solver, where the ring stop has rows. Under the solver
 # the ring wires could only climb over it on M6 and M7, and the trial route
 # overflowed there.
-set ring_x [expr { $solver_x + $solver_w + 3.0 }]
 place_pin_row [list clk rst_n scan_en] south M5 $ring_x [expr { $ring_x + 1.0 }]
 place_pin_row [concat [pins_matching cfg_in_tvalid] [pins_matching cfg_in_tlast] \
                       [pins_matching cfg_in_tready] [pins_matching cfg_in_tdata*]] \
-  south M5 [expr { $ring_x + 3.0 }] [expr { $ring_x + 40.0 }]
+  south M5 [expr { $ring_x + 3.0 }] $ring_end_x
 
 # The ring output side continues east of u_tile2's scan slice.
 set ring_out_x [expr { [partition_pin_x $tile_master "scan_in\[0\]" [lindex $tile_x 2]] + 9.0 }]

@@ -22,6 +22,8 @@
 #
 # Hook scripts are sourced inside a procedure, so shared state is global.
 
+source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
+
 set ::trunk_buffer    BUFx12_ASAP7_75t_L
 set ::trunk_pad       BUFx4_ASAP7_75t_L
 # A spine of 90 um segments is mostly wire delay and the ladders are all
@@ -309,12 +311,25 @@ proc trunk_path_points { x0 y0 x1 y1 } {
   return $best
 }
 
+# A buffer that falls into a channel, which a hard blockage covers, is
+# fixed on the nearest free site of that channel, since the legalizer would
+# only move it out.
 proc trunk_add_buffer { master name x y in_net } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
   $inst setPlacementStatus PLACED
+  foreach key {band 0 2} {
+    lassign [dict get $::trunk_channels $key] x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      set moved [sites_place $inst $x $y [dict get $::trunk_channels $key]]
+      channel_open $inst
+      set ::trunk_fixed [expr { $::trunk_fixed + 1 }]
+      set ::trunk_fixed_move [expr { max($::trunk_fixed_move, $moved) }]
+      break
+    }
+  }
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $in_net
@@ -411,6 +426,10 @@ proc trunk_build { } {
   set dbu [$block getDbUnitsPerMicron]
   set root [$block findNet $::trunk_root_name]
   set ::trunk_boxes [trunk_obstacles]
+  set ::trunk_channels [plan_channels]
+  set ::trunk_fixed 0
+  set ::trunk_fixed_move 0.0
+  sites_collect [dict values $::trunk_channels]
   set buffer [[ord::get_db] findMaster $::trunk_buffer]
   set ::trunk_core_x1 [expr { [[$block getCoreArea] xMax] / double($dbu) }]
 
@@ -624,4 +643,6 @@ proc trunk_build { } {
       [trunk_pin_name $iterm] $sink_node($i) $pads($i) $::trunk_branch_buffers($i) $mean($i,max) $mean($i,min)]
   }
   utl::info FLW 979 "trunk: [llength $nodes] spine nodes, $total delay and branch buffers"
+  utl::info FLW 984 [format "trunk: %d buffers fixed on channel sites, at most %.2f um from their place" \
+    $::trunk_fixed $::trunk_fixed_move]
 }

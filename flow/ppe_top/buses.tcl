@@ -1,0 +1,273 @@
+# ===========================================================================
+# buses.tcl  Top level repeater banks of the planned buses
+# ===========================================================================
+
+source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channels [plan_channels]
+set bank_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set row_h 0.27
+
+# A buffer that takes the loads off a net and drives them from a net of its
+# own. The buffer and both nets are listed to be kept out of every repair
+# (::bank_keep), which is set once every bank stands, because odb refuses a
+# new connection to a net that is kept.
+set ::bank_keep {}
+proc bank_insert { name master net loads } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  lappend ::bank_keep $inst $net $out
+  return $inst
+}
+
+proc bank_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 986 "buses: net [$net getName] has no driver"
+}
+
+# Y (um) of the port that a tap stage flop captures (west) or drives (east)
+proc bank_tap_port_y { flop side } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if { $side eq "in" } {
+    set net [[$flop findITerm D] getNet]
+  } else {
+    set net [[$flop findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+  }
+  set bterms [$net getBTerms]
+  if { [llength $bterms] != 1 } {
+    utl::error FLW 987 "buses: [$flop getName] reaches no tap port"
+  }
+  return [expr { double([lindex [[lindex $bterms 0] getFirstPinLocation] 2]) / $dbu }]
+}
+
+proc bank_flops { stage } {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match "$stage/*" [$inst getName]] && [$inst findITerm QN] != "NULL" } {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc bank_center { box } {
+  lassign $box x0 y0 x1 y1
+  return [expr { ($x0 + $x1) / 2.0 }]
+}
+
+# The flop of a tap stage that drives a net through the stage's inverter
+proc bank_stage_flop { net } {
+  set inverter [[bank_driver $net] getInst]
+  return [[bank_driver [[$inverter findITerm A] getNet]] getInst]
+}
+
+# Free sites in the channels and above the gap between the block buffers
+set buffer0 [[lindex [macros_matching fakeram7_64x256 *block_buffer0*] 0] getBBox]
+set buffer1 [[lindex [macros_matching fakeram7_64x256 *block_buffer1*] 0] getBBox]
+set band [dict get $channels band]
+set launch_box [list [expr { [$buffer0 xMax] / double($dbu) + 1.5 }] \
+  [expr { [$buffer0 yMax] / double($dbu) + 1.5 }] \
+  [expr { [$buffer1 xMin] / double($dbu) - 1.5 }] [expr { [lindex $band 1] - 1.5 }]]
+sites_collect [concat [dict values $channels] [list $launch_box]]
+
+# ---------------------------------------------------------------------------
+# Tap
+# ---------------------------------------------------------------------------
+# One buffer a bit in the channel between u_tile0 and u_tile1 (west to
+# middle stage) and in the channel between u_tile2 and u_tile3 (middle to
+# east stage), on the row where the bit's track crosses the channel, so
+# that each of the four segments runs straight over one tile on M6. The
+# west stage also feeds the block capture in the south-west. That branch
+# is split off beside the west stage by a buffer of its own, so that the
+# segment over u_tile0 carries no branch.
+set west_group [$block findGroup tap_west]
+set west_fence [lindex [[$west_group getRegion] getBoundaries] 0]
+set west_x [expr { ([$west_fence xMin] + [$west_fence xMax]) / 2.0 / $dbu }]
+set moved 0.0
+set index 0
+foreach flop [bank_flops u_tap_middle_stage] {
+  set net [[$flop findITerm D] getNet]
+  set y [bank_tap_port_y [bank_stage_flop $net] in]
+  set bank [bank_insert tap_west_bank_$index $bank_master $net [list [$flop findITerm D]]]
+  set moved [expr { max($moved, [sites_place $bank [bank_center [dict get $channels 0]] \
+    [expr { $y - $row_h / 2 }] [dict get $channels 0]]) }]
+
+  set branch {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] ne $bank } {
+      lappend branch $iterm
+    }
+  }
+  if { [llength $branch] > 0 } {
+    set split [bank_insert tap_capture_split_$index $bank_master $net $branch]
+    set ::bank_keep [lrange $::bank_keep 0 end-1]
+    $split setLocation [expr { round($west_x * $dbu) }] [expr { round($y * $dbu) }]
+    $split setPlacementStatus PLACED
+    $west_group addInst $split
+  }
+  incr index
+}
+
+set west_count $index
+set index 0
+foreach flop [bank_flops u_tap_east_stage] {
+  set net [[$flop findITerm D] getNet]
+  set y [bank_tap_port_y $flop out]
+  set bank [bank_insert tap_east_bank_$index $bank_master $net [list [$flop findITerm D]]]
+  set moved [expr { max($moved, [sites_place $bank [bank_center [dict get $channels 2]] \
+    [expr { $y - $row_h / 2 }] [dict get $channels 2]]) }]
+  incr index
+}
+utl::info FLW 988 [format "buses: %d and %d tap bank buffers, largest distance to the track %.2f um" \
+  $west_count $index $moved]
+
+# ---------------------------------------------------------------------------
+# Block bus
+# ---------------------------------------------------------------------------
+# The replay drives every bit into a launch bank above the gap between the
+# block buffers, inside the replay's own fence, which the launch bank joins. From there the bit runs east in the south band, under the
+# blk_ pins of each tile, with a bank in the band under each channel of
+# the tile row: the launch bank feeds u_tile0 and the first bank, which
+# feeds u_tile1 and the second, and so on to u_tile3. Each segment is at
+# most one tile and a channel long (150 um).
+set tiles [macros_matching ppe_tile u_tile*]
+set bits {}
+foreach iterm [[lindex $tiles 0] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  if { [string match blk_* $name] } {
+    lassign [$iterm getAvgXY] ok x y
+    lappend bits [list $name $x]
+  }
+}
+set bits [lsort -integer -index 1 $bits]
+set bit_count [llength $bits]
+set pitch 1.0
+set replay_group [$block findGroup replay]
+
+# Desired place of bit i in a bank of whole columns centred in the box,
+# from its lowest row up
+proc bank_slot { i box count pitch } {
+  lassign $box x0 y0 x1 y1
+  set rows [expr { int(($y1 - $y0 - 3.0) / 0.27) }]
+  set columns [expr { int(ceil(double($count) / $rows)) }]
+  set column [expr { $i / $rows }]
+  set row [expr { $i % $rows }]
+  return [list [expr { ($x0 + $x1) / 2.0 + ($column - ($columns - 1) / 2.0) * $pitch }] \
+    [expr { $y0 + 1.5 + $row * 0.27 }]]
+}
+
+set moved 0.0
+set index 0
+foreach entry $bits {
+  set pin [lindex $entry 0]
+  set loads {}
+  foreach tile $tiles {
+    lappend loads [$tile findITerm $pin]
+  }
+  set net [[lindex $loads 0] getNet]
+  for { set stage 0 } { $stage < 4 } { incr stage } {
+    set bank [bank_insert blk_bank${stage}_$index $bank_master $net [lrange $loads $stage end]]
+    if { $stage == 0 } {
+      set area $launch_box
+      set slot [bank_slot $index $launch_box $bit_count $pitch]
+    } else {
+      set area $band
+      set channel [dict get $channels [expr { $stage - 1 }]]
+      set slot [bank_slot $index [list [lindex $channel 0] [lindex $band 1] [lindex $channel 2] \
+        [lindex $band 3]] $bit_count $pitch]
+    }
+    set moved [expr { max($moved, [sites_place $bank {*}$slot $area]) }]
+    if { $stage == 0 } {
+      $replay_group addInst $bank
+    }
+    set net [[$bank findITerm Y] getNet]
+  }
+  incr index
+}
+utl::info FLW 989 [format "buses: %d block bus bits in 4 banks, largest distance to the slot %.2f um" \
+  $bit_count $moved]
+
+
+# ---------------------------------------------------------------------------
+# Column broadcast
+# ---------------------------------------------------------------------------
+# The hub drives every bit into a launch bank in the band above the hub,
+# which feeds u_tile1 and two banks: one west of it for u_tile0, and one
+# east between the solver's col_in pins and u_tile2's, which feeds both of
+# those and a last bank for u_tile3. No segment is longer than 150 um.
+set hub_group [$block findGroup hub]
+set hub_box [lindex [[$hub_group getRegion] getBoundaries] 0]
+set hub_x [expr { ([$hub_box xMin] + [$hub_box xMax]) / 2.0 / $dbu }]
+set solver [lindex [macros_matching ppe_solver u_solver] 0]
+set bits {}
+foreach iterm [[lindex $tiles 0] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  if { [string match col_in_* $name] } {
+    lassign [$iterm getAvgXY] ok x y
+    lappend bits [list $name $x]
+  }
+}
+set bits [lsort -integer -index 1 $bits]
+set bit_count [llength $bits]
+
+# Bank centres: above the hub, over u_tile0's col_in pins, between the
+# solver's and u_tile2's, and short of u_tile3's
+proc col_pin_x { inst pin } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[$inst findITerm $pin] getAvgXY] ok x y
+  return [expr { double($x) / $dbu }]
+}
+set first [lindex $bits 0 0]
+set last [lindex $bits end 0]
+set centres [list $hub_x \
+  [expr { [col_pin_x [lindex $tiles 0] $last] + 40.0 }] \
+  [expr { ([col_pin_x $solver $last] + [col_pin_x [lindex $tiles 2] $first]) / 2.0 }] \
+  [expr { [col_pin_x [lindex $tiles 3] $first] - 40.0 }]]
+set moved 0.0
+set index 0
+foreach entry $bits {
+  set pin [lindex $entry 0]
+  set tile_loads {}
+  foreach tile $tiles {
+    lappend tile_loads [$tile findITerm $pin]
+  }
+  lassign $tile_loads load0 load1 load2 load3
+  set net [$load0 getNet]
+  set solver_load [$solver findITerm $pin]
+  set launch [bank_insert col_bank0_$index $bank_master $net [concat $tile_loads [list $solver_load]]]
+  set launch_net [[$launch findITerm Y] getNet]
+  set west [bank_insert col_bank1_$index $bank_master $launch_net [list $load0]]
+  set east [bank_insert col_bank2_$index $bank_master $launch_net [list $solver_load $load2 $load3]]
+  set far [bank_insert col_bank3_$index $bank_master [[$east findITerm Y] getNet] [list $load3]]
+  foreach bank [list $launch $west $east $far] centre $centres {
+    set slot [bank_slot $index [list [expr { $centre - 2.0 }] [lindex $band 1] [expr { $centre + 2.0 }] \
+      [lindex $band 3]] $bit_count $pitch]
+    set moved [expr { max($moved, [sites_place $bank {*}$slot $band]) }]
+  }
+  incr index
+}
+utl::info FLW 983 [format "buses: %d column broadcast bits in 4 banks, largest distance to the slot %.2f um" \
+  $bit_count $moved]
+
+foreach object [lsort -unique $::bank_keep] {
+  $object setDoNotTouch 1
+}
