@@ -92,7 +92,7 @@ ifneq ($(REVISION),base)
 incremental = $(BASE_DB_$(1))
 endif
 INCREMENTAL_INPUTS = $(if $(call incremental,$(1)),flow/lib/incremental_place.tcl \
-	scripts/place/abacus.py $(BASE_DB_$(1)))
+	flow/lib/place_shift.tcl scripts/place/abacus.py $(BASE_DB_$(1)))
 
 # ---------------------------------------------------------------------------
 # Design inputs
@@ -348,6 +348,15 @@ clean-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Cell moves, wire length and slack of a level's placed database against
+# the base database named by BASE_DB_<level>. The placed database is read
+# as it stands, so a placement from scratch can be judged the same way.
+place-shift-%:
+	$(if $(BASE_DB_$*),,$(error place-shift-$* needs BASE_DB_$*))
+	$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/place/shift_report.tcl \
+		RUN_LOG_NAME_STEM=3_shift ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$*/placed.odb \
+		BASE_DB=$(abspath $(BASE_DB_$*)) REPORT_FILE=$(PROJECT_ROOT)/$(BUILD)/$*/place_shift.txt
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -27,3 +27,4 @@ ppe_tile-mutants-1,ppe_tile,,mutants check (29 of 30 and 15 of 20),,,,,,,,ppe_ti
 ppe_tile-route-6,ppe_tile,a646bc31,GDS and sign-off (setup open),-12.7,-18.9,6.7,0,0,9236.6,45.9,ppe_tile-route-6.rst
 ppe_top-route-4,ppe_top,4ec84991,GDS and sign-off (SIGNOFF FAIL on stale pending rows; open: slack, electrical, clocks, routing, lvs, drc, ir, levels),-506.1,-7135.5,-61.6,0,65 router violations,2802.0,7.4,ppe_top-route-4.rst
 ppe_tile-final-synth-1,ppe_tile,b64e2aa6,synthesis (final revision),,,,,,8458.5,,ppe_tile-final-synth-1.rst
+ppe_tile-final-place-1,ppe_tile,b64e2aa6,placement (final revision from the base placement),0.0,0.0,-2.4,0,not routed,8995.5,48.3,ppe_tile-final-place-1.rst
