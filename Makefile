@@ -127,7 +127,8 @@ $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SDC_FILE=$(abspath $(SDC_$(1))) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	FLOW_HOME=$(FLOW_HOME) \
-	VIEW_ROOT=$(PROJECT_ROOT)/$(BUILD)
+	VIEW_ROOT=$(PROJECT_ROOT)/$(BUILD) \
+	SOLVER_VIEW_ROOT=$(PROJECT_ROOT)/$(call part_build,ppe_solver)
 endef
 
 # Stages from the clock tree on read the level's settings through late.mk,
@@ -166,8 +167,13 @@ ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 
+# A partition that a revision does not change is built and signed off once,
+# in the base revision's folders, and every revision's top reads it there.
+SHARED_ppe_solver := $(if $(filter base,$(REVISION)),,build/flow)
+part_build = $(or $(SHARED_$(1)),$(BUILD))
+
 # The top's GDS holds the partitions' own.
-FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
+FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(call part_build,$(p))/$(p)/handoff/$(p).gds)
 
 # The top reads its partitions as macros, through views that each partition
 # writes: the hand-off views of the finished partition (TOP_VIEWS=handoff,
@@ -185,13 +191,13 @@ FINAL_GDS_ppe_top = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/handoff/$(p).gds)
 # plan views only when it is called without this make, which names them.
 TOP_VIEWS ?= handoff
 export PARTITION_VIEWS = $(TOP_VIEWS)
-part_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(1)/$(p).lef \
-	$(foreach c,$(CORNERS),$(BUILD)/$(p)/$(1)/$(p)_$(c).lib))
+part_views = $(foreach p,$(PARTITIONS),$(call part_build,$(p))/$(p)/$(1)/$(p).lef \
+	$(foreach c,$(CORNERS),$(call part_build,$(p))/$(p)/$(1)/$(p)_$(c).lib))
 
-VIEWS_ppe_top       = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/$(TOP_VIEWS).done)
+VIEWS_ppe_top       = $(foreach p,$(PARTITIONS),$(call part_build,$(p))/$(p)/stamps/$(TOP_VIEWS).done)
 VIEW_FILES_ppe_top  = $(call part_views,$(TOP_VIEWS))
 ifeq ($(TOP_VIEWS),plan)
-LATE_VIEWS_ppe_top  = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/stamps/handoff.done)
+LATE_VIEWS_ppe_top  = $(foreach p,$(PARTITIONS),$(call part_build,$(p))/$(p)/stamps/handoff.done)
 LATE_FILES_ppe_top  = $(call part_views,handoff)
 LATE_SWITCH_ppe_top = PARTITION_VIEWS=handoff
 endif
@@ -465,14 +471,19 @@ check-scan-full: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/place.done)
 # command in both modes at every corner. The top's run reads the
 # partitions' runs, so they come first. A verdict other than PASS or OPEN
 # is kept and reported at the end, so that every level and script runs.
+# A revision other than the base is judged by its own configurations
+# (signoff/LEVEL_REVISION.toml) on the levels that it changes, and its top
+# reads the shared solver's base run.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_LEVELS := $(filter-out $(if $(SHARED_ppe_solver),ppe_solver),$(LEVELS))
+signoff_config = signoff/$(1)$(if $(filter base,$(REVISION)),,_$(REVISION)).toml
 
 .PHONY: signoff check-scan-final
-signoff-ppe_top: signoff-ppe_tile signoff-ppe_solver
+signoff-ppe_top: $(addprefix signoff-,$(filter-out ppe_top,$(SIGNOFF_LEVELS)))
 
 signoff-%: $(BUILD)/%/stamps/handoff.done
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	signoff run $(call signoff_config,$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 		echo $$? > $(SIGNOFF_OUT)/$*.status
 	tail -1 $(SIGNOFF_OUT)/$*.log
 
@@ -483,19 +494,21 @@ check-scan-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/final.done)
 # Flat timing across the hierarchy on the sign-off runs' netlists and SPEF,
 # and the targets that the sign-off command does not measure
 .PHONY: check-flat check-targets check-selftest
-check-flat: $(addprefix signoff-,$(LEVELS))
-	scripts/flat/flat_timing.sh
+check-flat: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	scripts/flat/flat_timing.sh $(if $(SHARED_ppe_solver),--out build/$(REVISION)/checks/flat \
+		$(SIGNOFF_OUT)/ppe_tile build/signoff/ppe_solver $(SIGNOFF_OUT)/ppe_top)
 
 check-targets-%: $(BUILD)/%/stamps/final.done
-	scripts/targets/targets.sh $*
+	scripts/targets/targets.sh $* --odb $(BUILD)/$*/final.odb --revision $(REVISION) \
+		$(if $(SHARED_ppe_solver),--out build/$(REVISION)/checks/targets/$*)
 
-check-targets: $(addprefix check-targets-,$(LEVELS))
+check-targets: $(addprefix check-targets-,$(SIGNOFF_LEVELS))
 
 check-selftest:
 	scripts/targets/selftest.sh
 
-signoff: $(addprefix signoff-,$(LEVELS)) check-fourstate check-scan-final check-flat check-targets
-	@failed=0; for level in $(LEVELS); do \
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-fourstate check-scan-final check-flat check-targets
+	@failed=0; for level in $(SIGNOFF_LEVELS); do \
 		verdict=$$(tail -1 $(SIGNOFF_OUT)/$$level.log); echo "$$level: $$verdict"; \
 		[ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || failed=1; \
 	done; exit $$failed

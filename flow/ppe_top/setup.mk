@@ -14,11 +14,12 @@ export PLATFORM        = asap7
 # every later one then read the hand-off views, whose LEF must lie within
 # the plan's. The Makefile sets PARTITION_VIEWS (TOP_VIEWS there).
 VIEWS = $(VIEW_ROOT)
+SOLVER_VIEWS = $(or $(SOLVER_VIEW_ROOT),$(VIEW_ROOT))
 PARTITION_VIEWS ?= handoff
 
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
                          $(VIEWS)/ppe_tile/$(PARTITION_VIEWS)/ppe_tile.lef \
-                         $(VIEWS)/ppe_solver/$(PARTITION_VIEWS)/ppe_solver.lef
+                         $(SOLVER_VIEWS)/ppe_solver/$(PARTITION_VIEWS)/ppe_solver.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
                          $(VIEWS)/ppe_tile/$(PARTITION_VIEWS)/ppe_tile_$(CORNER).lib \
-                         $(VIEWS)/ppe_solver/$(PARTITION_VIEWS)/ppe_solver_$(CORNER).lib
+                         $(SOLVER_VIEWS)/ppe_solver/$(PARTITION_VIEWS)/ppe_solver_$(CORNER).lib
