@@ -26,6 +26,11 @@ ECO_PASSES := 1 2
 ECO_PASSES_ppe_top := 1
 eco_passes = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 
+# The ECO's detailed route can stop on a pin without access point on a net
+# that no edit touched (ppe_tile-eco-1). flow/lib/eco.tcl then lists that
+# net, and a fresh session routes it too, up to this many sessions a pass.
+ECO_ROUTE_ATTEMPTS := 3
+
 # ---------------------------------------------------------------------------
 # Revisions
 # ---------------------------------------------------------------------------
@@ -135,6 +140,19 @@ endef
 # which adds the second corner and the routing and finishing settings.
 define orfs_late
 $(call orfs,$(1)) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lib/late.mk LEVEL=$(1)
+endef
+
+# Detailed route of one ECO pass (level, pass)
+define eco_route
+for attempt in $(shell seq $(ECO_ROUTE_ATTEMPTS)); do \
+	rm -f $(call result,$(1))/5_eco_route.retry; \
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_route$(2)_$$$$attempt ECO_STEP=route \
+		DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) && break; \
+	test -f $(call result,$(1))/5_eco_route.retry || exit 1; \
+	test $$$$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { \
+		echo "eco: $(1) pass $(2) still stops on pin access after $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1; }; \
+done
 endef
 
 # A key file holds the hash of a stage's inputs and is rewritten only when
@@ -269,7 +287,8 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_time$(pass) ECO_STEP=time && \
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco$(pass) ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) &&) true
+		RUN_LOG_NAME_STEM=5_4_eco$(pass) ECO_STEP=repair && \
+	$(call eco_route,$(1),$(pass)) &&) true
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
 	touch $$@
 

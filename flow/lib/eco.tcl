@@ -2,19 +2,29 @@
 # eco.tcl  Repair on the routed database
 # ===========================================================================
 
-# Runs twice in the engine's session with both corners loaded, and the
-# Makefile repeats the pair (ECO_PASSES) so that the second pass times the
-# nets that the first routed again on extracted parasitics. The first run
+# Runs in three sessions of the engine with both corners loaded, and the
+# Makefile repeats them (ECO_PASSES) so that the second pass times the nets
+# that the first routed again on extracted parasitics. The first session
 # (ECO_STEP time) extracts the routed database and times it at each corner.
 # Extraction drops the router's patches from the database in memory, so the
-# second run (ECO_STEP repair) reads the database afresh with that SPEF and
+# second (ECO_STEP repair) reads the database afresh with that SPEF and
 # repairs it: the SRAM clock pins get a driver of their own, ports without a
 # buffer get one, slew and capacitance misses are repaired, then setup and
-# hold. Unchanged cells stay where they are; new and resized cells are
-# legalized around them and only their nets are routed again. A database
+# hold. Unchanged cells stay where they are, new and resized cells are
+# legalized around them, and the database is handed to the third session
+# (ECO_STEP route), which routes the nets that lost their wires. A database
 # that needs none of this is written unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set edited $::env(RESULTS_DIR)/5_eco_edited.odb
+if { $::env(ECO_STEP) eq "route" } {
+  if { ![file exists $edited] } {
+    utl::info FLW 999 "eco: no edits, nothing to route"
+    exit
+  }
+  load_design 5_eco_edited.odb 5_route.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
 # The engine's stages set the cells that repair may not use themselves, and
 # this session must too: without it, slew repair drove long nets with
 # HB1xp67 hold buffers (wire5650 in ppe_solver-route-4, 496 ps of slew).
@@ -63,6 +73,102 @@ if { $::env(ECO_STEP) eq "time" } {
   exit
 }
 
+# ---------------------------------------------------------------------------
+# Routing of what changed
+# ---------------------------------------------------------------------------
+# The detailed router can stop in its first pass on a pin of a net that no
+# edit touched (DRT-1231, a pin without access point, ppe_tile-eco-1), and
+# the same session cannot run it again. The pins' nets are then written to
+# a list and the session fails with a retry file beside it. The Makefile
+# starts a fresh session, which destroys the wires of the listed nets too,
+# up to ECO_ROUTE_ATTEMPTS sessions.
+set access_nets $::env(RESULTS_DIR)/5_eco_access.nets
+set retry $::env(RESULTS_DIR)/5_eco_route.retry
+
+proc eco_unrouted_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_detailed_route { } {
+  set ::eco_route_failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) } ::eco_route_message]
+}
+
+if { $::env(ECO_STEP) eq "route" } {
+  set block [ord::get_db_block]
+
+  set listed {}
+  if { [file exists $access_nets] } {
+    set channel [open $access_nets]
+    set listed [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  foreach name $listed {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set unrouted [llength [eco_unrouted_nets]]
+  utl::info FLW 992 "eco: $unrouted nets to route, [llength $listed] of them for pin access"
+
+  set trace $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).route
+  tee -file $trace eco_detailed_route
+  if { $::eco_route_failed } {
+    set channel [open $trace]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set added {}
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if { $iterm == "NULL" } {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if { $iterm == "NULL" } {
+        set inst [$block findInst [file dirname $pin]]
+        if { $inst != "NULL" } {
+          set iterm [$inst findITerm [file tail $pin]]
+        }
+      }
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set name [[$iterm getNet] getName]
+      if { $name ni $listed && $name ni $added } {
+        lappend added $name
+      }
+    }
+    if { [llength $added] == 0 } {
+      utl::error FLW 982 "eco: detailed route failed ($::eco_route_message) with no new pin to free"
+    }
+    set channel [open $access_nets a]
+    puts $channel [join $added "\n"]
+    close $channel
+    close [open $retry w]
+    utl::error FLW 982 "eco: detailed route stopped on pin access, nets [join $added] listed for a fresh session"
+  }
+
+  set open [llength [eco_unrouted_nets]]
+  if { $open > 0 } {
+    utl::error FLW 998 "eco: $open nets without wire after detailed route"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  utl::info FLW 998 "eco: route of the edits done, [llength $listed] nets added for pin access"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  file delete $edited $access_nets
+  exit
+}
+
+file delete $edited $access_nets $retry
 eco_read_spef $spef
 set block [ord::get_db_block]
 
@@ -72,6 +178,7 @@ set block [ord::get_db_block]
 # placed or routed again. Such a level may let the swaps take flops too
 # (::eco_swap_flops 1).
 set ::eco_route_edits 1
+set ::eco_setup_buffering 0
 set ::eco_swap_flops 0
 set ::eco_flop_swaps {}
 set eco_settings $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_routed.tcl
@@ -270,6 +377,31 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The repairs build their buffer trees from the global router's routes. On
+# a database read from disk the router has none of its own, and buffering
+# stopped on a net that no edit had touched (RSZ-0074, found route to 1
+# pins, expected 2, ppe_tile-eco-1). The router also skips every net that
+# has a wire. The wires are therefore set aside
+# while the whole tile is routed globally again. Nets that the repairs
+# change are then estimated from their global routes, and every other net
+# keeps its extracted parasitics.
+set eco_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { ![$net isSpecial] && $wire != "NULL" } {
+    $wire detach
+    lappend eco_wires $net $wire
+  }
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach {net wire} $eco_wires {
+  $wire attach $net
+}
+estimate_parasitics -global_routing
+eco_read_spef $spef
+utl::info FLW 981 "eco: [expr { [llength $eco_wires] / 2 }] nets routed globally again, worst setup [format %.1f [worst_slack -max]] ps"
+
 # The global router follows every edit once it is started, and an edit
 # crashes it otherwise (signal 11 in addDirtyNet).
 global_route -start_incremental
@@ -277,19 +409,26 @@ global_route -start_incremental
 eco_sram_clock_buffers
 eco_port_buffers
 
-# Slew and capacitance, then setup and hold. Setup moves stay within a
-# cell's place as far as they can: swaps and larger drive strengths, which
-# are legalized below. Setup repair with buffers stopped on the tile at
-# RSZ-0074 (found route to 1 pins, expected 2), even after the global
-# router had followed the resizes, so it is not used.
+# Slew and capacitance, then setup and hold. Threshold-voltage swaps were
+# made above and would only take the wires off more nets here.
 # Slew is repaired to 10% inside the limit: sign-off read one solver pin at
 # 332.6 ps against 320 (ppe_solver-route-2) where the flow's extraction
 # read it within the limit.
 repair_design -slew_margin 10 -verbose
 if { [worst_slack -max] < 0 } {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -sequence vt_swap,sizeup -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+  # Buffering works on the worst path alone. Each move puts the nets that it
+  # touches on estimates, and with every failing endpoint in view the tile's
+  # repair took its worst slack from -4.6 to -6.8 ps (-5.9 ps once routed and
+  # extracted, ppe_tile-eco-2). Pin swaps took it to -23.9 ps.
+  if { $::eco_setup_buffering } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -repair_tns 0 -skip_vt_swap -skip_crit_vt_swap \
+      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+  } else {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -repair_tns $::env(TNS_END_PERCENT) -sequence sizeup -skip_buffering \
+      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
+  }
 }
 if { [worst_slack -min] < $eco_hold_margin } {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -299,7 +438,7 @@ if { [worst_slack -min] < $eco_hold_margin } {
 repair_design -slew_margin 10 -verbose
 
 # ---------------------------------------------------------------------------
-# Legalization and routing of what changed
+# Legalization of what changed
 # ---------------------------------------------------------------------------
 set changed {}
 foreach inst [$block getInsts] {
@@ -331,26 +470,19 @@ foreach inst $changed {
 check_placement -verbose
 global_route -end_incremental
 
+set after [eco_slack]
+utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, changed nets on global-route parasitics"
+
 # The resizer's edits take the routing off the nets of every cell that they
 # touch, not only those destroyed above (858 nets for 329 cells on the
 # tile), so the nets to route are counted by their missing wires.
-set unrouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL"
-       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    incr unrouted
-  }
-}
+set unrouted [llength [eco_unrouted_nets]]
 utl::info FLW 992 "eco: $unrouted nets to route again"
-
 if { $unrouted > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  orfs_write_db $edited
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-set after [eco_slack]
-utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, partly on estimated parasitics"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
