@@ -268,6 +268,255 @@ foreach entry $bits {
 utl::info FLW 983 [format "buses: %d column broadcast bits in 4 banks, largest distance to the slot %.2f um" \
   $bit_count $moved]
 
+# ---------------------------------------------------------------------------
+# Chains along the band
+# ---------------------------------------------------------------------------
+# Every other crossing bus joins a partition edge to a fence in the south
+# band. A chain starts at x0 (um) and serves loads given as pairs of an
+# iterm and its x (um). On each side of x0 the farthest load sets the
+# number of equal segments, none longer than the reach, and the bank at
+# the end of each segment takes over every load beyond it.
+set ::bus_reach 150.0
+set ::bus_band $band
+set ::bus_master $bank_master
+proc bus_chain { prefix net x0 loads index count } {
+  set band $::bus_band
+  set moved 0.0
+  foreach side {-1 1} {
+    set far 0.0
+    foreach load $loads {
+      set far [expr { max($far, $side * ([lindex $load 1] - $x0)) }]
+    }
+    set segments [expr { int(ceil($far / $::bus_reach)) }]
+    set step [expr { $far / max(1, $segments) }]
+    set in $net
+    for { set k 1 } { $k < $segments } { incr k } {
+      set beyond {}
+      foreach load $loads {
+        if { $side * ([lindex $load 1] - $x0) > $k * $step } {
+          lappend beyond [lindex $load 0]
+        }
+      }
+      set name ${prefix}[expr { $side < 0 ? "w" : "e" }]${k}_$index
+      set bank [bank_insert $name $::bus_master $in $beyond]
+      set x [expr { $x0 + $side * $k * $step }]
+      set slot [bank_slot $index [list [expr { $x - 2.0 }] [lindex $band 1] [expr { $x + 2.0 }] \
+        [lindex $band 3]] $count 1.0]
+      set moved [expr { max($moved, [sites_place $bank {*}$slot $band]) }]
+      set in [[$bank findITerm Y] getNet]
+    }
+  }
+  return $moved
+}
+
+# A broadcast from a fence: a launch bank in the band at x0 takes the
+# partition loads, and chains run from it both ways. The net into the
+# launch bank keeps its loads in the fence, so it and the bank's input stay
+# open to repair: kept, reset_n stopped the placement's repair (ODB-0373,
+# RSZ-3006). The bank itself stays, since its output net is kept.
+proc bus_launch { prefix net x0 loads index count } {
+  set band $::bus_band
+  set iterms {}
+  foreach load $loads {
+    lappend iterms [lindex $load 0]
+  }
+  set bank [bank_insert ${prefix}0_$index $::bus_master $net $iterms]
+  set ::bank_keep [lreplace $::bank_keep end-2 end-1]
+  set slot [bank_slot $index [list [expr { $x0 - 2.0 }] [lindex $band 1] [expr { $x0 + 2.0 }] \
+    [lindex $band 3]] $count 1.0]
+  set moved [sites_place $bank {*}$slot $band]
+  return [expr { max($moved, [bus_chain $prefix [[$bank findITerm Y] getNet] $x0 $loads $index $count]) }]
+}
+
+# X range (um) of a fence
+proc bus_fence_span { name } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [lindex [[[[ord::get_db_block] findGroup $name] getRegion] getBoundaries] 0]
+  return [list [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }]]
+}
+
+# Nearest x (um) of a fence to a partition pin, 5 um inside its edge
+proc bus_fence_x { name x } {
+  lassign [bus_fence_span $name] x0 x1
+  return [expr { min(max($x, $x0 + 5.0), $x1 - 5.0) }]
+}
+
+# Partition pins of a bus on one partition, as iterm and x (um)
+proc bus_pins { inst pattern } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      lappend pins [list $iterm [col_pin_x $inst [[$iterm getMTerm] getName]]]
+    }
+  }
+  return [lsort -real -index 1 $pins]
+}
+
+# A partition output into a fence: the chain runs from the pin to the
+# fence's nearest point and carries every load of the net.
+proc bus_converge { prefix iterm x fence index count } {
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads [list $load [bus_fence_x $fence $x]]
+    }
+  }
+  return [bus_chain $prefix $net $x $loads $index $count]
+}
+
+# A broadcast from a fence to partition pins: the launch bank stands over
+# the fence, as near the middle of the loads as the fence allows.
+proc bus_broadcast { prefix net fence index count } {
+  set loads {}
+  set low 1e9
+  set high -1e9
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] && [[[$load getInst] getMaster] isBlock] } {
+      set x [col_pin_x [$load getInst] [[$load getMTerm] getName]]
+      lappend loads [list $load $x]
+      set low [expr { min($low, $x) }]
+      set high [expr { max($high, $x) }]
+    }
+  }
+  lassign [bus_fence_span $fence] x0 x1
+  set launch [expr { min(max(($low + $high) / 2.0, $x0 + 2.0), $x1 - 2.0) }]
+  return [bus_launch $prefix $net $launch $loads $index $count]
+}
+
+set partitions [concat $tiles [list $solver]]
+
+# ---------------------------------------------------------------------------
+# Column buses into the hub
+# ---------------------------------------------------------------------------
+# Each tile's col_out bits run from its pins along the band into the hub,
+# west of the solver. Only u_tile2 and u_tile3 lie more than a segment
+# away.
+set moved 0.0
+set count 0
+foreach tile $tiles {
+  set pins [bus_pins $tile col_out_*]
+  set index 0
+  foreach pin $pins {
+    lassign $pin iterm x
+    set moved [expr { max($moved, [bus_converge col_[$tile getName]_bank $iterm $x hub $index [llength $pins]]) }]
+    incr index
+  }
+  incr count $index
+}
+utl::info FLW 952 [format "buses: %d column bits into the hub, largest distance to the slot %.2f um" \
+  $count $moved]
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+# The ring stop drives reg_wr, reg_rd, reg_addr and reg_wdata to every
+# partition. The read data comes back through a top-level OR of the five
+# partitions (reg_rdata_any). Its gates join the ring stop's fence, so
+# that each read data bit runs along the band from its partition into the
+# fence and meets the others there.
+set ring_group [$block findGroup ring_stop]
+set front {}
+foreach part $partitions {
+  foreach iterm [$part getITerms] {
+    if { [string match reg_r* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal] } {
+      lappend front [$iterm getNet]
+    }
+  }
+}
+set joined 0
+while { [llength $front] > 0 } {
+  set next {}
+  foreach net $front {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { ![$load isInputSignal] || [string first / [$inst getName]] >= 0 \
+        || [[$inst getMaster] isBlock] || [$inst getGroup] != "NULL" } {
+        continue
+      }
+      $ring_group addInst $inst
+      incr joined
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+set moved 0.0
+set count 0
+set sample [lindex $tiles 0]
+set index 0
+foreach pin [bus_pins $sample reg_*] {
+  set iterm [lindex $pin 0]
+  if { [$iterm isInputSignal] } {
+    set moved [expr { max($moved, [bus_broadcast reg_bank [$iterm getNet] ring_stop $index 44]) }]
+    incr index
+  }
+}
+set count $index
+foreach part $partitions {
+  set pins {}
+  foreach pin [bus_pins $part reg_r*] {
+    if { [[lindex $pin 0] isOutputSignal] } {
+      lappend pins $pin
+    }
+  }
+  set index 0
+  foreach pin $pins {
+    lassign $pin iterm x
+    set moved [expr { max($moved, [bus_converge read_[$part getName]_bank $iterm $x ring_stop $index [llength $pins]]) }]
+    incr index
+  }
+  incr count $index
+}
+utl::info FLW 953 [format "buses: %d register bits, %d read gates in the ring stop fence, largest distance to the slot %.2f um" \
+  $count $joined $moved]
+
+# ---------------------------------------------------------------------------
+# Sequencer and reset
+# ---------------------------------------------------------------------------
+# The sequencer's starts go to every tile (seq_solve_start to the solver)
+# from a launch bank over the sequencer fence, and each tile's and the
+# solver's status bits come back into it. The reset control drives rst_n
+# of every partition from a launch bank over the ring stop fence. The
+# seq_tile_index straps are tie cells and are left alone.
+set moved 0.0
+set count 0
+set index 0
+foreach pin [concat [bus_pins $sample seq_*] [bus_pins $solver seq_solve_start]] {
+  set iterm [lindex $pin 0]
+  if { [$iterm isInputSignal] && ![string match seq_tile_index* [[$iterm getMTerm] getName]] } {
+    set moved [expr { max($moved, [bus_broadcast seq_bank [$iterm getNet] sequencer $index 8]) }]
+    incr index
+  }
+}
+incr count $index
+foreach part $partitions {
+  set index 0
+  foreach pin [bus_pins $part seq_*] {
+    lassign $pin iterm x
+    if { [$iterm isOutputSignal] } {
+      set moved [expr { max($moved, [bus_converge status_[$part getName]_bank $iterm $x sequencer $index 4]) }]
+      incr index
+    }
+  }
+  incr count $index
+}
+set moved [expr { max($moved, [bus_broadcast reset_bank [[$sample findITerm rst_n] getNet] ring_stop 0 1]) }]
+incr count
+utl::info FLW 954 [format "buses: %d sequencer and reset bits, largest distance to the slot %.2f um" \
+  $count $moved]
+
+# Every new cell goes on the supplies before it is kept, since a cell that
+# is dont_touch takes no global connection later (PDN-0189).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 foreach object [lsort -unique $::bank_keep] {
   $object setDoNotTouch 1
 }

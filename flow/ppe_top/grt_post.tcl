@@ -15,8 +15,48 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {nets cap slew fanout} -digits 1
 
 # Worst path through the last bank of each planned bus
-foreach bank {tap_west_bank tap_east_bank blk_bank3 col_bank3} {
-  report_checks -path_delay max -through [get_pins ${bank}_*/Y] -fields {slew cap} -digits 1
+foreach bank {tap_west_bank tap_east_bank blk_bank3 col_bank3 col_u_tile3_bankw2 reg_bankw1 reg_banke1} {
+  set objects [get_pins -quiet ${bank}_*/Y]
+  if { [llength $objects] > 0 } {
+    report_checks -path_delay max -through $objects -fields {slew cap} -digits 1
+  }
+}
+
+# Worst setup and hold slack of each crossing bus
+foreach {bus pins} {
+  "tap, west to middle"     {tap_west_bank_*/Y}
+  "tap, middle to east"     {tap_east_bank_*/Y}
+  "block bus"               {blk_bank0_*/Y}
+  "column broadcast"        {col_bank0_*/Y}
+  "col_out, u_tile0"        {u_tile0/col_out_*}
+  "col_out, u_tile1"        {u_tile1/col_out_*}
+  "col_out, u_tile2"        {u_tile2/col_out_*}
+  "col_out, u_tile3"        {u_tile3/col_out_*}
+  "reg_ write"              {reg_bank0_*/Y}
+  "reg_ read, u_tile0"      {u_tile0/reg_r*}
+  "reg_ read, u_tile1"      {u_tile1/reg_r*}
+  "reg_ read, u_tile2"      {u_tile2/reg_r*}
+  "reg_ read, u_tile3"      {u_tile3/reg_r*}
+  "reg_ read, u_solver"     {u_solver/reg_r*}
+  "seq_ starts"             {seq_bank0_*/Y}
+  "seq_ status"             {u_tile*/seq_*_done u_tile*/seq_load_req u_solver/seq_solve_busy}
+  "res_"                    {u_solver/res_*}
+  "reset"                   {reset_bank0_*/Y}
+  "scan_in"                 {u_tile*/scan_in* u_solver/scan_in*}
+  "scan_out"                {u_tile*/scan_out* u_solver/scan_out*}
+} {
+  set objects [get_pins -quiet $pins]
+  foreach kind {max min} {
+    set slack($kind) none
+    if { [llength $objects] == 0 } {
+      continue
+    }
+    set ends [find_timing_paths -path_delay $kind -through $objects -group_path_count 1]
+    if { [llength $ends] > 0 } {
+      set slack($kind) [format %.1f [get_property [lindex $ends 0] slack]]
+    }
+  }
+  utl::info FLW 956 [format "bus %-22s setup %8s ps, hold %8s ps" $bus $slack(max) $slack(min)]
 }
 
 # Cells in the channels
@@ -40,7 +80,7 @@ dict for {key area} [plan_channels] {
     set group [$inst getGroup]
     if { [string match TAPCELL* [[$inst getMaster] getName]] } {
       dict incr kinds taps
-    } elseif { [regexp {^(tap_west_bank|tap_east_bank|blk_bank|col_bank)} $name] } {
+    } elseif { [regexp {^[a-z0-9_]+_bank} $name] } {
       dict incr kinds banks
     } elseif { [string match trunk_* $name] } {
       dict incr kinds trunk

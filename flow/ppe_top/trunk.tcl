@@ -485,21 +485,25 @@ proc trunk_build { } {
   }
 
   # Root, stub and spine
+  # The spine starts in the middle of the sinks, not above the clock port
+  # (79 um east of it), so that both ends lie five nodes from the root.
+  # From the port the west end was six nodes away and the east end four.
   set net [trunk_add_buffer $buffer trunk_root $xr $yr $root]
   lassign $::trunk_row row_y0
   set spine [expr { $row_y0 - 5.5 }]
+  set xm [expr { ($xmin + $xmax) / 2.0 }]
   set k 0
-  foreach {x y} [concat [trunk_path_points $xr $yr $xr $spine] $xr $spine] {
+  foreach {x y} [concat [trunk_path_points $xr $yr $xm $spine] $xm $spine] {
     set net [trunk_add_buffer $buffer trunk_stub$k $x $y $net]
     incr k
   }
-  set ::trunk_node_xy(0) [list $xr $spine]
+  set ::trunk_node_xy(0) [list $xm $spine]
   set ::trunk_node_net(0) [$net getName]
   set nodes [list 0]
   foreach {side sign limit} [list west -1 $xmin east 1 $xmax] {
     set net [$block findNet $::trunk_node_net(0)]
     for { set k 1 } { 1 } { incr k } {
-      set x [expr { $xr + $sign * $k * $::trunk_pitch }]
+      set x [expr { $xm + $sign * $k * $::trunk_pitch }]
       if { $sign * ($x - $limit) > $::trunk_pitch / 2.0 || $x < 2.0 || $x > $::trunk_core_x1 - 2.0 } {
         break
       }
@@ -522,8 +526,19 @@ proc trunk_build { } {
         set best $node
       }
     }
-    set sink_node($i) $best
     set master [[$iterm getInst] getMaster]
+
+    # A partition's tree is 40 to 60 ps deeper than a region tap's, so at
+    # either end of the spine, where the top's own sinks take no ladder
+    # step, u_tile0 and u_tile3 came 39 and 28 ps after the target at SS
+    # and 44 and 35 ps at FF. A partition more than one node from the root
+    # branches off one node nearer the root than its nearest. Moved as
+    # well, u_tile1 and u_tile2 crowded the root node, and the top's own
+    # sinks there came up to 47 ps late (ppe_top-busplan-2).
+    if { [$master isBlock] && abs($best) > 1 } {
+      set best [expr { $best > 0 ? $best - 1 : $best + 1 }]
+    }
+    set sink_node($i) $best
     if { [$master isBlock] } {
       set inner($i,max) [trunk_block_latency [$master getName] WC]
       set inner($i,min) [trunk_block_latency [$master getName] BC]
@@ -542,10 +557,14 @@ proc trunk_build { } {
   # corner alone came out 51 ps late at the fast one. The target at each
   # corner is the latest arrival of any of the top's own register sinks on
   # its node's own net; the partitions, whose latency is in their views,
-  # take the step nearest to it and set no target. A round
+  # take the step nearest to it and set no target. Set by the partitions
+  # as well, the target rose by 39 ps at SS and 44 ps at FF, and the top's
+  # own sinks spread from 582 to 662 ps at SS (ppe_top-busplan-2), since a
+  # view's clock tree scales differently between the corners from the
+  # top's, and no ladder step meets both corners. A round
   # measures the arrival at every ladder step and each branch's delay below
   # its step, then moves the branches; rounds repeat while loads shift.
-  for { set round 0 } { $round < 6 } { incr round } {
+  for { set round 0 } { $round < 10 } { incr round } {
     estimate_parasitics -placement
     # The target is taken in the first two rounds and then held, since a
     # branch that moves changes the load, and so the arrival, of the steps
