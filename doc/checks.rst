@@ -560,9 +560,12 @@ given in the following table.
 ================  ====================================================================  ========================
 Check             Rule                                                                  Numbers
 ================  ====================================================================  ========================
-``utilization``   Standard cells with buffers, clock tree, taps and ties, without fill  ``target_utilization``
-                  or decap, over the core less the macro footprints within it (design
-                  review, finding R12).
+``utilization``   Standard cells with buffers, clock tree, taps and ties, without fill  ``target_utilization``,
+                  or decap, over the core less the macro footprints within it (design   or, for a partition,
+                  review, finding R12). A partition holds its routed utilization to     ``target_routed_``
+                  the entry of its revision (``--revision``, base by default): the      ``utilization``
+                  tile 47 to 53% with the base netlist and at most 54% with the final
+                  one, the solver at most 52%. The route-6 tile (45.9%) fails it.
 ``slvt-share``    SLVT cells over the placed cells, which leave out taps, fill and      at most 32%
                   decap.
 ``channels``      Between two partitions, the channel to the nearest partition to the   ``target_channel``,

@@ -19,68 +19,75 @@ the SRAMs' typical-only views or on a partition abstract is an estimate.
 ==========
 
 The regions of the die are given in the following table (um, lower left
-corner from the south-west corner of the die).
+corner from the south-west corner of the die). Positions follow from the
+partition views by query (``flow/ppe_top/plan.tcl``) and snap to the
+0.048 um pitch of M4 and M5.
 
 ==========================  =====================  ====================  =====================
 Region                      Lower left             Size                  Content
 ==========================  =====================  ====================  =====================
-Die                         0, 0                   628.020 x 250.560
-Core                        1.080, 1.080           625.860 x 248.400
-Tile row                    11.088, 74.208         4 x 143.208 x         ``u_tile0`` to
-                                                   175.230, 11.0 apart   ``u_tile3``
-Solver                      231.696, 1.104         164.592 x 62.100      ``u_solver``
-Block buffers               15.072 and 62.304,     33.25 x 46.8 each     ``u_block_buffer0``,
+Die                         0, 0                   609.444 x 243.810
+Core                        1.080, 1.080           607.284 x 241.650
+Tile row                    11.094, 74.250         4 x 138.564 x         ``u_tile0`` to
+                                                   168.480, 11.0 apart   ``u_tile3``
+Solver                      229.716, 1.150         150.012 x 62.100      ``u_solver``
+Block buffers               15.094 and 62.344,     33.25 x 46.8 each     ``u_block_buffer0``,
                             1.104                                        ``u_block_buffer1``
-West and east margins       1.080 and 616.920,     10.0 x 175.230        tap input and output
-                            74.208                                       registers
+West and east margins       1.080 and 598.350,     10.0 x 168.480        tap input and output
+                            74.250                                       registers
 ==========================  =====================  ====================  =====================
 
-The height is the tile, one channel and the solver, plus the core margins:
-1.08 + 62.10 + 11.0 + 175.23 + 1.08 = 250.49 um, rounded up to whole rows
-(928 rows of 0.27 um). The width is four tiles, three channels and two
-margins of 10 um plus the core margins, which gives 628.02 um and an aspect
-ratio of 2.51.
+The height is the solver, one channel and the tile, plus the core margins:
+1.08 + 62.10 + 11.0 + 168.48 + 1.08 = 243.74 um, rounded up to whole rows
+(895 rows of 0.27 um in the core). The width is four tiles, three channels
+of 11 um and two margins of 10 um plus the core margins, 609.44 um. The
+tile's height and width were chosen together with the die's: with the tile
+area ``A`` fixed by section 2, a die 2.5 times as wide as it is tall needs
+``4 W + 55.2 = 2.5 (H + 75.3)`` with ``W H = A``, which gives a tile of
+about 138.6 x 168.5 um and a die of 148,588 um2 against the outline goal
+of 150,000 um2 (aspect ratio 2.50).
 
 2. Partition outlines
 =====================
 
 The outlines are sized on the routed cell area, because utilization is
-measured on the routed design. The routed area is estimated from the first
-synthesis at 1.0 GHz (slow corner, LVT, RVT and SLVT) as the synthesized
-area, plus 0.073 um2 for each flop that becomes a scan flop (SDFHx1 against
-DFFHQNx1), plus 15% for the clock tree and timing repair, plus five hold
-buffers (BUFx2, 0.073 um2) for each SRAM input. The write mask of the
-register files is tied and needs no hold buffer. The free area is the
-routed area over the utilization target, and the core is the free area plus
-the macro footprints. The derivation is given in the following table.
+measured on the routed design: standard cells with buffers, the clock
+tree, taps and ties, without fill or decap, over the core less the SRAM
+footprints (design review, R12). The routed area is taken from the
+routed runs of the base revision, and the tile's final netlist adds its
+synthesized increase with the same growth. The derivation is given in the
+following table.
 
-=======================================  =============  =============
-Quantity                                 ``ppe_tile``   ``ppe_solver``
-=======================================  =============  =============
-Cells after synthesis                    69,878         28,416
-Cell area after synthesis (um2)          8,335.9        3,363.4
-Flops                                    4,180          2,813
-Scan flops (um2)                         +304.7         +205.1
-Clock tree and repair, 15% (um2)         +1,296.1       +535.3
-SRAM inputs                              530            228
-Hold buffers (um2)                       +193.2         +83.1
-Routed cell area (um2)                   10,129.9       4,186.9
-Utilization target                       50%            52%
-Free area (um2)                          20,259.8       8,051.7
-Macro area (um2)                         4,073.0        1,685.4
-Core area needed (um2)                   24,332.8       9,737.1
-Core chosen (um)                         141.048 x      162.432 x
-                                         173.070        59.940
-Outline (um)                             143.208 x      164.592 x
-                                         175.230        62.100
-=======================================  =============  =============
+===========================================  ================  ================
+Quantity                                     ``ppe_tile``      ``ppe_solver``
+===========================================  ================  ================
+Synthesized cell area, base (um2)            8,079.9           3,283.7
+Routed cell area, base (um2)                 9,332.9           3,711.0
+Growth from synthesis to route               15.5%             13.0%
+Synthesized cell area, final (um2)           8,759.1
+Routed cell area, final, estimate (um2)      10,117
+Utilization target                           54% final,        52%
+                                             about 50% base
+Macro area (um2)                             4,073.0           1,685.4
+Core needed at the target (um2)              22,808            8,822
+Core chosen (um)                             136.404 x         147.852 x
+                                             166.320           59.940
+Free area (um2)                              18,613.7          7,176.9
+Outline (um)                                 138.564 x         150.012 x
+                                             168.480           62.100
+Outline area against its goal (um2)          23,345 (23,400)   9,316 (9,400)
+Expected utilization                         50.1% base,       51.7%
+                                             54.4% final
+===========================================  ================  ================
 
-The tile outline also holds the final netlist: with about 8% more cells
-the same outline gives 54%. The tile's height and width follow from the
-area and from the 2.5 to 1 aspect of the die, with the solver's height set
-to hold its 42 um SRAMs and a band of port registers. Outline sides are
-whole sites (0.054 um) and whole rows (0.27 um), and each core has a margin
-of 1.08 um.
+The tile's outline is the largest that its goal allows with whole rows
+and sites. At 54% it holds a final netlist of up to about 8,700 um2 at
+synthesis. The solver keeps its height of 62.1 um, which holds its 42 um
+SRAMs and a band of port registers, so only its width shrinks. Outline
+sides are whole sites (0.054 um) and whole rows (0.27 um), and each core
+has a margin of 1.08 um. The routed areas and utilization that these
+outlines reach are reported by the targets script and recorded in the
+run records.
 
 3. Step tile
 ============
@@ -157,35 +164,193 @@ Pins                                       Span
 
 The partitions are placed from their hand-off views in R0: the LEF of the
 finished partition and its Liberty for each corner, written in a session
-of its own on the extracted SPEF. The block buffers face each
-other across 14 um of capture and replay logic (MY and R0). The three tap
-forwarding stages are held by fences over the height of the tile row:
-``u_tap_west_stage`` in the west margin, ``u_tap_middle_stage`` in the
-channel between ``u_tile1`` and ``u_tile2``, and ``u_tap_east_stage`` in the
-east margin, each 1.5 um clear of the tiles. Port and repair buffers that
-stand in a fence join its group before legalization, because the
-legalizer keeps every other cell out of a fence.
+of its own on the extracted SPEF. The block buffers face each other across
+14 um of capture and replay logic (MY and R0). Every corner snaps down to
+the 0.048 um pitch of M4 and M5, which keeps the partition pins on the
+top's tracks. The top places without the routability mode of the global
+placer, whose congestion map overflows over the whole tile row, and
+legalizes with a reach of the whole die (2,700 um by 700 um), so that
+buffers that the resizer puts over a partition reach a row.
 
-Every corner snaps down to the 0.048 um pitch of M4 and M5, which keeps the
-partition pins on the top's tracks. The top places without the
-routability mode of the global placer, whose congestion map overflows over
-the whole tile row, and legalizes with a reach of 2,700 um by 700 um (the
-whole die), so that repair buffers on the buses over the tiles can reach a
-channel. A soft placement blockage covers the east end of the channel
-between the solver and the tile row, the last 61 um of the solver and 5 um
-beyond it. Global placement had filled it with ring stop and hub logic,
-whose pins took the tracks of the buses to ``u_tile2`` and ``u_tile3``,
-and global route overflowed there. Legalization may still put buffers in
-it.
+5.1 Fences
+----------
+
+The top's own logic stands in fences beside the pins that it serves. A
+fence holds every cell of its modules, and the legalizer keeps every other
+cell out of it. The fences are given in the following table (um, from the
+solver's west edge ``xs`` and east edge ``xe``).
+
+==============  ==========================================  ==================================
+Fence           Modules                                     Place
+==============  ==========================================  ==================================
+``tap_west``    ``u_tap_west_stage``                        west margin, over the tile row
+``tap_middle``  ``u_tap_middle_stage``                      channel of ``u_tile1`` and
+                                                            ``u_tile2``, over the tile row
+``tap_east``    ``u_tap_east_stage``                        east margin, over the tile row
+``replay``      ``u_replay``, ``u_capture``                 gap between the block buffers and
+                                                            the strip above them
+``hub``         ``u_hub``                                   ``xs`` - 32 to ``xs``, upper half
+                                                            of the south band
+``sequencer``   ``u_sequencer``, ``u_registers``            ``xs`` - 62 to ``xs``, lower half
+``ring_stop``   ``u_ring_stop``, ``u_reset_control``        ``xe`` to ``xe`` + 95, beside the
+                                                            ring pins
+==============  ==========================================  ==================================
+
+Fence edges snap to whole rows and sites, because a cell that a fence edge
+cuts fails the placement check. Every fence stays 1.5 um clear of the
+partitions and the block buffers. A port or repair buffer whose centre
+lies in a fence joins it before each legalization, and so does a buffer
+whose loads all stand in one fence, placed at the centre of its loads.
+The tree builder places the buffers of a fence's registers by their
+loads, and without the second rule the legalizer moved those of the
+middle tap stage 80 to 140 um into the south band.
+
+5.2 Channels
+------------
+
+The channels between the tiles and the band between the tile row and the
+solver (11 um, over the whole core width) hold only planned cells: the bus
+banks of section 5.3, the buffers of the clock trunk (section 8), and the
+kit's taps and end caps. Hard placement blockages cover every row of the
+band and of the channels between ``u_tile0`` and ``u_tile1`` and between
+``u_tile2`` and ``u_tile3``, around the fixed cells, since the placement
+check counts a cell under a blockage as off its row. The channel between
+``u_tile1`` and ``u_tile2`` is the ``tap_middle`` fence. The blockages are
+made after global placement (``flow/ppe_top/channels.tcl``), because the
+global placer counts a blockage as fixed area inside every fence, and the
+tap fences then had less than no free area (GPL-0304). A trunk buffer that
+falls into a blocked channel is fixed on the nearest free site there, and
+the blockage under it is cut.
+
+At global route the partitions own M1 to M5 over their whole outline.
+Their views leave the core margins (about 1 um) unobstructed, so routing
+obstructions on M2 to M5 close each partition's outline except the 1.2 um
+along the edge that holds its pins.
+
+5.3 Bus plan
+------------
+
+Every bus that crosses the top runs in repeated segments of at most one
+tile and a channel (150 um), with one BUFx4 a bit in each bank. The bank
+buffers are placed and fixed by ``flow/ppe_top/buses.tcl`` and kept, with
+the nets on both sides, out of every repair (dont_touch). They are
+connected to VDD and VSS as soon as they stand, since a cell that is
+dont_touch takes no later global connection (PDN-0189). The tap banks
+stand in the outer channels, every other bank in the band between the
+solver and the tile row. The banks are given in the following table (x of
+the bank centres in um).
+
+==========================  ======  ==========================================
+Bus                         Bits    Banks
+==========================  ======  ==========================================
+Tap, west to middle stage   178     channel of ``u_tile0`` and ``u_tile1``,
+                                    each bit on the row of its track
+Tap, middle to east stage   178     channel of ``u_tile2`` and ``u_tile3``,
+                                    each bit on the row of its track
+Block bus                   183     launch bank above the gap between the
+                                    block buffers, then 155, 305 and 454
+Column broadcast (hub to    65      213 (launch), 129, 346 and 479
+``col_in``)
+``col_out`` of ``u_tile0``  65      none, 110 um at most to the hub
+``col_out`` of ``u_tile1``  65      none, 40 um at most to the hub
+``col_out`` of ``u_tile2``  65      312
+``col_out`` of ``u_tile3``  65      441 and 332
+``reg_`` write (ring stop   44      383 (launch), 251 and 475
+to every partition)
+``reg_`` read of            33      258
+``u_tile0``
+``reg_`` read of the        4 x 33  none, 120 um at most to the ring stop
+others
+``seq_`` starts             5       226 (launch), 146 and 371
+``seq_`` status             13      369 for ``u_tile3``, none for the others
+Reset (``rst_n``)           1       383 (launch), 237 and 461
+``res_``                    67      none, 60 um at most
+Scan                        88      none, the pins stand under their
+                                    partition's scan pins
+==========================  ======  ==========================================
+
+A chain starts at its driver's end and counts its segments from its
+farthest load: the bank at the end of each segment takes over every load
+beyond it. A broadcast from the ring stop or the sequencer starts with a
+launch bank in the band over the driver's fence, as near the middle of
+its loads as the fence allows, and runs both ways from there. The net
+into a launch bank also feeds the driver's own fence and is left to
+repair, and so is the launch bank's input: kept, the reset net stopped the
+placement's repair (ODB-0373, RSZ-3006). A bus from a partition into a
+fence runs from the pin to the nearest point of the fence, 5 um inside
+its edge.
+
+The tap pins and stage registers stand on the same rows, so each tap
+segment is a two-pin net straight across one tile on M6. The west stage
+also feeds the block capture, whose branch is split off by a buffer of its
+own inside ``tap_west``. The other buses run along the band and drop to
+the partition pins on its edges. Their layers are left to the router (M2
+to M7), and no bus has a layer of its own. The read data of the five
+partitions meets in a top-level OR (``reg_rdata_any``) ahead of the ring
+stop's register. Its 33 gates join the ``ring_stop`` fence, so that each
+partition's read data runs along the band into the fence. The hub, the sequencer and the ring stop would serve
+their buses best over the solver, where no rows are. The hub and the
+sequencer therefore stand at the solver's west end, and the ring stop at
+its east end beside the ring pins.
+
+5.4 Bus budgets
+---------------
+
+The tile registers every ``blk_`` input, and its view gives a setup time
+at the pin of -49 ps (``blk_data``) to -81 ps (``blk_valid``) and a clock
+tree of 201 to 314 ps. The trunk gives a tile's clock pin the mean of
+those, 258 ps, ahead of the top's registers, so that both meet at the same
+mean arrival. The top's share of the period is then 1,000 ps less 30 ps of
+uncertainty less the tile's own part, about 560 ps from the launching
+clock to the pin at SS. The longest bit runs about 480 um from the replay
+to ``u_tile3``. Its segments, timed with the Liberty at SS, 5% derate and
+the flow's RC for M6 (11.9 ohm and 0.176 fF per um), are given in the
+following table.
+
+======================================  ==========  ==========
+Stage                                   Delay (ps)  Slew (ps)
+======================================  ==========  ==========
+Replay register and inverter            93          69
+Launch bank, 95 um and ``u_tile0``      74          89
+First bank, 150 um and ``u_tile1``      88          105
+Second bank, 150 um and ``u_tile2``     106         106
+Third bank, 60 um to ``u_tile3``        95          48
+Total                                   457
+======================================  ==========  ==========
+
+The repeated wire fits the share with about 100 ps to spare, so the block
+bus needs no pipeline register. A tap segment of two tiles takes 230 ps
+between registers, against about 940 ps. The column broadcast, timed the
+same way from a register and inverter in the hub through the launch bank
+and 133, 133 and 58 um of M6 to ``u_tile3``'s ``col_in_valid``, takes
+362 ps with slews of at most 128 ps, and fits as well.
+
+The other buses are judged at global route. At the last judged route (run
+record ppe_top-busplan-2) the ``col_out`` buses of ``u_tile0`` to
+``u_tile2``, the ``seq_``, ``res_`` and scan buses and the read data of
+every partition but ``u_tile0`` had positive setup slack on the route's
+parasitics. The ``col_out`` bus of ``u_tile3``, the ``reg_`` write bus,
+the reset and the read data of ``u_tile0`` did not, nor did the block bus
+and the tap, whose repeated wires fit by the computation above. The other
+four were not timed by hand. At that route the clocks arrived up to 600 ps
+off the trunk's plan and some wires were detoured, so the route decides
+neither way for them. No pipeline register is proposed on these figures.
+
+5.5 Pins
+--------
 
 The tap pins are on M6, ``tap_in_*`` on the west edge and ``tap_out_*`` on
-the east edge, within the height of the tile row, so the forwarded beat
-runs straight across the tiles on M6 and M7. Every other pin is on M5 on
-the south edge. Each partition's slice of the scan bus sits under that
-partition's own scan pins, the top's own chains (bits 11 to 0) at the west
-end. ``clk``, ``rst_n``, ``scan_en`` and the ring input side stand just east
-of the solver, where the ring stop has rows, and the ring output side
-continues east of the scan slice of ``u_tile2``.
+the east edge, within the height of the tile row, in the same order as the
+bank rows. Every other pin is on M5 on the south edge. Each partition's
+slice of the scan bus sits under that partition's own scan pins. The top's
+own chains are stitched in stripes of equal flop count from west to east,
+and their pins stand below the stripes: the west margin, the gap between
+the block buffers, the hub and sequencer fences, the west edge of the
+solver for the middle tap stage, seven pairs between the ring input pins
+and ``u_tile2``'s scan slice for the ring stop, and the east margin.
+``clk``, ``rst_n``, ``scan_en`` and the ring input side stand just east of
+the solver, and the ring output side continues east of the scan slice of
+``u_tile2``.
 
 6. Layers and power grid
 ========================
@@ -204,19 +369,60 @@ The SRAMs carry their supplies as M4 stripes and have no M5 obstruction, so
 the M5 straps run on across every SRAM and a macro grid adds the M4 to M5
 vias. Where an SRAM cuts a row, the rails between the cut and the first
 strap pair are fed from one side only, so a hard placement blockage keeps
-cells off each such stub in the tile (729.5 um2 in eight blockages). At the
-top the M5 straps cross each block buffer and reach M8 by via stacks, and
-the M8 straps reach the partitions' M5 supply pins by via stacks.
+cells off each such stub in the tile (729.5 um2 in eight blockages).
+
+6.1 Top grid
+------------
+
+The top's grid (``flow/ppe_top/pdn.tcl``) is given in the following table.
+Straps of a pair are listed in their order from west or south.
+
+======  ==========  ==========  ============  ==========  ============================================
+Layer   Nets        Width (um)  Spacing (um)  Pitch (um)  Placement
+======  ==========  ==========  ============  ==========  ============================================
+M1, M2  rails       0.018                     0.54        on the rows
+M5      VSS, VDD    0.12        0.072         10.8        the top's own rows
+M5      VSS, VDD    0.12        0.072         2.7         over each block buffer, a pair on its centre
+M8      VSS, VDD    1.6         1.0           5.4         a VSS strap on the tile row's centre line
+M9      VDD, VSS    2.0         1.0           8.333       VDD 1.5 um west of each VDD bump column
+======  ==========  ==========  ============  ==========  ============================================
+
+M6 and M7 carry no straps, because the forwarded tap and the buses cross
+the tile row on them. Every crossing of an M8 strap with an M5 strap of the
+same net (a partition's supply pin, a block buffer's strap or one of the
+top's own) gets a stack of one column of cuts on V5, V6 and V7, eight rows
+at a pitch of 0.08 um. The pitch keeps the V6 cuts 45 nm apart, and eight
+rows keep each M6 plate at 0.61 um, below the largest M6 height of 0.64 um
+that the kit's deck allows. M8 and M9 straps stand 1.0 um apart, the
+deck's spacing for edges longer than 1 um.
+
+M8 at the partitions' strap pitch of 5.4 um reaches every partition supply
+strap every 5.4 um, so a stack carries the current of about 5.4 um of
+strap. Over a tile the stacks take 26.5% of the M6 height and 6.8% of the
+M7 width from wires that cross the tile in a straight line, and the rest
+is free for the tap and the buses. The outermost M5 straps of the west and
+east margins lie within the span of M8, so the rows in the margins and the
+corners reach M8 as well. Every strap ends in the core, except the last
+VDD M8 strap, whose centre lies 0.7 um below the core's north edge. It
+reaches 0.12 um past that edge, and the M9 straps end with it.
+
+The drop analysis of the sign-off takes each partition's current in at one
+point of each of its supply straps, on the partition's centre line, and the
+VSS bumps lie 24 to 26 um from the centre line of the tile row, which is
+why a VSS M8 strap runs along that line.
+
+6.2 Drop budget and supply points
+---------------------------------
 
 The static drop budget of 3% of the supply is split into 0.5% inside each
 partition and 2.5% at the top. The top is fed at points that model the
-DSP's bumps, a 16 um pad every 50 um for each rail, each pad given as four
-feed points along the M9 strap under it. The two bump grids are centred on
-the core, with VSS offset by 25 um in x and y from VDD, which gives 60 pads
-for each rail on the 628 x 251 um die. The M9 straps run at a 25 um pitch
-in line with the bump columns, so that a strap of its own rail lies within
-1 um of each pad's centre. ``scripts/power/bump_sources.py`` writes the
-feed points into the top's sign-off configuration. The SRAMs' power for the drop
+DSP's bumps, a 16 um pad every 50 um for each rail. The two bump grids are
+centred on the core, with VSS offset by 25 um in x and y from VDD, which
+gives 60 pads for each rail on the 609.4 x 243.8 um die. The M9 pitch is a
+third of the 25 um between a VDD and a VSS bump column, so every pad covers
+two M9 straps of its own rail, and each pad is given as four feed points
+along each of them. ``scripts/power/bump_sources.py`` writes the feed
+points into the top's sign-off configuration. The SRAMs' power for the drop
 analysis is given in the following table.
 
 ======================  ==========
@@ -281,3 +487,76 @@ and the trunk's largely in wire, which scale differently between corners,
 so a branch balanced at one corner is off at the other. The chosen step
 takes the smaller of the two errors. The figures of the first build are
 given in the run record ppe_top-route-2.
+
+9. Final revision placement
+===========================
+
+The final revision's tile is placed from the signed-off base database, so
+that the logic it shares with the base keeps the base's placement. The
+floorplan stage runs with the base's own scripts, and the placement stage
+stops when the outline, rows, pins, macros, taps or rail stub blockages
+differ from those of the base database in any point. Global placement is
+replaced by ``flow/lib/incremental_place.tcl``, and repair, detailed
+placement and every later stage run as in the base. The stage is chosen by
+naming the base database, for example ``make REVISION=final
+BASE_DB_ppe_tile=build/flow/ppe_tile/final.odb place-ppe_tile``. Without
+``BASE_DB_ppe_tile`` the final revision is placed from scratch.
+
+The stage takes the following steps.
+
+1. The netlist is prepared as in global placement: synthesis buffers are
+   removed and the ports are buffered.
+2. Each instance of the final netlist is matched with the base by the
+   rules below. A matched instance takes the base's place, orientation and
+   master, so the kept cells are legal among themselves and keep the
+   base's sizing and Vt.
+3. A net of more than 30 loads whose driver is kept, or is a port, takes
+   the base's buffer tree below that driver, with each buffer at its base
+   place and each kept load on its base branch. Every other base cell
+   without a match (clock tree, repair and hold buffers, fill and renamed
+   gates) is dropped.
+4. Each new cell starts at the mean position of the cells and ports on its
+   nets of at most 30 pins, found in twelve passes so that chains of new
+   cells reach their placed neighbours.
+5. The flow's global placer spreads the new cells from these seeds to the
+   placement density, with every kept cell held in place.
+6. The new cells are legalized into the sites that the kept cells, taps,
+   macros and blockages leave free, by ``scripts/place/abacus.py``, and
+   new loads of a kept buffer tree join its nearest branch.
+7. The detailed placer's improvement (``improve_placement``) runs with the
+   kept cells held in place, and the scan chains are stitched by location
+   as after global placement.
+
+The matching rules are given in the following table.
+
+======================  ===================================================
+Instance                Kept when the base holds an instance of
+======================  ===================================================
+Flop                    the same name (taken from the RTL register)
+Gate, buffer, tie       the same name, the same function (master without
+                        drive strength and Vt) and the same net name on
+                        every output pin
+======================  ===================================================
+
+Gate names are numbered per module by synthesis, and the numbers shift in
+a module whose logic changed, so a name alone does not identify a gate.
+
+The legalization follows "Abacus: fast legalization of standard cell
+circuits with minimal movement", chapter 3 (Clusters and dynamic
+programming). Each free row segment between kept cells is taken as a row,
+every cell has unit weight, and the rows are tried outward from the
+cell's own until the vertical distance alone exceeds the best cost. The
+flow's own legalizer (``detailed_placement``) puts each cell in the
+nearest free site found by a search around it and forms no clusters, so
+the project has its own. The first pass of ``improve_placement`` is the
+independent set matching of "Independent set matching", section "The
+algorithm", followed by global and vertical swaps, reordering and random
+moves, all within the flow's displacement limit (``DPO_MAX_DISPLACEMENT``).
+The flow's detailed placement after repair runs it again with every cell
+free to move.
+
+The fraction of cells kept, the moves at each step and the comparison with
+a placement from scratch are recorded in the run record
+ppe_tile-final-place-1. ``make REVISION=final BASE_DB_ppe_tile=...
+place-shift-ppe_tile`` writes the cell moves, wire length and slack of a
+placed database against the base to ``place_shift.txt``.

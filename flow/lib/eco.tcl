@@ -255,10 +255,8 @@ proc eco_port_buffers { } {
          || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports } {
       continue
     }
-    set loads {}
     set buffered 1
     foreach iterm [$net getITerms] {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
         set buffered 0
       }
@@ -266,12 +264,25 @@ proc eco_port_buffers { } {
     if { $buffered } {
       continue
     }
+    # Made in odb at the pin, inside the core, and legalized with the other
+    # new cells: insert_buffer with one load stopped in its own
+    # legalization on signal 8 (dpl pointOffMacro, ppe_solver-route-5).
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set core [$block getCoreArea]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu) }]
     set name eco_port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -load_pins $loads \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    set sinks [$net getITerms]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $out
+    }
     utl::info FLW 995 "eco: port buffer $name"
     incr count
   }
@@ -378,6 +389,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Port buffers are made in odb, so they join the global route below
+eco_port_buffers
+
 # The repairs build their buffer trees from the global router's routes. On
 # a database read from disk the router has none of its own, and buffering
 # stopped on a net that no edit had touched (RSZ-0074, found route to 1
@@ -407,7 +421,6 @@ utl::info FLW 981 "eco: [expr { [llength $eco_wires] / 2 }] nets routed globally
 global_route -start_incremental
 
 eco_sram_clock_buffers
-eco_port_buffers
 
 # Slew and capacitance, then setup and hold. Threshold-voltage swaps were
 # made above and would only take the wires off more nets here.
