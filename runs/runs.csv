@@ -28,3 +28,10 @@ ppe_tile-route-6,ppe_tile,a646bc31,GDS and sign-off (setup open),-12.7,-18.9,6.7
 ppe_top-route-4,ppe_top,4ec84991,GDS and sign-off (SIGNOFF FAIL on stale pending rows; open: slack, electrical, clocks, routing, lvs, drc, ir, levels),-506.1,-7135.5,-61.6,0,65 router violations,2802.0,7.4,ppe_top-route-4.rst
 ppe_tile-final-synth-1,ppe_tile,b64e2aa6,synthesis (final revision),,,,,,8458.5,,ppe_tile-final-synth-1.rst
 ppe_tile-final-place-1,ppe_tile,b64e2aa6,placement (final revision from the base placement),0.0,0.0,-2.4,0,not routed,8995.5,48.3,ppe_tile-final-place-1.rst
+ppe_tile-eco-1,ppe_tile,,ECO trials on the route-6 tile (swap-only with flop swaps),-4.6,-4.6,6.7,0,0,,,ppe_tile-eco-1.rst
+ppe_tile-eco-2,ppe_tile,,ECO trials on the route-6 tile (routed edits),-5.9,-11.5,6.9,0,0,,,ppe_tile-eco-2.rst
+ppe_top-grid-1,ppe_top,,floorplan with the new grid (drop estimate 1.42%),,,,,,,,ppe_top-grid-1.rst
+ppe_top-busplan-1,ppe_top,,global route of the bus plan,-856.1,-144240.0,-129.9,25,not routed,,,ppe_top-busplan-1.rst
+ppe_top-busplan-2,ppe_top,,global route of the second bus plan,-718.4,,-203.1,1,not routed,,,ppe_top-busplan-2.rst
+ppe_tile-route-7,ppe_tile,,GDS and sign-off (SIGNOFF PASS),0.4,0.0,2.7,0,0,9282.1,50.4,ppe_tile-route-7.rst
+ppe_solver-route-5,ppe_solver,,detailed route with 2 shorts; ECO route not ended,,,,0,2 router violations,,,ppe_solver-route-5.rst

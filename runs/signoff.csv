@@ -17,18 +17,18 @@ ppe_solver,wire_length_um,154188
 ppe_tile,bench_cycles,244809
 ppe_tile,bench_solve_cycles,23563
 ppe_tile,bench_tile_block_cycles,34723
-ppe_tile,cell_area_um2,9236.58
-ppe_tile,core_area_um2,24411.2
-ppe_tile,die_area_um2,25094.3
+ppe_tile,cell_area_um2,9282.08
+ppe_tile,core_area_um2,22686.7
+ppe_tile,die_area_um2,23345.3
 ppe_tile,excepted_endpoints,0
 ppe_tile,exceptions,2
-ppe_tile,hold_slack_ns,0.006689
+ppe_tile,hold_slack_ns,0.00269
 ppe_tile,period_ns,1
-ppe_tile,power_mw,48.3609
-ppe_tile,setup_slack_ns,-0.012654
+ppe_tile,power_mw,48.5365
+ppe_tile,setup_slack_ns,0.000445
 ppe_tile,synth_cells,67486
 ppe_tile,timed_endpoints,20802
-ppe_tile,wire_length_um,334753
+ppe_tile,wire_length_um,354913
 ppe_top,bench_cycles,244809
 ppe_top,bench_solve_cycles,23563
 ppe_top,bench_tile_block_cycles,34723
