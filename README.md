@@ -33,7 +33,7 @@ also stands in `signoff/pending`.
 | Tile cells | 22,000 base and 24,000 final (estimates) | base 67,486 synthesized; final 70,585 (+3,099 cells, +378.6 um2) | ppe_tile-synth-2, ppe_tile-final-synth-1 | `a8dc84b`, `d63ba7e` |
 | Tile cells at sign-off | at most 72,000 without buffers and ties (1.5 times 48,000) | base 63,282; final 66,167 at synthesis | ppe_tile-route-7 (sign-off size check); ppe_tile-final-synth-1 | `0e0c417`; `d63ba7e` |
 | Tile outline | at most 23,400 um2; 54% final, about 50% base | 138.564 x 168.480 um, 23,345 um2; base routed at 50.4%; final expected at about 52.7% | ppe_tile-route-7 (`scripts/targets/targets.sh`) | `0e0c417` |
-| Solver outline | at most 9,400 um2; 52% | 150.012 x 62.100 um, 9,316 um2; not measured on a finished database (ECO route not ended); 46.1% routed in the old outline would read about 51.7% here | ppe_solver-route-5 | `35b9311` |
+| Solver outline | at most 9,400 um2; 52% | 150.012 x 62.100 um, 9,316 um2; open: utilization not measured on a finished database (ECO route not ended); 46.1% routed in the old outline would read about 51.7% here | ppe_solver-route-5 | `35b9311` |
 | Top outline | at most 150,000 um2, about 2.5 to 1, channels at most 12 um | 609.444 x 243.810 um, 148,588 um2, 2.50 to 1, channels of 11 um | floorplan document, section 1; ppe_top-busplan-2 | `f8a63e6` |
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times) | ppe_solver-route-4 | `c4da25c` (RTL) |
 | Top own cells | 11,000 (estimate) | 11,648 synthesized | ppe_top-route-4 | `24f0052` |
@@ -43,12 +43,13 @@ also stands in `signoff/pending`.
 | Solver routed timing at sign-off | setup and hold not negative at every corner | open: detailed route left 2 violations (a short at the vector bank's clock pin) and the ECO's route had 4 left when this was written; no sign-off run in the new outline (ppe_solver-route-4 passed in the old one) | ppe_solver-route-5 | `35b9311` |
 | Top at global route | no overflow, setup within about 5% of the period | open: 1 gcell over, setup -718.4 ps and hold -203.1 ps on route parasitics, 755 slew misses; the clock stub and planned buses detour in the band above the solver | ppe_top-busplan-2 (against development views of the new partitions) | `f8a63e6` |
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: not rebuilt in the new outline; the last whole run (ppe_top-route-4, old outline and grid) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-4 | `1179280` |
-| Top static drop | at most 2.5% with the plan's bump feed points | estimate of the new grid: 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
+| Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the new grid: 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
+| Final revision at sign-off | every level passes | open: the final tile and top have no routed database; lock, design and bench pass on both final configurations | final configurations (`--only lock,design,bench`) | `69d5cd2` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | +10.8 ps against +4.9 ps from scratch; 71% of cells kept in place, HPWL +1.3% | ppe_tile-final-place-1 | `485a542` |
-| SLVT share | at most 32% of cells | tile 29.2%; solver 19.1% (old outline); top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-5, ppe_top-route-4 | `0e0c417`, `35b9311`, `1179280` |
+| SLVT share | at most 32% of cells | tile 29.2%; solver 19.1% (old outline); top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-4, ppe_top-route-4 | `0e0c417`, `ddc4eac`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of at most 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-place-3, ppe_top-route-4 | `0e0c417`, `f8131a1`, `1179280` |
-| Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 99.6% and 98.4% (with its unit bench) | sign-off coverage check | `1179280`, `84f58c0`, `69d5cd2` |
+| Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 99.6% and 98.4% (with its unit bench) | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-4 and the final tile's configuration | `1179280`, `0e0c417`, `1179280`, `69d5cd2` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top passes; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | `9f5caf8`, `69d5cd2`, `f8131a1` |
 
 The outlines were derived again from the routed areas of the base runs and
