@@ -92,9 +92,20 @@ endif
 # replaced by flow/lib/incremental_place.tcl, which keeps the place of every
 # instance that the revision shares with the base and legalizes the new
 # ones around them, and the stages before and after it run as usual.
-# Without it, the revision is placed from scratch.
+# The final revision's tile starts from the signed-off base tile by
+# default (BASE_DB_ppe_tile= places it from scratch). Base results that a
+# revision reads are made by a make of the base revision, which does
+# nothing where they are up to date.
 ifneq ($(REVISION),base)
 incremental = $(BASE_DB_$(1))
+ifeq ($(REVISION),final)
+BASE_DB_ppe_tile ?= build/flow/ppe_tile/final.odb
+endif
+build/flow/%/final.odb: build/flow/%/stamps/final.done ;
+build/flow/%/stamps/final.done: FORCE
+	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow final-$*
+build/flow/%/stamps/handoff.done: FORCE
+	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow handoff-$*
 endif
 INCREMENTAL_INPUTS = $(if $(call incremental,$(1)),flow/lib/incremental_place.tcl \
 	flow/lib/place_shift.tcl scripts/place/abacus.py $(BASE_DB_$(1)))
@@ -232,7 +243,7 @@ $(BUILD)/$(1)/stamps/synth.key: FORCE $(VIEWS_$(1))
 $(BUILD)/$(1)/stamps/floorplan.key: FORCE $(BUILD)/$(1)/stamps/synth.key
 	$$(call write_key,$$@,$$(abspath $$(call FLOOR_INPUTS,$(1))),)
 
-$(BUILD)/$(1)/stamps/place.key: FORCE $(BUILD)/$(1)/stamps/floorplan.key
+$(BUILD)/$(1)/stamps/place.key: FORCE $(BUILD)/$(1)/stamps/floorplan.key $(call incremental,$(1))
 	$$(call write_key,$$@,$$(abspath $$(call PLACE_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key
@@ -525,6 +536,34 @@ check-targets: $(addprefix check-targets-,$(SIGNOFF_LEVELS))
 
 check-selftest:
 	scripts/targets/selftest.sh
+
+# ---------------------------------------------------------------------------
+# Hand-off package
+# ---------------------------------------------------------------------------
+# Every level's GDS, synthesized and final netlists and the SDC of both
+# modes, each partition's LEF, Liberty per corner and SPEF, and the
+# sign-off reports, whose frozen check is the comparison of outlines and
+# pins against the base. make handoff signs off first; handoff-collect
+# packages the reports on record. The summary is kept in runs/.
+HANDOFF_OUT := build/$(REVISION)/handoff
+sdc_mode = $(if $(filter constraints,$(REVISION_FOLDERS)),$(REVISION_SOURCE)/)constraints/$(1)_$(2).sdc
+handoff_items = $(foreach l,$(LEVELS),\
+	$(call part_build,$(l))/$(l)/final.gds=$(l)/$(l).gds \
+	$(call part_build,$(l))/$(l)/synth.v=$(l)/$(l)_synth.v \
+	$(call part_build,$(l))/$(l)/final.v=$(l)/$(l).v \
+	$(call part_build,$(l))/$(l)/handoff/$(l).spef=$(l)/$(l).spef \
+	$(foreach m,func shift,$(call sdc_mode,$(l),$(m))=$(l)/$(l)_$(m).sdc) \
+	$(if $(filter $(l),$(PARTITIONS)),$(call part_build,$(l))/$(l)/handoff/$(l).lef=$(l)/$(l).lef \
+		$(foreach c,$(CORNERS),$(call part_build,$(l))/$(l)/handoff/$(l)_$(c).lib=$(l)/$(l)_$(c).lib)))
+handoff_reports = $(foreach l,$(LEVELS),--report $(l)=$(if $(SHARED_$(l)),build/signoff,$(SIGNOFF_OUT))/$(l)/report.json)
+
+.PHONY: handoff handoff-collect
+handoff: signoff
+	$(MAKE) --no-print-directory REVISION=$(REVISION) handoff-collect
+
+handoff-collect: $(foreach l,$(LEVELS),$(call part_build,$(l))/$(l)/stamps/handoff.done)
+	python3 scripts/handoff/collect.py --revision $(REVISION) --out $(HANDOFF_OUT) \
+		--summary runs/handoff-$(REVISION).txt $(handoff_reports) $(handoff_items)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-fourstate check-scan-final check-flat check-targets
 	@failed=0; for level in $(SIGNOFF_LEVELS); do \

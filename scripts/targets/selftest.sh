@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# selftest.sh  Flat timing, targets and views checks on their own cases
+# selftest.sh  Project checks on their own cases
 # ===========================================================================
 # Usage: scripts/targets/selftest.sh [--out DIR]
 
@@ -54,6 +54,14 @@ run_views() {
   python3 scripts/views/lef_within.py "$folder/plan.lef" "$folder/handoff.lef"
 }
 
+# A hand-off package of one level
+run_handoff() {
+  local folder=$1
+  python3 scripts/handoff/collect.py --revision case --out "$folder/package" \
+    --summary "$folder/summary.txt" --report "level=$folder/report.json" \
+    "$folder/level.gds=level/level.gds" "$folder/level.v=level/level.v"
+}
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
@@ -61,7 +69,7 @@ run_views() {
 # header names the file, the line the check must print and, with
 # '# remove', a file taken away instead.
 problems=0
-for check in flat targets views; do
+for check in flat targets views handoff; do
   folder=$out/$check/base
   rm -rf "$out/$check"
   mkdir -p "$out/$check"

@@ -1,0 +1,1 @@
+module level; endmodule

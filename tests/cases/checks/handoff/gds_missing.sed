@@ -1,0 +1,3 @@
+# file: level.gds
+# expect: handoff: missing
+# remove

@@ -1,0 +1,3 @@
+# file: report.json
+# expect: holds no verdict
+s/"verdict": "PASS", //
