@@ -23,6 +23,11 @@ macro_place [lindex $matrix_banks 1] [expr { $core_x1 - $bank_w }] $core_y0 R0
 # ---------------------------------------------------------------------------
 # Vector bank
 # ---------------------------------------------------------------------------
-# Centred on the south edge between the two lanes, pins west.
+# On the south edge between the two lanes, pins west, 1.9 um east of the
+# centre. Centred, its east edge lay 0.06 um from a VSS strap pair (79.224
+# to 79.92 um), so the router had no M5 track beside the edge and dropped a
+# leaf clock net's M5-to-M4 via inside the bank, a short with its VSS pin
+# (ppe_solver-route-5). Shifted, both edges keep at least 1.5 um of M5
+# clear of the 5.4 um strap pairs.
 set vector_w [macro_width $vector_bank]
-macro_place $vector_bank [expr { ($core_x0 + $core_x1 - $vector_w) / 2 }] $core_y0 R0
+macro_place $vector_bank [expr { ($core_x0 + $core_x1 - $vector_w) / 2 + 1.9 }] $core_y0 R0
