@@ -144,7 +144,10 @@ Pins                                        Span
 
 The two matrix banks stand at the west and east ends on the south edge,
 pins facing the FMA lanes in the middle (MY and R0). The vector bank stands
-at the centre of the south edge, pins west (R0). Every pin is on M5 on the
+on the south edge 1.9 um east of the centre, pins west (R0), so that each
+of its edges keeps at least 1.5 um of M5 clear of the 5.4 um supply strap
+pairs. At the centre its east edge lay 0.06 um from a VSS strap, and the
+router dropped a leaf clock via inside the bank (ppe_solver-route-5). Every pin is on M5 on the
 north edge, facing the channel under the tile row. The spans are given in
 the following table as fractions of the solver width.
 
