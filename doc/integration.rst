@@ -18,37 +18,148 @@ management ring stop is far from the block, so the ring ports are budgeted
 at 550 ps on each side, and every ring port is driven by or captured in a
 flop inside the block.
 
-2. Clock and reset
+Two revisions are delivered: the base revision and the final revision,
+which adds the per-step dispersion and nonlinear weight tables to each
+tile (Cavansite-PPE specification, late drop). Both have the same outline
+(609.444 x 243.81 um), the same pins in the same places, and the same
+partition outlines, places and orientations. A final-revision block
+programmed as a base one gives the base profile bit for bit, because the
+tables reset to the base values.
+
+2. Pins and budgets
+===================
+
+The ports and their functions are listed in the Cavansite-PPE interface
+specification, section 1. The budgets that the block is signed off with
+are given in the following table, as a share of the period counted from
+the mean clock arrival at the block's registers. The same budgets hold in
+both revisions.
+
+===================================  ======  ==============  ============  ==========
+Ports                                Edge    Budget outside  Driver        Load (fF)
+===================================  ======  ==============  ============  ==========
+``tap_in_*``, ``tap_out_*``          west,   40%             BUFx2 (R)     4
+                                     east
+``cfg_in_*``, ``cfg_out_*``,         south   55%             BUFx2 (R)     8
+``cfg_node_id``
+``rst_n``                            south   55%             BUFx2 (R)
+``scan_in``, ``scan_out``            south   20%             BUFx2 (R)     8
+``clk``                              south   clock           BUFx4 (R)
+===================================  ======  ==============  ============  ==========
+
+The minimum input and output delays are 0 ps, so a neighbour must give
+the hold margin of its own flop. The tap and ring keep their functional
+shares in shift mode.
+
+3. Clocks and modes
+===================
+
+The block has one clock pin. Its modes are given in the following table.
+The sign-off constraints of both modes are part of the hand-off package
+(``ppe_top_func.sdc`` and ``ppe_top_shift.sdc``).
+
+=========  ============  ==========  ===================
+Mode       Clock         Period      Held
+=========  ============  ==========  ===================
+``func``   ``clk``       1.0 ns      ``scan_en`` = 0
+``shift``  ``scan_clk``  10 ns       ``scan_en`` = 1
+=========  ============  ==========  ===================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+on-chip variation, 30 ps of setup and 8 ps of hold uncertainty. The
+partitions' clock pins are driven by the block's own trunk, so the DSP
+sees only the ``clk`` pin.
+
+4. Clock and reset
 ==================
 
-The block has one clock pin, ``clk``, which carries the 1.0 GHz functional
-clock and, in scan shift, the 100 MHz scan clock. ``rst_n`` is synchronous
-and must be held low for at least 32 cycles after power-up (a full reset)
-and for at least 8 cycles for any later reset (a short reset). Its effect,
-including what the ring stop keeps through a short reset, is specified in
-the Cavansite-PPE interface specification, section 6. The tap forwarding
-registers have no reset, so the east neighbour sees an unbroken stream
-while the estimator is in reset.
+``clk`` carries the 1.0 GHz functional clock and, in scan shift, the
+100 MHz scan clock. ``rst_n`` is synchronous and must be held low for at
+least 32 cycles after power-up (a full reset) and for at least 8 cycles
+for any later reset (a short reset). Its effect, including what the ring
+stop keeps through a short reset, is specified in the Cavansite-PPE
+interface specification, section 6. The tap forwarding registers have no
+reset, so the east neighbour sees an unbroken stream while the estimator
+is in reset.
 
-3. Straps
+5. Straps
 =========
 
 ``cfg_node_id`` must be tied to the node ID of this estimator on the
 management ring and must not change while ``rst_n`` is high. The tile
 index straps are tied inside the block.
 
-4. Scan
+6. Scan
 =======
 
 ``scan_en`` selects the shift path of every scan flop and must be low in
 functional mode. The 88 chains and their mapping to the top, the tiles and
 the solver are given in the interface specification, section 7. Each chain
-holds at most 350 flops in the base revision.
+is stitched by location after placement, and its length in each revision
+is given in the following table (from the placed databases).
 
-5. Power
-========
+===================  ======  ==================  ===================
+Level                Chains  Base (flops)        Final (flops)
+===================  ======  ==================  ===================
+Top's own logic      12      283 to 284          283 to 284
+Each tile            16      301 to 305          328 to 333
+Solver               12      234 to 235          234 to 235
+===================  ======  ==================  ===================
 
-The block's supplies are on the M8 and M9 mesh. The static drop budget of
-2.5% at the top assumes feed points at 16 um bump pads spaced 50 um for
-each rail, as given by the bump map of the DSP. The partitions' own 0.5%
-adds to it.
+ASAP7's scan flop has only an inverted output, so each chain inverts
+between flops. The scan flush simulation of the project
+(``make check-scan-final``) shifts a pattern through every chain of the
+finished netlists.
+
+7. Power and drop
+=================
+
+The block's supplies are on the M8 and M9 mesh. The static drop budget is
+2.5% at the top, and each partition's own 0.5% adds to it. The figures
+measured by sign-off are given in the following table, with the run that
+made each.
+
+==========  ==================================  ==================================
+Level       Base revision                       Final revision
+==========  ==================================  ==================================
+Tile        48.5 mW, drop 0.30%                 not signed off
+            (ppe_tile-route-7)
+Solver      not signed off in its outline       the base revision's solver
+Top         not signed off, grid estimate       not built
+            1.26% VDD, 1.42% VSS
+            (ppe_top-grid-1)
+==========  ==================================  ==================================
+
+8. Bump feed points
+===================
+
+The drop analysis feeds each rail where the DSP's bumps sit: a 16 um pad
+every 50 um for each rail, with the VSS grid offset by 25 um in x and y
+from the VDD grid, centred on the core. Each pad is represented by four
+points along each M9 strap of its rail that lies under the pad.
+``scripts/power/bump_sources.py`` writes the points into both top-level
+sign-off configurations, and the project's CI checks that the
+configurations hold what it writes. A different bump map needs only a new
+run of that script and of the top's sign-off.
+
+9. Hand-off package
+===================
+
+``make handoff`` (``make REVISION=final handoff`` for the final revision)
+signs every level off and writes ``build/REVISION/handoff`` with, for each
+level, the GDS, the synthesized and final netlists, the SPEF and the SDC
+of both modes, and for each partition its LEF and its Liberty for the
+slow, typical and fast corners, each written in a session of its own. The
+sign-off reports are included, and in the final revision their frozen
+check is the comparison of outline, ports, pins and pin order against
+the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
+
+10. Open items
+==============
+
+Neither revision is signed off at the top level yet, so neither is ready
+for integration. The README's target table and ``signoff/pending`` list
+each open item with its figure and run. For the base revision these are
+the top's routing, timing, slew, clocks and drop, and the solver's
+sign-off in its outline. For the final revision, the tile's route and
+sign-off and the whole final top remain.
