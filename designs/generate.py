@@ -22,6 +22,8 @@ BENCH_RUNS = [
     "+test=profile_cut +cut_first=10",
     "+test=order",
     "+test=workload",
+    "+test=loading",
+    "+test=iterations",
 ]
 MACROS = {
     "ppe_top": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "ppe_tile", "ppe_solver"],

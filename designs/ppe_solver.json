@@ -79,7 +79,9 @@
       "+test=profile_cut +cut_last=9",
       "+test=profile_cut +cut_first=10",
       "+test=order",
-      "+test=workload"
+      "+test=workload",
+      "+test=loading",
+      "+test=iterations"
     ]
   },
   "spec": "doc/specification.rst",

@@ -682,9 +682,10 @@ targets    ``database_missing``     DEF removed                                 
 The final revision is tested by the top-level testbench with the patch
 ``eco/final/tb.patch``, which make applies to the copy in
 ``build/final/flow/source`` together with the RTL patch. The patch leaves
-the ten base runs as they are and adds the two runs of the following
-table, so the final configurations hold the sign-off command's limit of
-twelve runs. It also sets ``TILE_INFO`` bit 12 in the expectation of the
+the base runs as they are and adds the two runs of the following table.
+The final configurations hold the sign-off command's limit of twelve
+runs: the ten base runs other than ``loading`` and ``iterations``, which
+serve the solver that only the base revision signs off, and these two. It also sets ``TILE_INFO`` bit 12 in the expectation of the
 tile unit testbench.
 
 =================  ================================================================  ==============================

@@ -222,13 +222,15 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
      - The frozen check in the final tile and top runs.
    * - F4
      - At a release an extra bench counts for neither coverage nor
-       mutants, and the top bench alone catches 22 of 30 solver mutants.
+       mutants, and the top bench alone catches 22 of 30 solver mutants
+       (25 of 30 measured in ppe_solver-bench-1).
      - medium
-     - At most two top-bench runs that reach the solver's special cases
-       (loading and iteration registers, all-zero and full-scale tap
-       data), and coverage and mutants measured without the extra bench
-       before the release.
-     - ``signoff run --release`` at every level.
+     - Two top-bench runs, ``loading`` and ``iterations``, reach the
+       solver's special cases (loading and iteration registers, all-zero
+       and full-scale tap data). Without the extra bench the solver then
+       reaches 27 of 30 and 19 of 20 mutants and 98.6% of lines.
+     - ppe_solver-bench-1 (release runs of the solver); ``signoff run
+       --release`` at every level.
    * - F5
      - A hard placement blockage over the channel under the tile row would
        cover the top's clock trunk and its trunk, branch and delay

@@ -31,6 +31,11 @@
 //                ring is stalled and the solver is busy
 // workload       three estimates back to back, FIGURE lines for the      R5
 //                block and solve cycles, checked against the ports
+// loading        LOADING negative, near 2^97, 2^103 and 2^119, infinite  R8
+//                and NaN, on all-zero, full-scale and inner-level data,
+//                each read back before its estimate
+// iterations     ITERATIONS above 32 with high bits set, a limit of 1    R8
+//                written during a solve, a subnormal loading
 // Every run asserts the 3-cycle tap latency and checks the ring ports
 // around resets. R10, R11, R12, R14 and R15 are for the scan, power and
 // timing runs, and R13 needs no test.
@@ -1934,6 +1939,62 @@ module ppe_top_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Run: loading
+  // -------------------------------------------------------------------------
+  // One estimate of a case, with the solver window read back once its
+  // settings are written and SOLVER_STATUS read after its profile
+  task automatic run_solver_case(input int slot);
+    program_case(slot);
+    queue_read(SOLVER_BASE, 4, new_tag());
+    ring_quiet();
+    enable(1'b1);
+    expect_profile(slot);
+    send_case_blocks(slot);
+    wait_profiles(200000);
+    check_reason(slot);
+    check_reg(REG_SOLVER_STAT, solver_status_after_profile(), case_name[slot]);
+  endtask
+
+  task automatic run_loading();
+    string names [0:5] = '{"loading_negative", "loading_alpha_zero", "loading_floor", "loading_x_floor", "loading_infinite",
+                           "loading_nan"};
+
+    foreach (names[slot])
+      load_case(slot, names[slot]);
+    setup_profile_dest();
+    foreach (names[slot])
+      run_solver_case(slot);
+    check_counters(6, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run: iterations
+  // -------------------------------------------------------------------------
+  task automatic run_iterations();
+    load_case(0, "iterations_above");
+    load_case(1, "iterations_wide");
+    setup_profile_dest();
+
+    // ITERATIONS of 0x41 is taken as 32, and the limit and loading written
+    // during the solve wait for the next one
+    program_case(0);
+    enable(1'b1);
+    expect_profile(0);
+    send_case_blocks(0);
+    wait_solver_busy(80000);
+    queue_write(REG_ITERATIONS, 32'd1);
+    queue_write(REG_LOADING, LOADING_RESET ^ 32'h0040_0000);
+    ring_quiet();
+    wait_profiles(200000);
+    check_reason(0);
+    check_reg(REG_SOLVER_STAT, solver_status_after_profile(), "after a limit written during the solve");
+
+    // ITERATIONS of 0x80000001 with a subnormal loading, which is taken as zero
+    run_solver_case(1);
+    check_counters(2, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Main
   // -------------------------------------------------------------------------
   initial begin
@@ -1958,7 +2019,7 @@ module ppe_top_tb;
     ring_quiet();
 
     if (!(test_name inside {"regs", "ring_reset", "estimates", "fullscale", "capture", "reset_phases",
-                            "profile_cut", "order", "workload"})) begin
+                            "profile_cut", "order", "workload", "loading", "iterations"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2035,6 +2096,22 @@ module ppe_top_tb;
     wait (started);
     if (test_name == "workload") begin
       run_workload();
+      run_end();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "loading") begin
+      run_loading();
+      run_end();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "iterations") begin
+      run_iterations();
       run_end();
     end
   end

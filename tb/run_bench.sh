@@ -9,7 +9,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/bench
-tests="regs ring_reset estimates fullscale capture reset_phases profile_cut order workload"
+tests="regs ring_reset estimates fullscale capture reset_phases profile_cut order workload loading iterations"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi

@@ -26,6 +26,13 @@ OUT = ROOT / "tests" / "cases" / "top"
 LOADING = 0x3C23D70A
 LOADING_TENTH = 0x3DCCCCCD
 LOADING_HUGE = 0x79C00000
+LOADING_NEGATIVE = 0xBC23D70A
+LOADING_ALPHA_ZERO = 0x73000000
+LOADING_FLOOR = 0x70400000
+LOADING_X_FLOOR = 0x7B600000
+LOADING_INFINITE = 0x7F800000
+LOADING_NAN = 0x7F800001
+LOADING_SUBNORMAL = 0x00000001
 BASE_COEFF = 131072
 
 
@@ -40,6 +47,21 @@ def full_scale_blocks(count, seed):
     for _ in range(count):
         codes = generator.choice([0, 7], size=(beats.SAMPLES_PER_BLOCK, 4))
         received = generator.choice([-128, 127], size=(beats.SAMPLES_PER_BLOCK, 4))
+        blocks.append(beats.block_from_samples(received, codes))
+    return blocks
+
+
+def inner_blocks(count, seed, noise=None):
+    """Decided symbols at the two inner levels, received at either rail or near the decided level."""
+    generator = np.random.default_rng(seed)
+    blocks = []
+    for _ in range(count):
+        codes = generator.choice([3, 4], size=(beats.SAMPLES_PER_BLOCK, 4))
+        if noise is None:
+            received = generator.choice([-128, 127], size=(beats.SAMPLES_PER_BLOCK, 4))
+        else:
+            scatter = np.round(noise * generator.standard_normal((beats.SAMPLES_PER_BLOCK, 4))).astype(np.int64)
+            received = 8 * beats.decided_level(codes) + scatter
         blocks.append(beats.block_from_samples(received, codes))
     return blocks
 
@@ -87,6 +109,28 @@ def case_list():
     add("held_4", linked(1, 26, flat, {6: 8.0}), 1, flat, 3)
     add("enable_drop", linked(1, 22, mixed, {7: 8.0}), 1, mixed, 4)
 
+    # solver settings that no other run writes, on all-zero and full-scale data
+    add("loading_negative", [[0] * beats.BEATS_PER_BLOCK], 1, flat, 0xFFFFFFFF, loading=LOADING_NEGATIVE)
+    add("loading_infinite", full_scale_blocks(1, 13), 1, mixed, 32, loading=LOADING_INFINITE)
+    add("loading_nan", full_scale_blocks(1, 13), 1, mixed, 7, loading=LOADING_NAN)
+
+    # Inner decided levels against full-scale received data give converted
+    # correlations above 1,024. A loading near 2^103 then puts the first
+    # p.Ap above 2^126, where the reciprocal seed is zero, so alpha is zero
+    # and the second p.Ap overflows. Near 2^97 the residual decays instead
+    # until its dot product underflows to zero.
+    add("loading_alpha_zero", inner_blocks(1, 1), 1, flat, 0x40, loading=LOADING_ALPHA_ZERO)
+    add("loading_floor", inner_blocks(1, 1), 1, flat, 0x21, loading=LOADING_FLOOR)
+
+    # Received data within a count of the inner levels gives correlations
+    # of 2 and 3, whose most significant one is bit 1. With a loading near
+    # 2^119 one iteration leaves elements of x just below 2^-126 in both
+    # lanes, which must be sent as zero.
+    quiet = inner_blocks(1, 36, noise=0.6)
+    add("loading_x_floor", quiet, 1, flat, 1, loading=LOADING_X_FLOOR)
+    add("iterations_above", quiet, 1, flat, 0x41)
+    add("iterations_wide", full_scale_blocks(1, 13), 1, mixed, 0x80000001, loading=LOADING_SUBNORMAL)
+
     # workload: full solves
     add("workload_1", linked(2, 23, mixed, {2: 8.0, 25: 5.0}), 2, mixed, 45)
     add("workload_2", linked(1, 24, mixed, {10: 8.0, 19: 6.0}), 1, mixed, 32)
@@ -125,7 +169,7 @@ def run_case(name, spec):
     write_lines(folder / "setup.hex", setup, 8)
     write_lines(folder / "profile.hex", solver.profile_words(result), 16)
     peak = int(np.argmax(np.abs(profile)))
-    print(f"{name:17s} blocks {spec['used']}/{len(spec['blocks'])} iterations {result['iterations']:2d} "
+    print(f"{name:18s} blocks {spec['used']}/{len(spec['blocks'])} iterations {result['iterations']:2d} "
           f"reason {result['reason']} exponent {result['exponent']:2d} peak {peak:2d} ({profile[peak]:.3f})")
 
 

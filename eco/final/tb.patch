@@ -3,10 +3,10 @@
 # ===========================================================================
 --- a/tb/ppe_top_tb.sv
 +++ b/tb/ppe_top_tb.sv
-@@ -31,6 +31,13 @@
- //                ring is stalled and the solver is busy
- // workload       three estimates back to back, FIGURE lines for the      R5
- //                block and solve cycles, checked against the ports
+@@ -36,6 +36,13 @@
+ //                each read back before its estimate
+ // iterations     ITERATIONS above 32 with high bits set, a limit of 1    R8
+ //                written during a solve, a subnormal loading
 +// fibres         final revision: a link of two fiber types with the
 +//                step tables programmed, a short reset during the FFT
 +//                phase, the tables read at reset and the same link
@@ -17,7 +17,7 @@
  // Every run asserts the 3-cycle tap latency and checks the ring ports
  // around resets. R10, R11, R12, R14 and R15 are for the scan, power and
  // timing runs, and R13 needs no test.
-@@ -67,6 +74,10 @@
+@@ -72,6 +79,10 @@
    localparam logic [15:0] TILE_INFO       = 16'h0000;
    localparam logic [15:0] TILE_STATUS     = 16'h0001;
    localparam logic [15:0] TILE_DISP       = 16'h0002;
@@ -28,7 +28,7 @@
    localparam logic [15:0] SOLVER_BASE     = 16'h0200;
    localparam logic [15:0] REG_SOLVER_INFO = 16'h0200;
    localparam logic [15:0] REG_SOLVER_STAT = 16'h0201;
-@@ -78,6 +89,7 @@
+@@ -83,6 +94,7 @@
    localparam int          SETUP_WORDS     = 10;
    localparam int          PROFILE_WORDS   = 17;
    localparam int          ERROR_LIMIT     = 30;
@@ -36,7 +36,7 @@
  
    // -------------------------------------------------------------------------
    // Clock, reset and design
-@@ -223,9 +235,17 @@
+@@ -228,9 +240,17 @@
        return 1;
      if (addr >= TILE_BASE && addr < TILE_BASE + 4 * TILE_STRIDE && addr[4:0] <= TILE_DISP[4:0])
        return 1;
@@ -54,7 +54,7 @@
    function automatic void model_reset();
      for (int index = 0; index < 1024; index++) begin
        model_value[index] = '0;
-@@ -238,6 +258,11 @@
+@@ -243,6 +263,11 @@
      for (int tile = 0; tile < 4; tile++) begin
        model_known[TILE_BASE + TILE_STRIDE * tile + TILE_STATUS] = 1'b1;
        model_known[TILE_BASE + TILE_STRIDE * tile + TILE_DISP] = 1'b1;
@@ -66,7 +66,7 @@
      end
      for (int index = int'(REG_SOLVER_INFO); index <= int'(REG_LOADING); index++)
        model_known[index] = 1'b1;
-@@ -277,6 +302,10 @@
+@@ -282,6 +307,10 @@
        default:
          if (addr >= TILE_BASE && addr < TILE_BASE + 4 * TILE_STRIDE && addr[4:0] == TILE_DISP[4:0])
            model_value[addr[9:0]] = value;
@@ -77,7 +77,7 @@
      endcase
    endfunction
  
-@@ -874,13 +903,15 @@
+@@ -879,13 +908,15 @@
    logic [31:0]  case_setup   [0:CASE_SLOTS * SETUP_WORDS - 1];
    logic [63:0]  case_profile [0:CASE_SLOTS * PROFILE_WORDS - 1];
    string        case_name    [0:CASE_SLOTS - 1];
@@ -95,7 +95,7 @@
      case_name[slot] = name;
      for (int index = 0; index < SETUP_WORDS; index++)
        case_setup[slot * SETUP_WORDS + index] = '0;
-@@ -915,6 +946,36 @@
+@@ -920,6 +951,36 @@
      ring_quiet();
    endtask
  
@@ -132,7 +132,7 @@
    function automatic void expect_profile(int slot);
      for (int index = 0; index < PROFILE_WORDS; index++)
        profile_word.push_back(case_profile[slot * PROFILE_WORDS + index]);
-@@ -1934,6 +1995,169 @@
+@@ -1995,6 +2056,169 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -302,16 +302,16 @@
    // Main
    // -------------------------------------------------------------------------
    initial begin
-@@ -1958,7 +2182,7 @@
+@@ -2019,7 +2243,7 @@
      ring_quiet();
  
      if (!(test_name inside {"regs", "ring_reset", "estimates", "fullscale", "capture", "reset_phases",
--                            "profile_cut", "order", "workload"})) begin
-+                            "profile_cut", "order", "workload", "fibres", "table_write"})) begin
+-                            "profile_cut", "order", "workload", "loading", "iterations"})) begin
++                            "profile_cut", "order", "workload", "loading", "iterations", "fibres", "table_write"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2038,6 +2262,22 @@
+@@ -2115,6 +2339,22 @@
        run_end();
      end
    end
