@@ -2,18 +2,18 @@ name,figure,value
 ppe_solver,bench_cycles,244809
 ppe_solver,bench_solve_cycles,23563
 ppe_solver,bench_tile_block_cycles,34723
-ppe_solver,cell_area_um2,3677.48
-ppe_solver,core_area_um2,9736.17
-ppe_solver,die_area_um2,10221.2
+ppe_solver,cell_area_um2,3689.69
+ppe_solver,core_area_um2,8862.25
+ppe_solver,die_area_um2,9315.75
 ppe_solver,excepted_endpoints,0
 ppe_solver,exceptions,2
-ppe_solver,hold_slack_ns,0.008197
+ppe_solver,hold_slack_ns,0.004515
 ppe_solver,period_ns,1
-ppe_solver,power_mw,19.2065
-ppe_solver,setup_slack_ns,0.007977
+ppe_solver,power_mw,19.2123
+ppe_solver,setup_slack_ns,0.017327
 ppe_solver,synth_cells,27555
 ppe_solver,timed_endpoints,11958
-ppe_solver,wire_length_um,154188
+ppe_solver,wire_length_um,150800
 ppe_tile,bench_cycles,244809
 ppe_tile,bench_solve_cycles,23563
 ppe_tile,bench_tile_block_cycles,34723
