@@ -230,6 +230,12 @@ Their views leave the core margins (about 1 um) unobstructed, so routing
 obstructions on M2 to M5 close each partition's outline except the 1.2 um
 along the edge that holds its pins.
 
+The core margins between the solver and the south edge of the die and
+between the tile row and the north edge hold no rows either. They are
+closed on M2 and M4 at global route, so that no bus runs along them on the
+slow lower layers. M5 stays open there for the pins of the solver's scan
+slice.
+
 5.3 Bus plan
 ------------
 
@@ -268,6 +274,8 @@ others
 ``seq_`` status             13      369 for ``u_tile3``, none for the others
 Reset (``rst_n``)           1       383 (launch), 237 and 461
 ``res_``                    67      none, 60 um at most
+Local registers (ring stop  53      226 and 384, at the facing edges of the
+and ``u_registers``)                ``sequencer`` and ``ring_stop`` fences
 Scan                        88      none, the pins stand under their
                                     partition's scan pins
 ==========================  ======  ==========================================
@@ -295,6 +303,16 @@ partition's read data runs along the band into the fence. The hub, the sequencer
 their buses best over the solver, where no rows are. The hub and the
 sequencer therefore stand at the solver's west end, and the ring stop at
 its east end beside the ring pins.
+
+The local register bus joins the ring stop's request engine to
+``u_registers`` in the sequencer fence: the write strobe, the address and
+the 16 write data bits that ``u_registers`` uses, and 32 bits of read
+data. Every bit has one bank at the east edge of the sequencer fence and
+one at the west edge of the ring stop fence, 4 to 20 um above the core's
+south edge, so the 158 um between them run straight over the solver on
+M6 and never enter the band. The bank in the driver's fence is open to
+repair with its input net, and the one in the other fence drives the
+loads there.
 
 5.4 Bus budgets
 ---------------
@@ -328,32 +346,62 @@ same way from a register and inverter in the hub through the launch bank
 and 133, 133 and 58 um of M6 to ``u_tile3``'s ``col_in_valid``, takes
 362 ps with slews of at most 128 ps, and fits as well.
 
+The local register bus carries a round trip in one cycle: the request
+engine's address register, two crossings of the solver, the decode and
+read multiplexer of ``u_registers`` and the request engine's word
+multiplexer. Its stages are given in the following table, from the path
+at the tree stage (Liberty at SS, 5% derate, placement parasitics with
+the flow's mean wire values).
+
+==============================================  ==========
+Stage                                           Delay (ps)
+==============================================  ==========
+Address register and inverter                   128
+Write bank, 158 um over the solver, bank        192
+``u_registers`` decode and read multiplexer     235
+Read bank, 158 um over the solver, bank         178
+Request engine multiplexer (16 loads)           78
+Setup, uncertainty less reconvergence credit    55
+Total                                           866
+==============================================  ==========
+
+With equal clock arrivals at both registers the path has about 134 ps
+to spare. On M6's own values (11.9 ohm and 0.176 fF per um) one crossing
+of 160 um into a 17.5 fF load takes 158 ps against 178 to 192 ps above,
+so a straight route should do better than the table. The routes so far
+did not run straight (run record ppe_top-busplan-3). No pipeline register
+is needed on this computation.
+
 The other buses are judged at global route. At the last judged route (run
-record ppe_top-busplan-2) the ``col_out`` buses of ``u_tile0`` to
-``u_tile2``, the ``seq_``, ``res_`` and scan buses and the read data of
-every partition but ``u_tile0`` had positive setup slack on the route's
-parasitics. The ``col_out`` bus of ``u_tile3``, the ``reg_`` write bus,
-the reset and the read data of ``u_tile0`` did not, nor did the block bus
-and the tap, whose repeated wires fit by the computation above. The other
-four were not timed by hand. At that route the clocks arrived up to 600 ps
-off the trunk's plan and some wires were detoured, so the route decides
-neither way for them. No pipeline register is proposed on these figures.
+record ppe_top-busplan-3) every ``col_out``, ``reg_`` read and write,
+``seq_``, ``res_`` and scan bus, the reset and the column broadcast had
+positive setup slack on the route's parasitics. The block bus (-43.6 ps),
+the tap segments (-70.7 and -34.3 ps) and the local register bus
+(-123.8 ps) did not. Their worst paths run on bank segments that the
+router lengthened, with clock arrivals of the top's registers from 532 to
+677 ps at SS, so the route does not yet decide for them. No pipeline
+register is proposed on these figures.
 
 5.5 Pins
 --------
 
 The tap pins are on M6, ``tap_in_*`` on the west edge and ``tap_out_*`` on
 the east edge, within the height of the tile row, in the same order as the
-bank rows. Every other pin is on M5 on the south edge. Each partition's
+bank rows. They take only M6 tracks at least 0.95 um from the centre line
+of an M8 strap, because the grid's stacks under every M8 strap leave the
+gcells along it without an M6 track across a tile, and bits on those rows
+were detoured up and down the tile on M7. Every other pin but ``clk`` is on M5 on the south edge. Each partition's
 slice of the scan bus sits under that partition's own scan pins. The top's
 own chains are stitched in stripes of equal flop count from west to east,
 and their pins stand below the stripes: the west margin, the gap between
 the block buffers, the hub and sequencer fences, the west edge of the
 solver for the middle tap stage, seven pairs between the ring input pins
 and ``u_tile2``'s scan slice for the ring stop, and the east margin.
-``clk``, ``rst_n``, ``scan_en`` and the ring input side stand just east of
-the solver, and the ring output side continues east of the scan slice of
-``u_tile2``.
+``clk`` is on M7 at the middle of the core (x 304.7 um), under the
+solver, and its wire runs straight up over the solver to the trunk's root
+buffer in the band. ``rst_n``, ``scan_en`` and the ring input side stand
+just east of the solver, and the ring output side continues east of the
+scan slice of ``u_tile2``.
 
 6. Layers and power grid
 ========================
@@ -471,9 +519,10 @@ The top's tree is built in two parts (``flow/ppe_top/trunk.tcl``):
   in 80 um bins. Each region gets a tap buffer at the centroid of its
   registers. The tree builder builds a tree below each tap and below each
   clock gate, and nothing above them.
-- After the tree, a trunk of BUFx12 buffers runs from a root buffer beside
-  the clock pin up to the channel between the south band and the tile row,
-  and along that channel to the west and to the east, with a buffer (a
+- After the tree, a trunk of BUFx12 buffers runs from a root buffer in
+  the channel between the south band and the tile row, straight above the
+  clock pin (on M7 under the middle of the core, reached over the solver),
+  along that channel to the west and to the east, with a buffer (a
   node) every 60 um. Each sink of the clock pin (region taps, clock gates,
   partition clock pins) branches off the node nearest to it. Each node has
   a ladder of BUFx4 delay buffers, and each branch hangs on the step of

@@ -477,6 +477,86 @@ utl::info FLW 953 [format "buses: %d register bits, %d read gates in the ring st
   $count $joined $moved]
 
 # ---------------------------------------------------------------------------
+# Local registers
+# ---------------------------------------------------------------------------
+# The ring stop's request engine reads and writes u_registers, which stands
+# in the sequencer fence on the other side of the solver. Every bit that
+# crosses gets a bank at the facing edge of each fence, at the middle
+# height of the sequencer fence. The first stands in the driver's fence and
+# is open to repair with its input net, and the second drives the loads in
+# the other fence. The 155 um between them run straight over the solver on
+# M6, clear of the band under the tile row. Unplanned, the read data was
+# detoured through the band on one wire of 915 ps (ppe_top-busplan-2).
+proc bank_fence_box { name side low high } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [lindex [[[[ord::get_db_block] findGroup $name] getRegion] getBoundaries] 0]
+  if { $side eq "east" } {
+    set x1 [expr { [$box xMax] / double($dbu) - 0.5 }]
+    return [list [expr { $x1 - 4.0 }] $low $x1 $high]
+  }
+  set x0 [expr { [$box xMin] / double($dbu) + 0.5 }]
+  return [list $x0 $low [expr { $x0 + 4.0 }] $high]
+}
+
+proc bank_pair { prefix net loads from_fence from_box to_fence to_box index count } {
+  set block [ord::get_db_block]
+  set first [bank_insert ${prefix}0_$index $::bus_master $net $loads]
+  set ::bank_keep [lreplace $::bank_keep end-2 end-1]
+  set moved [sites_place $first {*}[bank_slot $index $from_box $count 1.0] $from_box]
+  [$block findGroup $from_fence] addInst $first
+  set second [bank_insert ${prefix}1_$index $::bus_master [[$first findITerm Y] getNet] $loads]
+  set moved [expr { max($moved, [sites_place $second {*}[bank_slot $index $to_box $count 1.0] $to_box]) }]
+  [$block findGroup $to_fence] addInst $second
+  return $moved
+}
+
+set sequencer_span [lindex [[[$block findGroup sequencer] getRegion] getBoundaries] 0]
+set middle [expr { ([$sequencer_span yMin] + [$sequencer_span yMax]) / 2.0 / $dbu }]
+set ring_box [bank_fence_box ring_stop west [expr { $middle - 12.0 }] [expr { $middle + 12.0 }]]
+set sequencer_box [bank_fence_box sequencer east [expr { $middle - 12.0 }] [expr { $middle + 12.0 }]]
+sites_collect [concat [dict values $channels] [list $launch_box $ring_box $sequencer_box]]
+set writes {}
+set reads {}
+foreach net [$block getNets] {
+  if { ![regexp {^local_(write|address|write_data|read_data)(\\?\[[0-9]+\\?\])?$} [$net getName] -> kind] } {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inside [string match u_registers/* [[$iterm getInst] getName]]
+    if { ($kind eq "read_data") != $inside } {
+      lappend far $iterm
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  if { $kind eq "read_data" } {
+    lappend reads [list $net $far]
+  } else {
+    lappend writes [list $net $far]
+  }
+}
+set moved 0.0
+set count [expr { [llength $writes] + [llength $reads] }]
+set index 0
+foreach entry $writes {
+  set moved [expr { max($moved, [bank_pair local_write_bank {*}$entry ring_stop $ring_box \
+    sequencer $sequencer_box $index $count]) }]
+  incr index
+}
+foreach entry $reads {
+  set moved [expr { max($moved, [bank_pair local_read_bank {*}$entry sequencer $sequencer_box \
+    ring_stop $ring_box $index $count]) }]
+  incr index
+}
+utl::info FLW 957 [format "buses: %d local register bits to and %d from u_registers, largest distance to the slot %.2f um" \
+  [llength $writes] [llength $reads] $moved]
+
+# ---------------------------------------------------------------------------
 # Sequencer and reset
 # ---------------------------------------------------------------------------
 # The sequencer's starts go to every tile (seq_solve_start to the solver)

@@ -36,7 +36,60 @@ foreach pin [get_pins {u_tile*/scan_in[*] u_solver/scan_in[*]}] {
 }
 utl::info FLW 955 "clock: $scan_pads delay buffers on partition scan inputs"
 
+# Scan links below one tap
+# A shift path between two of the top's flops runs from QN to SI with no
+# logic and no partition, so its hold reads alike in the top's view, the
+# flat analysis and sign-off. Where both flops hang below the same region
+# tap or clock gate, the skew between them lies in that tap's own tree,
+# and global route changed the hold slack of such links by -6.3 to +5.9 ps
+# and left none below 2 ps (ppe_top-busplan-3). They are repaired to a
+# hold margin of 5 ps rather than the 15 ps that paths into the
+# partitions keep. On one tree, 1,401 shift links took hold buffers with
+# the 15 ps margin and 625 with this rule, nearly all of them between two
+# taps.
+proc scan_clock_source { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || [string match trunk_* [$driver getName]] \
+      || ![regexp {^(BUF|INV|CLKBUF|HB)} [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+set scan_margin_tap 5.0
+set tap_links {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set si [$inst findITerm SI]
+  if { $si == "NULL" || [$si getNet] == "NULL" || [$inst findITerm CLK] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$si getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN" } {
+      set source [scan_clock_source $inst]
+      if { $source != "NULL" && $source eq [scan_clock_source [$iterm getInst]] } {
+        lappend tap_links [$inst getName]
+      }
+    }
+  }
+}
+utl::info FLW 959 "clock: [llength $tap_links] scan links below one tap, hold margin $scan_margin_tap ps"
+foreach name $tap_links {
+  set_disable_timing -from CLK -to SI [get_cells $name]
+}
 repair_timing_helper -max_buffer_percent 40
+foreach name $tap_links {
+  unset_disable_timing -from CLK -to SI [get_cells $name]
+}
+repair_timing -hold -hold_margin $scan_margin_tap -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -40,6 +40,33 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Die edge strips
+# The core margin between the solver and the south edge of the die, and
+# between the tile row and the north edge, holds no rows, and the router
+# ran local register bits and the clock trunk along it on M2 and M4 (one
+# bit on 161 um of M2, ppe_top-busplan-3). Both horizontal layers are
+# closed there. M5 stays open for the solver's scan slice, whose pins stand
+# on the south edge under the solver.
+set die [[ord::get_db_block] getDieArea]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if { $name ni {ppe_tile ppe_solver} } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { $name eq "ppe_solver" } {
+    set y0 [$die yMin]
+    set y1 [$box yMin]
+  } else {
+    set y0 [$box yMax]
+    set y1 [$die yMax]
+  }
+  foreach layer {M2 M4} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] $y0 [$box xMax] $y1
+  }
+}
+
 # A few gcells over by one track are left to the detailed router, which
 # can detour around them, rather than stopping the stage.
 set ::env(GLOBAL_ROUTE_ARGS) \

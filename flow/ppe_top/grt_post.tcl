@@ -38,6 +38,8 @@ foreach {bus pins} {
   "reg_ read, u_tile2"      {u_tile2/reg_r*}
   "reg_ read, u_tile3"      {u_tile3/reg_r*}
   "reg_ read, u_solver"     {u_solver/reg_r*}
+  "local registers, write"  {local_write_bank1_*/Y}
+  "local registers, read"   {local_read_bank1_*/Y}
   "seq_ starts"             {seq_bank0_*/Y}
   "seq_ status"             {u_tile*/seq_*_done u_tile*/seq_load_req u_solver/seq_solve_busy}
   "res_"                    {u_solver/res_*}
@@ -59,8 +61,107 @@ foreach {bus pins} {
   utl::info FLW 956 [format "bus %-22s setup %8s ps, hold %8s ps" $bus $slack(max) $slack(min)]
 }
 
-# Cells in the channels
+# Scan links
+# Hold slack of the SI pin of every top flop, with the link's kind: the
+# QN of a flop on the same leaf net, of a flop on another leaf, or a delay
+# buffer, so that the route's slack can be held against the tree stage's.
+set links [open $::env(REPORTS_DIR)/scan_links.txt w]
+set kinds [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set si [$inst findITerm SI]
+  if { $si == "NULL" || [$si getNet] == "NULL" || [$inst findITerm CLK] == "NULL" } {
+    continue
+  }
+  set kind buffer
+  foreach iterm [[$si getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "QN" } {
+        set kind [expr { [[$driver findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet] ? "leaf" : "other" }]
+      } elseif { [[$driver getMaster] isBlock] || [$driver findITerm CLK] != "NULL" } {
+        set kind other
+      }
+    }
+  }
+  set link_slack [get_property [sta::find_pin "[$inst getName]/SI"] slack_min]
+  puts $links "[$inst getName] $kind $link_slack"
+  if { [string is double -strict $link_slack] } {
+    dict lappend kinds $kind $link_slack
+  }
+}
+close $links
+dict for {kind slacks} $kinds {
+  set slacks [lsort -real $slacks]
+  set below 0
+  foreach link_slack $slacks {
+    if { $link_slack < 0.0 } {
+      incr below
+    }
+  }
+  utl::info FLW 966 [format "scan links from %-6s %5d, worst hold %.1f ps, %d below 0" \
+    $kind [llength $slacks] [lindex $slacks 0] $below]
+}
+
+# Clock arrivals
+# Mean register arrival of the top's own registers in each fence, and of
+# each partition (its pin's arrival plus the mean of its view's clock tree
+# paths), at the slow corner (latest) and the fast corner (earliest)
+source $::env(PROJECT_ROOT)/flow/ppe_top/trunk.tcl
 set block [ord::get_db_block]
+set groups [dict create]
+set total(max) 0.0
+set total(min) 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] || [$inst findITerm CLK] == "NULL" } {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if { ![string is double -strict $late] || abs($late) > 1e6 } {
+    continue
+  }
+  set group [$inst getGroup]
+  dict lappend groups [expr { $group eq "NULL" ? "none" : [$group getName] }] [list $late $early]
+  set total(max) [expr { $total(max) + $late }]
+  set total(min) [expr { $total(min) + $early }]
+  incr registers
+}
+set mean(max) [expr { $total(max) / max(1, $registers) }]
+set mean(min) [expr { $total(min) / max(1, $registers) }]
+utl::info FLW 960 [format "clock: %d top registers, mean arrival %.1f ps slow, %.1f ps fast" \
+  $registers $mean(max) $mean(min)]
+dict for {group pairs} $groups {
+  set sum(max) 0.0
+  set sum(min) 0.0
+  set low 1e9
+  set high -1e9
+  foreach pair $pairs {
+    lassign $pair late early
+    set sum(max) [expr { $sum(max) + $late }]
+    set sum(min) [expr { $sum(min) + $early }]
+    set low [expr { min($low, $late) }]
+    set high [expr { max($high, $late) }]
+  }
+  set count [llength $pairs]
+  utl::info FLW 963 [format "clock: fence %-10s %5d registers, mean %.1f ps slow (%.1f to %.1f), %.1f ps fast" \
+    $group $count [expr { $sum(max) / $count }] $low $high [expr { $sum(min) / $count }]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [string match fakeram* [$master getName]] } {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set late [expr { [get_property $pin arrival_max_rise] + [trunk_block_latency [$master getName] WC] }]
+  set early [expr { [get_property $pin arrival_min_rise] + [trunk_block_latency [$master getName] BC] }]
+  utl::info FLW 964 [format "clock: %-8s pin %.1f ps slow, %.1f ps fast, mean register arrival %+.1f ps slow, %+.1f ps fast from the top's" \
+    [$inst getName] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+    [expr { $late - $mean(max) }] [expr { $early - $mean(min) }]]
+}
+
+# Cells in the channels
 set dbu [$block getDbUnitsPerMicron]
 dict for {key area} [plan_channels] {
   lassign $area x0 y0 x1 y1

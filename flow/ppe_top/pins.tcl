@@ -9,13 +9,55 @@ source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
 # Tap
 # ---------------------------------------------------------------------------
 # West in and east out on M6 within the height of the tile row, so the
-# forwarded beat runs straight across the tiles.
+# forwarded beat runs straight across the tiles. The grid's stacks from M5
+# to M8 stand under every M8 strap (pairs every 5.4 um, VSS on the tile
+# row's centre line and VDD 2.6 um above it, pdn.tcl), and their M6 plates
+# leave the gcells along each strap without a horizontal track across a
+# tile. Tap bits on those rows were detoured up and down on M7, up to
+# 1,039 um for a 147 um segment (ppe_top-busplan-3). The pins therefore
+# take only M6 tracks at least 0.95 um from a strap's centre line.
 set tap_low  [expr { $tile_y + 2.0 }]
 set tap_high [expr { $core_y1 - 2.0 }]
-place_pin_row [concat [pins_matching tap_in_valid] [pins_matching tap_in_first] \
-                      [pins_matching tap_in_data*]] west M6 $tap_low $tap_high
-place_pin_row [concat [pins_matching tap_out_valid] [pins_matching tap_out_first] \
-                      [pins_matching tap_out_data*]] east M6 $tap_low $tap_high
+set tile_centre [expr { $tile_y + $tile_h / 2.0 }]
+lassign [dict get $::pin_tracks M6] track_offset track_pitch
+set tap_tracks {}
+for { set y [expr { $track_offset + ceil(($tap_low - $track_offset) / $track_pitch) * $track_pitch }] } \
+  { $y <= $tap_high } { set y [expr { $y + $track_pitch }] } {
+  set phase [expr { fmod($y - $tile_centre + 540.0, 5.4) }]
+  set clear 1
+  foreach strap {0.0 2.6 5.4} {
+    if { abs($phase - $strap) < 0.95 } {
+      set clear 0
+    }
+  }
+  if { $clear } {
+    lappend tap_tracks $y
+  }
+}
+
+proc place_tap_pins { pins edge tracks } {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr { double($edge eq "west" ? [$die xMin] : [$die xMax]) / $dbu }]
+  set count [llength $pins]
+  set last [expr { [llength $tracks] - 1 }]
+  if { $count > [llength $tracks] } {
+    utl::error FLW 924 "tap pins: $count pins for [llength $tracks] clear tracks"
+  }
+  set index 0
+  foreach pin $pins {
+    set y [lindex $tracks [expr { round(double($index) * $last / max(1, $count - 1)) }]]
+    place_pin -pin_name $pin -layer M6 -location [list $x $y] \
+      -pin_size [dict get $::pin_sizes M6] -force_to_die_boundary -placed_status
+    lappend ::pins_placed $pin
+    incr index
+  }
+}
+
+place_tap_pins [concat [pins_matching tap_in_valid] [pins_matching tap_in_first] \
+  [pins_matching tap_in_data*]] west $tap_tracks
+place_tap_pins [concat [pins_matching tap_out_valid] [pins_matching tap_out_first] \
+  [pins_matching tap_out_data*]] east $tap_tracks
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -61,10 +103,18 @@ place_pin_row [scan_slice 76 87] south M5 $x0 [expr { $x0 + 6.0 }]
 # ---------------------------------------------------------------------------
 # Clock, reset and ring
 # ---------------------------------------------------------------------------
-# Just east of the solver, where the ring stop has rows. Under the solver
-# the ring wires could only climb over it on M6 and M7, and the trial route
-# overflowed there.
-place_pin_row [list clk rst_n scan_en] south M5 $ring_x [expr { $ring_x + 1.0 }]
+# The clock enters on M7 under the middle of the core, where the trunk's
+# root buffer stands in the band above the solver. The solver owns only M1
+# to M5, so the wire to the root runs straight up over it. From beside the
+# ring pins, the stub to the root was detoured with the buses in the band
+# and over the tile row (ppe_top-busplan-2).
+place_pin_row [list clk] south M7 [expr { ($core_x0 + $core_x1) / 2.0 }] \
+  [expr { ($core_x0 + $core_x1) / 2.0 }]
+
+# Reset, scan enable and ring just east of the solver, where the ring stop
+# has rows. Under the solver the ring wires could only climb over it on M6
+# and M7, and the trial route overflowed there.
+place_pin_row [list rst_n scan_en] south M5 $ring_x [expr { $ring_x + 1.0 }]
 place_pin_row [concat [pins_matching cfg_in_tvalid] [pins_matching cfg_in_tlast] \
                       [pins_matching cfg_in_tready] [pins_matching cfg_in_tdata*]] \
   south M5 [expr { $ring_x + 3.0 }] $ring_end_x

@@ -14,7 +14,7 @@
 #    tree builder builds a tree below each tap and below each clock gate;
 #  - after the tree, every sink of the clock port (tap buffers, clock gates,
 #    partition clock pins) gets a buffer chain of its own from a root buffer
-#    beside the port, along the channel between the south band and the tile
+#    above the port, along the channel between the south band and the tile
 #    row. Chains that arrive early get delay buffers at their start until
 #    every sink's mean register arrival matches the latest one. A
 #    partition's mean register arrival is its pin arrival plus the mean of
@@ -416,9 +416,9 @@ proc trunk_remove { names } {
   }
 }
 
-# The trunk: a root buffer beside the clock port, a stub up to the channel
-# below the tile row, and a spine along that channel to the west and to the
-# east, with a buffer at every pitch (the nodes). Each sink branches off
+# The trunk: a root buffer above the clock port in the channel below the
+# tile row, and a spine along that channel to the west and to the east,
+# with a buffer at every pitch (the nodes). Each sink branches off
 # the node nearest its x, so sinks that lie close together share most of
 # their clock path, which keeps the derates' uncommon part short.
 proc trunk_build { } {
@@ -436,7 +436,6 @@ proc trunk_build { } {
   set pin [lindex [[$block findBTerm clk] getBPins] 0]
   set box [$pin getBBox]
   set xr [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-  set yr [expr { max(3.0, [$box yMin] / double($dbu) + 3.0) }]
 
   # The tree builder's wire repair may have buffered the root net: those
   # buffers are taken out, since the trunk replaces them.
@@ -484,19 +483,16 @@ proc trunk_build { } {
     }
   }
 
-  # Root, stub and spine
-  # The spine starts in the middle of the sinks, not above the clock port
-  # (79 um east of it), so that both ends lie five nodes from the root.
-  # From the port the west end was six nodes away and the east end four.
-  set net [trunk_add_buffer $buffer trunk_root $xr $yr $root]
+  # Root and spine
+  # The clock port stands under the middle of the core (pins.tcl), and the
+  # root buffer in the band right above it is the spine's middle node, so
+  # both ends of the spine lie five nodes from the root. The port's net
+  # runs straight up over the solver on M7, where no bus crosses, and the
+  # trunk has no stub in the band.
   lassign $::trunk_row row_y0
   set spine [expr { $row_y0 - 5.5 }]
-  set xm [expr { ($xmin + $xmax) / 2.0 }]
-  set k 0
-  foreach {x y} [concat [trunk_path_points $xr $yr $xm $spine] $xm $spine] {
-    set net [trunk_add_buffer $buffer trunk_stub$k $x $y $net]
-    incr k
-  }
+  set xm $xr
+  set net [trunk_add_buffer $buffer trunk_root $xm $spine $root]
   set ::trunk_node_xy(0) [list $xm $spine]
   set ::trunk_node_net(0) [$net getName]
   set nodes [list 0]
@@ -564,7 +560,9 @@ proc trunk_build { } {
   # top's, and no ladder step meets both corners. A round
   # measures the arrival at every ladder step and each branch's delay below
   # its step, then moves the branches; rounds repeat while loads shift.
+  set best_worst 1e9
   for { set round 0 } { $round < 10 } { incr round } {
+    array set round_pads [array get pads]
     estimate_parasitics -placement
     # The target is taken in the first two rounds and then held, since a
     # branch that moves changes the load, and so the arrival, of the steps
@@ -638,9 +636,31 @@ proc trunk_build { } {
     }
     utl::info FLW 976 [format "trunk: round %d, target mean arrival %.1f ps slow, %.1f ps fast, worst error before it %.1f ps, %d branches moved" \
       $round $target(max) $target(min) $worst $changed]
+    if { $worst < $best_worst } {
+      set best_worst $worst
+      array set best_pads [array get round_pads]
+      array set best_mean [array get mean]
+    }
     if { !$changed } {
       break
     }
+  }
+
+  # A few branches can swing between two steps from round to round, since
+  # each move shifts the load of the others' steps: the last round then
+  # left a state with 92 ps of error, against 43 ps in the round before
+  # (ppe_top-busplan-3). The branches go back to the round with the
+  # smallest error.
+  if { $changed } {
+    for { set i 0 } { $i < $count } { incr i } {
+      if { $pads($i) != $best_pads($i) } {
+        set pads($i) $best_pads($i)
+        $first($i) disconnect
+        $first($i) connect [trunk_ladder_net $sink_node($i) $pads($i)]
+      }
+    }
+    array set mean [array get best_mean]
+    utl::info FLW 965 [format "trunk: branches set back to the round with %.1f ps of worst error" $best_worst]
   }
   set total 0
   foreach node $nodes {
