@@ -373,14 +373,14 @@ did not run straight (run record ppe_top-busplan-3). No pipeline register
 is needed on this computation.
 
 The other buses are judged at global route. At the last judged route (run
-record ppe_top-busplan-3) every ``col_out``, ``reg_`` read and write,
-``seq_``, ``res_`` and scan bus, the reset and the column broadcast had
-positive setup slack on the route's parasitics. The block bus (-43.6 ps),
-the tap segments (-70.7 and -34.3 ps) and the local register bus
-(-123.8 ps) did not. Their worst paths run on bank segments that the
-router lengthened, with clock arrivals of the top's registers from 532 to
-677 ps at SS, so the route does not yet decide for them. No pipeline
-register is proposed on these figures.
+record ppe_top-busplan-4) every ``col_out``, ``reg_`` read and write,
+``seq_``, ``res_`` and scan bus, the reset, the column broadcast and both
+tap segments (209.3 and 154.7 ps) had positive setup slack on the route's
+parasitics. The block bus (-44.4 ps) and the local register bus (-38.2 ps
+write, -98.2 ps read) did not. The read's capturing word register is
+clocked 110 ps before the launching one, and the top's registers range
+from 527 to 624 ps at SS, so the route does not yet decide for these two.
+No pipeline register is proposed on these figures.
 
 5.5 Pins
 --------
@@ -388,9 +388,10 @@ register is proposed on these figures.
 The tap pins are on M6, ``tap_in_*`` on the west edge and ``tap_out_*`` on
 the east edge, within the height of the tile row, in the same order as the
 bank rows. They take only M6 tracks at least 0.95 um from the centre line
-of an M8 strap, because the grid's stacks under every M8 strap leave the
-gcells along it without an M6 track across a tile, and bits on those rows
-were detoured up and down the tile on M7. Every other pin but ``clk`` is on M5 on the south edge. Each partition's
+of an M8 strap, because the grid's stacks under the M8 straps of a feed
+row (section 6.1) leave the gcells along them without an M6 track across a
+tile, and bits on those rows were detoured up and down the tile on M7. The
+rule holds for every choice of feed rows. Every other pin but ``clk`` is on M5 on the south edge. Each partition's
 slice of the scan bus sits under that partition's own scan pins. The top's
 own chains are stitched in stripes of equal flop count from west to east,
 and their pins stand below the stripes: the west margin, the gap between
@@ -439,20 +440,59 @@ M9      VDD, VSS    2.0         1.0           8.333       VDD 1.5 um west of eac
 ======  ==========  ==========  ============  ==========  ============================================
 
 M6 and M7 carry no straps, because the forwarded tap and the buses cross
-the tile row on them. Every crossing of an M8 strap with an M5 strap of the
+the tile row on them. A crossing of an M8 strap with an M5 strap of the
 same net (a partition's supply pin, a block buffer's strap or one of the
-top's own) gets a stack of one column of cuts on V5, V6 and V7, eight rows
-at a pitch of 0.08 um. The pitch keeps the V6 cuts 45 nm apart, and eight
-rows keep each M6 plate at 0.61 um, below the largest M6 height of 0.64 um
+top's own) gets a stack of cuts on V5, V6 and V7, eight rows at a pitch of
+0.08 um, in one column on a 0.12 um strap and in four on a partition's
+0.312 um strap. The pitch keeps the V6 cuts 45 nm apart, and eight rows
+keep each M6 plate at 0.61 um, below the largest M6 height of 0.64 um
 that the kit's deck allows. M8 and M9 straps stand 1.0 um apart, the
 deck's spacing for edges longer than 1 um.
 
-M8 at the partitions' strap pitch of 5.4 um reaches every partition supply
-strap every 5.4 um, so a stack carries the current of about 5.4 um of
-strap. Over a tile the stacks take 26.5% of the M6 height and 6.8% of the
-M7 width from wires that cross the tile in a straight line, and the rest
-is free for the tap and the buses. The outermost M5 straps of the west and
-east margins lie within the span of M8, so the rows in the margins and the
+The M6 plates of the stacks under one M8 strap close one or two gcell rows
+(0.57 um) of M6 across a partition, where M6 is the only horizontal layer
+of the top. Over the tile row and over the solver, stacks therefore stand
+only on feed rows (``flow/ppe_top/stacks.tcl``, run after pdngen): every
+third M8 pair, counted from the pair nearest the partition's centre line,
+and the neighbouring pair across that line. The band above the solver
+keeps the one pair that lies wholly inside it. The south band beside the
+solver and the block buffers keep a stack at every crossing. The M8
+straps between the feed rows carry no stack, and M9 still crosses every
+one of them. The feed rows are given in the following table (y of the VSS
+strap of each pair, VDD 2.6 um above it).
+
+=============  =========================================================
+Region         Feed rows (um)
+=============  =========================================================
+Tile row       153.05 and every 16.2 um from 158.45 (77.45 to 239.45)
+Solver         34.25 and every 16.2 um from 28.85 (12.65 to 61.25)
+Band           66.65
+=============  =========================================================
+
+A partition strap is then fed every 16.2 um, and every 5.4 um next to
+the centre line. The strap's own drop between two feed rows, with a
+tile's 2.8 mA a strap spread evenly, is below 1 mV on 0.312 um of M5. The
+second pair at the centre line serves the sign-off model, which takes each
+strap's whole current in on that line. With the centre pair alone, the
+tiles' VDD node read 1.91% in the estimate of section 6.2, against 1.30%
+with both pairs. The gcell rows that hold a plate are given in the
+following table, from the floorplan database.
+
+=========================  =====================  =====================
+Region                     Stack at every M8      Feed rows only
+                           crossing               (``stacks.tcl``)
+=========================  =====================  =====================
+``u_tile1``                127 of 295 rows        49 of 295 rows
+Solver                     49 of 108 rows         20 of 108 rows
+Band above the solver      11 of 19 rows          5 of 19 rows
+M6 height under a plate,   22.7%                  8.7%
+``u_tile1``
+=========================  =====================  =====================
+
+M7 is vertical over the partitions, and its plates stand at the same
+partition straps as before, so the M7 width that they block (15.4% over a
+tile) does not change. The outermost M5 straps of the west and east
+margins lie within the span of M8, so the rows in the margins and the
 corners reach M8 as well. Every strap ends in the core, except the last
 VDD M8 strap, whose centre lies 0.7 um below the core's north edge. It
 reaches 0.12 um past that edge, and the M9 straps end with it.
@@ -483,6 +523,27 @@ SRAM                    Power (mW)
 ``fakeram7_64x256``     2.5
 ``fakeregfile_128x64``  1.0
 ======================  ==========
+
+Until the top is routed, its drop is estimated on the floorplan database
+with OpenROAD's power grid analysis, fed only at these points, with M8 and
+M9 at 0.401 ohm a square as in the sign-off's analysis. A tile draws
+48.4 mW, the solver 19.2 mW, each block buffer 5.32 mW and the top's own
+cells 11.7 mW, spread over the tap cells of their regions. Model C takes
+each partition strap's current in at one point on the partition's centre
+line, as the sign-off does, and model S spreads it along the strap. The
+estimates for the grid of section 6.1 are given in the following table,
+with a stack at every crossing for comparison (run record
+ppe_top-busplan-4).
+
+===============================  =================  =================
+Figure (model)                   Stack at every     Feed rows
+                                 crossing
+===============================  =================  =================
+Tiles' VDD / VSS node (C)        1.26% / 1.42%      1.30% / 1.46%
+Solver VDD / VSS node (C)        0.54% / 0.46%      0.55% / 0.43%
+Worst top cell VDD / VSS (C)     0.51% / 1.03%      0.59% / 1.16%
+Worst VDD / VSS, whole top (S)   0.37% / 0.52%      0.53% / 0.56%
+===============================  =================  =================
 
 7. Scan
 =======

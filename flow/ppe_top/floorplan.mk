@@ -8,6 +8,7 @@ export CORE_AREA = 1.08 1.08 608.364 242.73
 export FOOTPRINT_TCL         = $(PROJECT_ROOT)/flow/ppe_top/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(PROJECT_ROOT)/flow/ppe_top/macros.tcl
 export PDN_TCL               = $(PROJECT_ROOT)/flow/ppe_top/pdn.tcl
+export POST_PDN_TCL          = $(PROJECT_ROOT)/flow/ppe_top/stacks.tcl
 export POST_TAPCELL_TCL      = $(PROJECT_ROOT)/flow/ppe_top/buses.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/ppe_top/eco.tcl
 

@@ -65,7 +65,8 @@ add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M8} {*}$stack
 
-# Partitions: a stack where an M8 strap crosses a supply pin of its net
+# Partitions: a stack where an M8 strap crosses a supply pin of its net.
+# Over the tile row and the solver, stacks.tcl keeps them on feed rows only.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ppe_tile ppe_solver} \
   -halo {0.0 0.0 0.0 0.0}
 add_pdn_connect -grid partitions -layers {M5 M8} {*}$stack

@@ -10,12 +10,13 @@ source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
 # ---------------------------------------------------------------------------
 # West in and east out on M6 within the height of the tile row, so the
 # forwarded beat runs straight across the tiles. The grid's stacks from M5
-# to M8 stand under every M8 strap (pairs every 5.4 um, VSS on the tile
-# row's centre line and VDD 2.6 um above it, pdn.tcl), and their M6 plates
-# leave the gcells along each strap without a horizontal track across a
-# tile. Tap bits on those rows were detoured up and down on M7, up to
-# 1,039 um for a 147 um segment (ppe_top-busplan-3). The pins therefore
-# take only M6 tracks at least 0.95 um from a strap's centre line.
+# to M8 stand under the M8 straps of the feed rows (pairs every 5.4 um, VSS
+# on the tile row's centre line and VDD 2.6 um above it, pdn.tcl and
+# stacks.tcl), and their M6 plates leave the gcells along such a strap
+# without a horizontal track across a tile. Tap bits on those rows were
+# detoured up and down on M7, up to 1,039 um for a 147 um segment
+# (ppe_top-busplan-3). The pins take only M6 tracks at least 0.95 um from
+# the centre line of any M8 strap, which holds for every choice of feed rows.
 set tap_low  [expr { $tile_y + 2.0 }]
 set tap_high [expr { $core_y1 - 2.0 }]
 set tile_centre [expr { $tile_y + $tile_h / 2.0 }]
