@@ -518,6 +518,104 @@ utl::info FLW 1006 "incremental: [llength $new_insts] new cells seeded, $strande
 set places [incremental_step "kept and seeded" $incremental_kept]
 
 # ---------------------------------------------------------------------------
+# Kept cells released where the seeds crowd them
+# ---------------------------------------------------------------------------
+# Held in place, the kept cells leave the new cells no room where many of
+# them gather. The final tile's table registers gathered beside the
+# register window in the south-east corner, where placement left 76% to 78%
+# of the free area taken against 44% to 55% in the base and at most 66%
+# from scratch, and the router still had 643 violations there after its
+# fifth pass (ppe_tile-final-route-1). Kept cells in every 10 um bin whose
+# seeded density exceeds the placement density by more than 0.1, and in
+# the bins around it, move with the new cells in the spreading and the
+# legalization, which still moves each as little as it can.
+set bin_size [expr { 10 * [$block getDbUnitsPerMicron] }]
+lassign [incremental_box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set bins_x [expr { ($core_x1 - $core_x0 + $bin_size - 1) / $bin_size }]
+set bins_y [expr { ($core_y1 - $core_y0 + $bin_size - 1) / $bin_size }]
+proc incremental_bin_add { table box } {
+  upvar 1 $table area
+  global bin_size core_x0 core_y0 bins_x bins_y
+  lassign $box x0 y0 x1 y1
+  for { set i [expr { max(0, ($x0 - $core_x0) / $bin_size) }] } { $i < $bins_x } { incr i } {
+    set bx0 [expr { $core_x0 + $i * $bin_size }]
+    if { $bx0 >= $x1 } {
+      break
+    }
+    for { set j [expr { max(0, ($y0 - $core_y0) / $bin_size) }] } { $j < $bins_y } { incr j } {
+      set by0 [expr { $core_y0 + $j * $bin_size }]
+      if { $by0 >= $y1 } {
+        break
+      }
+      set w [expr { min($x1, $bx0 + $bin_size) - max($x0, $bx0) }]
+      set h [expr { min($y1, $by0 + $bin_size) - max($y0, $by0) }]
+      if { $w > 0 && $h > 0 } {
+        dict incr area "$i $j" [expr { $w * $h }]
+      }
+    }
+  }
+}
+
+set taken [dict create]
+set used [dict create]
+foreach inst [$block getInsts] {
+  if { [shift_movable $inst] } {
+    lassign [shift_center $inst] x y
+    set master [$inst getMaster]
+    set half_w [expr { [$master getWidth] / 2 }]
+    set half_h [expr { [$master getHeight] / 2 }]
+    incremental_bin_add used [list [expr { $x - $half_w }] [expr { $y - $half_h }] \
+      [expr { $x + $half_w }] [expr { $y + $half_h }]]
+  } else {
+    incremental_bin_add taken [incremental_box [$inst getBBox]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    incremental_bin_add taken [incremental_box [$blockage getBBox]]
+  }
+}
+
+set release_margin [expr { [env_var_exists_and_non_empty INCREMENTAL_RELEASE_MARGIN] ? \
+  $::env(INCREMENTAL_RELEASE_MARGIN) : 0.1 }]
+set release_limit [expr { $::env(PLACE_DENSITY) + $release_margin }]
+set release_ring [expr { [env_var_exists_and_non_empty INCREMENTAL_RELEASE_RING] ? \
+  $::env(INCREMENTAL_RELEASE_RING) : 1 }]
+set crowded {}
+dict for {key area} $used {
+  lassign $key i j
+  set bx0 [expr { $core_x0 + $i * $bin_size }]
+  set by0 [expr { $core_y0 + $j * $bin_size }]
+  set free [expr { double(min($core_x1, $bx0 + $bin_size) - $bx0) * (min($core_y1, $by0 + $bin_size) - $by0) }]
+  if { [dict exists $taken $key] } {
+    set free [expr { $free - [dict get $taken $key] }]
+  }
+  if { $free <= 0 || double($area) / $free > $release_limit } {
+    for { set di -$release_ring } { $di <= $release_ring } { incr di } {
+      for { set dj -$release_ring } { $dj <= $release_ring } { incr dj } {
+        dict set crowded "[expr { $i + $di }] [expr { $j + $dj }]" 1
+      }
+    }
+  }
+}
+
+set released 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $used_base [$inst getName]] } {
+    continue
+  }
+  lassign [shift_center $inst] x y
+  set key "[expr { ($x - $core_x0) / $bin_size }] [expr { ($y - $core_y0) / $bin_size }]"
+  if { [dict exists $crowded $key] } {
+    dict unset used_base [$inst getName]
+    lappend new_insts $inst
+    incr released
+  }
+}
+utl::info FLW 1014 "incremental: $released kept cells released in [dict size $crowded] crowded bins of 10 um\
+  (seeded density above $release_limit and the bins around)"
+
+# ---------------------------------------------------------------------------
 # Spreading of the new cells
 # ---------------------------------------------------------------------------
 # Seeded at the mean of their connections, the new cells pile up on each
