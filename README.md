@@ -11,7 +11,8 @@ profile returns as a packet on the management ring. The top level
 (`ppe_solver`) and 33 SRAMs. A final revision adds a per-step
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
-the sources. The design is not signed off.
+the sources. The base revision's partitions are signed off; the top and
+the final tile are not.
 
 ![Top level after its clock tree in the outline of both revisions, run ppe_top-busplan-2](runs/ppe_top-busplan-2.png)
 
@@ -33,24 +34,24 @@ also stands in `signoff/pending`.
 | Tile cells | 22,000 base and 24,000 final (estimates) | base 67,486 synthesized; final 70,585 (+3,099 cells, +378.6 um2) | ppe_tile-synth-2, ppe_tile-final-synth-1 | `a8dc84b`, `d63ba7e` |
 | Tile cells at sign-off | at most 72,000 without buffers and ties (1.5 times 48,000) | base 63,282; final 66,167 at synthesis | ppe_tile-route-7 (sign-off size check); ppe_tile-final-synth-1 | `0e0c417`; `d63ba7e` |
 | Tile outline | at most 23,400 um2; 54% final, about 50% base | 138.564 x 168.480 um, 23,345 um2; base routed at 50.4%; final expected at about 52.7% | ppe_tile-route-7 (`scripts/targets/targets.sh`) | `0e0c417` |
-| Solver outline | at most 9,400 um2; 52% | 150.012 x 62.100 um, 9,316 um2; open: utilization not measured on a finished database (ECO route not ended); 46.1% routed in the old outline would read about 51.7% here | ppe_solver-route-5 | `35b9311` |
+| Solver outline | at most 9,400 um2; 52% | 150.012 x 62.100 um, 9,316 um2; routed at 51.9% | ppe_solver-route-6 (`scripts/targets/targets.sh`) | `94daa4a` |
 | Top outline | at most 150,000 um2, about 2.5 to 1, channels at most 12 um | 609.444 x 243.810 um, 148,588 um2, 2.50 to 1, channels of 11 um | floorplan document, section 1; ppe_top-busplan-2 | `f8a63e6` |
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times) | ppe_solver-route-4 | `c4da25c` (RTL) |
 | Top own cells | 11,000 (estimate) | 11,648 synthesized | ppe_top-route-4 | `24f0052` |
 | Tile placed setup | WNS no worse than -50 ps | +1.1 ps; the 30 ps margin that routing needs was not reached (RSZ-0062) | ppe_tile-route-7 | `bfd85f3` |
-| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed | ppe_tile-route-7 | `0e0c417` |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench | ppe_tile-route-7 | `0e0c417`; bench `1569c6e` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | open: detailed route left 2 violations (a short at the vector bank's clock pin) and the ECO's route had 4 left when this was written; no sign-off run in the new outline (ppe_solver-route-4 passed in the old one) | ppe_solver-route-5 | `35b9311` |
-| Top at global route | no overflow, setup within about 5% of the period | open: 1 gcell over, setup -718.4 ps and hold -203.1 ps on route parasitics, 755 slew misses; the clock stub and planned buses detour in the band above the solver | ppe_top-busplan-2 (against development views of the new partitions) | `f8a63e6` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-6 | `94daa4a` |
+| Top at global route | no overflow, setup within about 5% of the period | open: no overflow, setup -102.3 ps and hold -16.0 ps on route parasitics, 331 slew misses (busplan-3: 484 tracks over, -123.8 ps; busplan-2: -718.4 ps) | ppe_top-busplan-4 (against the signed-off partitions' hand-off views) | `abd6b81` |
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: not rebuilt in the new outline; the last whole run (ppe_top-route-4, old outline and grid) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-4 | `1179280` |
-| Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the new grid: 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
+| Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the grid with stacks on feed rows: 1.30% on VDD and 1.46% on VSS (ppe_top-busplan-4); before, 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
 | Final revision at sign-off | every level passes | open: the final tile and top have no routed database; lock, design and bench pass on both final configurations | final configurations (`--only lock,design,bench`) | `69d5cd2` |
-| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | +10.8 ps against +4.9 ps from scratch; 71% of cells kept in place, HPWL +1.3% | ppe_tile-final-place-1 | `485a542` |
-| SLVT share | at most 32% of cells | tile 29.2%; solver 19.1% (old outline); top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-4, ppe_top-route-4 | `0e0c417`, `ddc4eac`, `1179280` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of at most 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-place-3, ppe_top-route-4 | `0e0c417`, `f8131a1`, `1179280` |
-| Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 99.6% and 98.4% (with its unit bench) | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-4 and the final tile's configuration | `1179280`, `0e0c417`, `1179280`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top passes; solver 29 of 30 and 19 of 20 with its unit bench as an extra bench | `signoff run --only mutants` | `9f5caf8`, `69d5cd2`, `f8131a1` |
+| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; its route stalled at 643 violations where the new tables crowded the kept cells, and with them released reached 6 after pass 10, not finished | ppe_tile-final-place-2, ppe_tile-final-route-1 | `8604736`, `db8167a` |
+| SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
+| Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `1179280`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top passes; solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
@@ -70,41 +71,48 @@ ppe_tile-route-5). The final revision's RTL is the patch
 
 ## Status
 
-The tile is signed off in the outline that both revisions keep:
-`SIGNOFF PASS` with 28 checks (ppe_tile-route-7). The final revision has
-its RTL patch, model, bench runs, sign-off configurations and a placement
-from the base placement, but no routed database yet. The solver and the
-top are not signed off in their new outlines.
+The tile and the solver are signed off in the outlines that both
+revisions keep: `SIGNOFF PASS` with 28 checks each (ppe_tile-route-7,
+ppe_solver-route-6). The top is not routed in detail in its outline, and
+the final tile's route from the base placement is not finished, so
+neither revision is signed off at the top.
 
 Closed: the specification and interface specification with the final
 revision, the review table (findings R1 to R18, F1 to F5 and L1 to L6),
 the reference model for both revisions with its tests, the RTL of all
 three levels and the final revision's patch, the self-checking top-level
-testbench (ten base runs, two more in the final revision, all bit-exact
-against the model), the outlines at the utilization targets, the tile's
-sign-off, flat timing that reaches every clock pin in both modes, the
-four-state reset check, the scan shift simulation, the targets script,
+testbench (twelve base runs, two more in the final revision, all
+bit-exact against the model), the outlines at the utilization targets,
+the tile's and the solver's sign-off, flat timing that reaches every
+clock pin in both modes, the four-state reset check, the scan shift
+simulation, the targets script, the hand-off packaging (`make handoff`)
 and line and branch coverage above 90% at every level.
 
 Open (each in `signoff/pending` with its figure):
 
-- Solver (ppe_solver-route-5): detailed route left a short at the vector
-  bank's clock pin, and its ECO route had not ended. No finished database
-  in the new outline.
-- Top: the bus plan, channel blockages, south-band fences, trunk and the
-  new grid are scripted and judged at global route (ppe_top-busplan-2: 1
-  gcell over, setup -718.4 ps). The clock stub and planned buses still
-  detour in the band above the solver. The grid's drop is an estimate
-  (ppe_top-grid-1). The top has not been routed in detail, finished or
-  signed off in the new outline.
+- Top: the bus plan, channel blockages, south-band fences, trunk with the
+  clock port under its root, and the grid with its M5-to-M8 stacks on
+  feed rows are scripted and judged at global route (ppe_top-busplan-4:
+  no overflow, setup -102.3 ps and hold -16.0 ps on route parasitics, on
+  the reset into the capture clock gate, the local register read and the
+  block bus). The grid's drop is an estimate (1.30% and 1.46%). The top
+  has not been routed in detail, finished or signed off in its outline.
 - Flat timing fails on the old top, with the scan-input hold misses into
-  the two west tiles.
+  the two west tiles. It has not been run against the new partitions.
+- Final tile: placed from the signed-off base tile, its detailed route
+  stalled at 643 violations in the register window's corner, where the
+  new step tables crowded the kept cells. With the kept cells released
+  there, the route reached 6 violations after pass 10 but was not
+  finished (ppe_tile-final-route-1). Its ECO, sign-off and hand-off views
+  and the final top wait for it.
 - The tile's placement margin: repair reached +1.1 ps against 30 ps, on
   the complex multipliers' first stage. The routed ECO with edits works
   unattended but gained less than threshold-voltage swaps
   (ppe_tile-eco-2), so the tile's ECO swaps only. It closed at +0.4 ps.
-- At a release an extra bench counts for neither coverage nor mutants;
-  the final bench has no spare run for the solver's special cases.
+- The final configurations hold the sign-off command's limit of twelve
+  bench runs, so they run the final revision's two runs in place of the
+  base bench's `loading` and `iterations`, which serve the solver that
+  only the base revision signs off.
 
 ## Tools
 
@@ -133,7 +141,8 @@ system's python3).
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base |
-| `make REVISION=final BASE_DB_ppe_tile=FILE place-ppe_tile` | the final tile placed from the base placement in FILE (the base tile's finished database) |
+| `make REVISION=final place-ppe_tile` | the final tile placed from the signed-off base tile (`build/flow/ppe_tile/final.odb`, made by a base make when missing); `BASE_DB_ppe_tile=FILE` names another base, and an empty value places from scratch |
+| `make handoff`, `make REVISION=final handoff` | sign-off of every level, then the revision's hand-off package in `build/REVISION/handoff` and its summary in `runs/handoff-REVISION.txt`; `handoff-collect` packages the reports on record |
 | `make place-shift-LEVEL` | cell moves, wire length and slack of a placed database against the base |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
