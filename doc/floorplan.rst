@@ -631,9 +631,15 @@ The stage takes the following steps.
 4. Each new cell starts at the mean position of the cells and ports on its
    nets of at most 30 pins, found in twelve passes so that chains of new
    cells reach their placed neighbours.
-5. The flow's global placer spreads the new cells from these seeds to the
-   placement density, with every kept cell held in place.
-6. The new cells are legalized into the sites that the kept cells, taps,
+5. Kept cells in every 10 um bin whose seeded density exceeds the
+   placement density by more than 0.1, and in the bins around it, are
+   released and move with the new cells from here on. Held everywhere,
+   the kept cells left the final tile's step tables 76% to 78% of the
+   register window's corner, and the route stalled there
+   (ppe_tile-final-route-1). The flow's global placer then spreads the new
+   and released cells to the placement density, with every other kept
+   cell held in place.
+6. The new and released cells are legalized into the sites that the kept cells, taps,
    macros and blockages leave free, by ``scripts/place/abacus.py``, and
    new loads of a kept buffer tree join its nearest branch.
 7. The detailed placer's improvement (``improve_placement``) runs with the
