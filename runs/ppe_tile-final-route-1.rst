@@ -36,6 +36,7 @@ Pass       Base            Run A            Run B (section 3)
 5          6               643              22
 8          0 (pass 7)      not run          6
 10                         not run          6
+13                         not run          0
 =========  ==============  ===============  ===============
 
 After pass 5, 593 of the 643 markers (193 shorts, 271 end-of-line
@@ -89,11 +90,13 @@ released area: after placement three bins reached 86% to 93% (x 60 to
 90 um, y 10 to 30 um), and after global route 27 bins were above 80% (21 in run A and
 14 in the base at the same stage).
 Global route ended at -16.9 ps (read as for run A). Even so, the detailed
-route of run B converged where run A had stalled: 257 violations after
-pass 3 against 1,551, and 6 after pass 8 (table in section 1). It was
-still in its later passes, 55 minutes in, when this record was written,
-so its final count, the ECO, the sign-off and the hand-off views are not
-known. The stage's own bin measure is therefore a poor judge of the
+route of run B converged where run A had stalled: 257 violations after pass 3 against
+1,551, 6 after pass 8 and none after pass 13 (table in section 1), in 56
+minutes on 8 threads with a peak of 38 GB. On the extracted route the
+ECO's timing session read setup -41.9 ps and hold -13.3 ps at SS before
+repair. The ECO was still running when this record was written, so its
+result, the sign-off and the hand-off views are not known. The stage's
+own bin measure is therefore a poor judge of the
 router's load: the wider spread of the new cells through the released
 area mattered more than the peak bins.
 

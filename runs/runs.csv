@@ -40,4 +40,4 @@ ppe_solver-bench-1,ppe_solver,,release runs of coverage and mutants without the 
 ppe_solver-route-6,ppe_solver,,GDS and sign-off (SIGNOFF PASS),17.3,0.0,4.5,0,0,3689.7,51.9,ppe_solver-route-6.rst
 ppe_top-busplan-3,ppe_top,,global route (development views),-123.8,-8668.0,-50.4,484 tracks,not routed,,,ppe_top-busplan-3.rst
 ppe_top-busplan-4,ppe_top,,global route (hand-off views),-102.3,-2519.7,-16.0,0,not routed,,,ppe_top-busplan-4.rst
-ppe_tile-final-route-1,ppe_tile_final,,detailed route (run B at 6 violations after pass 10, not finished),,,,0,6 router violations,,,ppe_tile-final-route-1.rst
+ppe_tile-final-route-1,ppe_tile_final,,detailed route (run B; ECO not finished),-41.9,,-13.3,0,0,,,ppe_tile-final-route-1.rst
