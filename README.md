@@ -46,8 +46,8 @@ also stands in `signoff/pending`.
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: not rebuilt in the new outline; the last whole run (ppe_top-route-4, old outline and grid) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-4 | `1179280` |
 | Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the grid with stacks on feed rows: 1.30% on VDD and 1.46% on VSS (ppe_top-busplan-4); before, 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
-| Final revision at sign-off | every level passes | open: the final tile and top have no routed database; lock, design and bench pass on both final configurations | final configurations (`--only lock,design,bench`) | `69d5cd2` |
-| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; its route stalled at 643 violations where the new tables crowded the kept cells, and with them released routed to no violation (-41.9 ps before the ECO) | ppe_tile-final-place-2, ppe_tile-final-route-1 | `8604736`, `db8167a` |
+| Final revision at sign-off | every level passes | open: the final tile is routed with no violation (setup -41.9 ps and hold -13.3 ps before its ECO) but has no ECO result, GDS or sign-off run; the final top is not built; lock, design and bench pass on both final configurations | ppe_tile-final-route-1; final configurations (`--only lock,design,bench`) | `db8167a`; `69d5cd2` |
+| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; its route stalled at 643 violations where the new tables crowded the kept cells, and with them released routed to no violation (-41.9 ps before the ECO) | ppe_tile-final-place-2, ppe_tile-final-route-1 | `8604736`, `db8167a` (record `fc9de05`) |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `1179280`, `1569c6e`, `94daa4a`, `69d5cd2` |
