@@ -21,9 +21,6 @@ ROUTE_ITERATIONS := 30
 # nets after a single pass (ppe_solver-route-4).
 ECO_PASSES := 1 2
 
-# The top's ECO keeps its routing and swaps threshold voltage only, so a
-# second pass would time the same wires again.
-ECO_PASSES_ppe_top := 1
 eco_passes = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 
 # The ECO's detailed route can stop on a pin without access point on a net
@@ -190,9 +187,14 @@ REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \
 	$(wildcard flow/$(1)/trunk.tcl flow/$(1)/clock_post.tcl flow/$(1)/fences.tcl) \
 	flow/lib/clock_tree_built.tcl flow/$(1)/clock.tcl
-GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_post.tcl)
+# A level with fences of its own (flow/LEVEL/fences.tcl) legalizes through
+# them from the clock tree on, and its fences build on the common script.
+FENCE_FILES  = $(if $(wildcard flow/$(1)/fences.tcl),flow/lib/fences.tcl)
+GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_post.tcl \
+	flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
-ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) \
+ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl \
+	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
 

@@ -180,10 +180,21 @@ set block [ord::get_db_block]
 set ::eco_route_edits 1
 set ::eco_setup_buffering 0
 set ::eco_swap_flops 0
+set ::eco_edits_on_hold_miss 0
 set ::eco_flop_swaps {}
 set eco_settings $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_routed.tcl
 if { [file exists $eco_settings] } {
   source $eco_settings
+}
+
+# A level that keeps its routing still takes the edits when the routed
+# database misses hold, which no swap repairs. The final tile missed hold
+# by 13.3 ps at the SRAMs' write data, and setup by 32.9 ps after the swaps
+# (ppe_tile-final-route-1); the base tile met hold before its ECO (+6.7 ps),
+# so it keeps to swaps.
+if { !$::eco_route_edits && $::eco_edits_on_hold_miss && [worst_slack -min] < 0 } {
+  set ::eco_route_edits 1
+  utl::info FLW 1015 "eco: hold misses by [format %.1f [expr { -[worst_slack -min] }]] ps, so cells are placed and routed again"
 }
 
 # ---------------------------------------------------------------------------
@@ -287,6 +298,86 @@ proc eco_port_buffers { } {
     incr count
   }
   utl::info FLW 995 "eco: $count port buffers"
+}
+
+# Useful skew. An endpoint that still misses setup after the swaps and the
+# sizing may sit on a leaf of the clock tree that arrives well before its
+# launch flop's: the final tile's worst path (u_unit_x real_low[25], -32.9
+# ps) is captured at 294 ps and launched at 382 ps at SS, while the paths
+# that the capture flop launches have 648 ps to spare and its data input
+# 151 ps of hold (ppe_tile-final-route-1). Such a flop's clock pin gets a
+# buffer of its own, then a second and a third, while its setup misses, the
+# paths that it launches keep 20 ps beyond the delay so far and its data
+# input keeps 10 ps of hold beyond it. Hold at the scan input is left to
+# the hold repair that follows.
+proc eco_useful_skew { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  # The failing flops are named first: a path end found before an edit
+  # points into the timing graph as it was, and reading it after the first
+  # buffer stopped the engine (signal 6 in the edge table).
+  set flops {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set cell [[$path_end pin] instance]
+    if { $cell eq "NULL" || $cell eq "" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst eq "NULL" || ![[$inst getMaster] isSequential]
+         || [$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL" } {
+      continue
+    }
+    if { [$inst getName] ni $flops } {
+      lappend flops [$inst getName]
+    }
+  }
+  foreach name $flops {
+    set inst [$block findInst $name]
+    set data [get_pins -quiet "$name/D"]
+    set outputs [get_pins -quiet "$name/QN $name/Q"]
+    for { set step 0 } { $step < 3 } { incr step } {
+      set setup [get_property $data slack_max]
+      if { $setup >= 0 } {
+        break
+      }
+      set launch 1e9
+      foreach pin $outputs {
+        set launch [expr { min($launch, [get_property $pin slack_max]) }]
+      }
+      set hold [get_property $data slack_min]
+      set need [expr { -$setup }]
+      if { $launch < $need + 20 || $hold < $need + 10 } {
+        utl::info FLW 1016 "eco: no skew for $name: setup [format %.1f $setup], launched paths [format %.1f $launch], hold [format %.1f $hold] ps"
+        break
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      lassign [[$inst findITerm CLK] getAvgXY] ok x y
+      set buffer eco_skew_$count
+      # With one load pin the engine ignores -net (RSZ-0069) and takes the
+      # names given as base names, so the new buffer is found as the driver
+      # of the flop's clock pin.
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$clock_net getName] \
+        -load_pins [list $name/CLK] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name $buffer
+      set new_net [[$inst findITerm CLK] getNet]
+      set skew_inst "NULL"
+      foreach iterm [$new_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set skew_inst [$iterm getInst]
+        }
+      }
+      if { $new_net == $clock_net || $skew_inst == "NULL"
+           || [[$skew_inst getMaster] getName] ne "BUFx2_ASAP7_75t_R" } {
+        utl::error FLW 1016 "eco: skew buffer $buffer for $name was not made"
+      }
+      $new_net setSigType CLOCK
+      incr count
+      utl::info FLW 1016 "eco: skew buffer [$skew_inst getName] on $name: setup was [format %.1f $setup], now [format %.1f [get_property $data slack_max]] ps"
+    }
+  }
+  utl::info FLW 1017 "eco: $count skew buffers"
 }
 
 # Threshold-voltage swaps by odb alone: each combinational cell on a path
@@ -443,6 +534,7 @@ if { [worst_slack -max] < 0 } {
       -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
   }
 }
+eco_useful_skew
 if { [worst_slack -min] < $eco_hold_margin } {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
@@ -481,7 +573,10 @@ foreach inst $changed {
   }
 }
 check_placement -verbose
-global_route -end_incremental
+# The final tile's 408 new and resized cells left a few gcells over
+# capacity in the incremental route, which stopped the session
+# (GRT-0116); the detailed router detours around such gcells.
+global_route -end_incremental -allow_congestion
 
 set after [eco_slack]
 utl::info FLW 993 "eco: worst slack after repair [format %.1f $after] ps, changed nets on global-route parasitics"

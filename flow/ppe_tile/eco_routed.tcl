@@ -1,12 +1,14 @@
 # ===========================================================================
-# eco_routed.tcl  Step tile: the ECO keeps the routing
+# eco_routed.tcl  Step tile: the ECO keeps the routing unless hold misses
 # ===========================================================================
 
-# An ECO that routes new and resized cells again stops in the detailed
-# router's first pass, which routes the whole tile again and loses the
-# access to a pin of an unchanged flop (DRT-1231, ppe_tile-eco-1). The
-# tile's ECO therefore swaps threshold voltage only, flops included, and
-# routes nothing again. Its last misses sit on multiplier carry chains
-# that are SLVT already, so the capture flops' setup time is what is left.
-set ::eco_route_edits 0
-set ::eco_swap_flops  1
+# An ECO that routed new and resized cells again stopped in the detailed
+# router's first pass on a pin of an unchanged flop (DRT-1231,
+# ppe_tile-eco-1). The ECO now frees such pins' nets in a fresh session,
+# but swaps keep every wire as routed and its extracted parasitics, so the
+# tile swaps threshold voltage first, flops included. Only a routed
+# database that misses hold, which no swap repairs, takes the edits that
+# are placed and routed again (the final revision, ppe_tile-final-route-1).
+set ::eco_route_edits        0
+set ::eco_swap_flops         1
+set ::eco_edits_on_hold_miss 1

@@ -17,13 +17,7 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -obstructio
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [concat $::trunk_tap_nets $::trunk_gated_nets] " "]]
 
 # The engine legalizes the tree right after building it with the stock
-# reach, and cells that the tree builder leaves over the tile row then have
-# no row within it. Every legalization of this stage takes the level's own
-# reach, and cells standing in a tap fence, or between one and the die
-# edge, join its group first.
+# reach; every legalization of this stage takes the level's own reach
+# (fences.tcl).
 source $::env(PROJECT_ROOT)/flow/ppe_top/fences.tcl
-rename detailed_placement clock_legalize_stock
-proc detailed_placement { args } {
-  fences_adopt_edge
-  clock_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
-}
+fences_wrap_legalizer

@@ -110,3 +110,18 @@ proc fences_adopt_drivers { } {
   }
   utl::info FLW 969 "fences: $joined buffers joined the fence of their loads"
 }
+
+# Every legalization of a stage that sources this takes the level's reach,
+# and cells standing in a tap fence, or between one and the die edge, join
+# its group first. Without the reach, cells that the tree builder or repair
+# left over the tile row had no row within the stock reach (DPL-0036,
+# ppe_top-route-1). Used by the clock tree stage, global route and the ECO.
+proc fences_wrap_legalizer { } {
+  if { [info commands fences_legalize_stock] eq "" } {
+    rename ::detailed_placement ::fences_legalize_stock
+  }
+  proc ::detailed_placement { args } {
+    fences_adopt_edge
+    fences_legalize_stock {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+  }
+}

@@ -2,16 +2,9 @@
 # grt.tcl  Top level global routing settings
 # ===========================================================================
 
-# Sourced before global routing. With the floorplan's reserves (25% on M2
-# to M5, 10% on M6 and M7), the top's first global route against the
-# partitions' hand-off views still overflowed after 30 extra passes (48
-# minutes): 44 gcells over by one track each, in the channel between the
-# solver and the third tile (18 to 21 tracks of capacity) and over the
-# third tile, where only M6 and M7 pass (3 tracks). The reserves are cut
-# to 15% and 5%, which gives such gcells one to three tracks more. The
-# placer keeps reading the floorplan's values.
-set_global_routing_layer_adjustment M2-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.05
+# Sourced before global routing. The layer reserves and the router's
+# arguments are shared with the ECO's global route (grt_layers.tcl).
+source $::env(PROJECT_ROOT)/flow/ppe_top/grt_layers.tcl
 
 # The partitions' views leave their core margins (about 1.06 um at the
 # top of a tile) free of obstruction on M1 to M5, and global route sent the
@@ -67,30 +60,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# A few gcells over by one track are left to the detailed router, which
-# can detour around them, rather than stopping the stage.
-set ::env(GLOBAL_ROUTE_ARGS) \
-  "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
-
-# The engine wraps its power recovery in an incremental route even when
-# nothing changes. After a route that leaves overflow, the incremental
-# route's end stopped the stage on that overflow (GRT-0116, after a full
-# route of 27 minutes in ppe_top-route-3). The stage changes no cell after
-# the route, so incremental routes are skipped.
-if { [info commands grt_route_stock] eq "" } {
-  rename global_route grt_route_stock
-}
-proc global_route { args } {
-  if { "-start_incremental" in $args || "-end_incremental" in $args } {
-    utl::info FLW 967 "global route: incremental route skipped, no cell changed"
-    return
-  }
-  grt_route_stock {*}$args
-
-  # The routed database is kept before the engine's later steps
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_routed.odb
-}
-
 # The clock nets lose the tree's non-default rule (double spacing). With
 # it, every 30 passes that left gcells over in the channel above the
 # solver's east end ended by taking the rule off one clock net (GRT-0273)
@@ -102,13 +71,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The engine's slew repair on global route parasitics took about 3 minutes
-# for each 1,000 drivers, and over an hour for the top (ppe_top-route-2),
-# and its repairs need incremental routes. The stage repairs nothing after
-# the route: it reports slack and slew on the route's parasitics
-# (grt_post.tcl), and the ECO and sign-off judge them after extraction.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Repair on global route parasitics. The placer's estimate draws a net
+# straight across a partition, where the global route must climb to M6 and
+# M7 or go round it: the reset from u_reset_control, east of the solver,
+# reached the capture's clock gate 377 um west through an unbuffered leg of
+# 186 um (233.6 ps), and the ring stop's register reads crossed the solver
+# the same way (ppe_top-busplan-4, setup -102.3 ps). Slew and setup are
+# therefore repaired after the route, as in the engine's stock stage. On
+# the bus plan's route (no overflow) this took 138 s for 274 buffers on 140
+# nets and about 3 minutes for setup. Hold is left to the ECO on extracted
+# parasitics: in a trial of the stock stage, setup repair ended at -31.7
+# ps, then the hold repair to 15 ps added 852 buffers, 700 of them while
+# one endpoint stayed at -2.0 ps, and after legalization and the
+# incremental route the stage read -69.2 ps (ppe_top-route-5, trial at
+# global route).
+proc repair_timing_helper { args } {
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) {*}$args -verbose
+}
 set ::env(POST_GLOBAL_ROUTE_TCL) $::env(PROJECT_ROOT)/flow/ppe_top/grt_post.tcl
+
+# The stage's legalizations after the repairs take the level's reach
+# (fences.tcl).
+source $::env(PROJECT_ROOT)/flow/ppe_top/fences.tcl
+fences_wrap_legalizer
 
 # ASAP7 has no antenna rules, and the engine's antenna repair after a
 # route that leaves overflow dropped the routes, so that the next
