@@ -15,11 +15,13 @@ CORNERS    := WC TC BC
 # pass can clear does not hold the run for hours. What is left is reported.
 ROUTE_ITERATIONS := 30
 
-# The ECO extracts, times and repairs the routed database, twice: the
-# first pass times the nets that it routes again on estimates, and the
-# solver's sign-off found 20 slew misses and a hold miss of 12.8 ps on such
-# nets after a single pass (ppe_solver-route-4).
-ECO_PASSES := 1 2
+# The ECO extracts, times and repairs the routed database, three times: a
+# pass times the nets that it routes again on estimates, and the solver's
+# sign-off found 20 slew misses and a hold miss of 12.8 ps on such nets
+# after a single pass (ppe_solver-route-4). The final tile's second pass
+# still read setup -1.8 ps on the nets that the first had routed again
+# (ppe_tile-final-eco-1).
+ECO_PASSES := 1 2 3
 
 eco_passes = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 

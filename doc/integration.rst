@@ -122,12 +122,13 @@ made each.
 ==========  ==================================  ==================================
 Level       Base revision                       Final revision
 ==========  ==================================  ==================================
-Tile        48.5 mW, drop 0.30%                 not signed off
-            (ppe_tile-route-7)
-Solver      not signed off in its outline       the base revision's solver
+Tile        48.5 mW, drop 0.30%                 49.0 mW, drop 0.19%
+            (ppe_tile-route-7)                  (ppe_tile-final-eco-1)
+Solver      19.2 mW, drop 0.25%                 the base revision's solver
+            (ppe_solver-route-6)
 Top         not signed off, grid estimate       not built
-            1.26% VDD, 1.42% VSS
-            (ppe_top-grid-1)
+            1.30% VDD, 1.46% VSS
+            (ppe_top-busplan-4)
 ==========  ==================================  ==================================
 
 8. Bump feed points
@@ -159,7 +160,7 @@ the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
 
 Neither revision is signed off at the top level yet, so neither is ready
 for integration. The README's target table and ``signoff/pending`` list
-each open item with its figure and run. For the base revision these are
-the top's routing, timing, slew, clocks and drop, and the solver's
-sign-off in its outline. For the final revision, the tile's route and
-sign-off and the whole final top remain.
+each open item with its figure and run. For both revisions these are the
+top's routing, timing, slew, clocks and drop and flat timing
+(ppe_top-route-5 is routed in detail but not signed off). The base
+tile, the solver and the final tile are signed off.

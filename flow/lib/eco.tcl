@@ -180,19 +180,20 @@ set block [ord::get_db_block]
 set ::eco_route_edits 1
 set ::eco_setup_buffering 0
 set ::eco_swap_flops 0
-set ::eco_edits_on_hold_miss 0
+set ::eco_edits_on_miss 0
 set ::eco_flop_swaps {}
 set eco_settings $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_routed.tcl
 if { [file exists $eco_settings] } {
   source $eco_settings
 }
 
-# A level that keeps its routing still takes the edits when the routed
-# database misses hold, which no swap repairs. The final tile missed hold
-# by 13.3 ps at the SRAMs' write data, and setup by 32.9 ps after the swaps
+# A level that keeps its routing may still take the edits
+# (::eco_edits_on_miss) when the routed database misses hold, which no
+# swap repairs, or, further below, setup after the swaps. The final tile
+# missed hold by 13.3 ps at the SRAMs' write data, and setup by 32.9 ps after the swaps
 # (ppe_tile-final-route-1); the base tile met hold before its ECO (+6.7 ps),
 # so it keeps to swaps.
-if { !$::eco_route_edits && $::eco_edits_on_hold_miss && [worst_slack -min] < 0 } {
+if { !$::eco_route_edits && $::eco_edits_on_miss && [worst_slack -min] < 0 } {
   set ::eco_route_edits 1
   utl::info FLW 1015 "eco: hold misses by [format %.1f [expr { -[worst_slack -min] }]] ps, so cells are placed and routed again"
 }
@@ -407,6 +408,11 @@ proc eco_vt_swaps { flops } {
         if { $inst eq "NULL" || $inst eq "" } {
           continue
         }
+        # Planned bus banks are dont_touch and keep their masters
+        # (ODB-0368 on blk_bank3_102, ppe_top-route-5).
+        if { [$inst isDoNotTouch] } {
+          continue
+        }
         set master [$inst getMaster]
         set name [$master getName]
         set flop [$master isSequential]
@@ -461,9 +467,18 @@ if { !$::eco_route_edits } {
   }
   set after [eco_slack]
   utl::info FLW 993 "eco: swaps only, $total cells; worst slack after repair [format %.1f $after] ps, on the routed parasitics"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
+  # Such a level also takes the edits where setup still misses after the
+  # swaps: the final tile's second pass read -1.8
+  # ps on one endpoint, where no cell of the path could be swapped
+  # (ppe_tile-final-eco-1).
+  if { $::eco_edits_on_miss && [worst_slack -max] < 0 } {
+    set ::eco_route_edits 1
+    utl::info FLW 1015 "eco: setup misses by [format %.1f [expr { -[worst_slack -max] }]] ps after the swaps, so cells are placed and routed again"
+  } else {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+    exit
+  }
 }
 
 # Swaps that keep the wires come first, before the global router is

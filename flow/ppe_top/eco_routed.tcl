@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_routed.tcl  Top level: the ECO keeps the routing unless hold misses
+# eco_routed.tcl  Top level: the ECO keeps the routing unless timing misses
 # ===========================================================================
 
 # After the top's clock tree of ppe_top-route-1, 2,344 endpoints missed
@@ -8,10 +8,10 @@
 # the bus plan, global route read hold -16.0 ps (ppe_top-busplan-4), and
 # global route no longer repairs hold (grt.tcl). The top therefore swaps
 # first and takes the edits, placed and routed again, only where the routed
-# database misses hold. Their global route of the whole top uses the
-# stage's reserves and arguments.
-set ::eco_route_edits        0
-set ::eco_edits_on_hold_miss 1
+# database misses hold, or setup after the swaps. Their global route of
+# the whole top uses the stage's reserves and arguments.
+set ::eco_route_edits   0
+set ::eco_edits_on_miss 1
 source $::env(PROJECT_ROOT)/flow/ppe_top/grt_layers.tcl
 
 # The ECO's legalization of new and resized cells takes the level's reach

@@ -11,10 +11,11 @@ profile returns as a packet on the management ring. The top level
 (`ppe_solver`) and 33 SRAMs. A final revision adds a per-step
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
-the sources. The base revision's partitions are signed off; the top and
-the final tile are not.
+the sources. The base revision's partitions and the final tile are
+signed off; the top is routed in detail but not signed off, in either
+revision.
 
-![Top level after its clock tree in the outline of both revisions, run ppe_top-busplan-2](runs/ppe_top-busplan-2.png)
+![Top level routed in detail in the outline of both revisions, run ppe_top-route-5](runs/ppe_top-route-5.png)
 
 ## Targets and results
 
@@ -42,12 +43,13 @@ also stands in `signoff/pending`.
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench | ppe_tile-route-7 | `0e0c417`; bench `1569c6e` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-6 | `94daa4a` |
-| Top at global route | no overflow, setup within about 5% of the period | open: no overflow, setup -102.3 ps and hold -16.0 ps on route parasitics, 331 slew misses (busplan-3: 484 tracks over, -123.8 ps; busplan-2: -718.4 ps) | ppe_top-busplan-4 (against the signed-off partitions' hand-off views) | `abd6b81` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: not rebuilt in the new outline; the last whole run (ppe_top-route-4, old outline and grid) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-4 | `1179280` |
+| Top at global route | no overflow, setup within about 5% of the period | open: no overflow; after the stage's slew and setup repair, setup -69.1 ps and hold -15.9 ps on route parasitics, 251 slew misses (busplan-4 without the repair: -102.3 ps, 331 slew misses) | ppe_top-route-5 (against the signed-off partitions' hand-off views) | `64e07c3` |
+| Top routed in detail | the router's own end with no violation | open: 30 passes to its own end (1 h 33 min, 6 threads), 6 M5 spacing and end-of-line markers where the top's VDD stripes over the channel above the solver start (y 63.3 um); was 65 after an early stop in ppe_top-route-4 | ppe_top-route-5 | `64e07c3` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: no sign-off run on the new top. On the extracted route before the ECO, setup -26.8 ps (SS), hold -20.7 ps, 139 slew misses (worst 649.7 ps); the old top (ppe_top-route-4) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-5; ppe_top-route-4 | `64e07c3`; `1179280` |
 | Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the grid with stacks on feed rows: 1.30% on VDD and 1.46% on VSS (ppe_top-busplan-4); before, 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
-| Final revision at sign-off | every level passes | open: the final tile is routed with no violation (setup -41.9 ps and hold -13.3 ps before its ECO) but has no ECO result, GDS or sign-off run; the final top is not built; lock, design and bench pass on both final configurations | ppe_tile-final-route-1; final configurations (`--only lock,design,bench`) | `db8167a`; `69d5cd2` |
-| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; its route stalled at 643 violations where the new tables crowded the kept cells, and with them released routed to no violation (-41.9 ps before the ECO) | ppe_tile-final-place-2, ppe_tile-final-route-1 | `8604736`, `db8167a` (record `fc9de05`) |
+| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `64e07c3` and the ECO script of this record's commit |
+| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `1179280`, `1569c6e`, `94daa4a`, `69d5cd2` |
@@ -72,10 +74,11 @@ ppe_tile-route-5). The final revision's RTL is the patch
 ## Status
 
 The tile and the solver are signed off in the outlines that both
-revisions keep: `SIGNOFF PASS` with 28 checks each (ppe_tile-route-7,
-ppe_solver-route-6). The top is not routed in detail in its outline, and
-the final tile's route from the base placement is not finished, so
-neither revision is signed off at the top.
+revisions keep (`SIGNOFF PASS`, 28 checks each: ppe_tile-route-7,
+ppe_solver-route-6), and so is the final tile (`SIGNOFF PASS`, 29
+checks: ppe_tile-final-eco-1). The top is routed in detail in its
+outline but has no sign-off run, so neither revision is signed off at
+the top, and flat timing has not been run against the new partitions.
 
 Closed: the specification and interface specification with the final
 revision, the review table (findings R1 to R18, F1 to F5 and L1 to L6),
@@ -83,32 +86,40 @@ the reference model for both revisions with its tests, the RTL of all
 three levels and the final revision's patch, the self-checking top-level
 testbench (twelve base runs, two more in the final revision, all
 bit-exact against the model), the outlines at the utilization targets,
-the tile's and the solver's sign-off, flat timing that reaches every
-clock pin in both modes, the four-state reset check, the scan shift
-simulation, the targets script, the hand-off packaging (`make handoff`)
-and line and branch coverage above 90% at every level.
+the tile's, the solver's and the final tile's sign-off, the final tile's
+placement from the base with its displacement report, flat timing that
+reaches every clock pin in both modes, the four-state reset check, the
+scan shift simulation, the targets script, the hand-off packaging
+(`make handoff`) and line and branch coverage above 90% at every level.
 
 Open (each in `signoff/pending` with its figure):
 
-- Top: the bus plan, channel blockages, south-band fences, trunk with the
-  clock port under its root, and the grid with its M5-to-M8 stacks on
-  feed rows are scripted and judged at global route (ppe_top-busplan-4:
-  no overflow, setup -102.3 ps and hold -16.0 ps on route parasitics, on
-  the reset into the capture clock gate, the local register read and the
-  block bus). The grid's drop is an estimate (1.30% and 1.46%). The top
-  has not been routed in detail, finished or signed off in its outline.
-- Flat timing fails on the old top, with the scan-input hold misses into
-  the two west tiles. It has not been run against the new partitions.
-- Final tile: placed from the signed-off base tile, its detailed route
-  stalled at 643 violations in the register window's corner, where the
-  new step tables crowded the kept cells. With the kept cells released
-  there, it routed to no violation, at setup -41.9 ps and hold -13.3 ps
-  on the extracted route before the ECO (ppe_tile-final-route-1). Its
-  ECO, sign-off and hand-off views and the final top wait for it.
-- The tile's placement margin: repair reached +1.1 ps against 30 ps, on
-  the complex multipliers' first stage. The routed ECO with edits works
-  unattended but gained less than threshold-voltage swaps
-  (ppe_tile-eco-2), so the tile's ECO swaps only. It closed at +0.4 ps.
+- Top (ppe_top-route-5): global route has no overflow and, after the
+  stage's slew and setup repair, reads setup -69.1 ps; the detailed
+  route runs to its own end and leaves 6 M5 markers where the top's VDD
+  stripes over the channel above the solver start; the extracted route
+  reads setup -26.8 ps and hold -20.7 ps before the ECO. The ECO's first
+  pass repaired hold and slew and left setup -26.8 ps on the block bus
+  into `u_tile3` (`blk_data[95]`); it was started by hand, and its second
+  and third passes, the finish stages and sign-off were not run. Some
+  planned tap segments route far worse than their neighbours (1,163 ps
+  of slew at global route); the cause was not found. The clock tree
+  stage adds 3,703 hold buffers, and the worst path at global route has
+  104.7 ps of skew between `u_capture` and the ring stop.
+- The grid's drop at the top is an estimate (1.30% and 1.46%), not a
+  sign-off figure.
+- Flat timing fails on the old top and has not been run against the new
+  partitions; the final top is not built.
+- The tile's ECO swaps threshold voltage first and takes the placed and
+  routed edits, with skew buffers on early-clocked capture flops, only
+  where hold misses or setup still misses after the swaps. The base tile
+  needed none of it (+0.4 ps after swaps), the final tile all of it.
+- The base tile and the solver were rebuilt by make after the ECO script
+  gained its skew step and the fix of the incremental route, and came
+  out equal to their signed-off databases; the last two changes (a third
+  ECO pass and swaps that skip dont_touch cells) were not rebuilt on
+  them. A make at this commit reruns their ECO, finish and hand-off
+  stages.
 - The final configurations hold the sign-off command's limit of twelve
   bench runs, so they run the final revision's two runs in place of the
   base bench's `loading` and `iterations`, which serve the solver that
