@@ -48,7 +48,7 @@ also stands in `signoff/pending`.
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: no sign-off run on the new top. On the extracted route before the ECO, setup -26.8 ps (SS), hold -20.7 ps, 139 slew misses (worst 649.7 ps); the old top (ppe_top-route-4) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-5; ppe_top-route-4 | `64e07c3`; `1179280` |
 | Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the grid with stacks on feed rows: 1.30% on VDD and 1.46% on VSS (ppe_top-busplan-4); before, 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
-| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `64e07c3` and the ECO script of this record's commit |
+| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `1d8ed47` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
