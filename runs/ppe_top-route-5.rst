@@ -147,12 +147,40 @@ the route's estimates. The route of the 639 nets ran 30 passes:
 
    3259 116 73 17 16 16 5 5 4 4 4 4 4 4 6 6 4 4 4 4 4 6 6 4 4 4 4
 
-and ended with 4 markers. The fill, report and GDS stages were started
-on this database when this record was written; their result and a
-sign-off run are not part of it.
+and ended with 4 markers. The fill, report and GDS stages were then run
+with the recipe's engine commands (3 min 21 s).
 
-5. Not run
+5. Partial sign-off run
+-----------------------
+
+``signoff run signoff/ppe_top.toml --only slack,electrical,clocks,ir,routing
+-j 12`` on the finished database (no sign-off, since checks were left
+out; drc, lvs and the rest were not run):
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+         fail setup/func/SS: -0.15505 ns, u_reset_control/reset_n$_DFF_P_/QN to u_capture/u_write_gate/u_icg/ENA; 227 of 8577 endpoints miss
+         fail hold/func/FF: -0.002906 ns, tap_in_data[129] to u_tap_west_stage/beat_data_out[129]$_DFF_P_/D; 20 of 8577 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 139 pins over; worst u_ring_stop/u_profile_buffer/wire6673/A 1.081 ns (at most 0.32)
+   OPEN  clocks       8 of 10 items passed
+         fail slew/func/TT: 203.11 ps (at most 60), u_tap_middle_stage/beat_data_out[175]$_DFF_P_/CLK; 51 of 3407 pins over
+   FAIL  ir           2 of 3 items passed
+         drop/VDD pass 1.933 % (at most 2.5), 13.5 mV
+         drop/VSS pass 1.6553 % (at most 2.5), 11.6 mV
+         pending/* fail nothing fails under the pending row ppe_top:ir: remove the row
+   OPEN  routing      5 of 7 items passed (2 M5 end-of-line and 2 M5 spacing markers)
+
+The grid with stacks on feed rows meets the top's drop limit in the
+sign-off check: 1.93% on VDD and 1.66% on VSS (was 8.98% and 6.68% on
+the old grid), so its pending row is removed. Setup is worse than before
+the ECO (-155.1 ps against -26.8 ps): the edits' nets were routed again
+without a second timed pass, and the reset into the capture's clock gate
+leads again. The ECO's later passes were not run.
+
+6. Not run
 ----------
 
-Sign-off, flat timing and the targets script were not run on this
-database.
+A whole sign-off run, the ECO's second and third passes, flat timing and
+the targets script were not run on this database.

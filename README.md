@@ -46,7 +46,7 @@ also stands in `signoff/pending`.
 | Top at global route | no overflow, setup within about 5% of the period | open: no overflow; after the stage's slew and setup repair, setup -69.1 ps and hold -15.9 ps on route parasitics, 251 slew misses (busplan-4 without the repair: -102.3 ps, 331 slew misses) | ppe_top-route-5 (against the signed-off partitions' hand-off views) | `64e07c3` |
 | Top routed in detail | the router's own end with no violation | open: 30 passes to its own end (1 h 33 min, 6 threads), 6 M5 spacing and end-of-line markers where the top's VDD stripes over the channel above the solver start (y 63.3 um); was 65 after an early stop in ppe_top-route-4 | ppe_top-route-5 | `64e07c3` |
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: no sign-off run on the new top. On the extracted route before the ECO, setup -26.8 ps (SS), hold -20.7 ps, 139 slew misses (worst 649.7 ps); the old top (ppe_top-route-4) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-5; ppe_top-route-4 | `64e07c3`; `1179280` |
-| Top static drop | at most 2.5% with the plan's bump feed points | open, not judged by sign-off: estimate of the grid with stacks on feed rows: 1.30% on VDD and 1.46% on VSS (ppe_top-busplan-4); before, 1.26% on VDD and 1.42% on VSS at the tile in the sign-off check's way of feeding partition current (was 3.04% with 0.12 um partition straps) | ppe_top-grid-1 (OpenROAD's analyze_power_grid, an estimate) | `4bcadee`, `bfd85f3` |
+| Top static drop | at most 2.5% with the plan's bump feed points | 1.93% on VDD and 1.66% on VSS by the sign-off ir check (a partial run, not a sign-off); was 8.98% and 6.68% with the old grid | ppe_top-route-5 | `1d8ed47` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
 | Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `1d8ed47` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a` |
@@ -99,15 +99,15 @@ Open (each in `signoff/pending` with its figure):
   route runs to its own end and leaves 6 M5 markers where the top's VDD
   stripes over the channel above the solver start; the extracted route
   reads setup -26.8 ps and hold -20.7 ps before the ECO. The ECO's first
-  pass repaired hold and slew and left setup -26.8 ps on the block bus
-  into `u_tile3` (`blk_data[95]`); it was started by hand, and its second
-  and third passes, the finish stages and sign-off were not run. Some
+  pass was started by hand and its routed edits were not timed again; a
+  partial sign-off run after it reads setup -155.1 ps (reset into the
+  capture's clock gate), hold -2.9 ps, 139 slew misses and clock slew
+  203.1 ps, and the drop within the limit (1.93% and 1.66%). Its second
+  and third passes and a whole sign-off run were not made. Some
   planned tap segments route far worse than their neighbours (1,163 ps
   of slew at global route); the cause was not found. The clock tree
   stage adds 3,703 hold buffers, and the worst path at global route has
   104.7 ps of skew between `u_capture` and the ring stop.
-- The grid's drop at the top is an estimate (1.30% and 1.46%), not a
-  sign-off figure.
 - Flat timing fails on the old top and has not been run against the new
   partitions; the final top is not built.
 - The tile's ECO swaps threshold voltage first and takes the placed and
