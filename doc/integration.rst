@@ -126,9 +126,9 @@ Tile        48.5 mW, drop 0.30%                 49.0 mW, drop 0.19%
             (ppe_tile-route-7)                  (ppe_tile-final-eco-1)
 Solver      19.2 mW, drop 0.25%                 the base revision's solver
             (ppe_solver-route-6)
-Top         not signed off, grid estimate       not built
-            1.30% VDD, 1.46% VSS
-            (ppe_top-busplan-4)
+Top         not signed off; drop 1.93% VDD,     not built
+            1.66% VSS by the sign-off ir check
+            (ppe_top-route-5, partial run)
 ==========  ==================================  ==================================
 
 8. Bump feed points
