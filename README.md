@@ -45,11 +45,11 @@ also stands in `signoff/pending`.
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-6 | `94daa4a` |
 | Top at global route | no overflow, setup within about 5% of the period | open: no overflow; after the stage's slew and setup repair, setup -69.1 ps and hold -15.9 ps on route parasitics, 251 slew misses (busplan-4 without the repair: -102.3 ps, 331 slew misses) | ppe_top-route-5 (against the signed-off partitions' hand-off views) | `64e07c3` |
 | Top routed in detail | the router's own end with no violation | open: 30 passes to its own end (1 h 33 min, 6 threads), 6 M5 spacing and end-of-line markers where the top's VDD stripes over the channel above the solver start (y 63.3 um); was 65 after an early stop in ppe_top-route-4 | ppe_top-route-5 | `64e07c3` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: no sign-off run on the new top. On the extracted route before the ECO, setup -26.8 ps (SS), hold -20.7 ps, 139 slew misses (worst 649.7 ps); the old top (ppe_top-route-4) read setup -506.1 ps, 8.98% drop, 28,593 V6 markers and 7 shorts | ppe_top-route-5; ppe_top-route-4 | `64e07c3`; `1179280` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: no whole sign-off run on the new top. Extracted route before the ECO: setup -26.8 ps (SS), hold -20.7 ps, 139 slew misses. Partial sign-off run (slack, electrical, clocks, ir, routing) after the ECO's first pass: setup -155.1 ps (SS), hold -2.9 ps (FF), 139 slew misses (worst 1,081 ps), clock slew 203.1 ps, 4 router markers; DRC and LVS not run. The old top (ppe_top-route-4) read setup -506.1 ps, 28,593 V6 markers and 7 shorts | ppe_top-route-5; ppe_top-route-4 | `64e07c3` (to detailed route), `1d8ed47` (ECO pass and partial run); `1179280` |
 | Top static drop | at most 2.5% with the plan's bump feed points | 1.93% on VDD and 1.66% on VSS by the sign-off ir check (a partial run, not a sign-off); was 8.98% and 6.68% with the old grid | ppe_top-route-5 | `1d8ed47` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
 | Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `1d8ed47` |
-| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a` |
+| Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `1179280`, `1569c6e`, `94daa4a`, `69d5cd2` |
