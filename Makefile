@@ -181,9 +181,11 @@ SYNTH_INPUTS = $(RTL_$(1)) $(SDC_$(1)) flow/lib/common.mk flow/$(1)/config.mk \
 CELLS_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/cell_report.tcl flow/$(1)/targets.tcl
 FLOOR_INPUTS = $(BUILD)/$(1)/stamps/synth.key flow/lib/place.mk flow/lib/scan_swap.tcl \
 	flow/lib/pins.tcl flow/lib/macros.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.mk \
-	flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/rail_stubs.tcl)
+	flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
+	$(wildcard flow/$(1)/rail_stubs.tcl flow/$(1)/plan.tcl flow/$(1)/stacks.tcl flow/$(1)/buses.tcl)
 PLACE_INPUTS = $(BUILD)/$(1)/stamps/floorplan.key flow/lib/scan_stitch.tcl \
-	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/fastroute.tcl) \
+	flow/lib/repair.tcl flow/lib/fences.tcl flow/$(1)/eco.tcl \
+	$(wildcard flow/$(1)/fastroute.tcl flow/$(1)/channels.tcl) \
 	$(call INCREMENTAL_INPUTS,$(1))
 REPORT_INPUTS = $(BUILD)/$(1)/stamps/place.key flow/lib/place_report.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/stamps/place.key flow/lib/late.mk flow/lib/clock.tcl \

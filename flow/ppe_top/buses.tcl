@@ -87,7 +87,14 @@ set band [dict get $channels band]
 set launch_box [list [expr { [$buffer0 xMax] / double($dbu) + 1.5 }] \
   [expr { [$buffer0 yMax] / double($dbu) + 1.5 }] \
   [expr { [$buffer1 xMin] / double($dbu) - 1.5 }] [expr { [lindex $band 1] - 1.5 }]]
-sites_collect [concat [dict values $channels] [list $launch_box]]
+proc fence_box { name } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [lindex [[[[ord::get_db_block] findGroup $name] getRegion] getBoundaries] 0]
+  return [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+    [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
+}
+set tap_fences [list [fence_box tap_west] [fence_box tap_middle] [fence_box tap_east]]
+sites_collect [concat [dict values $channels] [list $launch_box] $tap_fences]
 
 # ---------------------------------------------------------------------------
 # Tap
@@ -99,6 +106,65 @@ sites_collect [concat [dict values $channels] [list $launch_box]]
 # west stage also feeds the block capture in the south-west. That branch
 # is split off beside the west stage by a buffer of its own, so that the
 # segment over u_tile0 carries no branch.
+#
+# The stage registers stand on their bit's track too, fixed by script at
+# the west edge of their fence with their output inverter east of them.
+# Placed by the placer, they spread over their fences, and each segment
+# climbed to its register on M7, M5 and M3 beside the tiles: the bank nets
+# of the east stage kept slews up to 540 ps at global route, with 65 um
+# of M7 on the bank net of bit 138 (ppe_top-route-5 clock tree database,
+# global route without reserve on M6 and M7). The bit's track is that of
+# its tap_in pin for the west and middle stages and that of its tap_out
+# pin for the east stage, which the pins place on the same tracks.
+proc tap_stage_place { flop y fence } {
+  lassign $fence x0 y0 x1 y1
+  set moved [sites_place $flop [expr { $x0 + 0.3 }] [expr { $y - 0.27 / 2 }] $fence]
+  set inverter {}
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set inverter [$iterm getInst]
+    }
+  }
+  if { $inverter eq "" } {
+    utl::error FLW 948 "buses: [$flop getName] drives no inverter"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$flop getBBox]
+  sites_place $inverter [expr { [$box xMax] / double($dbu) + 0.2 }] \
+    [expr { [$box yMin] / double($dbu) }] $fence
+  foreach inst [list $flop $inverter] {
+    tap_track_keep $inst
+  }
+  return $moved
+}
+
+# The global placer stops on a fence without a movable cell (GPL-0304,
+# steplength nan, for the middle and east tap fences), so the stage cells
+# stay movable until it is done: each keeps its site in properties, and
+# channels.tcl puts it back there, fixed, before repair and legalization.
+proc tap_track_keep { inst } {
+  set box [$inst getBBox]
+  odb::dbIntProperty_create $inst track_x [$box xMin]
+  odb::dbIntProperty_create $inst track_y [$box yMin]
+  odb::dbStringProperty_create $inst track_orient [$inst getOrient]
+  $inst setPlacementStatus PLACED
+}
+
+set stage_moved 0.0
+foreach stage {u_tap_west_stage u_tap_middle_stage u_tap_east_stage} \
+  fence $tap_fences side {in in out} {
+  foreach flop [bank_flops $stage] {
+    if { $stage eq "u_tap_middle_stage" } {
+      set y [bank_tap_port_y [bank_stage_flop [[$flop findITerm D] getNet]] in]
+    } else {
+      set y [bank_tap_port_y $flop $side]
+    }
+    set stage_moved [expr { max($stage_moved, [tap_stage_place $flop $y $fence]) }]
+  }
+}
+utl::info FLW 949 [format "buses: tap stage registers on their tracks, largest distance %.2f um" \
+  $stage_moved]
+
 set west_group [$block findGroup tap_west]
 set west_fence [lindex [[$west_group getRegion] getBoundaries] 0]
 set west_x [expr { ([$west_fence xMin] + [$west_fence xMax]) / 2.0 / $dbu }]

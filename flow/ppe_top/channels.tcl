@@ -12,6 +12,25 @@ source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
 # because the global placer counts every blockage as fixed area inside
 # each fence too, and with them the tap fences had less than no free area
 # (GPL-0304).
+
+# The tap stage registers and their inverters go back to the sites on
+# their bits' tracks that the bus plan chose for them (buses.tcl), fixed.
+set restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set x [odb::dbIntProperty_find $inst track_x]
+  if { $x == "NULL" } {
+    continue
+  }
+  $inst setOrient [[odb::dbStringProperty_find $inst track_orient] getValue]
+  $inst setLocation [$x getValue] [[odb::dbIntProperty_find $inst track_y] getValue]
+  $inst setPlacementStatus FIRM
+  incr restored
+}
+if { $restored == 0 } {
+  utl::error FLW 946 "channels: no tap stage cell carries its track"
+}
+utl::info FLW 945 "channels: $restored tap stage cells fixed on their tracks"
+
 set channels [plan_channels]
 set count 0
 foreach key {band 0 2} {

@@ -143,3 +143,74 @@ foreach net_name {VSS VDD} {
 utl::info FLW 942 "stacks: feed pairs every $feed_every from pair $tile_pair and\
   $tile_other (tiles), $solver_pair and $solver_other (solver), $band_pairs (band), shapes\
   removed VSS [dict get $removed VSS], VDD [dict get $removed VDD]"
+
+# ---------------------------------------------------------------------------
+# Stripe ends left by removed stacks
+# ---------------------------------------------------------------------------
+# pdngen runs an M5 strap of the band above the solver down to the first
+# M8 strap that it crosses, and when that strap's stack is removed here the
+# M5 strap keeps a stub without a via. The VDD stubs ended 96 nm above the
+# solver's top edge, beside its M5 pins (clk and col_in_data[60]) where
+# the router met them, and the detailed route ended with 6 spacing and
+# end-of-line markers there (ppe_top-route-5). Each M5 strap of the top's
+# own grid that reaches into the band is cut back to the cut of its lowest
+# and highest via, which leaves every connection as it was.
+proc via_touches { via strap } {
+  return [expr { [$via xMax] > [$strap xMin] && [$via xMin] < [$strap xMax] &&
+                 [$via yMax] >= [$strap yMin] && [$via yMin] <= [$strap yMax] }]
+}
+
+proc via_on_m5 { box } {
+  if { ![$box isVia] } {
+    return 0
+  }
+  set via [$box getBlockVia]
+  if { $via eq "NULL" } {
+    set via [$box getTechVia]
+  }
+  if { $via eq "NULL" } {
+    return 0
+  }
+  return [expr { "M5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] }]
+}
+
+set trimmed 0
+foreach net_name {VSS VDD} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    set vias {}
+    foreach box [$swire getWires] {
+      if { [via_on_m5 $box] } {
+        lappend vias $box
+      } elseif { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
+        if { [$box yMax] > $solver_y1 && [$box yMin] < $tile_y0 } {
+          lappend straps $box
+        }
+      }
+    }
+    foreach strap $straps {
+      set low {}
+      set high {}
+      foreach via $vias {
+        if { [via_touches $via $strap] } {
+          set low [expr { $low eq "" ? [$via yMin] : min($low, [$via yMin]) }]
+          set high [expr { $high eq "" ? [$via yMax] : max($high, [$via yMax]) }]
+        }
+      }
+      if { $low eq "" } {
+        utl::error FLW 943 "stacks: M5 strap of $net_name at\
+          [expr { [$strap xMin] / double($dbu) }] um has no via"
+      }
+      set low [expr { max($low, [$strap yMin]) }]
+      set high [expr { min($high, [$strap yMax]) }]
+      if { $low == [$strap yMin] && $high == [$strap yMax] } {
+        continue
+      }
+      odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] $low [$strap xMax] $high \
+        [$strap getWireShapeType] [$strap getDirection]
+      odb::dbSBox_destroy $strap
+      incr trimmed
+    }
+  }
+}
+utl::info FLW 944 "stacks: $trimmed M5 straps in the band cut back to their last via"
