@@ -62,6 +62,21 @@ proc fences_adopt_edge { } {
 # tree buffers went 80 to 140 um away into the south band, with 400 ps of
 # wire. A buffer whose loads all stand in one fence joins that fence at
 # the centre of its loads, leaves first, until no buffer is left to join.
+# The tree builder's dummy loads (an input and no output net) stand beside
+# the buffer that they load and move with it. Counted as loads outside the
+# fence, they had kept the leaf buffer of the middle tap stage's upper
+# registers at the foot of the channel, 150 um below its nine registers,
+# with 165 um of M3 and 203 ps of clock slew (ppe_top-route-5, partial
+# sign-off after the ECO's first pass).
+proc fences_dummy_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc fences_adopt_drivers { } {
   set block [ord::get_db_block]
   set joined 0
@@ -76,12 +91,17 @@ proc fences_adopt_drivers { } {
       set count 0
       set sx 0.0
       set sy 0.0
+      set dummies {}
       foreach iterm [$inst getITerms] {
         if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
           continue
         }
         foreach load [[$iterm getNet] getITerms] {
           if { ![$load isInputSignal] } {
+            continue
+          }
+          if { [fences_dummy_load [$load getInst]] } {
+            lappend dummies [$load getInst]
             continue
           }
           set load_group [[$load getInst] getGroup]
@@ -104,6 +124,12 @@ proc fences_adopt_drivers { } {
       }
       $inst setLocation [expr { round($sx / $count) }] [expr { round($sy / $count) }]
       $group addInst $inst
+      foreach dummy $dummies {
+        if { [$dummy getGroup] == "NULL" && ![$dummy isFixed] } {
+          $dummy setLocation [expr { round($sx / $count) }] [expr { round($sy / $count) }]
+          $group addInst $dummy
+        }
+      }
       incr joined
       set again 1
     }

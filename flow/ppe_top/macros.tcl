@@ -99,6 +99,31 @@ module_fence hub u_hub [expr { $solver_x - 32.0 }] [expr { $solver_x - $keep }] 
 module_fence sequencer {u_sequencer u_registers} [expr { $solver_x - 62.0 }] \
   [expr { $solver_x - $keep }] $core_y0 [expr { $band_y - 30.0 }]
 
+# The reset register itself (reset_n, the second synchroniser stage) moves
+# from the ring stop into the hub's fence. Its loads with the least margin
+# are the clock gates of the capture and the replay in the south-west,
+# whose clock arrives about 150 ps before the register's own, and from the
+# ring stop the reset crossed the solver to reach them: setup -155.1 ps on
+# u_capture/u_write_gate/u_icg/ENA, 377 um west (ppe_top-route-5, partial
+# sign-off after the ECO's first pass). From the hub it reaches them about
+# 150 um west and the ring stop's loads about 160 um east over the solver.
+# Its first stage stays beside the rst_n pin.
+proc fence_move { inst_name group_name } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [$inst getName] eq $inst_name } {
+      set group [$inst getGroup]
+      if { $group != "NULL" } {
+        $group removeInst $inst
+      }
+      [$block findGroup $group_name] addInst $inst
+      return
+    }
+  }
+  utl::error FLW 947 "fences: no cell $inst_name"
+}
+fence_move {u_reset_control/reset_n$_DFF_P_} hub
+
 # The capture and the replay stand in the gap between the block buffers,
 # which holds the write and read data pins of both, and in the strip above
 # them, where the launch bank of the block bus stands (buses.tcl).
