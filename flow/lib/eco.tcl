@@ -550,6 +550,11 @@ if { [worst_slack -max] < 0 } {
   }
 }
 eco_useful_skew
+# A level may add skew of its own where the flops' buffers cannot reach:
+# flow/LEVEL/eco_routed.tcl then defines eco_level_skew.
+if { [info procs eco_level_skew] ne "" } {
+  eco_level_skew
+}
 if { [worst_slack -min] < $eco_hold_margin } {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
