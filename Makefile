@@ -200,7 +200,8 @@ ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
-FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(FINAL_GDS_$(1))
+FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
+	$(FINAL_GDS_$(1))
 
 # A partition that a revision does not change is built and signed off once,
 # in the base revision's folders, and every revision's top reads it there.
