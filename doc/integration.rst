@@ -126,9 +126,9 @@ Tile        48.5 mW, drop 0.30%                 49.0 mW, drop 0.19%
             (ppe_tile-route-7)                  (ppe_tile-final-eco-1)
 Solver      19.2 mW, drop 0.25%                 the base revision's solver
             (ppe_solver-route-6)
-Top         not signed off; drop 1.93% VDD,     not built
-            1.66% VSS by the sign-off ir check
-            (ppe_top-route-5, partial run)
+Top         not signed off; 19.7 mW, drop       not built
+            1.27% VDD, 1.12% VSS
+            (ppe_top-route-6)
 ==========  ==================================  ==================================
 
 8. Bump feed points
@@ -160,7 +160,9 @@ the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
 
 Neither revision is signed off at the top level yet, so neither is ready
 for integration. The README's target table and ``signoff/pending`` list
-each open item with its figure and run. For both revisions these are the
-top's routing, timing, slew, clocks and drop and flat timing
-(ppe_top-route-5 is routed in detail but not signed off). The base
+each open item with its figure and run. The base top (ppe_top-route-6)
+routes with no violation and meets setup, hold, DRC, LVS and the drop
+limit at sign-off; open are 20 slew misses, 17 of them on planned bus
+segments, the port register skew (60.3 ps against 50 ps at SS), the
+levels check and flat timing. The final top is not built. The base
 tile, the solver and the final tile are signed off.

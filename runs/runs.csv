@@ -43,3 +43,4 @@ ppe_top-busplan-4,ppe_top,,global route (hand-off views),-102.3,-2519.7,-16.0,0,
 ppe_tile-final-route-1,ppe_tile_final,,detailed route (run B; ECO not finished),-41.9,,-13.3,0,0,,,ppe_tile-final-route-1.rst
 ppe_tile-final-eco-1,ppe_tile_final,,GDS and sign-off (SIGNOFF PASS),0.9,0.0,8.0,0,0,9781.3,,ppe_tile-final-eco-1.rst
 ppe_top-route-5,ppe_top,,detailed route and ECO pass 1 (no sign-off),-26.8 (before ECO),-262.9,-20.7,0,6 router markers,,,ppe_top-route-5.rst
+ppe_top-route-6,ppe_top,,GDS and sign-off (SIGNOFF OPEN),11.0,0.0,8.0,0,0,2705.1,,ppe_top-route-6.rst

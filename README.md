@@ -12,10 +12,11 @@ profile returns as a packet on the management ring. The top level
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
 the sources. The base revision's partitions and the final tile are
-signed off; the top is routed in detail but not signed off, in either
-revision.
+signed off. The base top routes with no violation and meets setup, hold,
+DRC and LVS at sign-off, but is not signed off (slew on planned bus
+segments and port register skew are open); the final top is not built.
 
-![Top level routed in detail in the outline of both revisions, run ppe_top-route-5](runs/ppe_top-route-5.png)
+![Top level routed in detail in the outline of both revisions, run ppe_top-route-6](runs/ppe_top-route-6.png)
 
 ## Targets and results
 
@@ -43,11 +44,11 @@ also stands in `signoff/pending`.
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench | ppe_tile-route-7 | `0e0c417`; bench `1569c6e` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-6 | `94daa4a` |
-| Top at global route | no overflow, setup within about 5% of the period | open: no overflow; after the stage's slew and setup repair, setup -69.1 ps and hold -15.9 ps on route parasitics, 251 slew misses (busplan-4 without the repair: -102.3 ps, 331 slew misses) | ppe_top-route-5 (against the signed-off partitions' hand-off views) | `64e07c3` |
-| Top routed in detail | the router's own end with no violation | open: 30 passes to its own end (1 h 33 min, 6 threads), 6 M5 spacing and end-of-line markers where the top's VDD stripes over the channel above the solver start (y 63.3 um); was 65 after an early stop in ppe_top-route-4 | ppe_top-route-5 | `64e07c3` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: no whole sign-off run on the new top. Extracted route before the ECO: setup -26.8 ps (SS), hold -20.7 ps, 139 slew misses. Partial sign-off run (slack, electrical, clocks, ir, routing) after the ECO's first pass: setup -155.1 ps (SS), hold -2.9 ps (FF), 139 slew misses (worst 1,081 ps), clock slew 203.1 ps, 4 router markers; DRC and LVS not run. The old top (ppe_top-route-4) read setup -506.1 ps, 28,593 V6 markers and 7 shorts | ppe_top-route-5; ppe_top-route-4 | `64e07c3` (to detailed route), `1d8ed47` (ECO pass and partial run); `1179280` |
-| Top static drop | at most 2.5% with the plan's bump feed points | 1.93% on VDD and 1.66% on VSS by the sign-off ir check (a partial run, not a sign-off); was 8.98% and 6.68% with the old grid | ppe_top-route-5 | `1d8ed47` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin now reached in both modes; func setup -878.7 ps (SS), hold -26.5 ps (FF) in both modes, on the old top | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-6, ppe_solver-route-4 and ppe_top-route-4 | `bd5deb1` |
+| Top at global route | no overflow, setup within about 5% of the period | no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-6 | `10d085d`, `56aaac0` |
+| Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's two routes of its edits also end with none | ppe_top-route-6 | `10d085d`, `56aaac0`; ECO `5411ed9` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: `SIGNOFF OPEN` with 26 checks passed; setup +11.0 ps (SS), hold +8.0 ps (FF), router clean, DRC clean (the check's 305 of 1,525 windows), LVS clean, drop 1.27% and 1.12%, 19.7 mW; 20 slew misses at SS (worst 379 ps on a planned block bus segment), port register skew 60.3 ps at SS, levels (partition GDS written again) | ppe_top-route-6 | `7ba0e42` |
+| Top static drop | at most 2.5% with the plan's bump feed points | 1.272% on VDD and 1.1249% on VSS by the sign-off ir check (whole run on a finished copy of the ECO's first pass) | ppe_top-route-6 | `5411ed9` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin reached in both modes; func setup -18.4 ps (SS, the local register read), hold -9.0 ps (FF) in both modes on scan_in into `u_tile3`, on a finished copy of the top's first ECO pass; not run on the make product | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and that copy (ppe_top-route-6) | `5411ed9` |
 | Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `1d8ed47` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
@@ -94,32 +95,30 @@ scan shift simulation, the targets script, the hand-off packaging
 
 Open (each in `signoff/pending` with its figure):
 
-- Top (ppe_top-route-5): global route has no overflow and, after the
-  stage's slew and setup repair, reads setup -69.1 ps; the detailed
-  route runs to its own end and leaves 6 M5 markers where the top's VDD
-  stripes over the channel above the solver start; the extracted route
-  reads setup -26.8 ps and hold -20.7 ps before the ECO. The ECO's first
-  pass was started by hand and its routed edits were not timed again; a
-  partial sign-off run after it reads setup -155.1 ps (reset into the
-  capture's clock gate), hold -2.9 ps, 139 slew misses and clock slew
-  203.1 ps, and the drop within the limit (1.93% and 1.66%). Its second
-  and third passes and a whole sign-off run were not made. Some
-  planned tap segments route far worse than their neighbours (1,163 ps
-  of slew at global route); the cause was not found. The clock tree
-  stage adds 3,703 hold buffers, and the worst path at global route has
-  104.7 ps of skew between `u_capture` and the ring stop.
-- Flat timing fails on the old top and has not been run against the new
-  partitions; the final top is not built.
+- Top (ppe_top-route-6): routed to the router's own end with no
+  violation, and its ECO (three passes, with a clock skew step for the
+  partitions) meets setup (+11.0 ps) and hold (+8.0 ps) at sign-off, with
+  DRC and LVS clean and the drop at 1.27% and 1.12%. Open: 20 slew misses
+  at SS (worst 379 ps), 17 of them on planned bus segments that no repair
+  may touch, which the global route runs partly on M2 in the band; port
+  register skew 60.3 ps against 50 ps at SS, from the clock tree's
+  balance between the tap columns; the levels check, since the
+  partitions' hand-off GDS were written again (same databases) after
+  their own sign-off runs. The clock tree stage still adds 3,577 hold
+  buffers.
+- Flat timing fails on a finished copy of the top's first ECO pass (setup
+  -18.4 ps, hold -9.0 ps into `u_tile3`); it was not run on make's
+  database after the three passes. The final top is not built.
 - The tile's ECO swaps threshold voltage first and takes the placed and
   routed edits, with skew buffers on early-clocked capture flops, only
   where hold misses or setup still misses after the swaps. The base tile
   needed none of it (+0.4 ps after swaps), the final tile all of it.
-- The base tile and the solver were rebuilt by make after the ECO script
-  gained its skew step and the fix of the incremental route, and came
-  out equal to their signed-off databases; the last two changes (a third
-  ECO pass and swaps that skip dont_touch cells) were not rebuilt on
-  them. A make at this commit reruns their ECO, finish and hand-off
-  stages.
+- The base tile and the solver were rebuilt by make after each change of
+  the ECO and final scripts in this revision of the flow and came out
+  equal to their signed-off databases. The final tile has not been
+  rebuilt since the ECO script gained the level skew hook and the final
+  stage its level fill hook (neither applies to the tile); a make of the
+  final revision reruns its ECO and finish stages.
 - The final configurations hold the sign-off command's limit of twelve
   bench runs, so they run the final revision's two runs in place of the
   base bench's `loading` and `iterations`, which serve the solver that
