@@ -44,17 +44,17 @@ also stands in `signoff/pending`.
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench | ppe_tile-route-7 | `0e0c417`; bench `1569c6e` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-6 | `94daa4a` |
-| Top at global route | no overflow, setup within about 5% of the period | no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-6 | `10d085d`, `56aaac0` |
+| Top at global route | no overflow, setup within about 5% of the period | about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-6 | `10d085d`, `56aaac0` |
 | Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's two routes of its edits also end with none | ppe_top-route-6 | `10d085d`, `56aaac0`; ECO `5411ed9` |
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: `SIGNOFF OPEN` with 26 checks passed; setup +11.0 ps (SS), hold +8.0 ps (FF), router clean, DRC clean (the check's 305 of 1,525 windows), LVS clean, drop 1.27% and 1.12%, 19.7 mW; 20 slew misses at SS (worst 379 ps on a planned block bus segment), port register skew 60.3 ps at SS, levels (partition GDS written again) | ppe_top-route-6 | `7ba0e42` |
 | Top static drop | at most 2.5% with the plan's bump feed points | 1.272% on VDD and 1.1249% on VSS by the sign-off ir check (whole run on a finished copy of the ECO's first pass) | ppe_top-route-6 | `5411ed9` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin reached in both modes; func setup -18.4 ps (SS, the local register read), hold -9.0 ps (FF) in both modes on scan_in into `u_tile3`, on a finished copy of the top's first ECO pass; not run on the make product | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and that copy (ppe_top-route-6) | `5411ed9` |
 | Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `1d8ed47` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
-| SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% (old top) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
-| Line and branch coverage of the bench | 90% | top 99.2% and 98.3%; tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `1179280`, `1569c6e`, `94daa4a`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top passes; solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
+| SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% on the old top, not measured on ppe_top-route-6 (targets script not run) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 on the old top, not counted again on ppe_top-route-6 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
+| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
