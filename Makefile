@@ -105,7 +105,25 @@ build/flow/%/stamps/final.done: FORCE
 	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow final-$*
 build/flow/%/stamps/handoff.done: FORCE
 	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow handoff-$*
+build/flow/%/stamps/eco.done: FORCE
+	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow eco-$*
 endif
+
+# The final revision changes the tiles alone: the top's netlist is the
+# base's and the tile keeps its outline and pins (the [frozen] table of its
+# sign-off configuration). Its top therefore starts from the base top's
+# closed routed database (ECO_BASE_ppe_top) rather than from a new
+# floorplan, keeps the base floorplan, bus plan, grid, placement, trees and
+# routing, and re-closes on the final tile's views in the ECO stage, which
+# times it afresh and repairs what they change. The top's synthesized
+# netlist must equal the base's, or the stage stops. ECO_BASE_ppe_top=
+# builds the final top from its own floorplan instead.
+ifeq ($(REVISION),final)
+ECO_BASE_ppe_top ?= build/flow/ppe_top/eco.odb
+endif
+eco_start = $(or $(ECO_BASE_$(1)),$(BUILD)/$(1)/routed.odb)
+eco_after = $(if $(ECO_BASE_$(1)),$(dir $(ECO_BASE_$(1)))stamps/eco.done $(BUILD)/$(1)/stamps/synth.done,\
+	$(BUILD)/$(1)/stamps/route.done)
 INCREMENTAL_INPUTS = $(if $(call incremental,$(1)),flow/lib/incremental_place.tcl \
 	flow/lib/place_shift.tcl scripts/place/abacus.py $(BASE_DB_$(1)))
 
@@ -197,11 +215,11 @@ FENCE_FILES  = $(if $(wildcard flow/$(1)/fences.tcl),flow/lib/fences.tcl)
 GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl flow/$(1)/grt_post.tcl \
 	flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
-ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key flow/lib/eco.tcl \
+ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
-	$(FINAL_GDS_$(1))
+	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
 
 # A partition that a revision does not change is built and signed off once,
 # in the base revision's folders, and every revision's top reads it there.
@@ -295,12 +313,13 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.key $(BUILD)/$(1)/st
 
 # Timing repair on the routed database, which it leaves unchanged where
 # both corners meet timing
-$(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps/route.done $(LATE_VIEWS_$(1))
+$(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(call eco_after,$(1)) $(LATE_VIEWS_$(1))
 	rm -f $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
 	$(foreach p,$(if $(LATE_VIEWS_$(1)),$(PARTITIONS)),python3 scripts/views/lef_within.py \
 		$(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
-	cp $(BUILD)/$(1)/routed.odb $(call result,$(1))/5_route.odb
-	cp $(BUILD)/$(1)/routed.sdc $(call result,$(1))/5_route.sdc
+	$(if $(ECO_BASE_$(1)),cmp $(BUILD)/$(1)/synth.v $(dir $(ECO_BASE_$(1)))synth.v)
+	cp $(call eco_start,$(1)) $(call result,$(1))/5_route.odb
+	cp $(basename $(call eco_start,$(1))).sdc $(call result,$(1))/5_route.sdc
 	$(foreach pass,$(call eco_passes,$(1)),\
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_time$(pass) ECO_STEP=time && \
@@ -308,6 +327,7 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(BUILD)/$(1)/stamps
 		RUN_LOG_NAME_STEM=5_4_eco$(pass) ECO_STEP=repair && \
 	$(call eco_route,$(1),$(pass)) &&) true
 	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/eco.odb
+	cp $(call result,$(1))/5_route.sdc $(BUILD)/$(1)/eco.sdc
 	touch $$@
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/eco.done
@@ -316,6 +336,7 @@ $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/st
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
 	cp $(call result,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
 	cp $(call result,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	python3 scripts/gds/fixed_dates.py $(BUILD)/$(1)/final.gds
 	cp $(call result,$(1))/6_final.v $(BUILD)/$(1)/final.v
 	touch $$@
 

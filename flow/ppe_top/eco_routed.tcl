@@ -37,6 +37,7 @@ fences_wrap_legalizer
 # pointOffMacro).
 proc eco_level_skew { } {
   source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
+  eco_planned_repeaters
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -122,6 +123,7 @@ proc eco_level_skew { } {
     }
   }
   utl::info FLW 1019 "eco: $count partition skew buffers"
+  eco_port_balance
 }
 
 # Worst setup and hold slack (ps) at a partition's inputs and worst setup
@@ -138,4 +140,478 @@ proc eco_part_slacks { inputs outputs } {
     set launch [expr { min($launch, [get_property $pin slack_max]) }]
   }
   return [list $setup $hold $launch]
+}
+
+# ---------------------------------------------------------------------------
+# Planned bus drivers
+# ---------------------------------------------------------------------------
+# The planned banks are dont_touch, so no repair sizes them. The global
+# route runs some of their segments 100 to 136 um on M2 along the band,
+# and sign-off read 17 bank input pins over the 320 ps slew limit at SS
+# (worst blk_bank3_125/A at 379.2 ps, ppe_top-route-6). A bank buffer whose
+# net reaches a pin within 10% of the limit therefore takes the SLVT
+# flavour of its master: same outline, pins and wires, a stronger drive.
+# Segments that a partition's output pin drives cannot be helped here and
+# are listed.
+set ::eco_slew_limit 320.0
+set ::eco_planned_slew [expr { 0.9 * $::eco_slew_limit }]
+
+proc eco_pin_slew { iterm } {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if { $pin eq "NULL" || $pin eq "" } {
+    return 0.0
+  }
+  return [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+}
+
+# Worst load-pin slew (ps) of a net and its driving instance
+proc eco_net_slew { net } {
+  set worst 0.0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      set worst [expr { max($worst, [eco_pin_slew $iterm]) }]
+    }
+  }
+  return [list $worst $driver]
+}
+
+proc eco_planned_swaps { } {
+  set block [ord::get_db_block]
+  set swapped 0
+  set left {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || ![$net isDoNotTouch] } {
+      continue
+    }
+    lassign [eco_net_slew $net] worst driver
+    if { $worst < $::eco_planned_slew || $driver eq "" } {
+      continue
+    }
+    set name [[$driver getMaster] getName]
+    if { [[$driver getMaster] isBlock] || ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin] } {
+      if { $worst > $::eco_slew_limit } {
+        lappend left "[$net getName] [format %.1f $worst]"
+      }
+      continue
+    }
+    set keep [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster $twin]
+    $driver setDoNotTouch $keep
+    lassign [eco_net_slew $net] now
+    utl::info FLW 1020 "eco: planned driver [$driver getName] to $twin, [$net getName] slew\
+      [format %.1f $worst] -> [format %.1f $now] ps"
+    incr swapped
+    if { $now > $::eco_slew_limit } {
+      lappend left "[$net getName] [format %.1f $now]"
+    }
+  }
+  utl::info FLW 1021 "eco: $swapped planned drivers swapped to SLVT; planned nets still over\
+    [format %.0f $::eco_slew_limit] ps: [expr { [llength $left] ? [join $left {, }] : {none} }]"
+}
+
+# Load pins over the slew limit on nets that repair may change
+proc eco_free_slew_misses { } {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] } {
+      continue
+    }
+    lassign [eco_net_slew $net] worst
+    if { $worst > $::eco_slew_limit } {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+# Planned segments still over the limit after the swaps: the longest run
+# 150 to 250 um (blk_bank2_125_net over M6 and M7 from blk_bank2_125 to
+# blk_bank3_125; tile0_rdata[13] from u_tile0's pin to the read bank in
+# the channel under u_tile1). Each gets a repeater of its bank's kind
+# halfway (eco_planned_repeaters), placed on a free site in the band or
+# channel by script like the banks themselves, and the loads beyond it.
+proc eco_planned_over { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || ![$net isDoNotTouch] } {
+      continue
+    }
+    lassign [eco_net_slew $net] worst driver
+    if { $worst > $::eco_slew_limit && $driver ne "" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_pin_xy { iterm } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  if { !$ok } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
+proc eco_planned_repeaters { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach net $::eco_planned_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    lassign [eco_pin_xy $driver] x0 y0
+    set far 0.0
+    foreach load $loads {
+      lassign [eco_pin_xy $load] x y
+      set far [expr { max($far, abs($x - $x0) + abs($y - $y0)) }]
+    }
+    set moved {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [eco_pin_xy $load] x y
+      if { abs($x - $x0) + abs($y - $y0) > $far / 2.0 } {
+        lappend moved $load
+      }
+    }
+    # Halfway along the straight run towards the far loads' centre
+    foreach load $moved {
+      lassign [eco_pin_xy $load] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set xm [expr { ($x0 + $sum_x / [llength $moved]) / 2.0 }]
+    set ym [expr { ($y0 + $sum_y / [llength $moved]) / 2.0 }]
+    set name [$net getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    set buffer [odb::dbInst_create $block $master eco_planned_rep_$count]
+    set out [odb::dbNet_create $block eco_planned_rep_${count}_net]
+    set placed 0
+    foreach reach {20.0 40.0 80.0} {
+      set area [list [expr { $xm - $reach }] [expr { $ym - $reach / 4.0 }] \
+        [expr { $xm + $reach }] [expr { $ym + $reach / 4.0 }]]
+      sites_collect [list $area]
+      if { ![catch { sites_place $buffer $xm $ym $area }] } {
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      utl::info FLW 1025 "eco: no site for a repeater of $name near\
+        [format %.1f $xm], [format %.1f $ym] um"
+      continue
+    }
+    channel_open $buffer
+    # dont_touch keeps the engine's repairs off the planned nets and banks,
+    # and odb refuses this edit under it, so it is lifted for the edit.
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach load $moved {
+      set inst [$load getInst]
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $load disconnect
+      $load connect $out
+      $inst setDoNotTouch $keep
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setDoNotTouch 1
+    $out setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    lassign [$buffer getLocation] bx by
+    utl::info FLW 1025 "eco: repeater [$buffer getName] on $name at [format %.1f [expr { $bx / 1000.0 }]],\
+      [format %.1f [expr { $by / 1000.0 }]] um, [llength $moved] of [llength $loads] loads,\
+      run [format %.0f $far] um"
+    incr count
+  }
+  utl::info FLW 1026 "eco: $count repeaters on planned segments"
+}
+
+eco_planned_swaps
+set ::eco_planned_nets [eco_planned_over]
+if { !$::eco_route_edits && [llength $::eco_planned_nets] > 0 } {
+  set ::eco_route_edits 1
+  utl::info FLW 1015 "eco: [llength $::eco_planned_nets] planned nets miss the slew limit, so cells are placed and routed again"
+}
+# Slew misses that repair can reach are a reason to take the edits, as
+# hold and setup misses are (the last pass of ppe_top-route-6 kept three
+# repair nets over the limit, worst 355.3 ps, since it met timing).
+set eco_slew_misses [eco_free_slew_misses]
+if { !$::eco_route_edits && $eco_slew_misses > 0 } {
+  set ::eco_route_edits 1
+  utl::info FLW 1015 "eco: $eco_slew_misses nets miss the slew limit, so cells are placed and routed again"
+}
+
+# ---------------------------------------------------------------------------
+# Port register balance
+# ---------------------------------------------------------------------------
+# The trunk balances its branches at the clock tree stage on placement
+# parasitics. Routed, the west half of the spine came out slower than the
+# east (62.6, 51.3, 46.4 and 63.8 ps a segment at SS against 37.5 to
+# 26.9 ps), and the port registers spread from the east tap stage at
+# 478.2 ps to the west tap stage at 590.8 ps at SS, mean 536.1 ps: sign-off
+# read 60.3 ps of port register skew against 50 ps (ppe_top-route-6). Here
+# the registers on port paths are grouped by the region tap buffer that
+# clocks them, and the group of the register furthest from the mean moves
+# a step at a time: a late group's tap hangs one ladder step nearer the
+# spine, an early group's tap gets one more ladder buffer before it. A
+# step is kept where it narrows the spread at both corners and leaves
+# setup where it was.
+set ::eco_port_steps 8
+
+# Registers on paths from the data inputs and to the outputs in the
+# functional mode (scan, reset and clock ports aside)
+proc eco_port_registers { } {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if { $name in {clk scan_clk scan_en rst_n} || [string match scan_in* $name] } {
+      continue
+    }
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![string match scan_out* [get_full_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    eco_port_register_add registers [$path_end pin]
+  }
+  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 100000] {
+    eco_port_register_add registers [get_property $path_end startpoint]
+  }
+  return [dict keys $registers]
+}
+
+proc eco_port_register_add { dict_name pin } {
+  upvar 1 $dict_name registers
+  set cell [$pin instance]
+  if { $cell eq "NULL" || $cell eq "" } {
+    return
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" } {
+    dict set registers [$inst getName] 1
+  }
+}
+
+# The region tap buffer above a register's clock pin
+proc eco_port_tap { inst } {
+  set iterm [$inst findITerm CLK]
+  for { set depth 0 } { $depth < 12 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    if { [string match trunk_tap_* [$driver getName]] } {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if { $iterm eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Arrivals (ps) of the registers at the slow (max) and fast (min) corner,
+# and the largest distance from the mean: {spread worst_register sign}
+proc eco_port_spread { registers } {
+  set worst 0.0
+  set worst_register ""
+  set sign 0
+  set extreme(1) {0.0 ""}
+  set extreme(-1) {0.0 ""}
+  foreach kind {max min} {
+    set sum 0.0
+    foreach name $registers {
+      set at($name) [get_property [sta::find_pin $name/CLK] arrival_${kind}_rise]
+      set sum [expr { $sum + $at($name) }]
+    }
+    set mean [expr { $sum / [llength $registers] }]
+    foreach name $registers {
+      set distance [expr { $at($name) - $mean }]
+      set side [expr { $distance > 0 ? 1 : -1 }]
+      if { abs($distance) > [lindex $extreme($side) 0] } {
+        set extreme($side) [list [expr { abs($distance) }] $name]
+      }
+      if { abs($distance) > $worst } {
+        set worst [expr { abs($distance) }]
+        set worst_register $name
+        set sign $side
+      }
+    }
+  }
+  return [list $worst $worst_register $sign [lindex $extreme(1) 1] [lindex $extreme(-1) 1]]
+}
+
+proc eco_port_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc eco_port_on_ladder { driver } {
+  return [expr { $driver ne "" && [regexp {^trunk_n.*_pad[0-9]+$|^eco_port_pad_} [$driver getName]] }]
+}
+
+proc eco_port_undo { undo } {
+  lassign $undo pin old new buffer
+  $pin disconnect
+  $pin connect $old
+  if { $buffer ne "" } {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new
+  }
+}
+
+proc eco_port_balance { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pad [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set registers [eco_port_registers]
+  set taps [dict create]
+  foreach name $registers {
+    set tap [eco_port_tap [$block findInst $name]]
+    if { $tap ne "" } {
+      dict lappend taps [$tap getName] $name
+    }
+  }
+  lassign [eco_port_spread $registers] spread worst sign late early
+  utl::info FLW 1022 "eco: [llength $registers] port registers under [dict size $taps] region taps,\
+    spread [format %.1f $spread] ps at $worst"
+  set count 0
+  for { set step 0 } { $step < $::eco_port_steps } { incr step } {
+    set tap [eco_port_tap [$block findInst $worst]]
+    if { $tap eq "" } {
+      utl::info FLW 1023 "eco: $worst has no region tap"
+      break
+    }
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    set driver [eco_port_driver $net]
+    # A late tap that hangs on no ladder step cannot move earlier: the
+    # earliest register's tap moves later instead.
+    if { $sign > 0 && ![eco_port_on_ladder $driver] } {
+      utl::info FLW 1023 "eco: [$tap getName] is late and hangs on no ladder step,\
+        so the tap of $early moves later"
+      set sign -1
+      set tap [eco_port_tap [$block findInst $early]]
+      if { $tap eq "" } {
+        utl::info FLW 1023 "eco: $early has no region tap"
+        break
+      }
+      set input [$tap findITerm A]
+      set net [$input getNet]
+      set driver [eco_port_driver $net]
+    }
+    set setup [worst_slack -max]
+    if { $sign > 0 } {
+      # Late: the tap hangs on the net before its ladder step.
+      set earlier [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $earlier
+      set undo [list $input $net $earlier ""]
+      set what "[$tap getName] one step earlier, off [$driver getName]"
+    } else {
+      # Early: one more ladder buffer before the tap
+      lassign [$input getAvgXY] ok x y
+      set x [expr { $x / double($dbu) }]
+      set y [expr { $y / double($dbu) }]
+      set area [list [expr { $x - 10.0 }] [expr { $y - 3.0 }] [expr { $x + 10.0 }] [expr { $y + 3.0 }]]
+      set buffer [odb::dbInst_create $block $pad eco_port_pad_$count]
+      set out [odb::dbNet_create $block eco_port_pad_${count}_net]
+      $out setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $input connect $out
+      set undo [list $input $net $out $buffer]
+      sites_collect [list $area]
+      if { [catch { sites_place $buffer $x $y $area } message] } {
+        eco_port_undo $undo
+        utl::info FLW 1023 "eco: no site for a ladder buffer before [$tap getName]: $message"
+        break
+      }
+      channel_open $buffer
+      set what "[$tap getName] one step later, behind [$buffer getName]"
+    }
+    lassign [eco_port_spread $registers] now now_worst now_sign now_late now_early
+    set now_setup [worst_slack -max]
+    if { $now > $spread - 1.0 || $now_setup < min($setup, 0.0) } {
+      eco_port_undo $undo
+      utl::info FLW 1023 "eco: $what taken back: spread [format %.1f $spread] -> [format %.1f $now] ps,\
+        setup [format %.1f $setup] -> [format %.1f $now_setup] ps"
+      break
+    }
+    # A tap that hangs one step earlier keeps its cells, so the wires of
+    # both nets are taken off here for the route of the edits; a new
+    # buffer's nets lose theirs with the other new cells.
+    lassign $undo pin old new buffer
+    if { $buffer eq "" } {
+      foreach changed [list $old $new] {
+        if { [$changed getWire] ne "NULL" } {
+          odb::dbWire_destroy [$changed getWire]
+        }
+      }
+      # The ladder buffer that the tap left goes if nothing else hangs on it.
+      if { [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
+        set left [eco_port_driver $old]
+        append what ", [$left getName] removed"
+        $left setDoNotTouch 0
+        foreach iterm [$left getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $left
+        odb::dbNet_destroy $old
+      }
+    }
+    utl::info FLW 1022 "eco: $what: spread [format %.1f $spread] -> [format %.1f $now] ps at $now_worst,\
+      setup [format %.1f $setup] -> [format %.1f $now_setup] ps"
+    set spread $now
+    set worst $now_worst
+    set sign $now_sign
+    set late $now_late
+    set early $now_early
+    incr count
+  }
+  utl::info FLW 1024 "eco: $count port balance steps, spread [format %.1f $spread] ps"
 }
