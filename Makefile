@@ -116,7 +116,8 @@ endif
 # floorplan, keeps the base floorplan, bus plan, grid, placement, trees and
 # routing, and re-closes on the final tile's views in the ECO stage, which
 # times it afresh and repairs what they change. The top's synthesized
-# netlist must equal the base's, or the stage stops. ECO_BASE_ppe_top=
+# netlist must equal the base's but for the source paths that synthesis
+# writes into it (scripts/views/same_netlist.py), or the stage stops. ECO_BASE_ppe_top=
 # builds the final top from its own floorplan instead.
 ifeq ($(REVISION),final)
 ECO_BASE_ppe_top ?= build/flow/ppe_top/eco.odb
@@ -217,7 +218,8 @@ GRT_INPUTS   = $(BUILD)/$(1)/stamps/cts.key $(wildcard flow/$(1)/grt.tcl flow/$(
 ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
-	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py)
+	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py) \
+	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
 	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
 
@@ -317,7 +319,7 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(call eco_after,$(1
 	rm -f $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/final.done
 	$(foreach p,$(if $(LATE_VIEWS_$(1)),$(PARTITIONS)),python3 scripts/views/lef_within.py \
 		$(BUILD)/$(p)/plan/$(p).lef $(BUILD)/$(p)/handoff/$(p).lef &&) true
-	$(if $(ECO_BASE_$(1)),cmp $(BUILD)/$(1)/synth.v $(dir $(ECO_BASE_$(1)))synth.v)
+	$(if $(ECO_BASE_$(1)),python3 scripts/views/same_netlist.py $(dir $(ECO_BASE_$(1)))synth.v $(BUILD)/$(1)/synth.v)
 	cp $(call eco_start,$(1)) $(call result,$(1))/5_route.odb
 	cp $(basename $(call eco_start,$(1))).sdc $(call result,$(1))/5_route.sdc
 	$(foreach pass,$(call eco_passes,$(1)),\

@@ -648,8 +648,13 @@ clock. Its tile SPEF uses plain names, the solver's a name map in pF and
 ohm, and the top's the ``|`` divider with a slash in a name. The targets
 base is a 100 um by 40 um level in DEF with five scan flops on two chains,
 three of them forwarding ``tap_in_first``, two register files 2 um apart and
-two partition blocks 11 um apart. The results are given in the following
-table.
+two partition blocks 11 um apart. The netlist base is a pair of one-flop
+netlists that differ only in their source paths and the writer's version
+line; ``scripts/views/same_netlist.py`` holds the final top's ECO stage to
+the base top's synthesized netlist (floorplan document, section 9.1). The
+netlist rows were run by ``scripts/targets/selftest.sh`` of this revision;
+the others are from the run that the rows first came with. The results are
+given in the following table.
 
 =========  =======================  ==========================================  ==========================================
 Check      Case                     Edit                                        Result
@@ -671,6 +676,10 @@ targets    ``chain_length``         fourth flop on a chain held to three        
 targets    ``tap_latency``          tap output taken after the second register  FAIL, tap-latency, 2 registers
 targets    ``rules_missing``        ``target_chain_limit`` removed              FAIL, input
 targets    ``database_missing``     DEF removed                                 FAIL, no database
+netlist    ``base``                 source paths and writer version differ      PASS, 12 lines equal
+netlist    ``gate_changed``         an inverter made a buffer                   FAIL, differ at line 10
+netlist    ``line_added``           one more wire                               FAIL, differ at line 12
+netlist    ``missing``              the other netlist removed                   FAIL, cannot read
 =========  =======================  ==========================================  ==========================================
 
 6. Final-revision bench runs

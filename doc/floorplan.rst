@@ -314,6 +314,22 @@ M6 and never enter the band. The bank in the driver's fence is open to
 repair with its input net, and the one in the other fence drives the
 loads there.
 
+The ECO on the routed top (``flow/ppe_top/eco_routed.tcl``) changes the
+planned segments in two ways, each by script and at the bank's own
+place. A bank buffer whose net reaches a pin within 10% of the 320 ps slew
+limit at SS takes the SLVT flavour of its master, which keeps its outline,
+pins and wires (about 10 ps less slew on a 150 um segment). A segment that
+is still over the limit gets one more BUFx4 halfway along its run, on the
+free site nearest the midpoint in the band or channel, and the loads
+beyond it. In ppe_top-route-6 these were 13 segments of 134 to 156 um:
+the block bus's segments between the banks at 155, 305 and 454 (on M6
+and M7, or partly on M2 along the band), the read bus of ``u_tile0``
+from its pins to the bank at 258, one segment of the register write and
+status buses, and one tap segment. The global route leaves these buses'
+layers to itself, and some segments run 100 to 136 um on M2 along the
+band; a plan that gives the buses layers of their own, or banks at a
+shorter pitch, would serve them without the ECO (not done).
+
 5.4 Bus budgets
 ---------------
 
@@ -601,6 +617,19 @@ so a branch balanced at one corner is off at the other. The chosen step
 takes the smaller of the two errors. The figures of the first build are
 given in the run record ppe_top-route-2.
 
+The trunk is balanced on placement parasitics. Routed, the west half of
+the spine came out slower than the east (62.6, 51.3, 46.4 and 63.8 ps a
+segment at SS against 37.5 to 26.9 ps in ppe_top-route-6), and the
+registers on port paths spread from the east tap stage at 478.2 ps to the
+west tap stage at 590.8 ps at SS. The ECO therefore balances the port
+registers on the routed database (``eco_port_balance``): they are grouped
+by their region tap, and the tap of the register furthest from the mean
+at either corner moves one step: a late tap hangs on the ladder step
+before its own, an early one gets one more BUFx4 before it, on a free
+site beside it. A step is kept where the largest distance from the mean
+falls at both the slow and the fast corner and setup stays where it was,
+and at most eight steps are made a pass.
+
 9. Final revision placement
 ===========================
 
@@ -679,3 +708,22 @@ a placement from scratch are recorded in the run record
 ppe_tile-final-place-1. ``make REVISION=final BASE_DB_ppe_tile=...
 place-shift-ppe_tile`` writes the cell moves, wire length and slack of a
 placed database against the base to ``place_shift.txt``.
+
+9.1 Final top
+-------------
+
+The final revision changes the tiles alone: the top's RTL and constraints
+are the base's, and the tile keeps its outline, pins and pin order (the
+``[frozen]`` table of the final tile's sign-off configuration); its LEF
+differs from the base tile's only in the height of the implant
+obstructions (168.143 against 168.107 um on LVTN to SLVTP), which no
+routing layer sees. The final top therefore starts from the base top's
+closed routed database (``build/flow/ppe_top/eco.odb``, named by
+``ECO_BASE_ppe_top``) and keeps its floorplan, bus plan, grid, placement,
+clock trees and routing. Its ECO stage times it afresh on the final tile's
+hand-off views and repairs what they change, with the base's passes and
+scripts, and its final stage merges the final tile's GDS. The stage stops
+unless the final top's synthesized netlist equals the base's but for the
+source paths that synthesis writes into it
+(``scripts/views/same_netlist.py``). ``make REVISION=final ECO_BASE_ppe_top= ...`` builds the final top
+from its own floorplan instead.

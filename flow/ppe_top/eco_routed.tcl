@@ -19,6 +19,20 @@ source $::env(PROJECT_ROOT)/flow/ppe_top/grt_layers.tcl
 source $::env(PROJECT_ROOT)/flow/ppe_top/fences.tcl
 fences_wrap_legalizer
 
+# A cell name that no cell and no net of the block has yet, from
+# prefix_start on: every ECO pass counts its new cells from 0, and a name
+# that an earlier pass had taken made odb return no cell (the second ECO
+# pass of ppe_top-eco-1 stopped on it).
+proc eco_new_name { prefix start } {
+  set block [ord::get_db_block]
+  for { set index $start } { 1 } { incr index } {
+    set name ${prefix}_$index
+    if { [$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL" } {
+      return $name
+    }
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Partition clock skew
 # ---------------------------------------------------------------------------
@@ -96,8 +110,9 @@ proc eco_level_skew { } {
       set x [expr { $x / double($dbu) }]
       set y [expr { $y / double($dbu) }]
       set area [list [expr { $x - 10.0 }] [expr { $y - 3.0 }] [expr { $x + 10.0 }] [expr { $y + 3.0 }]]
-      set buffer [odb::dbInst_create $block $master eco_part_skew_${name}_$count]
-      set net [odb::dbNet_create $block eco_part_skew_${name}_${count}_net]
+      set cell [eco_new_name eco_part_skew_${name} $count]
+      set buffer [odb::dbInst_create $block $master $cell]
+      set net [odb::dbNet_create $block ${cell}_net]
       $net setSigType CLOCK
       $clock_pin disconnect
       [$buffer findITerm A] connect $clock_net
@@ -259,6 +274,42 @@ proc eco_pin_xy { iterm } {
   return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
 }
 
+# Whether sites_place (plan.tcl) finds a free site for a cell of the given
+# width (dbu) in the box (um), on the sites that sites_collect took. A cell
+# is made only where one exists.
+proc eco_site_free { width area } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $area x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $y0 * $dbu - 1 || [$box yMax] > $y1 * $dbu + 1 } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set lo [expr { max([$box xMin], int(ceil($x0 * $dbu))) }]
+    set hi [expr { min([$box xMax], int(floor($x1 * $dbu))) - $width }]
+    set lo [expr { [$box xMin] + int(ceil(double($lo - [$box xMin]) / $site)) * $site }]
+    set taken {}
+    if { [dict exists $::site_taken [$box yMin]] } {
+      set taken [dict get $::site_taken [$box yMin]]
+    }
+    for { set candidate $lo } { $candidate <= $hi } { incr candidate $site } {
+      set free 1
+      foreach span $taken {
+        if { $candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0] } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc eco_planned_repeaters { } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -298,25 +349,25 @@ proc eco_planned_repeaters { } {
     set ym [expr { ($y0 + $sum_y / [llength $moved]) / 2.0 }]
     set name [$net getName]
     regsub -all {[^A-Za-z0-9_]} $name _ base
-    set buffer [odb::dbInst_create $block $master eco_planned_rep_$count]
-    set out [odb::dbNet_create $block eco_planned_rep_${count}_net]
     set placed 0
     foreach reach {20.0 40.0 80.0} {
       set area [list [expr { $xm - $reach }] [expr { $ym - $reach / 4.0 }] \
         [expr { $xm + $reach }] [expr { $ym + $reach / 4.0 }]]
       sites_collect [list $area]
-      if { ![catch { sites_place $buffer $xm $ym $area }] } {
+      if { [eco_site_free [$master getWidth] $area] } {
         set placed 1
         break
       }
     }
     if { !$placed } {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
       utl::info FLW 1025 "eco: no site for a repeater of $name near\
         [format %.1f $xm], [format %.1f $ym] um"
       continue
     }
+    set cell [eco_new_name eco_planned_rep $count]
+    set buffer [odb::dbInst_create $block $master $cell]
+    set out [odb::dbNet_create $block ${cell}_net]
+    sites_place $buffer $xm $ym $area
     channel_open $buffer
     # dont_touch keeps the engine's repairs off the planned nets and banks,
     # and odb refuses this edit under it, so it is lifted for the edit.
@@ -557,20 +608,21 @@ proc eco_port_balance { } {
       set x [expr { $x / double($dbu) }]
       set y [expr { $y / double($dbu) }]
       set area [list [expr { $x - 10.0 }] [expr { $y - 3.0 }] [expr { $x + 10.0 }] [expr { $y + 3.0 }]]
-      set buffer [odb::dbInst_create $block $pad eco_port_pad_$count]
-      set out [odb::dbNet_create $block eco_port_pad_${count}_net]
+      sites_collect [list $area]
+      if { ![eco_site_free [$pad getWidth] $area] } {
+        utl::info FLW 1023 "eco: no site for a ladder buffer before [$tap getName]"
+        break
+      }
+      set cell [eco_new_name eco_port_pad $count]
+      set buffer [odb::dbInst_create $block $pad $cell]
+      set out [odb::dbNet_create $block ${cell}_net]
       $out setSigType CLOCK
       $input disconnect
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $out
       $input connect $out
       set undo [list $input $net $out $buffer]
-      sites_collect [list $area]
-      if { [catch { sites_place $buffer $x $y $area } message] } {
-        eco_port_undo $undo
-        utl::info FLW 1023 "eco: no site for a ladder buffer before [$tap getName]: $message"
-        break
-      }
+      sites_place $buffer $x $y $area
       channel_open $buffer
       set what "[$tap getName] one step later, behind [$buffer getName]"
     }
@@ -592,17 +644,8 @@ proc eco_port_balance { } {
           odb::dbWire_destroy [$changed getWire]
         }
       }
-      # The ladder buffer that the tap left goes if nothing else hangs on it.
-      if { [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
-        set left [eco_port_driver $old]
-        append what ", [$left getName] removed"
-        $left setDoNotTouch 0
-        foreach iterm [$left getITerms] {
-          $iterm disconnect
-        }
-        odb::dbInst_destroy $left
-        odb::dbNet_destroy $old
-      }
+      # The ladder buffer that the tap left stays, without loads if nothing
+      # else hangs on it: the ECO destroys no cell that was there before it.
     }
     utl::info FLW 1022 "eco: $what: spread [format %.1f $spread] -> [format %.1f $now] ps at $now_worst,\
       setup [format %.1f $setup] -> [format %.1f $now_setup] ps"

@@ -62,6 +62,12 @@ run_handoff() {
     "$folder/level.gds=level/level.gds" "$folder/level.v=level/level.v"
 }
 
+# A revision's synthesized netlist against the base's
+run_netlist() {
+  local folder=$1
+  python3 scripts/views/same_netlist.py "$folder/base.v" "$folder/other.v"
+}
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
@@ -69,7 +75,7 @@ run_handoff() {
 # header names the file, the line the check must print and, with
 # '# remove', a file taken away instead.
 problems=0
-for check in flat targets views handoff; do
+for check in flat targets views handoff netlist; do
   folder=$out/$check/base
   rm -rf "$out/$check"
   mkdir -p "$out/$check"

@@ -1,0 +1,3 @@
+# file: other.v
+# expect: FAIL  same netlist:
+s/^endmodule$/  wire n2;\nendmodule/

@@ -1,0 +1,3 @@
+# file: other.v
+# expect: FAIL  same netlist: cannot read
+# remove
