@@ -23,6 +23,23 @@ foreach group $groups {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+# The ECO's repeaters on planned segments are dont_touch from the moment
+# they are made, and a cell that is dont_touch takes no global connection
+# (PDN-0189): sign-off's grid check read the 28 supply pins of the 14
+# repeaters on no net (ppe_top-eco-1). Every dont_touch cell is therefore
+# connected here, with its dont_touch lifted for the connection.
+set kept {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 938 "final: supplies of [llength $kept] dont_touch cells connected"
 filler_placement $::env(FILL_CELLS)
 check_placement
 utl::info FLW 939 "final: [llength $blockages] placement blockages and [llength $groups]\
