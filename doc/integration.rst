@@ -126,9 +126,9 @@ Tile        48.5 mW, drop 0.30%                 49.0 mW, drop 0.19%
             (ppe_tile-route-7)                  (ppe_tile-final-eco-1)
 Solver      19.2 mW, drop 0.25%                 the base revision's solver
             (ppe_solver-route-6)
-Top         not signed off; 19.7 mW, drop       not built
-            1.27% VDD, 1.12% VSS
-            (ppe_top-route-6)
+Top         not signed off; 233.2 mW with the   not finished (ECO not ended,
+            partitions' own runs, drop 1.59%    ppe_top-final-eco-1)
+            VDD, 1.73% VSS (ppe_top-eco-1)
 ==========  ==================================  ==================================
 
 8. Bump feed points
@@ -160,9 +160,11 @@ the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
 
 Neither revision is signed off at the top level yet, so neither is ready
 for integration. The README's target table and ``signoff/pending`` list
-each open item with its figure and run. The base top (ppe_top-route-6)
-routes with no violation and meets setup, hold, DRC, LVS and the drop
-limit at sign-off; open are 20 slew misses, 17 of them on planned bus
-segments, the port register skew (60.3 ps against 50 ps at SS), the
-levels check and flat timing. The final top is not built. The base
-tile, the solver and the final tile are signed off.
+each open item with its figure and run. The base top (ppe_top-eco-1)
+passes 27 sign-off checks, among them routing, DRC, LVS, the drop, clocks
+(port register skew 34.8 ps against 50 ps) and levels; open are setup
+(-12.5 ps at SS on 87 endpoints, the capture's status into the ring stop)
+and 10 slew misses on nets of repair buffers. The final top starts from
+the base top's closed database (ppe_top-final-eco-1); its ECO had not
+ended, and it has no sign-off run. The base tile, the solver and the
+final tile are signed off, also with the release bars.

@@ -12,11 +12,14 @@ profile returns as a packet on the management ring. The top level
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
 the sources. The base revision's partitions and the final tile are
-signed off. The base top routes with no violation and meets setup, hold,
-DRC and LVS at sign-off, but is not signed off (slew on planned bus
-segments and port register skew are open); the final top is not built.
+signed off, also with the release bars. The base top routes with no
+violation and passes 27 sign-off checks, with DRC, LVS, clocks, drop and
+levels clean, but is not signed off: setup misses by 12.5 ps at SS on 87
+endpoints, and 10 pins miss the slew limit (ppe_top-eco-1). The final top
+is built from the base top's closed database; its ECO had not ended when
+this revision was written, and it has no sign-off run.
 
-![Top level routed in detail in the outline of both revisions, run ppe_top-route-6](runs/ppe_top-route-6.png)
+![Top level routed in detail in the outline of both revisions, run ppe_top-eco-1](runs/ppe_top-eco-1.png)
 
 ## Targets and results
 
@@ -41,15 +44,15 @@ also stands in `signoff/pending`.
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times) | ppe_solver-route-4 | `c4da25c` (RTL) |
 | Top own cells | 11,000 (estimate) | 11,648 synthesized | ppe_top-route-4 | `24f0052` |
 | Tile placed setup | WNS no worse than -50 ps | +1.1 ps; the 30 ps margin that routing needs was not reached (RSZ-0062) | ppe_tile-route-7 | `bfd85f3` |
-| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench | ppe_tile-route-7 | `0e0c417`; bench `1569c6e` |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench; again with 29 checks on the GDS written with fixed dates, and with `--release` | ppe_tile-route-7; runs of this revision | `0e0c417`; bench `1569c6e`; `0feb880` |
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed | ppe_solver-route-6 | `94daa4a` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed; again with 29 on the GDS written with fixed dates, and with `--release` | ppe_solver-route-6; runs of this revision | `94daa4a`; `0feb880` |
 | Top at global route | no overflow, setup within about 5% of the period | about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-6 | `10d085d`, `56aaac0` |
-| Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's two routes of its edits also end with none | ppe_top-route-6 | `10d085d`, `56aaac0`; ECO `5411ed9` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: `SIGNOFF OPEN` with 26 checks passed; setup +11.0 ps (SS), hold +8.0 ps (FF), router clean, DRC clean (the check's 305 of 1,525 windows), LVS clean, drop 1.27% and 1.12%, 19.7 mW; 20 slew misses at SS (worst 379 ps on a planned block bus segment), port register skew 60.3 ps at SS, levels (partition GDS written again) | ppe_top-route-6 | `7ba0e42` |
-| Top static drop | at most 2.5% with the plan's bump feed points | 1.272% on VDD and 1.1249% on VSS by the sign-off ir check (whole run on a finished copy of the ECO's first pass) | ppe_top-route-6 | `5411ed9` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: every clock pin reached in both modes; func setup -18.4 ps (SS, the local register read), hold -9.0 ps (FF) in both modes on scan_in into `u_tile3`, on a finished copy of the top's first ECO pass; not run on the make product | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and that copy (ppe_top-route-6) | `5411ed9` |
-| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; open: the final top is not built, since its frozen table starts from the base top's finished database | ppe_tile-final-eco-1 | `1d8ed47` |
+| Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's three routes of its edits also end with none | ppe_top-route-6; ppe_top-eco-1 | `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: `SIGNOFF OPEN` with 27 checks passed: hold +7.4 ps (FF), router clean, DRC clean, LVS clean, levels, port register skew 34.8 ps at SS (at most 50; was 60.3 ps), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; open: setup -12.5 ps at SS on 87 endpoints (the capture's status into the ring stop through the local register read), 10 slew misses at SS (worst 395.5 ps), all on nets of repair buffers, none on a planned bus (17 before) | ppe_top-eco-1 | `a018007` |
+| Top static drop | at most 2.5% with the plan's bump feed points | 1.59% on VDD and 1.73% on VSS by the sign-off ir check, now with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1 | `a018007` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: FLAT FAIL: func setup -18.9 ps at SS (123 endpoints, `cfg_in_tvalid` into the ring stop's input buffer, whose input delay counts from the mean clock arrival that the mode files measure in the flat design), hold -0.4 ps at FF in both modes (2 endpoints inside `u_tile3` and `u_tile0`, the FFT datapath into its register file, where the tile alone keeps +2.7 ps); every other item passed, with each tile's 4,876 clock pins reached in both modes | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 (both judged again in this revision) and ppe_top-eco-1 | `a018007` |
+| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; open: the final top, whose ECO starts from the base top's closed database and had not ended, and has no sign-off run | ppe_tile-final-eco-1; ppe_top-final-eco-1 | `1d8ed47`; `0feb880` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 16.4% on the old top, not measured on ppe_top-route-6 (targets script not run) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284 on the old top, not counted again on ppe_top-route-6 | ppe_tile-route-7, ppe_solver-route-6, ppe_top-route-4 | `0e0c417`, `94daa4a`, `1179280` |
@@ -75,11 +78,11 @@ ppe_tile-route-5). The final revision's RTL is the patch
 ## Status
 
 The tile and the solver are signed off in the outlines that both
-revisions keep (`SIGNOFF PASS`, 28 checks each: ppe_tile-route-7,
-ppe_solver-route-6), and so is the final tile (`SIGNOFF PASS`, 29
-checks: ppe_tile-final-eco-1). The top is routed in detail in its
-outline but has no sign-off run, so neither revision is signed off at
-the top, and flat timing has not been run against the new partitions.
+revisions keep (`SIGNOFF PASS`: ppe_tile-route-7, ppe_solver-route-6,
+judged again on their GDS written with fixed dates, 29 checks each), and
+so is the final tile (`SIGNOFF PASS`, 30 checks: ppe_tile-final-eco-1,
+rebuilt by make in this revision with the same figures). All three also
+pass `signoff run --release`. Neither revision is signed off at the top.
 
 Closed: the specification and interface specification with the final
 revision, the review table (findings R1 to R18, F1 to F5 and L1 to L6),
@@ -87,42 +90,54 @@ the reference model for both revisions with its tests, the RTL of all
 three levels and the final revision's patch, the self-checking top-level
 testbench (twelve base runs, two more in the final revision, all
 bit-exact against the model), the outlines at the utilization targets,
-the tile's, the solver's and the final tile's sign-off, the final tile's
-placement from the base with its displacement report, flat timing that
-reaches every clock pin in both modes, the four-state reset check, the
-scan shift simulation, the targets script, the hand-off packaging
-(`make handoff`) and line and branch coverage above 90% at every level.
+the partitions' sign-off in both revisions, the final tile's placement
+from the base with its displacement report, the four-state reset check,
+the scan shift simulation, the targets script, the hand-off packaging
+(`make handoff`), line and branch coverage above 90% at every level, and
+at the base top: routing, DRC, LVS, drop, clocks (port register skew
+34.8 ps against 50 ps) and the levels check.
 
 Open (each in `signoff/pending` with its figure):
 
-- Top (ppe_top-route-6): routed to the router's own end with no
-  violation, and its ECO (three passes, with a clock skew step for the
-  partitions) meets setup (+11.0 ps) and hold (+8.0 ps) at sign-off, with
-  DRC and LVS clean and the drop at 1.27% and 1.12%. Open: 20 slew misses
-  at SS (worst 379 ps), 17 of them on planned bus segments that no repair
-  may touch, which the global route runs partly on M2 in the band; port
-  register skew 60.3 ps against 50 ps at SS, from the clock tree's
-  balance between the tap columns; the levels check, since the
-  partitions' hand-off GDS were written again (same databases) after
-  their own sign-off runs. The clock tree stage still adds 3,577 hold
-  buffers.
-- Flat timing fails on a finished copy of the top's first ECO pass (setup
-  -18.4 ps, hold -9.0 ps into `u_tile3`); it was not run on make's
-  database after the three passes. The final top is not built.
+- Base top (ppe_top-eco-1), `SIGNOFF OPEN` with 27 checks passed. Setup
+  misses by 12.5 ps at SS on 87 endpoints: the capture's `blocks_lost`
+  status runs about 110 um through a chain of repair buffers in the
+  sequencer fence to the local register read into the ring stop. 10 pins
+  miss the slew limit (worst 395.5 ps), all on nets of repair buffers that
+  stand in a fence far from the partition pin or flop that feeds them,
+  behind 110 to 190 um of M2 along the band; the channel rows are open to
+  planned cells alone, so repair cannot place a buffer there. The ECO's
+  third pass read both within the limits on global-route parasitics, and
+  its route is judged by sign-off alone. Three attempts at the bus
+  segments' slew are on record (SLVT bank drivers, repeaters halfway,
+  region adjustments in ppe_top-route-6); the buses that stay open here
+  (the capture's status, `u_tile3`'s read data, `u_tile2`'s load request)
+  have no planned banks, which is where the next step lies. The clock
+  tree stage still adds 3,577 hold buffers.
+- Flat timing on the make product (ppe_top-eco-1 with the partitions'
+  sign-off folders) reads FLAT FAIL: func setup -18.9 ps at SS on the
+  ring's input `cfg_in_tvalid` into the ring stop's input buffer, and hold
+  -0.4 ps at FF inside two tiles (FFT datapath into its register file,
+  +2.7 ps in the tile's own run); every clock pin is reached in both
+  modes.
+- The final top starts its ECO from the base top's closed database, on
+  the final tile's views (floorplan document, section 9.1): its first
+  pass read setup -14.0 ps and made 92 cells with 3 repeaters on the
+  register write and reset buses, whose tile pins load them more in the
+  final views; its second pass read +6.9 ps. The stage had not ended when
+  this revision was written, and the final top has no sign-off run, flat
+  timing or hand-off package (ppe_top-final-eco-1).
 - The tile's ECO swaps threshold voltage first and takes the placed and
   routed edits, with skew buffers on early-clocked capture flops, only
   where hold misses or setup still misses after the swaps. The base tile
   needed none of it (+0.4 ps after swaps), the final tile all of it.
-- The base tile and the solver were rebuilt by make after each change of
-  the ECO and final scripts in this revision of the flow and came out
-  equal to their signed-off databases. The final tile has not been
-  rebuilt since the ECO script gained the level skew hook and the final
-  stage its level fill hook (neither applies to the tile); a make of the
-  final revision reruns its ECO and finish stages.
 - The final configurations hold the sign-off command's limit of twelve
   bench runs, so they run the final revision's two runs in place of the
   base bench's `loading` and `iterations`, which serve the solver that
   only the base revision signs off.
+- v1.0 is not tagged: the release asks both revisions signed off at every
+  level, or each standing miss listed after three attempts, and the final
+  top has not been judged.
 
 ## Tools
 
@@ -150,13 +165,14 @@ system's python3).
 | `make check-fourstate`, `make check-scan-LEVEL`, `make check-scan-full` | the four-state reset check and the scan shift simulation, per level and across the hierarchy |
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
-| `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base |
+| `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base, and the top's ECO starts from the base top's `eco.odb` (`ECO_BASE_ppe_top=` builds it from its own floorplan) |
 | `make REVISION=final place-ppe_tile` | the final tile placed from the signed-off base tile (`build/flow/ppe_tile/final.odb`, made by a base make when missing); `BASE_DB_ppe_tile=FILE` names another base, and an empty value places from scratch |
 | `make handoff`, `make REVISION=final handoff` | sign-off of every level, then the revision's hand-off package in `build/REVISION/handoff` and its summary in `runs/handoff-REVISION.txt`; `handoff-collect` packages the reports on record |
 | `make place-shift-LEVEL` | cell moves, wire length and slack of a placed database against the base |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 15.5 minutes on 15 cores from a clean clone with an empty
-home folder (17 checks, at `35b9311`, with sign-off and flow runs beside
-it), most of it in the tile's synthesis and global placement. The build folder `build/` can be a link to
-a cache folder; every result is rebuilt from committed files.
+`make ci` took 11.3 minutes on 15 cores from a clean clone with an empty
+home folder (`.ci/run` at `0feb880`, with flow and sign-off runs beside
+it), most of it in the tile's synthesis and global placement. The build
+folder `build/` can be a link to a cache folder; every result is rebuilt
+from committed files.
