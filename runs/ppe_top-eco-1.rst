@@ -201,3 +201,22 @@ probably takes in the tiles' registers too (not checked), while the top's sign-o
 where the tile's own run keeps +2.7 ps. Neither was worked on in this
 run. Before (a finished copy of ppe_top-route-6's first ECO pass): setup
 -18.4 ps, hold -9.0 ps at FF on scan_in into ``u_tile3``.
+
+6. Targets
+----------
+
+``make check-targets-ppe_top`` on the finished database first read FAIL
+on scan-chains: three chains ended at their ``scan_in`` port, since the
+script traced through at most 8 repeaters and the ECO had put 8 and 9
+hold buffers behind those ports; the chains themselves run on to their
+first flops. With the trace through up to 32 repeaters:
+
+.. code-block:: text
+
+   PASS  utilization     7.4% (2 to 30)
+   PASS  slvt-share      15.1% (at most 32.0%), 2962 of 19633 placed cells
+   PASS  channels        partitions 10.96 to 11.00 um (10.0 to 12.0)
+   PASS  pin-sides       675 pins, 0 off their side
+   PASS  scan-chains     12 chains of 283 to 284 flops (at most 350), 3407 of 3407 scan flops
+   PASS  tap-latency     178 tap_out bits over 3 registers
+   TARGETS PASS (ppe_top, build/flow/ppe_top/final.odb)

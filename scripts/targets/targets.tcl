@@ -241,6 +241,9 @@ proc is_repeater { inst } {
 
 # Successors of a net on a chain: scan flops, scan pins of partitions and
 # scan_out ports, searched through repeaters when none is on the net itself.
+# The search goes through up to 32 repeaters: the top's ECO put 8 and 9
+# hold buffers on scan inputs (ppe_top-eco-1), and a limit of 8 ended three
+# intact chains at their port.
 proc chain_step { net depth } {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -259,7 +262,7 @@ proc chain_step { net depth } {
       lappend found [list flop $inst]
     }
   }
-  if { [llength $found] == 0 && $depth < 8 } {
+  if { [llength $found] == 0 && $depth < 32 } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { [$iterm isInputSignal] && [is_repeater $inst] } {
