@@ -55,7 +55,7 @@ also stands in `signoff/pending`.
 | Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; open: the final top, whose ECO starts from the base top's closed database and had not ended, and has no sign-off run | ppe_tile-final-eco-1; ppe_top-final-eco-1 | `1d8ed47`; `0feb880` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,962 of 19,633 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-1 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `a018007` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-1 (targets script with its trace through up to 32 repeaters) | `0e0c417`, `94daa4a`, `a018007`; script at the commit that follows `b0da850` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-1 (targets script with its trace through up to 32 repeaters) | `0e0c417`, `94daa4a`, `a018007`; script `ebeac80` |
 | Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `1569c6e`, `94daa4a`, `69d5cd2` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
 
