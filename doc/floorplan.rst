@@ -330,6 +330,24 @@ layers to itself, and some segments run 100 to 136 um on M2 along the
 band; a plan that gives the buses layers of their own, or banks at a
 shorter pitch, would serve them without the ECO (not done).
 
+Nets without a plan meet the same limit where they run far. After the
+three passes of ppe_top-eco-1, sign-off read ten slew misses on five nets
+of 141 to 193 um: the capture's status bits to the local registers (from
+x 88 um to x 211 um along the south band), ``u_tile3``'s read data to the
+ring stop fence, and ``u_tile2``'s load request to the sequencer fence.
+Each ECO pass had buffered them, but the channels and the band take only
+planned cells, so repair's buffer stood in the fence at the far end, the
+long wire stayed, and the next pass set another buffer beside the last:
+the worst setup path ran through six buffers within 2 um of each other
+(77 ps). The ECO therefore treats such a net as a planned one. A net that
+repair may change, that misses the slew limit at a load and that runs
+60 um or more gets a BUFx4 halfway along its run, placed and fixed by
+script as the planned repeaters are, and both halves become planned nets.
+A repair buffer that drives a single buffer within 10 um, on a path with
+less than 50 ps of setup slack, is taken out first. Section 8 of this
+document does not cover these cells; the run records ppe_top-eco-2 and
+ppe_top-final-eco-1 give their counts.
+
 5.4 Bus budgets
 ---------------
 

@@ -310,91 +310,263 @@ proc eco_site_free { width area } {
   return 0
 }
 
-proc eco_planned_repeaters { } {
+# Driver pin, load pins and run (um, from the driver to the furthest load)
+# of a net
+proc eco_net_run { net } {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    return [list $driver $loads 0.0]
+  }
+  lassign [eco_pin_xy $driver] x0 y0
+  set far 0.0
+  foreach load $loads {
+    lassign [eco_pin_xy $load] x y
+    set far [expr { max($far, abs($x - $x0) + abs($y - $y0)) }]
+  }
+  return [list $driver $loads $far]
+}
+
+# A repeater (master) halfway along the net's run towards the centre of its
+# far loads (those beyond half the run), on a free site within 20, 40 or
+# 80 um, which takes those loads; fixed and dont_touch, so that no repair
+# moves or sizes it. Returns the new cell, or "" where no site was free.
+proc eco_repeater { net master prefix start } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set count 0
-  foreach net $::eco_planned_nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    lassign [eco_pin_xy $driver] x0 y0
-    set far 0.0
-    foreach load $loads {
-      lassign [eco_pin_xy $load] x y
-      set far [expr { max($far, abs($x - $x0) + abs($y - $y0)) }]
-    }
-    set moved {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [eco_pin_xy $load] x y
-      if { abs($x - $x0) + abs($y - $y0) > $far / 2.0 } {
-        lappend moved $load
-      }
-    }
-    # Halfway along the straight run towards the far loads' centre
-    foreach load $moved {
-      lassign [eco_pin_xy $load] x y
+  lassign [eco_net_run $net] driver loads far
+  lassign [eco_pin_xy $driver] x0 y0
+  set moved {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [eco_pin_xy $load] x y
+    if { abs($x - $x0) + abs($y - $y0) > $far / 2.0 } {
+      lappend moved $load
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
-    set xm [expr { ($x0 + $sum_x / [llength $moved]) / 2.0 }]
-    set ym [expr { ($y0 + $sum_y / [llength $moved]) / 2.0 }]
-    set name [$net getName]
-    regsub -all {[^A-Za-z0-9_]} $name _ base
-    set placed 0
-    foreach reach {20.0 40.0 80.0} {
-      set area [list [expr { $xm - $reach }] [expr { $ym - $reach / 4.0 }] \
-        [expr { $xm + $reach }] [expr { $ym + $reach / 4.0 }]]
-      sites_collect [list $area]
-      if { [eco_site_free [$master getWidth] $area] } {
-        set placed 1
-        break
-      }
+  }
+  set xm [expr { ($x0 + $sum_x / [llength $moved]) / 2.0 }]
+  set ym [expr { ($y0 + $sum_y / [llength $moved]) / 2.0 }]
+  set name [$net getName]
+  set placed 0
+  foreach reach {20.0 40.0 80.0} {
+    set area [list [expr { $xm - $reach }] [expr { $ym - $reach / 4.0 }] \
+      [expr { $xm + $reach }] [expr { $ym + $reach / 4.0 }]]
+    sites_collect [list $area]
+    if { [eco_site_free [$master getWidth] $area] } {
+      set placed 1
+      break
     }
-    if { !$placed } {
-      utl::info FLW 1025 "eco: no site for a repeater of $name near\
-        [format %.1f $xm], [format %.1f $ym] um"
-      continue
+  }
+  if { !$placed } {
+    utl::info FLW 1025 "eco: no site for a repeater of $name near\
+      [format %.1f $xm], [format %.1f $ym] um"
+    return ""
+  }
+  set cell [eco_new_name $prefix $start]
+  set buffer [odb::dbInst_create $block $master $cell]
+  set out [odb::dbNet_create $block ${cell}_net]
+  sites_place $buffer $xm $ym $area
+  channel_open $buffer
+  # dont_touch keeps the engine's repairs off the planned nets and banks,
+  # and odb refuses this edit under it, so it is lifted for the edit.
+  set keep_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach load $moved {
+    set inst [$load getInst]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $out
+    $inst setDoNotTouch $keep
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setDoNotTouch $keep_net
+  $out setDoNotTouch $keep_net
+  $buffer setDoNotTouch 1
+  lassign [$buffer getLocation] bx by
+  utl::info FLW 1025 "eco: repeater [$buffer getName] on $name at [format %.1f [expr { $bx / 1000.0 }]],\
+    [format %.1f [expr { $by / 1000.0 }]] um, [llength $moved] of [llength $loads] loads,\
+    run [format %.0f $far] um"
+  return $buffer
+}
+
+proc eco_planned_repeaters { } {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach net $::eco_planned_nets {
+    if { [eco_repeater $net $master eco_planned_rep $count] ne "" } {
+      incr count
     }
-    set cell [eco_new_name eco_planned_rep $count]
-    set buffer [odb::dbInst_create $block $master $cell]
-    set out [odb::dbNet_create $block ${cell}_net]
-    sites_place $buffer $xm $ym $area
-    channel_open $buffer
-    # dont_touch keeps the engine's repairs off the planned nets and banks,
-    # and odb refuses this edit under it, so it is lifted for the edit.
-    $net setDoNotTouch 0
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    foreach load $moved {
-      set inst [$load getInst]
-      set keep [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $load disconnect
-      $load connect $out
-      $inst setDoNotTouch $keep
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net setDoNotTouch 1
-    $out setDoNotTouch 1
-    $buffer setDoNotTouch 1
-    lassign [$buffer getLocation] bx by
-    utl::info FLW 1025 "eco: repeater [$buffer getName] on $name at [format %.1f [expr { $bx / 1000.0 }]],\
-      [format %.1f [expr { $by / 1000.0 }]] um, [llength $moved] of [llength $loads] loads,\
-      run [format %.0f $far] um"
-    incr count
   }
   utl::info FLW 1026 "eco: $count repeaters on planned segments"
+}
+
+# ---------------------------------------------------------------------------
+# Long nets that repair may change
+# ---------------------------------------------------------------------------
+# After the three passes of ppe_top-eco-1, sign-off read setup -12.5 ps at
+# SS and ten slew misses (worst 395.5 ps), all on nets that repair may
+# change and that run 110 to 160 um between the south band's blocks or from
+# a tile's pin (the capture's blocks_lost[23] from x 88 um to the local
+# registers at x 211 um; tile_load_req[2] from u_tile2's pin to the
+# sequencer). Each pass's slew repair had put its buffer next to the far
+# load, since the channels and the band take planned cells only, so the
+# long wire stayed, and the next pass added another buffer beside the
+# first: the worst path ran through six such buffers within 2 um of each
+# other (u_registers/wire7076 to place2122, 77 ps).
+#
+# Before any repair, therefore:
+# - the nets that repair may change, that come within 10% of the slew
+#   limit at a load and that run 60 um or more are named while their
+#   extracted parasitics stand (the fourth pass of ppe_top-eco-2 left a
+#   status bit of 150 um at 327.8 ps that had been within the limit at
+#   the pass's start);
+# - a repair buffer that drives a single buffer within 10 um, on a path
+#   with less than 50 ps of setup slack, is taken out and its load hangs on
+#   its input net (hold buffers, dont_touch cells and clock nets aside; a
+#   trial that took out every such buffer took out 441);
+# - each named net gets a repeater halfway along its run, placed and fixed
+#   by script on a free site, in the band or a channel too, and both its
+#   halves become planned nets, as the planned banks' repeaters are
+#   (eco_repeater).
+set ::eco_long_run 60.0
+set ::eco_chain_slack 50.0
+
+# The load pin of a repair buffer that drives a single buffer within 10 um,
+# or "" for any other cell
+proc eco_chain_load { inst } {
+  set leaf [lindex [split [$inst getName] /] end]
+  if { [$inst isDoNotTouch] || ![regexp {^(wire|place|rebuffer|split)[0-9]+$} $leaf]
+       || ![string match BUF* [[$inst getMaster] getName]] } {
+    return ""
+  }
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  if { $in eq "NULL" || $out eq "NULL" || [$in isDoNotTouch] || [$out isDoNotTouch]
+       || [$in getSigType] ne "SIGNAL" || [$out getSigType] ne "SIGNAL"
+       || [llength [$out getBTerms]] > 0 } {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    return ""
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if { [$next isDoNotTouch] || ![string match BUF* [[$next getMaster] getName]] } {
+    return ""
+  }
+  lassign [eco_pin_xy [$inst findITerm Y]] x0 y0
+  lassign [eco_pin_xy $load] x1 y1
+  if { abs($x1 - $x0) + abs($y1 - $y0) >= 10.0 } {
+    return ""
+  }
+  return $load
+}
+
+proc eco_buffer_chains { } {
+  set block [ord::get_db_block]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if { [eco_chain_load $inst] eq "" } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/Y"]
+    if { $pin ne "NULL" && $pin ne "" && [get_property $pin slack_max] < $::eco_chain_slack } {
+      lappend chain [$inst getName]
+    }
+  }
+  set removed 0
+  foreach name $chain {
+    # Each buffer is judged again as the chain now stands
+    set inst [$block findInst $name]
+    set load [eco_chain_load $inst]
+    if { $load eq "" } {
+      continue
+    }
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    utl::info FLW 1027 "eco: buffer $name ([[$inst getMaster] getName]) taken out before\
+      [[$load getInst] getName] ([[[$load getInst] getMaster] getName])"
+    foreach net [list $in $out] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    $load disconnect
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    $load connect $in
+    incr removed
+  }
+  utl::info FLW 1027 "eco: $removed buffers of repair chains taken out"
+}
+
+# Names of the nets that repair may change, that come within 10% of the
+# slew limit at a load and run eco_long_run or more, read before any edit
+# takes wires off
+proc eco_free_long_nets { } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    lassign [eco_net_slew $net] worst
+    if { $worst < $::eco_planned_slew } {
+      continue
+    }
+    lassign [eco_net_run $net] driver loads far
+    if { $driver ne "" && $far >= $::eco_long_run } {
+      lappend names [$net getName]
+    } else {
+      utl::info FLW 1028 "eco: [$net getName] reaches [format %.1f $worst] ps of slew over\
+        [format %.0f $far] um, left to repair"
+    }
+  }
+  return $names
+}
+
+proc eco_free_repeaters { names } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    # Both halves become planned nets, which no repair changes: the
+    # engine's slew repair stopped on the first such net while it was free,
+    # with one load on the dont_touch repeater (RSZ-3006).
+    $net setDoNotTouch 1
+    set buffer [eco_repeater $net $master eco_free_rep $count]
+    if { $buffer ne "" } {
+      incr count
+    } else {
+      $net setDoNotTouch 0
+    }
+  }
+  utl::info FLW 1028 "eco: $count repeaters on [llength $names] long nets that repair may change"
 }
 
 eco_planned_swaps
@@ -410,6 +582,16 @@ set eco_slew_misses [eco_free_slew_misses]
 if { !$::eco_route_edits && $eco_slew_misses > 0 } {
   set ::eco_route_edits 1
   utl::info FLW 1015 "eco: $eco_slew_misses nets miss the slew limit, so cells are placed and routed again"
+}
+# With the edits taken, the chains and long nets are handled first, on the
+# fillers' sites too: the ECO takes the fillers out before its other edits
+# and fills again at the end.
+if { $::eco_route_edits && $eco_slew_misses > 0 } {
+  remove_fillers
+  source $::env(PROJECT_ROOT)/flow/ppe_top/plan.tcl
+  set eco_long_nets [eco_free_long_nets]
+  eco_buffer_chains
+  eco_free_repeaters $eco_long_nets
 }
 
 # ---------------------------------------------------------------------------
