@@ -567,6 +567,21 @@ check-targets: $(addprefix check-targets-,$(SIGNOFF_LEVELS))
 check-selftest:
 	scripts/targets/selftest.sh
 
+# The partitions of this revision's top stand where the base top's do, in
+# the same orientation (the sign-off's frozen check compares the outline,
+# ports, pins and pin order, not the partitions inside)
+PLACES_OUT = build/$(REVISION)/checks/places
+.PHONY: check-places
+check-places: build/flow/ppe_top/stamps/final.done $(BUILD)/ppe_top/stamps/final.done
+	mkdir -p $(PLACES_OUT)
+	ODB_FILE=build/flow/ppe_top/final.odb PLACES_FILE=$(PLACES_OUT)/base.txt \
+		openroad -exit -no_splash scripts/views/partition_places.tcl > $(PLACES_OUT)/base.log 2>&1 \
+		|| { cat $(PLACES_OUT)/base.log; exit 1; }
+	ODB_FILE=$(BUILD)/ppe_top/final.odb PLACES_FILE=$(PLACES_OUT)/$(REVISION).txt \
+		openroad -exit -no_splash scripts/views/partition_places.tcl > $(PLACES_OUT)/$(REVISION).log 2>&1 \
+		|| { cat $(PLACES_OUT)/$(REVISION).log; exit 1; }
+	python3 scripts/views/same_places.py $(PLACES_OUT)/base.txt $(PLACES_OUT)/$(REVISION).txt
+
 # ---------------------------------------------------------------------------
 # Hand-off package
 # ---------------------------------------------------------------------------

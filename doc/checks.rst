@@ -652,9 +652,14 @@ two partition blocks 11 um apart. The netlist base is a pair of one-flop
 netlists that differ only in their source paths and the writer's version
 line; ``scripts/views/same_netlist.py`` holds the final top's ECO stage to
 the base top's synthesized netlist (floorplan document, section 9.1). The
-netlist rows were run by ``scripts/targets/selftest.sh`` of this revision;
-the others are from the run that the rows first came with. The results are
-given in the following table.
+places base is the list of the base top's five partitions as
+``scripts/views/partition_places.tcl`` writes it from the finished
+database of ppe_top-eco-2, twice; ``scripts/views/same_places.py``
+compares the final top's list with the base top's (``make REVISION=final
+check-places``), which the sign-off's frozen check leaves out. The
+netlist and places rows were run by ``scripts/targets/selftest.sh`` of
+the revision that each came with; the others are from the run that the
+rows first came with. The results are given in the following table.
 
 =========  =======================  ==========================================  ==========================================
 Check      Case                     Edit                                        Result
@@ -680,6 +685,12 @@ netlist    ``base``                 source paths and writer version differ      
 netlist    ``gate_changed``         an inverter made a buffer                   FAIL, differ at line 10
 netlist    ``line_added``           one more wire                               FAIL, differ at line 12
 netlist    ``missing``              the other netlist removed                   FAIL, cannot read
+places     ``base``                 the same list twice                         PASS, 5 partitions
+places     ``moved``                ``u_tile2`` 48 nm east                      FAIL, moved from 310176 74208 to 310224 74208
+places     ``flipped``              ``u_solver`` in MY                          FAIL, turned from R0 to MY
+places     ``dropped``              ``u_tile3`` left out                        FAIL, missing
+places     ``missing``              the other list removed                      FAIL, cannot read
+places     ``garbled``              a line without its y                        FAIL, line 2 is not 'name master x y orient status'
 =========  =======================  ==========================================  ==========================================
 
 6. Final-revision bench runs

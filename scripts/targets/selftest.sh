@@ -68,6 +68,11 @@ run_netlist() {
   python3 scripts/views/same_netlist.py "$folder/base.v" "$folder/other.v"
 }
 
+run_places() {
+  local folder=$1
+  python3 scripts/views/same_places.py "$folder/base.txt" "$folder/other.txt"
+}
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
@@ -75,7 +80,7 @@ run_netlist() {
 # header names the file, the line the check must print and, with
 # '# remove', a file taken away instead.
 problems=0
-for check in flat targets views handoff netlist; do
+for check in flat targets views handoff netlist places; do
   folder=$out/$check/base
   rm -rf "$out/$check"
   mkdir -p "$out/$check"

@@ -1,0 +1,3 @@
+# file: other.txt
+# expect: FAIL  same places: cannot read
+# remove
