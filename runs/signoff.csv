@@ -47,15 +47,15 @@ ppe_tile_final,wire_length_um,381424
 ppe_top,bench_cycles,244809
 ppe_top,bench_solve_cycles,23563
 ppe_top,bench_tile_block_cycles,34723
-ppe_top,cell_area_um2,2742.89
+ppe_top,cell_area_um2,2740.6
 ppe_top,core_area_um2,146750
 ppe_top,die_area_um2,148589
 ppe_top,excepted_endpoints,0
 ppe_top,exceptions,2
-ppe_top,hold_slack_ns,0.007376
+ppe_top,hold_slack_ns,0.007351
 ppe_top,period_ns,1
 ppe_top,power_mw,233.204
-ppe_top,setup_slack_ns,-0.012507
+ppe_top,setup_slack_ns,0.001354
 ppe_top,synth_cells,11648
 ppe_top,timed_endpoints,17820
-ppe_top,wire_length_um,550206
+ppe_top,wire_length_um,550189
