@@ -126,9 +126,10 @@ Tile        48.5 mW, drop 0.30%                 49.0 mW, drop 0.19%
             (ppe_tile-route-7)                  (ppe_tile-final-eco-1)
 Solver      19.2 mW, drop 0.25%                 the base revision's solver
             (ppe_solver-route-6)
-Top         not signed off; 233.2 mW with the   not finished (ECO not ended,
-            partitions' own runs, drop 1.59%    ppe_top-final-eco-1)
-            VDD, 1.73% VSS (ppe_top-eco-1)
+Top         233.2 mW with the partitions' own   not signed off; 235.1 mW with the
+            runs, drop 1.59% VDD, 1.73% VSS     partitions' own runs, drop 1.59%
+            (ppe_top-eco-2)                     VDD, 1.73% VSS
+                                                (ppe_top-final-eco-2)
 ==========  ==================================  ==================================
 
 8. Bump feed points
@@ -158,13 +159,17 @@ the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
 10. Open items
 ==============
 
-Neither revision is signed off at the top level yet, so neither is ready
-for integration. The README's target table and ``signoff/pending`` list
-each open item with its figure and run. The base top (ppe_top-eco-1)
-passes 27 sign-off checks, among them routing, DRC, LVS, the drop, clocks
-(port register skew 34.8 ps against 50 ps) and levels; open are setup
-(-12.5 ps at SS on 87 endpoints, the capture's status into the ring stop)
-and 10 slew misses on nets of repair buffers. The final top starts from
-the base top's closed database (ppe_top-final-eco-1); its ECO had not
-ended, and it has no sign-off run. The base tile, the solver and the
-final tile are signed off, also with the release bars.
+The base revision is signed off at every level, also with the release
+bars, and its hand-off package is written (``runs/handoff-base.txt``).
+The final revision is not ready for integration: its top
+(ppe_top-final-eco-2) routes with no violation and passes DRC, LVS,
+clocks, drop, the frozen comparison and the partitions' places, but
+misses setup by 9.6 ps at SS on the ring input ``cfg_in_tvalid``, and its
+database still carries the base tile's abstract, whose obstructions end
+36 nm lower than the final tile's. ``make REVISION=final handoff``
+therefore writes no package, since the package requires ``SIGNOFF PASS``
+at every level. Flat timing across the hierarchy fails in the base
+revision by 18.9 ps of setup on the same ring input, against the flat
+design's own mean clock arrival, and by 0.4 ps of hold inside two tiles.
+The README's target table and ``signoff/pending`` list each open item
+with its figure and run.

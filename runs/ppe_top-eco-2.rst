@@ -148,3 +148,48 @@ that failed before.
    PASS  scan-chains     12 chains of 283 to 284 flops (at most 350), 3407 of 3407 scan flops
    PASS  tap-latency     178 tap_out bits, 0 not from their tap_in bit over 3 registers
    TARGETS PASS (ppe_top, build/flow/ppe_top/final.odb)
+
+6. Release run, scan flush and flat timing
+------------------------------------------
+
+``signoff run signoff/ppe_top.toml --release -j 7 --out build/release/ppe_top``
+(about 50 minutes), after the recorded run:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ppe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``scripts/scan/scan.sh ppe_top --full --stage final`` (the finished
+netlists of the top and the partitions, every chain flushed across the
+hierarchy):
+
+.. code-block:: text
+
+   chain  87  length  234  inverted 0  compared  294  errors    0  ok
+   scan enable reaches 25758 SE pins, 0 lagging
+   ppe_top    scan flops  3407, on its chains  3407, flops without scan 0
+   u_solver   scan flops  2819, on its chains  2819, flops without scan 0
+   SCAN PASS (ppe_top)
+
+``scripts/flat/flat_timing.sh`` on the sign-off folders of ppe_tile-route-7,
+ppe_solver-route-6 and this run:
+
+.. code-block:: text
+
+   func SS   FAIL  setup  WNS -18.9 ps, TNS -1139.8 ps, 105 violating endpoints (cfg_in_tvalid -> u_ring_stop/u_input_buffer/out_data[52])
+   func SS   PASS  hold   WNS 20.7 ps
+   shift SS  PASS  setup 4031.1 ps, hold 20.7 ps
+   func FF   PASS  setup  WNS 129.3 ps
+   func FF   FAIL  hold   WNS -0.4 ps, 2 violating endpoints (u_tile3/u_fft_datapath/load_odd[57] -> u_tile3/u_fft_bank0/u_regfile/wdata_in[57]; u_tile0 the same at -0.1 ps)
+   shift FF  FAIL  hold   WNS -0.4 ps, the same 2 endpoints
+   FLAT FAIL (3 problems, clocks propagated)
+
+The same items as on ppe_top-eco-1 (123 setup endpoints then). The setup
+miss is the port reference: in the flat design the mode file's mean clock
+arrival runs over all 25,732 register clock pins, and its reference pin
+``u_tile1/local_word[2][14]`` arrives at 563.8 ps at SS, while the top's
+own 3,407 registers arrive at 549.4 ps on average in the same run; the
+top's sign-off, whose mean leaves the partitions out, reads +1.4 ps on
+this path. The hold miss lies inside the tiles, where the tile's own run
+keeps +2.7 ps. Neither was worked on in this run.
