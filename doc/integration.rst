@@ -166,10 +166,12 @@ The final revision is not ready for integration: its top
 clocks, drop, the frozen comparison and the partitions' places, but
 misses setup by 9.6 ps at SS on the ring input ``cfg_in_tvalid``, and its
 database still carries the base tile's abstract, whose obstructions end
-36 nm lower than the final tile's. ``make REVISION=final handoff``
-therefore writes no package, since the package requires ``SIGNOFF PASS``
-at every level. Flat timing across the hierarchy fails in the base
+36 nm lower than the final tile's. ``make REVISION=final handoff`` stops
+at the top's sign-off; ``make REVISION=final handoff-collect`` copies the
+views and writes the summary (``runs/handoff-final.txt``), then ends in an
+error, since not every level gives ``SIGNOFF PASS``. Flat timing across the hierarchy fails in the base
 revision by 18.9 ps of setup on the same ring input, against the flat
-design's own mean clock arrival, and by 0.4 ps of hold inside two tiles.
+design's own mean clock arrival, and by 0.4 ps of hold inside two tiles;
+in the final revision by 52.9 ps of setup on that input alone.
 The README's target table and ``signoff/pending`` list each open item
 with its figure and run.

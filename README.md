@@ -11,15 +11,19 @@ profile returns as a packet on the management ring. The top level
 (`ppe_solver`) and 33 SRAMs. A final revision adds a per-step
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
-the sources. The base revision's partitions and the final tile are
-signed off, also with the release bars. The base top routes with no
-violation and passes 27 sign-off checks, with DRC, LVS, clocks, drop and
-levels clean, but is not signed off: setup misses by 12.5 ps at SS on 87
-endpoints, and 10 pins miss the slew limit (ppe_top-eco-1). The final top
-is built from the base top's closed database; its ECO had not ended when
-this revision was written, and it has no sign-off run.
+the sources. Every level of the base revision is signed off, also with
+the release bars: the tile, the solver and the top (`SIGNOFF PASS`, the
+top with 29 checks in ppe_top-eco-2 and 30 with `--release`). The final
+tile is signed off too. The final top, built from the base top's closed
+database on the final tile's views (ppe_top-final-eco-2), routes with no
+violation and passes DRC, LVS, clocks, drop and the frozen comparison,
+but is not signed off: setup misses by 9.6 ps at SS on the ring input
+`cfg_in_tvalid`, and its database carries the base tile's abstract.
+Flat timing across the hierarchy still fails in both revisions. The
+design is therefore not signed off as a whole, and v1.0 is not tagged
+(Status, below).
 
-![Top level routed in detail in the outline of both revisions, run ppe_top-eco-1](runs/ppe_top-eco-1.png)
+![Top level routed in detail in the outline of both revisions, run ppe_top-eco-2](runs/ppe_top-eco-2.png)
 
 ## Targets and results
 
@@ -48,16 +52,16 @@ also stands in `signoff/pending`.
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed; again with 29 on the GDS written with fixed dates, and with `--release` | ppe_solver-route-6; runs of this revision | `94daa4a`; `0feb880` |
 | Top at global route | no overflow, setup within about 5% of the period | about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-6 | `10d085d`, `56aaac0` |
-| Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's three routes of its edits also end with none | ppe_top-route-6; ppe_top-eco-1 | `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | open: `SIGNOFF OPEN` with 27 checks passed: hold +7.4 ps (FF), router clean, DRC clean, LVS clean, levels, port register skew 34.8 ps at SS (at most 50; was 60.3 ps), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; open: setup -12.5 ps at SS on 87 endpoints (the capture's status into the ring stop through the local register read), 10 slew misses at SS (worst 395.5 ps), all on nets of repair buffers, none on a planned bus (17 before) | ppe_top-eco-1 | `a018007` |
-| Top static drop | at most 2.5% with the plan's bump feed points | 1.59% on VDD and 1.73% on VSS by the sign-off ir check, now with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1 | `a018007` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: FLAT FAIL: func setup -18.9 ps at SS (123 endpoints, `cfg_in_tvalid` into the ring stop's input buffer, whose input delay counts from the mean clock arrival that the mode files measure in the flat design), hold -0.4 ps at FF in both modes (2 endpoints inside `u_tile3` and `u_tile0`, the FFT datapath into its register file, where the tile alone keeps +2.7 ps); every other item passed, with each tile's 4,876 clock pins reached in both modes | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 (both judged again in this revision) and ppe_top-eco-1 | `a018007` |
-| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; open: the final top, whose ECO starts from the base top's closed database and had not ended, and has no sign-off run | ppe_tile-final-eco-1; ppe_top-final-eco-1 | `1d8ed47`; `0feb880` |
+| Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-eco-2 | `ba7b743`; `d7bef41` |
+| Top static drop | at most 2.5% with the plan's bump feed points | 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1, ppe_top-eco-2 | `a018007`, `ba7b743` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: FLAT FAIL: func setup -18.9 ps at SS (105 endpoints, `cfg_in_tvalid` into the ring stop's input buffer; the top's own sign-off reads +1.4 ps on the same path: its input delay counts from the mean clock arrival that the mode file measures, over the top's own 3,407 registers in the top's run (their mean late arrival is 549.4 ps at SS in the flat run) and over all 25,732 register clock pins of the flat design here, whose reference pin `u_tile1/local_word[2][14]` arrives at 563.8 ps), hold -0.4 ps at FF in both modes (2 endpoints inside `u_tile3` and `u_tile0`, the FFT datapath into its register file, where the tile alone keeps +2.7 ps); every other item passed, with each tile's 4,876 clock pins reached in both modes | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2 | `d7bef41` |
+| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: open: router, DRC and LVS clean, hold +7.5 ps, no slew miss (worst 316.0 ps), port register skew 41.0 ps at FF, clock slew 39.6 ps, drop 1.59% and 1.73%, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); failed: setup -9.6 ps at SS on 72 endpoints from `cfg_in_tvalid` (the port reference pin, see Status) and the macros check (the layout's tile master is the base tile's abstract); `SIGNOFF FAIL` with 28 checks passed, and `SIGNOFF OPEN` (29 passed) with the two misses in `signoff/pending` | ppe_tile-final-eco-1; ppe_top-final-eco-2 | `1d8ed47`; `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
-| SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,962 of 19,633 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-1 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `a018007` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-1 (targets script with its trace through up to 32 repeaters) | `0e0c417`, `94daa4a`, `a018007`; script `ebeac80` |
-| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `1569c6e`, `94daa4a`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
+| SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `d7bef41` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80` |
+| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
@@ -77,12 +81,13 @@ ppe_tile-route-5). The final revision's RTL is the patch
 
 ## Status
 
-The tile and the solver are signed off in the outlines that both
-revisions keep (`SIGNOFF PASS`: ppe_tile-route-7, ppe_solver-route-6,
-judged again on their GDS written with fixed dates, 29 checks each), and
-so is the final tile (`SIGNOFF PASS`, 30 checks: ppe_tile-final-eco-1,
-rebuilt by make in this revision with the same figures). All three also
-pass `signoff run --release`. Neither revision is signed off at the top.
+The base revision is signed off at every level, each also with the
+release bars (`signoff run --release`): the tile (ppe_tile-route-7), the
+solver (ppe_solver-route-6) and the top (ppe_top-eco-2, `SIGNOFF PASS`
+with 29 checks, and 30 with `--release`). The final tile is signed off
+(`SIGNOFF PASS`, 30 checks, and with `--release`: ppe_tile-final-eco-1).
+The final top is not, and neither revision passes flat timing, so the
+design is not signed off as a whole and v1.0 is not tagged.
 
 Closed: the specification and interface specification with the final
 revision, the review table (findings R1 to R18, F1 to F5 and L1 to L6),
@@ -90,43 +95,54 @@ the reference model for both revisions with its tests, the RTL of all
 three levels and the final revision's patch, the self-checking top-level
 testbench (twelve base runs, two more in the final revision, all
 bit-exact against the model), the outlines at the utilization targets,
-the partitions' sign-off in both revisions, the final tile's placement
-from the base with its displacement report, the four-state reset check,
-the scan shift simulation, the targets script, the hand-off packaging
-(`make handoff`), line and branch coverage above 90% at every level, and
-at the base top: routing, DRC, LVS, drop, clocks (port register skew
-34.8 ps against 50 ps) and the levels check.
+every level of the base revision and the final tile at sign-off, the
+final tile's placement from the base with its displacement report, the
+four-state reset check, the scan shift simulation, the targets script,
+the hand-off packaging (`make handoff`; `runs/handoff-base.txt` holds the
+base package's summary, and `runs/handoff-final.txt` the final one's,
+whose collection ends in an error since its top is not signed off), line and branch coverage above 90% at every
+level, and at the final top: routing, DRC, LVS, drop, clocks, the frozen
+comparison of outline, ports, pins and pin order, and the partitions'
+places and orientations (`make REVISION=final check-places`).
 
 Open (each in `signoff/pending` with its figure):
 
-- Base top (ppe_top-eco-1), `SIGNOFF OPEN` with 27 checks passed. Setup
-  misses by 12.5 ps at SS on 87 endpoints: the capture's `blocks_lost`
-  status runs about 110 um through a chain of repair buffers in the
-  sequencer fence to the local register read into the ring stop. 10 pins
-  miss the slew limit (worst 395.5 ps), all on nets of repair buffers that
-  stand in a fence far from the partition pin or flop that feeds them,
-  behind 110 to 190 um of M2 along the band; the channel rows are open to
-  planned cells alone, so repair cannot place a buffer there. The ECO's
-  third pass read both within the limits on global-route parasitics, and
-  its route is judged by sign-off alone. Three attempts at the bus
-  segments' slew are on record (SLVT bank drivers, repeaters halfway,
-  region adjustments in ppe_top-route-6); the buses that stay open here
-  (the capture's status, `u_tile3`'s read data, `u_tile2`'s load request)
-  have no planned banks, which is where the next step lies. The clock
-  tree stage still adds 3,577 hold buffers.
-- Flat timing on the make product (ppe_top-eco-1 with the partitions'
-  sign-off folders) reads FLAT FAIL: func setup -18.9 ps at SS on the
-  ring's input `cfg_in_tvalid` into the ring stop's input buffer, and hold
-  -0.4 ps at FF inside two tiles (FFT datapath into its register file,
-  +2.7 ps in the tile's own run); every clock pin is reached in both
-  modes.
-- The final top starts its ECO from the base top's closed database, on
-  the final tile's views (floorplan document, section 9.1): its first
-  pass read setup -14.0 ps and made 92 cells with 3 repeaters on the
-  register write and reset buses, whose tile pins load them more in the
-  final views; its second pass read +6.9 ps. The stage had not ended when
-  this revision was written, and the final top has no sign-off run, flat
-  timing or hand-off package (ppe_top-final-eco-1).
+- Final top (ppe_top-final-eco-2), `SIGNOFF OPEN` with 29 checks passed
+  (open: slack, macros). Setup misses by
+  9.6 ps at SS on 72 endpoints, all from the ring input `cfg_in_tvalid`
+  into the ring stop's input buffer. Sign-off counts the port delays from
+  the register nearest the mean clock arrival on the finished layout
+  (`u_ring_stop/u_profile_buffer/words[0][414]`, 554.3 ps at SS), while
+  the flow's constraints keep the reference that the clock tree stage
+  chose (`u_ring_stop/u_input_buffer/out_data[11]`, 537.8 ps): the ECO
+  read the same path at +6.9 ps and left it alone. The base top passes
+  it by +1.4 ps with another reference pin. The cause is in the flow: its
+  ECO should measure the reference again on the routed layout, as
+  sign-off does. The second miss: the final top's database keeps the base
+  tile's abstract, taken over with the base top's database, whose
+  obstructions end 36 nm lower than those of the final tile's hand-off
+  LEF (outline and pins are the same). Both need the final top's ECO to
+  run again, with the final tile's abstract read into its database; this
+  is one attempt at each, not three.
+- Flat timing (`scripts/flat/flat_timing.sh`) reads FLAT FAIL on the base
+  revision (ppe_top-eco-2 with the partitions' sign-off folders): func
+  setup -18.9 ps at SS on `cfg_in_tvalid` into the ring stop's input
+  buffer, the same port reference question (the flat design's mean runs
+  over every register of the hierarchy), and hold -0.4 ps at FF inside
+  two tiles (FFT datapath into its register file, +2.7 ps in the tile's
+  own run). Every clock pin is reached in both modes. On the final
+  revision (ppe_top-final-eco-2 with the final tile's sign-off folder)
+  it reads FLAT FAIL on the port reference alone: setup -52.9 ps at SS
+  on `cfg_in_tvalid` (224 endpoints; the reference pin, in `u_tile1`,
+  arrives at 597.6 ps, since the final tiles' registers, 5,323 a
+  tile, arrive later on average), and hold passes (+4.7 ps at FF). Whether flat timing
+  should count port delays from the flat design's mean or from the top's
+  own, as the top's sign-off does, is not settled here; the flat script
+  takes the mode file as it is.
+- The base top is signed off from a database whose ECO ran five passes:
+  three with the scripts of ppe_top-eco-1 and two with the current one
+  (ppe_top-eco-2). A make from the floorplan runs three passes with the
+  current script and has not been run.
 - The tile's ECO swaps threshold voltage first and takes the placed and
   routed edits, with skew buffers on early-clocked capture flops, only
   where hold misses or setup still misses after the swaps. The base tile
@@ -135,9 +151,7 @@ Open (each in `signoff/pending` with its figure):
   bench runs, so they run the final revision's two runs in place of the
   base bench's `loading` and `iterations`, which serve the solver that
   only the base revision signs off.
-- v1.0 is not tagged: the release asks both revisions signed off at every
-  level, or each standing miss listed after three attempts, and the final
-  top has not been judged.
+- The clock tree stage of the top still adds 3,577 hold buffers.
 
 ## Tools
 
@@ -164,6 +178,7 @@ system's python3).
 | `make check-place-LEVEL` | the placed design against the floorplan and scan targets |
 | `make check-fourstate`, `make check-scan-LEVEL`, `make check-scan-full` | the four-state reset check and the scan shift simulation, per level and across the hierarchy |
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
+| `make REVISION=final check-places` | the final top's partitions at the base top's places and orientations (`scripts/views/same_places.py`) |
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
 | `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base, and the top's ECO starts from the base top's `eco.odb` (`ECO_BASE_ppe_top=` builds it from its own floorplan) |
 | `make REVISION=final place-ppe_tile` | the final tile placed from the signed-off base tile (`build/flow/ppe_tile/final.odb`, made by a base make when missing); `BASE_DB_ppe_tile=FILE` names another base, and an empty value places from scratch |
