@@ -733,9 +733,11 @@ placed database against the base to ``place_shift.txt``.
 The final revision changes the tiles alone: the top's RTL and constraints
 are the base's, and the tile keeps its outline, pins and pin order (the
 ``[frozen]`` table of the final tile's sign-off configuration); its LEF
-differs from the base tile's only in the height of the implant
-obstructions (168.143 against 168.107 um on LVTN to SLVTP), which no
-routing layer sees. The final top therefore starts from the base top's
+differs from the base tile's only in the height of its obstructions,
+which end at 168.143 um against 168.107 um, on LVTN to SLVTP and on M1 to
+M5 (an earlier form of this section named the implant layers alone; the
+final top's sign-off lists all eleven, ppe_top-final-eco-2). The final
+top therefore starts from the base top's
 closed routed database (``build/flow/ppe_top/eco.odb``, named by
 ``ECO_BASE_ppe_top``) and keeps its floorplan, bus plan, grid, placement,
 clock trees and routing. Its ECO stage times it afresh on the final tile's
@@ -745,3 +747,18 @@ unless the final top's synthesized netlist equals the base's but for the
 source paths that synthesis writes into it
 (``scripts/views/same_netlist.py``). ``make REVISION=final ECO_BASE_ppe_top= ...`` builds the final top
 from its own floorplan instead.
+
+The database taken over keeps the base tile's abstract as the
+``ppe_tile`` master, so the layout's obstructions stay 36 nm lower than
+the final tile's LEF, and sign-off's macros check fails on them
+(ppe_top-final-eco-2). Sign-off's DRC on the merged GDS, which holds the
+final tile's own layout, found no marker; whether any top-level wire
+crosses the 36 nm strip was not checked. The database should carry the
+final abstract in any case: odb keeps a master's
+obstructions when they are destroyed, so the stage has to read the
+database in again with the final tile's LEF (not done). The port delays
+of both tops count from a reference pin that the clock tree stage chose
+and wrote into the constraints of every later stage, while sign-off
+chooses it again on the finished layout; in the final top the two differ
+by 16.5 ps at SS and setup misses by 9.6 ps on ``cfg_in_tvalid``
+(``signoff/pending``).
