@@ -55,13 +55,13 @@ also stands in `signoff/pending`.
 | Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-eco-2 | `ba7b743`; `d7bef41` |
 | Top static drop | at most 2.5% with the plan's bump feed points | 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1, ppe_top-eco-2 | `a018007`, `ba7b743` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: FLAT FAIL: func setup -18.9 ps at SS (105 endpoints, `cfg_in_tvalid` into the ring stop's input buffer; the top's own sign-off reads +1.4 ps on the same path: its input delay counts from the mean clock arrival that the mode file measures, over the top's own 3,407 registers in the top's run (their mean late arrival is 549.4 ps at SS in the flat run) and over all 25,732 register clock pins of the flat design here, whose reference pin `u_tile1/local_word[2][14]` arrives at 563.8 ps), hold -0.4 ps at FF in both modes (2 endpoints inside `u_tile3` and `u_tile0`, the FFT datapath into its register file, where the tile alone keeps +2.7 ps); every other item passed, with each tile's 4,876 clock pins reached in both modes | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2 | `d7bef41` |
-| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: open: router, DRC and LVS clean, hold +7.5 ps, no slew miss (worst 316.0 ps), port register skew 41.0 ps at FF, clock slew 39.6 ps, drop 1.59% and 1.73%, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); failed: setup -9.6 ps at SS on 72 endpoints from `cfg_in_tvalid` (the port reference pin, see Status) and the macros check (the layout's tile master is the base tile's abstract); `SIGNOFF FAIL` with 28 checks passed, and `SIGNOFF OPEN` (29 passed) with the two misses in `signoff/pending` | ppe_tile-final-eco-1; ppe_top-final-eco-2 | `1d8ed47`; `61ce47b` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: FLAT FAIL: func setup -18.9 ps at SS (105 endpoints, `cfg_in_tvalid` into the ring stop's input buffer; the top's own sign-off reads +1.4 ps on the same path: its input delay counts from the mean clock arrival that the mode file measures, over the top's own 3,407 registers in the top's run (their mean late arrival is 549.4 ps at SS in the flat run) and over all 25,732 register clock pins of the flat design here, whose reference pin `u_tile1/local_word[2][14]` arrives at 563.8 ps), hold -0.4 ps at FF in both modes (2 endpoints inside `u_tile3` and `u_tile0`, the FFT datapath into its register file, where the tile alone keeps +2.7 ps); every other item passed, with each tile's 4,876 clock pins reached in both modes; final revision: FLAT FAIL on setup alone, -52.9 ps at SS on `cfg_in_tvalid` (224 endpoints, reference pin `u_tile1/u_error_lane/error_bin[42]` at 597.6 ps), hold +4.7 ps at FF | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-2 | `d7bef41`; final `ce9ed4e` |
+| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: open: router, DRC and LVS clean, hold +7.5 ps, no slew miss (worst 316.0 ps), port register skew 41.0 ps at FF, clock slew 39.6 ps, drop 1.59% and 1.73%, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); failed: setup -9.6 ps at SS on 72 endpoints from `cfg_in_tvalid` (the port reference pin, see Status) and the macros check (the layout's tile master is the base tile's abstract); `SIGNOFF FAIL` with 28 checks passed, and `SIGNOFF OPEN` (29 passed) with the two misses in `signoff/pending` | ppe_tile-final-eco-1; ppe_top-final-eco-2 | `1d8ed47`; final top ECO script `ba7b743`, sign-off runs `ce9ed4e`, places check `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `d7bef41` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80` |
-| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `1569c6e`, `94daa4a`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check; solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `1569c6e` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; base: all 88 chains flushed across the hierarchy on the finished netlists (SCAN PASS); open: the flush was not run on the final revision's finished netlists | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87` |
+| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
@@ -139,6 +139,10 @@ Open (each in `signoff/pending` with its figure):
   should count port delays from the flat design's mean or from the top's
   own, as the top's sign-off does, is not settled here; the flat script
   takes the mode file as it is.
+- The scan flush across the hierarchy was run on the base revision's
+  finished netlists (SCAN PASS, ppe_top-eco-2) and not on the final
+  revision's: the script reads every level from one flow folder, and the
+  final revision's solver stands in the base's.
 - The base top is signed off from a database whose ECO ran five passes:
   three with the scripts of ppe_top-eco-1 and two with the current one
   (ppe_top-eco-2). A make from the floorplan runs three passes with the
