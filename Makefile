@@ -171,6 +171,14 @@ define orfs_late
 $(call orfs,$(1)) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lib/late.mk LEVEL=$(1)
 endef
 
+# A database carried over from another build takes this build's macro
+# abstracts once, and its port reference again in each pass
+# (flow/lib/eco_carry.tcl; level, step, pass)
+define eco_carry
+$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_carry.tcl \
+	RUN_LOG_NAME_STEM=5_4_eco_$(2)$(3) ECO_STEP=$(2)
+endef
+
 # Detailed route of one ECO pass (level, pass)
 define eco_route
 for attempt in $(shell seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -219,7 +227,7 @@ ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/plan.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py) \
-	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py)
+	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py flow/lib/eco_carry.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
 	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
 
@@ -322,9 +330,11 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(call eco_after,$(1
 	$(if $(ECO_BASE_$(1)),python3 scripts/views/same_netlist.py $(dir $(ECO_BASE_$(1)))synth.v $(BUILD)/$(1)/synth.v)
 	cp $(call eco_start,$(1)) $(call result,$(1))/5_route.odb
 	cp $(basename $(call eco_start,$(1))).sdc $(call result,$(1))/5_route.sdc
+	$(if $(ECO_BASE_$(1)),$(call eco_carry,$(1),abstract,))
 	$(foreach pass,$(call eco_passes,$(1)),\
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_time$(pass) ECO_STEP=time && \
+	$(if $(ECO_BASE_$(1)),$(call eco_carry,$(1),reference,$(pass)) &&) \
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco$(pass) ECO_STEP=repair && \
 	$(call eco_route,$(1),$(pass)) &&) true
