@@ -179,6 +179,13 @@ $(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/l
 	RUN_LOG_NAME_STEM=5_4_eco_$(2)$(3) ECO_STEP=$(2)
 endef
 
+# A carried-over database keeps the chains stitched at its own placement,
+# so their report comes along for the scan flush (scripts/scan/scan.sh)
+define carry_chains
+mkdir -p $(BUILD)/$(1)/reports/asap7/$(1)/base && \
+	cp $(dir $(ECO_BASE_$(1)))reports/asap7/$(1)/base/scan_chains.txt $(BUILD)/$(1)/reports/asap7/$(1)/base/
+endef
+
 # Detailed route of one ECO pass (level, pass)
 define eco_route
 for attempt in $(shell seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -330,6 +337,7 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(call eco_after,$(1
 	$(if $(ECO_BASE_$(1)),python3 scripts/views/same_netlist.py $(dir $(ECO_BASE_$(1)))synth.v $(BUILD)/$(1)/synth.v)
 	cp $(call eco_start,$(1)) $(call result,$(1))/5_route.odb
 	cp $(basename $(call eco_start,$(1))).sdc $(call result,$(1))/5_route.sdc
+	$(if $(ECO_BASE_$(1)),$(call carry_chains,$(1)))
 	$(if $(ECO_BASE_$(1)),$(call eco_carry,$(1),abstract,))
 	$(foreach pass,$(call eco_passes,$(1)),\
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
@@ -557,9 +565,11 @@ signoff-%: $(BUILD)/%/stamps/handoff.done
 		echo $$? > $(SIGNOFF_OUT)/$*.status
 	tail -1 $(SIGNOFF_OUT)/$*.log
 
-# The finished levels' chains, flushed across the hierarchy
-check-scan-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/stamps/final.done)
-	scripts/scan/scan.sh ppe_top --full --stage final
+# The finished levels' chains, flushed across the hierarchy; a revision
+# other than the base reads the shared solver from the base's folder
+check-scan-final: $(foreach level,$(LEVELS),$(call part_build,$(level))/$(level)/stamps/final.done)
+	scripts/scan/scan.sh ppe_top --full --stage final --flow $(BUILD) \
+		$(if $(SHARED_ppe_solver),--solver-flow $(SHARED_ppe_solver) --out build/$(REVISION)/checks/scan/ppe_top_final_full)
 
 # Flat timing across the hierarchy on the sign-off runs' netlists and SPEF,
 # and the targets that the sign-off command does not measure

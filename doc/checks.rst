@@ -382,7 +382,7 @@ crosses a partition pin is timed from register to register with the
 parasitics of both levels. It reads the sign-off output folder of each level
 (``build/signoff/<level>`` unless given), which holds ``layout/final.v`` and
 ``parasitics/<corner>.spef``. Each mode (``func`` and ``shift``) is timed at
-each corner (``SS`` and ``FF``) in an OpenSTA session of its own, two
+each corner (``SS``, ``FF`` and ``TT``) in an OpenSTA session of its own, two
 sessions at a time, with 4 threads each. A session reads the following
 inputs.
 
@@ -396,19 +396,32 @@ Netlists            ``final.v`` of the tile, the solver and the top, linked as
                     ``ppe_top``
 Parasitics          the top's SPEF, each partition's SPEF under its instance path,
                     and the joined nets of section 3.2
-Constraints         ``constraints/ppe_top_<mode>.sdc`` with clocks propagated, and
-                    the 10% derate of the partitions' SRAMs, which only the
-                    partitions' own files set
+Constraints         the constraints that the top's sign-off applied in the same mode
+                    and corner, ``timing/<mode>/<corner>/effective.sdc`` of the
+                    top's folder, read in ns as the sign-off writes them, with
+                    clocks propagated, and the 10% derate of the partitions'
+                    SRAMs, which only the partitions' own files set
 ==================  ==================================================================
 
-Both mode files hold ``scan_en`` by case analysis, and in ``shift`` the
+The top's constraints count its port delays from the register nearest the
+mean clock arrival (``at_mean_arrival`` of the sign-off's SDC helper). Read
+in the flat design, the mode files would choose that register again among
+every register of the five partitions too, 25,732 clock pins against the
+top's own 3,407, and so time the top's ports against another reference than
+the top's sign-off does. On the final top of ppe_top-final-eco-2 at
+``SS``, the flat design's choice was ``u_tile1/u_error_lane/error_bin[42]``
+at 597.6 ps, 43.3 ps after the top's sign-off's
+``u_ring_stop/u_profile_buffer/words[0][414]`` at 554.3 ps. The
+session therefore reads the constraints as the top's sign-off applied them,
+with the reference register that it chose, and prints that register.
+
+Both modes hold ``scan_en`` by case analysis, and in ``shift`` the
 value 1 reaches the ``SE`` pin of every clock gate (``ICGx1_ASAP7_75t_R``).
 OpenSTA then takes the gate's arc condition ``ENA | SE`` as true and drops
 the unconditional ``CLK`` to ``GCLK`` arc, which is the only arc of the cell
 with a rising output. Every register behind the gate is then left without a
 clock and goes untimed. The script therefore sets ``SE`` to 0 at the gates
-alone, straight after each ``set_case_analysis`` of the mode file and
-before the file measures the mean clock arrival for its port delays. The
+alone, straight after each ``set_case_analysis`` of the constraints. The
 gate passes the clock as it does with ``SE`` at 1, its ``ENA`` check is
 timed in addition, and every scan flop keeps ``scan_en`` at 1. The session
 prints the number of gates opened in this way.
@@ -475,8 +488,7 @@ Option                   Effect
 ``--ideal``              clocks left ideal for databases without a clock tree,
                          and no skew measured
 ``--modes LIST``         modes to time (``"func shift"``)
-``--corners LIST``       corners to time (``"SS FF"``)
-``--constraints DIR``    folder of the mode files (``constraints``)
+``--corners LIST``       corners to time (``"SS FF TT"``)
 ``--out DIR``            output folder
 =======================  ======================================================
 
@@ -485,12 +497,11 @@ Option                   Effect
 3.4 Limits
 ----------
 
-Port budgets follow the top's mode file, whose reference register is taken
-from the mean clock arrival over every register of the flat design, while
-the top's own sign-off takes the top's registers only. Port slack can
-therefore differ by the difference of the two means. A net at a partition
-pin with more than one driver stops the join. The check gives no limit for
-skew, and it does not time the typical corner.
+Port budgets are those of the top's sign-off run in the given folder, so
+the check needs that run's timing folders, and a top that changed after
+its sign-off is timed against the old run's reference register. A net at
+a partition pin with more than one driver stops the join. The check gives
+no limit for skew.
 
 Clock gates are found by the cell name ``ICG*``. Only a gate whose ``SE``
 is held at 1 is opened, so a gate whose ``ENA`` is held at 1 still loses
@@ -671,6 +682,7 @@ flat       ``annotation``           top's input net left out of the SPEF        
 flat       ``spef_names``           tile SPEF names an unknown instance         FAIL, unparsed line (Warning 1648)
 flat       ``spef_syntax``          unknown line in a partition port net        FAIL, join-spef, unparsed line
 flat       ``parasitics_missing``   solver SPEF removed                         FAIL, no parasitics
+flat       ``constraints_empty``    top's sign-off constraints emptied          FAIL, input, defines no clock
 targets    ``base``                                                             PASS
 targets    ``utilization``          rows over 3 um by 1 um                      FAIL, utilization 56.2%
 targets    ``slvt_share``           two more flops on SLVT                      FAIL, slvt-share 42.9%

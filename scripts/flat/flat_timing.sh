@@ -3,16 +3,22 @@
 # flat_timing.sh  Flat timing of the top with every partition
 # ===========================================================================
 # Usage: scripts/flat/flat_timing.sh [--ideal] [--out DIR] [--modes LIST] [--corners LIST]
-#                                    [--constraints DIR] [TILE_SIGNOFF SOLVER_SIGNOFF TOP_SIGNOFF]
+#                                    [TILE_SIGNOFF SOLVER_SIGNOFF TOP_SIGNOFF]
+#
+# Each session applies the constraints that the top's sign-off applied in
+# the same mode and corner (TOP_SIGNOFF/timing/MODE/CORNER/effective.sdc),
+# so that the top's ports count from the register that the sign-off chose
+# for its port delays. The mode files alone would choose again among every
+# register of the flat design, most of them inside the partitions, and so
+# time the top's ports against other budgets than its own sign-off does.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 out=build/checks/flat
-constraints=constraints
 clocks=propagated
 modes="func shift"
-corners="SS FF"
+corners="SS FF TT"
 folders=()
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 time_limit=${FLAT_TIMEOUT:-3600}
@@ -23,7 +29,6 @@ while [ $# -gt 0 ]; do
     --out)     out=$2; shift ;;
     --modes)   modes=$2; shift ;;
     --corners) corners=$2; shift ;;
-    --constraints) constraints=$2; shift ;;
     -*)        echo "FAIL  flat timing: unknown option $1"; exit 1 ;;
     *)         folders+=("$1") ;;
   esac
@@ -61,7 +66,10 @@ for level in ppe_tile ppe_solver ppe_top; do
   done
 done
 for mode in $modes; do
-  [ -r $constraints/ppe_top_$mode.sdc ] || fail "no $constraints/ppe_top_$mode.sdc"
+  for corner in $corners; do
+    constraints=${folder[ppe_top]}/timing/$mode/$corner/effective.sdc
+    [ -r "$constraints" ] || fail "no constraints $constraints from the top's sign-off"
+  done
 done
 netlists="${folder[ppe_tile]}/layout/final.v ${folder[ppe_solver]}/layout/final.v ${folder[ppe_top]}/layout/final.v"
 mkdir -p "$out"
@@ -113,7 +121,7 @@ run_session() {
   local corner=$2
   local reports=$out/${mode}_$corner
   mkdir -p "$reports"
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_NETLISTS="$netlists" FLAT_CONSTRAINTS=$constraints \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_NETLISTS="$netlists" FLAT_CONSTRAINTS=${folder[ppe_top]}/timing/$mode/$corner/effective.sdc \
     FLAT_SPEF=$out/spef/$corner FLAT_REPORTS=$reports \
     timeout $time_limit sta -threads 4 -no_splash -exit scripts/flat/flat_timing.tcl > "$reports/sta.log" 2>&1
   echo $? > "$reports/status"

@@ -142,12 +142,12 @@ verdict annotation [expr { [llength $missing] == 0 }] \
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# The top's mode file, with the partitions' SRAM derates, which their own
-# constraints carry and the top's leave out.
-if { !$ideal } {
-  set ::clock_tree_built 1
-}
-set sdc $::env(FLAT_CONSTRAINTS)/ppe_top_$mode.sdc
+# The constraints that the top's sign-off applied in this mode and corner
+# (its effective SDC), with the partitions' SRAM derates, which their own
+# constraints carry and the top's leave out. The file names the register
+# from which the top's port delays count. The sign-off writes it in ns; the
+# reports here are in ps, the libraries' unit.
+set sdc $::env(FLAT_CONSTRAINTS)
 if { ![file readable $sdc] } {
   give_up "cannot read $sdc"
 }
@@ -156,8 +156,7 @@ if { ![file readable $sdc] } {
 # With SE at 1 the timer takes the gate's condition (ENA | SE) as true and
 # drops its unconditional CLK to GCLK arc, the only one with a rising edge,
 # so every register behind the gate goes untimed. Right after each case
-# value of the mode file, SE is therefore set to 0 at the gates alone,
-# before the file measures the mean clock arrival for its port delays. The
+# value of the constraints, SE is therefore set to 0 at the gates alone. The
 # gate stays open to the clock, its ENA check is timed as well, and the
 # scan flops keep scan_en at 1. The timer's warning that the value differs
 # from the propagated one is silenced for that step only.
@@ -180,10 +179,26 @@ proc open_clock_gates { args } {
 
 set opened_gates 0
 trace add execution set_case_analysis leave open_clock_gates
+set_cmd_units -time ns -capacitance fF
 if { [catch { source $sdc } message] } {
   give_up "$sdc: $message"
 }
+set_cmd_units -time ps -capacitance fF
 trace remove execution set_case_analysis leave open_clock_gates
+set periods [lmap clock [all_clocks] { format "%s %.1f ps" [get_name $clock] [get_property $clock period] }]
+if { [llength $periods] == 0 } {
+  give_up "$sdc defines no clock"
+}
+set references {}
+set channel [open $sdc r]
+while { [gets $channel line] >= 0 } {
+  if { [regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name] && $name ni $references } {
+    lappend references $name
+  }
+}
+close $channel
+figure constraints "$sdc, [join $periods {, }], port delays from\
+  [expr { [llength $references] ? [join $references {, }] : "the clock source" }]"
 figure "clock gates" [format "%d gates, SE set to 0 at %d" \
   [llength [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]] $opened_gates]
 
@@ -191,6 +206,7 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
 if { $ideal } {
+  unset_propagated_clock [all_clocks]
   figure clocks "ideal, no clock tree"
 } else {
   set_propagated_clock [all_clocks]

@@ -3,7 +3,11 @@
 # scan.sh  Scan shift simulation of a placed or finished level
 # ===========================================================================
 # Usage: scripts/scan/scan.sh LEVEL [--full] [--stage placed|final] [--flow DIR]
-#                             [--spec FILE] [--out DIR]
+#                             [--solver-flow DIR] [--spec FILE] [--out DIR]
+#
+# --flow names the build folder of the levels (build/flow, the base
+# revision's; build/final/flow for the final revision). A revision that
+# shares the base revision's solver gives its folder with --solver-flow.
 #        scripts/scan/scan.sh --module NAME --netlist FILE --report FILE [--out DIR]
 
 set -u
@@ -15,6 +19,7 @@ netlist=""
 report=""
 out=""
 flow=build/flow
+solver_flow=""
 stage=placed
 spec=doc/interface.rst
 full=0
@@ -28,6 +33,7 @@ while [ $# -gt 0 ]; do
     --report)  report=$2; shift ;;
     --out)     out=$2; shift ;;
     --flow)    flow=$2; shift ;;
+    --solver-flow) solver_flow=$2; shift ;;
     --stage)   stage=$2; shift ;;
     --spec)    spec=$2; shift ;;
     --full)    full=1 ;;
@@ -68,6 +74,15 @@ mkdir -p "$out"
 rm -f "$out/scan.vvp" "$out/run.log" "$out/design.v" "$out/scan_forces.svh" "$out/scan_enables.svh" \
   "$out/expected.txt" "$out/flops.txt" "$out/problems.txt" "$out/groups.txt" "$out/lengths.txt"
 
+# The build folder of a level
+level_flow() {
+  if [ "$1" = ppe_solver ] && [ -n "$solver_flow" ]; then
+    echo "$solver_flow"
+  else
+    echo "$flow"
+  fi
+}
+
 # ---------------------------------------------------------------------------
 # Netlists
 # ---------------------------------------------------------------------------
@@ -75,11 +90,12 @@ rm -f "$out/scan.vvp" "$out/run.log" "$out/design.v" "$out/scan_forces.svh" "$ou
 # database of the stage, otherwise the netlist is written from the database.
 level_netlist() {
   local name=$1
-  local database=$flow/$name/$stage.odb
-  local candidates="$flow/$name/placed.v $flow/$name/results/asap7/$name/base/3_place.v"
+  local folder=$(level_flow "$name")
+  local database=$folder/$name/$stage.odb
+  local candidates="$folder/$name/placed.v $folder/$name/results/asap7/$name/base/3_place.v"
   local candidate
   if [ $stage = final ]; then
-    candidates="$flow/$name/final.v $flow/$name/results/asap7/$name/base/6_final.v"
+    candidates="$folder/$name/final.v $folder/$name/results/asap7/$name/base/6_final.v"
   fi
   for candidate in $candidates; do
     if [ -f "$candidate" ] && ! [ "$database" -nt "$candidate" ]; then
@@ -111,7 +127,7 @@ level_netlist() {
 # Scan port map of a level, traced through its port buffers in the database
 level_map() {
   local name=$1
-  local database=$flow/$name/$stage.odb
+  local database=$(level_flow "$name")/$name/$stage.odb
   [ -f "$database" ] || { echo "no $database for the scan port map" >&2; return 1; }
   command -v openroad > /dev/null || { echo "openroad is not installed" >&2; return 1; }
   if ! [ -s "$out/$name.map" ] || [ "$database" -nt "$out/$name.map" ]; then
@@ -126,7 +142,7 @@ level_map() {
 
 # The chains are stitched at placement, and later stages keep them
 chain_report() {
-  echo $flow/$1/reports/asap7/$1/base/scan_chains.txt
+  echo $(level_flow "$1")/$1/reports/asap7/$1/base/scan_chains.txt
 }
 
 # The kit models cover RVT only. Every cell keeps its function across

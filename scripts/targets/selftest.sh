@@ -24,7 +24,7 @@ done
 # ---------------------------------------------------------------------------
 run_flat() {
   local folder=$1
-  scripts/flat/flat_timing.sh --modes func --corners SS --constraints "$folder/constraints" \
+  scripts/flat/flat_timing.sh --modes func --corners SS \
     --out "$folder/out" "$folder/ppe_tile" "$folder/ppe_solver" "$folder/ppe_top"
 }
 
