@@ -234,7 +234,7 @@ ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/plan.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py) \
-	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py flow/lib/eco_carry.tcl)
+	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py flow/lib/eco_carry.tcl $(wildcard flow/$(1)/eco_carry.tcl))
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
 	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
 

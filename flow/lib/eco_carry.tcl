@@ -25,7 +25,8 @@
 #   final top missed setup by 9.6 ps at a port where the ECO had read
 #   +6.9 ps (ppe_top-final-eco-2). This session reads the database with no
 #   constraints, reads the pass's extracted parasitics, reads the level's
-#   constraints once the tree is built, as the clock tree stage does, and
+#   constraints once the tree is built, as the clock tree stage does, adds
+#   the level's own repair settings (flow/<level>/eco_carry.tcl), and
 #   writes them for the repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -161,6 +162,12 @@ if { $::env(ECO_STEP) eq "reference" } {
   }
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
+  # A level may add constraints of the flow's own for the repair
+  # (flow/LEVEL/eco_carry.tcl).
+  set level_settings $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/eco_carry.tcl
+  if { [file exists $level_settings] } {
+    source $level_settings
+  }
   if { ![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0 } {
     carry_fail "the constraints chose no reference pin"
   }
