@@ -748,17 +748,26 @@ source paths that synthesis writes into it
 (``scripts/views/same_netlist.py``). ``make REVISION=final ECO_BASE_ppe_top= ...`` builds the final top
 from its own floorplan instead.
 
-The database taken over keeps the base tile's abstract as the
-``ppe_tile`` master, so the layout's obstructions stay 36 nm lower than
-the final tile's LEF, and sign-off's macros check fails on them
-(ppe_top-final-eco-2). Sign-off's DRC on the merged GDS, which holds the
-final tile's own layout, found no marker; whether any top-level wire
-crosses the 36 nm strip was not checked. The database should carry the
-final abstract in any case: odb keeps a master's
-obstructions when they are destroyed, so the stage has to read the
-database in again with the final tile's LEF (not done). The port delays
-of both tops count from a reference pin that the clock tree stage chose
-and wrote into the constraints of every later stage, while sign-off
-chooses it again on the finished layout; in the final top the two differ
-by 16.5 ps at SS and setup misses by 9.6 ps on ``cfg_in_tvalid``
-(``signoff/pending``).
+The database taken over carries the base tile's abstract as the
+``ppe_tile`` master, whose obstructions end 36 nm lower than the final
+tile's LEF, and sign-off's macros check failed on them
+(ppe_top-final-eco-2). odb keeps a master's obstructions when they are
+destroyed one by one, so before its first pass the stage reads each
+macro master of the database again from the level's LEFs
+(``flow/lib/eco_carry.tcl``): the master is read into a library of its
+own, every instance takes it, and the old master is destroyed, once
+outline and pins have been found equal. The final top's stage replaced
+the tile's master (11 obstructions differ) and read the SRAM's and the
+solver's again with the same obstructions (ppe_top-final-eco-3).
+
+The port delays of both tops count from the register nearest the mean
+clock arrival, which the clock tree stage chose on its own layout and
+wrote into the constraints of every later stage, while sign-off chooses
+it again on the finished layout. On the final tile's views the two
+differed by 16.5 ps at SS, and the final top missed setup by 9.6 ps on
+``cfg_in_tvalid`` (ppe_top-final-eco-2). In each pass of a carried-over
+database's ECO, a session of its own therefore reads the pass's
+extracted parasitics, then the level's constraints, and writes them with
+the register chosen on that layout; the repair then reads them. The base
+top, which passed with the clock tree stage's choice (ppe_top-eco-2),
+keeps its stage as it ran.
