@@ -511,9 +511,74 @@ is timed in ``shift`` although the gate is held open in that mode.
 3.5 Results
 -----------
 
-The check was run on the default sign-off folders of the three levels, with
-propagated clocks. The four sessions took 14 minutes and the run ended in
-FLAT FAIL, with the results of the following table (ps).
+The check was last run on the sign-off folders of both revisions with the
+constraints of the top's sign-off, at commit ``d7cf58d``: the base
+revision's (tile ppe_tile-route-7, solver ppe_solver-route-6, top
+ppe_top-eco-2; six sessions in 12.5 minutes) and the final revision's
+(final tile ppe_tile-final-eco-1, the same solver, final top
+ppe_top-final-eco-4). The results are given in the following table (ps);
+every clock pin of every group is reached in every session.
+
+========  =====  ======  ===================  ===================  ======================================
+Revision  Mode   Corner  Setup WNS            Hold WNS, TNS        Worst hold path
+========  =====  ======  ===================  ===================  ======================================
+base      func   SS      0.4                  20.7
+base      shift  SS      4,052.0              20.7
+base      func   FF      136.8                -0.4, -0.4           ``u_tile3/u_fft_datapath/load_odd[57]``
+                                              (2 endpoints)        into ``u_tile3/u_fft_bank0/u_regfile``
+base      shift  FF      4,186.8              -0.4, -0.4           as ``func`` at ``FF``
+                                              (2 endpoints)
+base      func   TT      89.1                 13.9
+base      shift  TT      4,139.1              13.9
+final     func   SS      0.9                  20.2
+final     shift  SS      4,056.0              20.2
+final     func   FF      139.9                4.7                  ``u_tile3/u_fft_datapath/u_column_``
+                                                                   ``packer/write_address[4]`` into
+                                                                   ``u_tile3/u_column_bank1/u_ram``
+final     shift  FF      4,189.9              4.7                  as ``func`` at ``FF``
+final     func   TT      94.0                 13.2
+final     shift  TT      4,144.0              13.2
+========  =====  ======  ===================  ===================  ======================================
+
+In the base revision, hold misses by 0.4 ps at ``FF`` in both modes on
+two endpoints, ``u_tile3`` and ``u_tile0``, from
+``u_fft_datapath/load_odd[57]`` into the write data of the FFT bank's
+register file. The tile's own sign-off reads +2.7 ps on the same path.
+In the tile alone, the capture clock reaches the register file 84.9 ps
+after the launch clock reaches the flop; in the flat design, 106.7 ps
+after, less 18.8 ps of reconvergence credit, so 3.0 ps more. Both clock
+branches leave the tile's ``clk`` pin, which the top drives from a
+buffer in the south band, for ``u_tile3`` its partition skew buffer
+``eco_part_skew_u_tile3_1`` (a ``BUFx4``), for ``u_tile0`` the trunk's
+``trunk_west3``: in ``u_tile3`` the wire from that buffer to the tile's
+first clock buffers takes 25.8 ps (early) and 26.2 ps (late) at a slew
+of 85 ps to 90 ps (23.5 ps and 24.0 ps in ``u_tile0``), and is not
+common to the two branches, so the 5% derates count on it each way,
+where the tile alone sees a short net from its port. With the
+constraints of the mode file alone, setup had missed by 18.9 ps at
+``SS`` on ``cfg_in_tvalid`` (section 3.1); with those of the top's
+sign-off it passes by 0.4 ps.
+
+On the final top of ppe_top-final-eco-3, hold had missed by 10.3 ps at
+``FF`` on 15 endpoints, the top's scan inputs into the first flop of a
+chain in ``u_tile3`` and ``u_tile0``, which the top's own timing read at
++12.5 ps and +12.8 ps through the tile's Liberty view. Flat timing read
+hold 21.6 ps to 23.7 ps lower than the top on the scan inputs of
+``u_tile0``, ``u_tile2`` and ``u_tile3``, and 4.9 ps lower on
+``u_tile1``: the view gives each input a scalar hold arc made with the
+tile's own clock port, about 110 ps at ``FF``, while the flat design sees
+the slew and the wire with which the top drives each tile's ``clk``. The
+final top's ECO therefore holds the checks at the tiles' clock pins to
+25 ps more hold uncertainty (floorplan document, section 9.1). In
+ppe_top-final-eco-4 the same scan inputs read +10.7 ps to +13.5 ps flat,
+and the worst hold of the final revision, +4.7 ps at ``FF``, lies inside
+``u_tile3``; the worst setup, +0.9 ps at ``SS``, inside ``u_tile0``, where
+the final tile alone reads +0.9 ps. The final revision's six sessions
+took 10 min 48 s.
+
+The first run of the check, on the sign-off folders at commit
+``8cc855b``, before the closure of every level, ended in FLAT FAIL with
+the results of the following table (ps).
 
 =====  ======  ==========================  ======================  ======================================
 Mode   Corner  Setup WNS, TNS              Hold WNS, TNS           Worst path

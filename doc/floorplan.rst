@@ -771,3 +771,14 @@ extracted parasitics, then the level's constraints, and writes them with
 the register chosen on that layout; the repair then reads them. The base
 top, which passed with the clock tree stage's choice (ppe_top-eco-2),
 keeps its stage as it ran.
+
+That session also reads the level's own repair settings
+(``flow/ppe_top/eco_carry.tcl``), which the flow alone uses: the tiles'
+clock pins carry 33 ps of hold uncertainty, 25 ps above the constraints'
+8 ps. Flat timing of ppe_top-final-eco-3 read hold at FF 21.6 to 23.7 ps
+below the top's own figure on the scan inputs of ``u_tile0``, ``u_tile2``
+and ``u_tile3`` (-10.3 ps against +12.5 ps from ``scan_in[66]``), since
+the tile's Liberty view gives each input a scalar hold arc made with the
+tile's own clock port, while the top drives each tile's ``clk`` through
+85 ps to 90 ps of slew and 23 ps to 26 ps of wire that launch and
+capture do not share (checks document, section 3.5).

@@ -49,3 +49,4 @@ ppe_top-final-eco-1,ppe_top_final,,ECO second pass (not ended),-14.0 (before ECO
 ppe_top-eco-2,ppe_top,,GDS and sign-off (SIGNOFF PASS),1.4,0.0,7.4,0,0,2740.6,,ppe_top-eco-2.rst
 ppe_top-final-eco-2,ppe_top_final,,GDS and sign-off (SIGNOFF OPEN),-9.6,-295.3,7.5,0,0,2746.6,,ppe_top-final-eco-2.rst
 ppe_top-final-eco-3,ppe_top_final,,GDS and sign-off (SIGNOFF PASS; flat timing FAIL on hold),6.0,0.0,7.5,0,0,2741.5,,ppe_top-final-eco-3.rst
+ppe_top-final-eco-4,ppe_top_final,,GDS and sign-off (SIGNOFF PASS; flat timing PASS),6.0,0.0,7.5,0,0,2745.4,,ppe_top-final-eco-4.rst

@@ -62,15 +62,15 @@ ppe_top,wire_length_um,550189
 ppe_top_final,bench_cycles,249929
 ppe_top_final,bench_solve_cycles,23563
 ppe_top_final,bench_tile_block_cycles,35747
-ppe_top_final,cell_area_um2,2741.49
+ppe_top_final,cell_area_um2,2745.36
 ppe_top_final,core_area_um2,146750
 ppe_top_final,die_area_um2,148589
 ppe_top_final,excepted_endpoints,0
 ppe_top_final,exceptions,2
-ppe_top_final,hold_slack_ns,0.007509
+ppe_top_final,hold_slack_ns,0.007497
 ppe_top_final,period_ns,1
 ppe_top_final,power_mw,235.126
-ppe_top_final,setup_slack_ns,0.005958
+ppe_top_final,setup_slack_ns,0.006031
 ppe_top_final,synth_cells,11648
 ppe_top_final,timed_endpoints,17820
-ppe_top_final,wire_length_um,550435
+ppe_top_final,wire_length_um,550463
