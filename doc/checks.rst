@@ -275,6 +275,12 @@ Option              Effect
 ==================  ==============================================================
 ``--stage final``   databases and netlists of the finished levels
 ``--flow DIR``      databases and reports from another flow folder
+``--solver-flow``   the solver's database and report from its own folder, for
+``DIR``             a revision that shares the base revision's solver; ``make
+                    REVISION=final check-scan-final`` gives ``--flow
+                    build/final/flow --solver-flow build/flow``, and the final
+                    top's ECO stage carries the base top's chain report over
+                    with its database
 ``--spec FILE``     port map table from another copy of the interface specification
 ``--out DIR``       logs and netlists in ``DIR`` instead of
                     ``build/checks/scan/<level>[_final][_full]/``
@@ -343,6 +349,13 @@ chains and 3,426 SE pins follow ``scan_en``. ``scripts/scan/scan.sh ppe_top
 --full`` on the same databases passed too: all 88 chains flush across the
 hierarchy, with every flop of the top and of the five partition instances
 on a chain.
+
+On the finished netlists, ``scripts/scan/scan.sh ppe_top --full --stage
+final`` passed on the base revision (ppe_top-eco-2) and, with ``make
+REVISION=final check-scan-final``, on the final revision
+(ppe_top-final-eco-3 and ppe_top-final-eco-4): all 88 chains flush, the
+final tiles' chains hold 5,323 scan flops each, and 27,610 SE pins follow
+``scan_en``.
 
 The failing cases are kept in ``tests/cases/scan``. The flat netlists hold
 five scan flops on one chain and three on a second chain behind a clock

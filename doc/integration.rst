@@ -126,10 +126,9 @@ Tile        48.5 mW, drop 0.30%                 49.0 mW, drop 0.19%
             (ppe_tile-route-7)                  (ppe_tile-final-eco-1)
 Solver      19.2 mW, drop 0.25%                 the base revision's solver
             (ppe_solver-route-6)
-Top         233.2 mW with the partitions' own   not signed off; 235.1 mW with the
-            runs, drop 1.59% VDD, 1.73% VSS     partitions' own runs, drop 1.59%
-            (ppe_top-eco-2)                     VDD, 1.73% VSS
-                                                (ppe_top-final-eco-2)
+Top         233.2 mW with the partitions' own   235.1 mW with the partitions' own
+            runs, drop 1.59% VDD, 1.73% VSS     runs, drop 1.59% VDD, 1.73% VSS
+            (ppe_top-eco-2)                     (ppe_top-final-eco-4)
 ==========  ==================================  ==================================
 
 8. Bump feed points
@@ -159,19 +158,17 @@ the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
 10. Open items
 ==============
 
-The base revision is signed off at every level, also with the release
-bars, and its hand-off package is written (``runs/handoff-base.txt``).
-The final revision is not ready for integration: its top
-(ppe_top-final-eco-2) routes with no violation and passes DRC, LVS,
-clocks, drop, the frozen comparison and the partitions' places, but
-misses setup by 9.6 ps at SS on the ring input ``cfg_in_tvalid``, and its
-database still carries the base tile's abstract, whose obstructions end
-36 nm lower than the final tile's. ``make REVISION=final handoff`` stops
-at the top's sign-off; ``make REVISION=final handoff-collect`` copies the
-views and writes the summary (``runs/handoff-final.txt``), then ends in an
-error, since not every level gives ``SIGNOFF PASS``. Flat timing across the hierarchy fails in the base
-revision by 18.9 ps of setup on the same ring input, against the flat
-design's own mean clock arrival, and by 0.4 ps of hold inside two tiles;
-in the final revision by 52.9 ps of setup on that input alone.
+Every level of both revisions is signed off, also with the release bars,
+and the hand-off packages of both revisions are written
+(``runs/handoff-base.txt``, ``runs/handoff-final.txt``). The final top
+(ppe_top-final-eco-4) is the base top's closed database re-closed on the
+final tile's views, with the final tile's abstract. Flat timing across
+the hierarchy passes on the final revision and fails on the base
+revision by 0.4 ps of hold at the fast corner on two paths inside two
+tiles, the FFT datapath into its register file, which the tile alone
+meets by 2.7 ps: the top drives each tile's ``clk`` pin through 23 ps to
+26 ps of wire that the two clock branches do not share. The base
+revision is therefore not signed off as a whole. An integration that
+drives a tile's ``clk`` pin in another way should time the tiles flat.
 The README's target table and ``signoff/pending`` list each open item
 with its figure and run.

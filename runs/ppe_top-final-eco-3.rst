@@ -54,7 +54,7 @@ folder by hand, with the command that the stage runs since commit
 ============  =========================================  ================================================  ==============
 Pass          Reference register (kept before)            Repair                                            After
 ============  =========================================  ================================================  ==============
-1             ``u_ring_stop/u_profile_buffer/words[0]``  66 SLVT swaps (setup +5.5 ps on the routed         setup +5.4 ps,
+1             ``u_ring_stop/u_profile_buffer/words[0]``  66 SLVT swaps (setup +5.5 ps on the routed        setup +5.4 ps,
               ``[93]`` (``u_ring_stop/u_input_buffer/``  parasitics), 3 repeaters on the planned register  hold +7.5 ps
               ``out_data[11]``)                          write and reset nets (323.7, 327.4 and 322.9 ps
                                                          of slew), 8 hold buffers; 11 new or resized

@@ -66,7 +66,13 @@ resized and 136 nets routed again (ppe_top-final-eco-3: 11, 69 and 29).
 ``make REVISION=final handoff-collect`` copied the 29 views and wrote
 ``runs/handoff-final.txt``, every level PASS.
 
-RELEASE_RESULTS
+``signoff run signoff/ppe_top_final.toml -j 12 --release --out
+build/final/release/ppe_top`` (35 minutes), after the recorded run:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ppe_top_final: 31 passed; not applicable: antenna, rebuilt, faults
 
 4. Flat timing and scan flush
 -----------------------------

@@ -11,17 +11,16 @@ profile returns as a packet on the management ring. The top level
 (`ppe_solver`) and 33 SRAMs. A final revision adds a per-step
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
-the sources. Every level of the base revision is signed off, also with
-the release bars: the tile, the solver and the top (`SIGNOFF PASS`, the
-top with 29 checks in ppe_top-eco-2 and 30 with `--release`). The final
-tile is signed off too. The final top, built from the base top's closed
-database on the final tile's views (ppe_top-final-eco-2), routes with no
-violation and passes DRC, LVS, clocks, drop and the frozen comparison,
-but is not signed off: setup misses by 9.6 ps at SS on the ring input
-`cfg_in_tvalid`, and its database carries the base tile's abstract.
-Flat timing across the hierarchy still fails in both revisions. The
-design is therefore not signed off as a whole, and v1.0 is not tagged
-(Status, below).
+the sources. Every level of both revisions is signed off, also with the
+release bars: the base tile, solver and top (`SIGNOFF PASS`, the top with
+29 checks in ppe_top-eco-2 and 30 with `--release`), the final tile, and
+the final top, built from the base top's closed database on the final
+tile's views (ppe_top-final-eco-4, `SIGNOFF PASS` with 30 checks, and
+31 with `--release`). Flat timing across the hierarchy passes on the
+final revision and fails on the base revision by 0.4 ps of hold at FF on
+two paths inside two tiles, which the tile alone meets by 2.7 ps. The
+design is therefore not signed off as a whole in its base revision, and
+v1.0 is not tagged (Status, below).
 
 ![Top level routed in detail in the outline of both revisions, run ppe_top-eco-2](runs/ppe_top-eco-2.png)
 
@@ -55,13 +54,13 @@ also stands in `signoff/pending`.
 | Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-eco-2 | `ba7b743`; `d7bef41` |
 | Top static drop | at most 2.5% with the plan's bump feed points | 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1, ppe_top-eco-2 | `a018007`, `ba7b743` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | open: FLAT FAIL: func setup -18.9 ps at SS (105 endpoints, `cfg_in_tvalid` into the ring stop's input buffer; the top's own sign-off reads +1.4 ps on the same path: its input delay counts from the mean clock arrival that the mode file measures, over the top's own 3,407 registers in the top's run (their mean late arrival is 549.4 ps at SS in the flat run) and over all 25,732 register clock pins of the flat design here, whose reference pin `u_tile1/local_word[2][14]` arrives at 563.8 ps), hold -0.4 ps at FF in both modes (2 endpoints inside `u_tile3` and `u_tile0`, the FFT datapath into its register file, where the tile alone keeps +2.7 ps); every other item passed, with each tile's 4,876 clock pins reached in both modes; final revision: FLAT FAIL on setup alone, -52.9 ps at SS on `cfg_in_tvalid` (224 endpoints, reference pin `u_tile1/u_error_lane/error_bin[42]` at 597.6 ps), hold +4.7 ps at FF | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-2 | `d7bef41`; final `ce9ed4e` |
-| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: open: router, DRC and LVS clean, hold +7.5 ps, no slew miss (worst 316.0 ps), port register skew 41.0 ps at FF, clock slew 39.6 ps, drop 1.59% and 1.73%, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); failed: setup -9.6 ps at SS on 72 endpoints from `cfg_in_tvalid` (the port reference pin, see Status) and the macros check (the layout's tile master is the base tile's abstract); `SIGNOFF FAIL` with 28 checks passed, and `SIGNOFF OPEN` (29 passed) with the two misses in `signoff/pending` | ppe_tile-final-eco-1; ppe_top-final-eco-2 | `1d8ed47`; final top ECO script `ba7b743`, sign-off runs `ce9ed4e`, places check `61ce47b` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | base: open: FLAT FAIL on hold alone, -0.4 ps at FF in both modes on 2 endpoints inside `u_tile3` and `u_tile0` (the FFT datapath into its register file, +2.7 ps in the tile's own run: the top drives each tile's `clk` through 23 to 26 ps of wire that launch and capture do not share, so the 5% derates count on it each way); setup +0.4 ps at SS, every other session passes, typical corner included; final: FLAT PASS: setup +0.9 ps at SS (inside `u_tile0`), hold +4.7 ps at FF (inside `u_tile3`), +13.2 ps at TT, in both modes (ppe_top-final-eco-3 had missed hold by 10.3 ps at FF on the tiles' scan inputs, which the top's own timing read at +12.5 ps through the tile's Liberty view; the final top's ECO now keeps 25 ps more hold uncertainty at the tile clock pins); every clock pin reached in every session; both with the constraints that the top's sign-off applied (was: the mode files, whose reference register lay inside the tiles in the flat design, -18.9 ps and -52.9 ps of setup) | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-4 | script `d7cf58d`; final top `d4420b8`, runs `4a26f5c` |
+| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-eco-1; ppe_top-final-eco-4 | `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `d7bef41` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; base: all 88 chains flushed across the hierarchy on the finished netlists (SCAN PASS); open: the flush was not run on the final revision's finished netlists | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87` |
-| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
+| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
+| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
@@ -81,13 +80,16 @@ ppe_tile-route-5). The final revision's RTL is the patch
 
 ## Status
 
-The base revision is signed off at every level, each also with the
-release bars (`signoff run --release`): the tile (ppe_tile-route-7), the
-solver (ppe_solver-route-6) and the top (ppe_top-eco-2, `SIGNOFF PASS`
-with 29 checks, and 30 with `--release`). The final tile is signed off
-(`SIGNOFF PASS`, 30 checks, and with `--release`: ppe_tile-final-eco-1).
-The final top is not, and neither revision passes flat timing, so the
-design is not signed off as a whole and v1.0 is not tagged.
+Every level of both revisions is signed off, each also with the release
+bars (`signoff run --release`): the base tile (ppe_tile-route-7), the
+solver (ppe_solver-route-6), the base top (ppe_top-eco-2, `SIGNOFF PASS`
+with 29 checks, and 30 with `--release`), the final tile
+(ppe_tile-final-eco-1, 30 checks, and with `--release`) and the final
+top (ppe_top-final-eco-4, `SIGNOFF PASS` with 30 checks, and 31 with `--release`). The hand-off
+packages of both revisions are written (`runs/handoff-base.txt`,
+`runs/handoff-final.txt`). Flat timing fails on the base revision by
+0.4 ps of hold, so the design is not signed off as a whole in its base
+revision, and v1.0 is not tagged.
 
 Closed: the specification and interface specification with the final
 revision, the review table (findings R1 to R18, F1 to F5 and L1 to L6),
@@ -95,54 +97,58 @@ the reference model for both revisions with its tests, the RTL of all
 three levels and the final revision's patch, the self-checking top-level
 testbench (twelve base runs, two more in the final revision, all
 bit-exact against the model), the outlines at the utilization targets,
-every level of the base revision and the final tile at sign-off, the
-final tile's placement from the base with its displacement report, the
-four-state reset check, the scan shift simulation, the targets script,
-the hand-off packaging (`make handoff`; `runs/handoff-base.txt` holds the
-base package's summary, and `runs/handoff-final.txt` the final one's,
-whose collection ends in an error since its top is not signed off), line and branch coverage above 90% at every
-level, and at the final top: routing, DRC, LVS, drop, clocks, the frozen
-comparison of outline, ports, pins and pin order, and the partitions'
-places and orientations (`make REVISION=final check-places`).
+every level of both revisions at sign-off, the final tile's placement
+from the base with its displacement report, the final top's re-closure
+from the base top's database with the final tile's abstract, the
+four-state reset check, the scan shift simulation across the hierarchy
+in both revisions, the targets script, the hand-off packaging
+(`make handoff`), line and branch coverage above 90% at every level, the
+frozen comparison of outline, ports, pins and pin order, the partitions'
+places and orientations (`make REVISION=final check-places`), and flat
+timing of the final revision (FLAT PASS in both modes at SS, FF and TT, ppe_top-final-eco-4).
 
-Open (each in `signoff/pending` with its figure):
+Open, and known weaknesses (the first item stands in `signoff/pending`
+with its figure):
 
-- Final top (ppe_top-final-eco-2), `SIGNOFF OPEN` with 29 checks passed
-  (open: slack, macros). Setup misses by
-  9.6 ps at SS on 72 endpoints, all from the ring input `cfg_in_tvalid`
-  into the ring stop's input buffer. Sign-off counts the port delays from
-  the register nearest the mean clock arrival on the finished layout
-  (`u_ring_stop/u_profile_buffer/words[0][414]`, 554.3 ps at SS), while
-  the flow's constraints keep the reference that the clock tree stage
-  chose (`u_ring_stop/u_input_buffer/out_data[11]`, 537.8 ps): the ECO
-  read the same path at +6.9 ps and left it alone. The base top passes
-  it by +1.4 ps with another reference pin. The cause is in the flow: its
-  ECO should measure the reference again on the routed layout, as
-  sign-off does. The second miss: the final top's database keeps the base
-  tile's abstract, taken over with the base top's database, whose
-  obstructions end 36 nm lower than those of the final tile's hand-off
-  LEF (outline and pins are the same). Both need the final top's ECO to
-  run again, with the final tile's abstract read into its database; this
-  is one attempt at each, not three.
-- Flat timing (`scripts/flat/flat_timing.sh`) reads FLAT FAIL on the base
-  revision (ppe_top-eco-2 with the partitions' sign-off folders): func
-  setup -18.9 ps at SS on `cfg_in_tvalid` into the ring stop's input
-  buffer, the same port reference question (the flat design's mean runs
-  over every register of the hierarchy), and hold -0.4 ps at FF inside
-  two tiles (FFT datapath into its register file, +2.7 ps in the tile's
-  own run). Every clock pin is reached in both modes. On the final
-  revision (ppe_top-final-eco-2 with the final tile's sign-off folder)
-  it reads FLAT FAIL on the port reference alone: setup -52.9 ps at SS
-  on `cfg_in_tvalid` (224 endpoints; the reference pin, in `u_tile1`,
-  arrives at 597.6 ps, since the final tiles' registers, 5,323 a
-  tile, arrive later on average), and hold passes (+4.7 ps at FF). Whether flat timing
-  should count port delays from the flat design's mean or from the top's
-  own, as the top's sign-off does, is not settled here; the flat script
-  takes the mode file as it is.
-- The scan flush across the hierarchy was run on the base revision's
-  finished netlists (SCAN PASS, ppe_top-eco-2) and not on the final
-  revision's: the script reads every level from one flow folder, and the
-  final revision's solver stands in the base's.
+- Flat timing (`scripts/flat/flat_timing.sh`) reads FLAT FAIL on the
+  base revision (ppe_top-eco-2 with the partitions' sign-off folders) on
+  hold alone: -0.4 ps at FF in both modes on 2 endpoints inside
+  `u_tile3` and `u_tile0`, from `u_fft_datapath/load_odd[57]` into the
+  write data of the FFT bank's register file, which the tile's own
+  sign-off meets by 2.7 ps. The top drives each tile's `clk` pin from a
+  buffer in the south band (`eco_part_skew_u_tile3_1`, `trunk_west3`),
+  and the 23 to 26 ps of wire from there to the tile's first clock
+  buffers are not common to launch and capture, so the 5% derates count
+  on them each way; the tile alone sees a short net from its port. Flat
+  hold went from -26.5 ps (first run) to -0.4 ps with the top's clock
+  balancing to the partitions' insertion delays and the partitions' hold
+  margins (15 ps before routing, 8 ps in the routed ECO). No attempt was
+  made at this last 0.4 ps: a driver beside each tile's `clk` pin, or
+  more hold margin inside the tile, changes the signed-off base top or
+  tile, and the final top is built from the base top's database, so both
+  tops would be closed and signed off again. It is not three attempts,
+  so the release does not go on: v1.0 is not tagged.
+- Flat timing counts the top's port delays from the register that the
+  top's sign-off chose in each mode and corner (its effective
+  constraints), since the mode files read in the flat design choose
+  among every register of the hierarchy and so time the ports against
+  another reference (checks document, section 3.1).
+- The final top's ECO holds the tiles' clock pins to 25 ps more hold
+  uncertainty than the constraints, in the flow alone, since the tile's
+  Liberty view gives its inputs scalar hold arcs that flat timing read
+  21.6 to 23.7 ps optimistic on three tiles (ppe_top-final-eco-3). The
+  base top has no such margin and its flat timing meets those paths by
+  18.4 ps and more. A view with hold arcs that follow the clock pin's
+  slew would serve both.
+- The port reference register is chosen again on the extracted layout
+  in each ECO pass only where the ECO starts from a carried-over
+  database (the final top). The base top's ECO keeps the clock tree
+  stage's choice, with which it passed (+1.4 ps at SS); running the new
+  step there would run the base top's ECO again.
+- `make signoff` has not been run from a clean checkout: it builds every
+  level of a revision from RTL, which takes longer than a session. Each
+  figure above comes from the run named, in the build folder that the
+  stage keys kept up to date.
 - The base top is signed off from a database whose ECO ran five passes:
   three with the scripts of ppe_top-eco-1 and two with the current one
   (ppe_top-eco-2). A make from the floorplan runs three passes with the
