@@ -100,3 +100,9 @@ the column bank's SRAM address), the worst setup at SS inside
 
 ``make REVISION=final check-scan-final`` on this run's netlists:
 ``SCAN PASS (ppe_top)``.
+
+``make REVISION=final check-places`` on this run's database:
+
+.. code-block:: text
+
+   PASS  same places: 5 partitions at the same places and orientations
