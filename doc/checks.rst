@@ -417,8 +417,8 @@ Constraints         the constraints that the top's sign-off applied in the same 
 ==================  ==================================================================
 
 The top's constraints count its port delays from the register nearest the
-mean clock arrival (``at_mean_arrival`` of the sign-off's SDC helper). Read
-in the flat design, the mode files would choose that register again among
+mean clock arrival (``at_mean_arrival``, which the sign-off command
+provides for SDC files). Read in the flat design, the mode files would choose that register again among
 every register of the five partitions too, 25,732 clock pins against the
 top's own 3,407, and so time the top's ports against another reference than
 the top's sign-off does. On the final top of ppe_top-final-eco-2 at
