@@ -605,22 +605,26 @@ check-places: build/flow/ppe_top/stamps/final.done $(BUILD)/ppe_top/stamps/final
 # ---------------------------------------------------------------------------
 # Hand-off package
 # ---------------------------------------------------------------------------
-# Every level's GDS, synthesized and final netlists and the SDC of both
-# modes, each partition's LEF, Liberty per corner and SPEF, and the
+# Every level's GDS, synthesized and final netlists, SPEF, LEF and Liberty
+# per corner (the top's abstract as well as the partitions'), the
+# constraints that its sign-off applied in each mode and corner, written
+# out by the sign-off command with every port budget resolved, and the
 # sign-off reports, whose frozen check is the comparison of outlines and
 # pins against the base. make handoff signs off first; handoff-collect
 # packages the reports on record. The summary is kept in runs/.
 HANDOFF_OUT := build/$(REVISION)/handoff
-sdc_mode = $(if $(filter constraints,$(REVISION_FOLDERS)),$(REVISION_SOURCE)/)constraints/$(1)_$(2).sdc
+SIGNOFF_CORNERS := SS FF TT
+signoff_dir = $(if $(SHARED_$(1)),build/signoff,$(SIGNOFF_OUT))/$(1)
 handoff_items = $(foreach l,$(LEVELS),\
 	$(call part_build,$(l))/$(l)/final.gds=$(l)/$(l).gds \
 	$(call part_build,$(l))/$(l)/synth.v=$(l)/$(l)_synth.v \
 	$(call part_build,$(l))/$(l)/final.v=$(l)/$(l).v \
 	$(call part_build,$(l))/$(l)/handoff/$(l).spef=$(l)/$(l).spef \
-	$(foreach m,func shift,$(call sdc_mode,$(l),$(m))=$(l)/$(l)_$(m).sdc) \
-	$(if $(filter $(l),$(PARTITIONS)),$(call part_build,$(l))/$(l)/handoff/$(l).lef=$(l)/$(l).lef \
-		$(foreach c,$(CORNERS),$(call part_build,$(l))/$(l)/handoff/$(l)_$(c).lib=$(l)/$(l)_$(c).lib)))
-handoff_reports = $(foreach l,$(LEVELS),--report $(l)=$(if $(SHARED_$(l)),build/signoff,$(SIGNOFF_OUT))/$(l)/report.json)
+	$(foreach m,func shift,$(foreach c,$(SIGNOFF_CORNERS),\
+		$(call signoff_dir,$(l))/timing/$(m)/$(c)/effective.sdc=$(l)/constraints/$(l)_$(m)_$(c).sdc)) \
+	$(call part_build,$(l))/$(l)/handoff/$(l).lef=$(l)/$(l).lef \
+	$(foreach c,$(CORNERS),$(call part_build,$(l))/$(l)/handoff/$(l)_$(c).lib=$(l)/$(l)_$(c).lib))
+handoff_reports = $(foreach l,$(LEVELS),--report $(l)=$(call signoff_dir,$(l))/report.json)
 
 .PHONY: handoff handoff-collect
 handoff: signoff

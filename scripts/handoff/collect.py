@@ -6,8 +6,8 @@
 folder and write the summary that the repository keeps.
 
 Each item is SOURCE=DEST (DEST relative to the hand-off folder). Every
-source must exist, and every sign-off report must hold a verdict, or the
-package is not written."""
+source must exist, every constraints file must stand alone, and every
+sign-off report must hold a verdict, or the package is not written."""
 
 import argparse
 import hashlib
@@ -23,6 +23,18 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def sdc_problem(path):
+    """Why a constraints file can't be read outside the project, or None"""
+    commands = [line.strip() for line in path.read_text().splitlines()
+                if line.strip() and not line.lstrip().startswith("#")]
+    for command in commands:
+        if command.split()[0] in ("source", "read_sdc", "proc"):
+            return f"reads or defines more than constraints ({command.split()[0]})"
+    if not any(command.startswith("create_clock") for command in commands):
+        return "creates no clock"
+    return None
 
 
 def check_lines(level, report):
@@ -67,6 +79,10 @@ def main():
         reports.append((level, pathlib.Path(path)))
     if missing:
         sys.exit("handoff: missing " + ", ".join(missing))
+    for source, dest in pairs:
+        problem = sdc_problem(source) if dest.endswith(".sdc") else None
+        if problem:
+            sys.exit(f"handoff: {source} does not stand alone: {problem}")
 
     out = pathlib.Path(args.out)
     if out.exists():

@@ -59,7 +59,8 @@ run_handoff() {
   local folder=$1
   python3 scripts/handoff/collect.py --revision case --out "$folder/package" \
     --summary "$folder/summary.txt" --report "level=$folder/report.json" \
-    "$folder/level.gds=level/level.gds" "$folder/level.v=level/level.v"
+    "$folder/level.gds=level/level.gds" "$folder/level.v=level/level.v" \
+    "$folder/level_func_SS.sdc=level/constraints/level_func_SS.sdc"
 }
 
 # A revision's synthesized netlist against the base's
