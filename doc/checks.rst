@@ -35,22 +35,22 @@ following table.
 ====  ============  ===========================================================
 Step  Cycles        Content
 ====  ============  ===========================================================
-1     32            full reset with the clock running (interface specification,
-                    section 6)
+1     32            power-up reset with the clock running (interface
+                    specification, section 6)
 2     about 360     BLOCKS and CTRL written, a 96-beat burst, one block
                     captured and its first replay requested by the tiles
-3     8             short reset while a read response is held on ``cfg_out``
+3     8             later reset while a read response is held on ``cfg_out``
                     by ``cfg_out_tready`` low, a write is cut after its header
                     and the tap carries a burst
 4     about 35,000  rest of the cut write, CTRL written again, a read, one block
                     through its FFT and accumulation phases, gather and start of
                     the solve
-5     8             short reset 200 cycles into the solve
+5     8             later reset 200 cycles into the solve
 6     2,000         a read and idle cycles
 ====  ============  ===========================================================
 
-From the first cycle after the full reset, the signals of the following
-table are sampled in the middle of every cycle, through both short resets.
+From the first cycle after the power-up reset, the signals of the following
+table are sampled in the middle of every cycle, through both later resets.
 A sample with X or Z in any bit is printed with its cycle and counts as an
 error. The partition signals are read by hierarchical reference at the
 partition ports.
@@ -76,7 +76,7 @@ Signals                         Level                 Note
 
 The check passes when no sample is unknown. It also fails when step 3 finds
 no replay request or no word on ``cfg_out``, and when no solve has started
-within 60,000 cycles of step 4, so that a short reset always meets traffic.
+within 60,000 cycles of step 4, so that a later reset always meets traffic.
 
 The check takes its own clock gate model,
 ``scripts/fourstate/ICGx1_ASAP7_75t_R.v``, in place of the one in
@@ -109,7 +109,7 @@ netlists). The kit's cell models exist for RVT only, so the netlist run
 renames every LVT and SLVT cell to its RVT twin of the same function, and
 every clock gate cell takes the check's gate model. A gate-level run is about
 a thousand times slower than RTL, so the netlist run stops 200 cycles after
-the first short reset and leaves out steps 4 and 5.
+the first later reset and leaves out steps 4 and 5.
 
 1.3 Limits
 ----------
@@ -121,7 +121,7 @@ with the specification, which is the testbench's work. The start state is
 all X. A random start state is covered by the testbench (``RANDOM_START=1``).
 RTL in four-state simulation can hide an unknown, because an ``if`` on X
 takes its ``else`` branch, and the gate-level models can report an X that the
-hardware would not have. The short resets meet two states of the design
+hardware would not have. The later resets meet two states of the design
 only, the first block replay and the solve. Icarus prints a "sorry" note for
 every constant select in an ``always_*`` process and makes that process
 sensitive to the whole vector. The result is the same, and only the run time
@@ -140,7 +140,7 @@ Arguments                        Design                         Result
 none                             ``rtl/`` as checked in         FAIL, Icarus cannot build it
                                                                 (section 1.5)
 ``--rtl build/checks/try/rtl``   copy of ``rtl/`` with the      PASS, 0 of 1,123,710 samples unknown,
-                                 edits of section 1.5           short resets at cycles 394 and 35,478,
+                                 edits of section 1.5           later resets at cycles 394 and 35,478,
                                                                 59 s
 ``--rtl build/checks/bad_gate``  same copy, solver gate enable  FAIL, 181,569 unknown samples from
                                  without ``reset``              cycle 36 (``seq_solve_busy``,
@@ -802,23 +802,28 @@ tile unit testbench.
 Run (``+test=``)   Content                                                           Specification
 =================  ================================================================  ==============================
 ``fibres``         ``TILE_INFO`` bit 12 and the table reset values, a link of two    sections 8.1 to 8.3
-                   fiber types estimated with the tables programmed, a short reset
+                   fiber types estimated with the tables programmed, a later reset
                    of 8 cycles during the FFT phase of the next estimate, every
                    table read back at its reset value, and the same blocks
                    estimated again with the base profile as the result
 ``table_write``    every table register written and read back while idle (weights    interface specification,
-                   above 0x400 read as 0x400), each entry written alone, unmapped    sections 4.1 and 4.3
-                   offsets 0x03 to 0x07 and 0x18 to 0x1F, and six table writes
-                   while every tile runs local step 3 of the first block of a
-                   two-block estimate
+                   above 0x400 read as 0x400), each entry written alone, unmapped    sections 4.1 and 4.3;
+                   offsets 0x03 to 0x07 and 0x18 to 0x1F, six table writes while     specification, section 8.4
+                   every tile runs local step 3 of the first block of a two-block
+                   estimate, and three writes early in step 0 of the first block
+                   of a second two-block estimate
 =================  ================================================================  ==============================
 
 In ``table_write`` the writes are queued once ``TILE_STATUS`` of tile 0
-shows step 3, and a read of ``TILE_STATUS`` of every tile behind them must
-still show step 3. Reads and writes are executed in packet order, so the
-writes are known to have met the running step 3 and no step start. The
-expected profile takes the entries of steps 5 and 7 in the first block and
-the entries of steps 1 and 3 in the second.
+shows the case's step, and a read of ``TILE_STATUS`` of every tile behind
+them must still show that step. Reads and writes are executed in packet
+order, so the writes are known to have met the running step and no step
+start. In the step 3 estimate the expected profile takes the entries of
+steps 5 and 7 in the first block and the entries of steps 1 and 3 in the
+second. In the step 0 estimate the status read behind the writes must
+answer within 90 cycles of the block's last beat, before step 0 would
+start issuing, so that a step 0 that took its entries at its first issue
+and not at the block start gives another profile.
 
 6.2 Vectors
 -----------
@@ -835,14 +840,16 @@ against 131,072 a step) and 0.6 times the nonlinear coefficient of the
 first. ``DISP_COEFF`` is 131,072 on every tile, and the tables are those
 of ``link.step_tables``. The cases are listed in the following table.
 
-===============  ======  ===================  ========================  =====================================
-Case             Blocks  Nonlinear steps      Largest profile entries   Tables
-===============  ======  ===================  ========================  =====================================
-``mixed_link``   2       3, 14, 26 at gain 8  3, 14, 26                 programmed for the link
-``mixed_base``   2       as ``mixed_link``    3, 15, 31                 at reset
-``table_write``  2       5, 18, 29 at gain 8  5, 18, 29                 programmed, then the writes of the
-                                                                        following table
-===============  ======  ===================  ========================  =====================================
+====================  ======  ===================  ========================  =====================================
+Case                  Blocks  Nonlinear steps      Largest profile entries   Tables
+====================  ======  ===================  ========================  =====================================
+``mixed_link``        2       3, 14, 26 at gain 8  3, 14, 26                 programmed for the link
+``mixed_base``        2       as ``mixed_link``    3, 15, 31                 at reset
+``table_write``       2       5, 18, 29 at gain 8  5, 18, 29                 programmed, then the writes of the
+                                                                             first table below
+``first_step_write``  2       as ``table_write``   as ``table_write``        programmed, then the writes of the
+                                                                             second table below
+====================  ======  ===================  ========================  =====================================
 
 The writes of ``table_write`` are given in the following table.
 
@@ -855,6 +862,17 @@ Tile    Register          Value       Taken
 1       ``DISP_OFFSET3``  0x00100000  second block (step 3 is running)
 1       ``NL_WEIGHT1``    0x200       second block (step 1 has ended)
 3       ``NL_WEIGHT7``    0x80        first block
+======  ================  ==========  =========================================
+
+The writes of ``first_step_write``, which land during step 0, are given in
+the following table.
+
+======  ================  ==========  =========================================
+Tile    Register          Value       Taken
+======  ================  ==========  =========================================
+1       ``DISP_OFFSET0``  0x00280000  second block (step 0 is running)
+2       ``NL_WEIGHT0``    0x180       second block (step 0 is running)
+0       ``NL_WEIGHT2``    0x240       first block
 ======  ================  ==========  =========================================
 
 The generator stops with an error unless the programmed link puts its
@@ -907,6 +925,6 @@ analyzed.
 A table write that meets the start of its step, where the order is free,
 is not tested. The tables are judged through the profile and the read-back
 values, so a fault is found only where it changes a column. The reset
-during the estimate is a short reset in the FFT phase alone. The frozen
+during the estimate is a later reset in the FFT phase alone. The frozen
 check, gate-level simulation and the runs on the final netlists have not
 been run, because the final tile and top have no databases yet.

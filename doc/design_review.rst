@@ -162,11 +162,12 @@ runs are named by their ``+test`` plusarg in ``tb/ppe_top_tb.sv``.
        ABORT word and then forwards its tail, whose first word the next
        stop decodes as a header.
      - high
-     - The ring stop keeps its framing state through a short reset and
-       clears it only in a full reset. After a short reset it closes a cut
-       outgoing packet with ABORT and drops a cut incoming packet's tail;
-       otherwise it decodes the next word (interface specification,
-       section 6).
+     - The ring stop keeps its framing state through every reset of at
+       least 8 cycles and clears it only in the power-up reset, which it
+       tells from a later one by a framing key register that no reset
+       clears. After a later reset it closes a cut outgoing packet with
+       ABORT and drops a cut incoming packet's tail; otherwise it decodes
+       the next word (interface specification, section 6).
      - Bench run ``ring_reset`` and the ring stop unit bench.
    * - R17
      - Burst B starts in the cycle after a 96-beat burst A, so valid never

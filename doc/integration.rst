@@ -74,20 +74,24 @@ sees only the ``clk`` pin.
 ==================
 
 ``clk`` carries the 1.0 GHz functional clock and, in scan shift, the
-100 MHz scan clock. ``rst_n`` is synchronous and must be held low for at
-least 32 cycles after power-up (a full reset) and for at least 8 cycles
-for any later reset (a short reset). Its effect, including what the ring
-stop keeps through a short reset, is specified in the Cavansite-PPE
-interface specification, section 6. The tap forwarding registers have no
-reset, so the east neighbour sees an unbroken stream while the estimator
-is in reset.
+100 MHz scan clock. ``rst_n`` is synchronous. At power-up it must be low
+from the first clock edge and stay low for at least 8 cycles, and every
+later reset must also last at least 8 cycles. A reset of the estimator
+alone does not break the framing of the packets on the ring. A packet that
+it was sending is closed by an ABORT word, which the receiving node
+discards, the rest of a packet that it was receiving is dropped, and a
+packet held whole in its ring stop is lost. These effects are specified in
+the Cavansite-PPE interface specification, section 6. The tap forwarding
+registers have no reset, so the east neighbour sees an unbroken stream
+while the estimator is in reset.
 
 5. Straps
 =========
 
 ``cfg_node_id`` must be tied to the node ID of this estimator on the
-management ring and must not change while ``rst_n`` is high. The tile
-index straps are tied inside the block.
+management ring and must not change while ``rst_n`` is high. It must not be
+0x3F, the ``dest`` of the ABORT word. The tile index straps are tied inside
+the block.
 
 6. Scan
 =======
@@ -110,6 +114,14 @@ ASAP7's scan flop has only an inverted output, so each chain inverts
 between flops. The scan flush simulation of the project
 (``make check-scan-final``) shifts a pattern through every chain of the
 finished netlists.
+
+The ring stop's framing key is on the top's chains (interface
+specification, section 6). After scan test, ``rst_n`` must be low before
+``scan_en`` falls, and the last shift must leave the key at a value other
+than the code of the node ID, for example with equal bits 0 and 6, so that
+the reset clears the ring framing as at power-up.
+Because the chains invert between flops, the pattern that does this
+follows from the key's places in the chains of the delivered netlist.
 
 7. Power and drop
 =================

@@ -90,7 +90,8 @@ without a preceding first) are forwarded but never captured.
 Every beat, valid or not, appears unchanged on ``tap_out_*`` exactly 3 cycles
 after it was presented on ``tap_in_*``. The forwarding registers have no reset
 and no enable, so a reset of the estimator never changes the forwarded
-stream, and the latency is the same in every mode and state.
+stream, and the latency is the same in every state of functional mode.
+While ``scan_en`` is high the forwarding registers shift scan data.
 
 3. Management ring
 ==================
@@ -158,10 +159,14 @@ is pending at a packet boundary it is sent before the next forwarded packet,
 so a passing packet is never split, and a pending response waits at most
 for the packet already being forwarded.
 
-A READ response leaves the stop within 64 cycles of the request's header,
-unless ``cfg_out_tready`` is low. Reads and writes are executed in the order
-their packets arrive. A READ that follows a WRITE to the same register
-returns the written value.
+The stop executes the packets addressed to it one at a time, in the order
+they arrive, so a READ that follows a WRITE to the same register returns the
+written value. The response to a READ (READ_RESP or ERROR) leaves the stop
+within 64 cycles of the latest of its header, the end of the previous packet
+for this node and the last word of a packet that holds ``cfg_out``, unless
+``cfg_out_tready`` is low. A packet with a response ends when the last word
+of its response leaves the stop, and a WRITE of ``n`` registers without one
+ends ``2n + 8`` cycles after its ``tlast``.
 
 3.4 Profile packet
 ------------------
@@ -202,26 +207,40 @@ Code    Cause
 0x06    packet ends in an ABORT word (no response is sent for this one)
 ======  ===================================
 
+Where several causes apply, the lowest code is sent, and a packet that ends
+in an ABORT word is not answered.
+
 A write to a read-only register is ignored and is not an error.
 
 4. Register map
 ===============
 
 The registers are listed in the following table. RW registers reset to the
-value shown. The column "Taken" says when a new value takes effect.
+value shown. Bits above a register's width read as zero, and an RW register
+reads back the value written, not the value taken (``BLOCKS`` written 0
+reads 0, ``ITERATIONS`` written 64 reads 64). ``NL_WEIGHTj`` is the
+exception of section 4.1. The column "Taken" says when a new value takes
+effect. An estimate starts when its first block starts in the tiles, and a
+solve starts with its gather.
 
 ========  =================  ====  ===========  ====================================================  ================
 Address   Name               Type  Reset        Function                                              Taken
 ========  =================  ====  ===========  ====================================================  ================
 0x0000    ID                 RO    0x50504531   identifies the estimator                              
 0x0001    CTRL               RW    0            bit 0 ENABLE: capture blocks and run estimates        at once
-0x0002    STATUS             RO                 bit 0 estimate running, bit 1 solve running,          
+0x0002    STATUS             RO                 bit 0 estimate running, from the start of its first   
+                                                block in the tiles to the accumulation of its last    
+                                                block or until ``ENABLE`` is cleared,                 
+                                                bit 1 solve running, from the gather start to the     
+                                                profile's last word into the ring stop,               
                                                 bits [3:2] number of full buffers,                    
-                                                bit 4 profile pending                                 
+                                                bit 4 profile pending, while a whole profile waits    
+                                                in the ring stop or is being sent                     
 0x0003    BLOCKS             RW    1            blocks per estimate (16 bits, 0 is taken as 1)        estimate start
 0x0004    PROFILE_DEST       RW    0            node ID that receives profile packets (6 bits)        profile send
 0x0005    ESTIMATES          RO    0            estimates whose gather has started (32 bits)           
-0x0006    BLOCKS_DONE        RO    0            blocks accumulated in the running estimate            
+0x0006    BLOCKS_DONE        RO    0            blocks accumulated in the running estimate, held      
+                                                after it until the next estimate starts               
 0x0007    BLOCKS_LOST        RO    0            blocks abandoned by a gap or a new burst              
 0x0008    BLOCK_CYCLES       RO    0            cycles of the last tile block, start to accumulation  
                                                 done
@@ -243,7 +262,10 @@ Offset  Name            Type  Reset   Function                                  
 0x00    TILE_INFO       RO            bits [1:0] tile index, bits [10:8] LANES,
                                       bit 12 step tables (1 in the final revision)
 0x01    TILE_STATUS     RO    0       bit 0 FFT phase, bit 1 accumulation,
-                                      bit 2 gather, bits [7:4] local step
+                                      bit 2 gather, bits [7:4] local step, set to 0
+                                      at the block start and to 8 at the start of
+                                      pass E, which it shows until the next block
+                                      start
 0x02    DISP_COEFF      RW    0       dispersion phase coefficient ``D`` (32 bits)     block start
 0x08+j  DISP_OFFSETj    RW    0       final revision: dispersion offset ``O_j`` of     step start
                                       local step ``j`` (32 bits, modulo 2^32)
@@ -300,9 +322,14 @@ tiles process a block                                unchanged, and an estimate 
 Write to DISP_OFFSETj or NL_WEIGHTj that meets the   taken at that start or at the next start of step ``j``; the
 start of local step ``j``                            order is free
 Write to ITERATIONS or LOADING during a solve        taken at the next solve start
-CTRL.ENABLE cleared during an estimate               capture stops at once (a block in capture is abandoned); blocks
-                                                     already captured are processed; the estimate is then dropped
-                                                     without a solve, and the next enable starts a new estimate
+CTRL.ENABLE cleared during an estimate               capture stops at once (a block in capture is abandoned). The
+                                                     blocks in the tiles and in the block buffers are processed and
+                                                     dropped, also when ``ENABLE`` is set again before the tiles
+                                                     take them, and none of them opens or counts in an estimate. An
+                                                     estimate whose last block has been accumulated is still
+                                                     gathered, solved and sent, and any other is dropped without a
+                                                     solve. The next estimate starts with the next block captured
+                                                     after ``ENABLE`` is set
 Estimate complete while the solver is busy           the row sums are held in the tiles; the next block's FFT phase
                                                      runs, its accumulation waits until the gather is done
 Response due while a foreign packet passes           the response waits for that packet's ``tlast``, then goes first
@@ -349,7 +376,8 @@ Port                  Dir    Width  Function
 ``reg_rd``            in     1      pulse: register read
 ``reg_addr``          in     10     register address (bits [9:0] of the ring address)
 ``reg_wdata``         in     32     write data
-``reg_rvalid``        out    1      pulse: read data valid, only for an address in its window
+``reg_rvalid``        out    1      pulse: read data valid, only for a mapped address in its
+                                    window
 ``reg_rdata``         out    32     read data, zero when not valid
 ====================  =====  =====  ========================================================
 
@@ -377,7 +405,8 @@ Port                 Dir    Width  Function
 ``reg_rd``           in     1      pulse: register read
 ``reg_addr``         in     10     register address
 ``reg_wdata``        in     32     write data
-``reg_rvalid``       out    1      pulse: read data valid, only for an address in its window
+``reg_rvalid``       out    1      pulse: read data valid, only for a mapped address in its
+                                   window
 ``reg_rdata``        out    32     read data, zero when not valid
 ===================  =====  =====  ========================================================
 
@@ -389,7 +418,8 @@ once: 64 beats with ``blk_index`` 0 to 63 in order, one beat every second
 cycle, ``blk_valid`` high for one cycle a beat. A tile requests nine replays a
 block (eight loads of decided symbols, one of the error), and the top frees
 the buffer after the ninth. A tile never requests a replay before the
-previous one has ended.
+previous one has ended, and it takes the first beat of a replay at any
+delay after its ``seq_load_req``.
 
 5.4 Column broadcast and gather
 -------------------------------
@@ -414,16 +444,32 @@ address in 0x0100 to 0x03FF that no partition owns is unmapped (error 0x05).
 
 ``rst_n`` is synchronous and active low. The top registers it twice and
 sends the registered reset to every partition, which registers it once
-more. The following table gives the two lengths of reset.
+more. The following table gives the length and effect of a reset.
 
-=========================  ===========  ===========================================================
-Reset                      Length       Effect
-=========================  ===========  ===========================================================
-Short reset                8 to 31      every register with a reset returns to it, every block and
-                           cycles       estimate is dropped, and the ring framing state is kept
-Full reset (power-up)      32 cycles    as a short reset, and the ring framing state is cleared;
-                           or more      required after power-up
-=========================  ===========  ===========================================================
+==================  ==============  ===================================================
+Reset               Length          Effect
+==================  ==============  ===================================================
+Power-up reset      at least 8      every register with a reset returns to it, and the
+                    cycles, low     ring framing state is cleared
+                    from the first
+                    clock edge
+Later reset         at least 8      every register with a reset returns to it, every
+                    cycles          block and estimate is dropped, and the ring
+                                    framing state is kept
+==================  ==============  ===================================================
+
+The ring stop tells the power-up reset from a later one by its framing key,
+a 16-bit register that no reset clears. In every cycle that the stop is out
+of reset it writes a code of its node ID into the key: the ID in bits
+[5:0], its complement in bits [11:6], ID bits [5:4] XOR [1:0] in bits
+[13:12] and ID bits [1:0] XOR [3:2] in bits [15:14]. The stop keeps its
+framing state through a reset only while the key holds that code. A
+power-up state of all zeros or all ones never matches the code, and any
+other matches it with a chance of 2^-16, in which case the stop keeps its
+unknown power-up framing state and can send an ABORT word or drop the
+first packet. The key is a scan flop on the top's chains, so after scan
+test a reset keeps the framing state that the chains left unless the key
+was shifted to another value (integration notes, section 6).
 
 From the cycle after ``rst_n`` is first sampled low until the reset has
 left the top's reset registers, ``cfg_in_tready`` and ``cfg_out_tvalid`` are
@@ -433,7 +479,7 @@ framing state. The tap forwarding is unaffected. In the first cycle after
 ``rst_n`` rises, ``cfg_in_tready`` may still be low for up to 4 cycles, and
 any word offered on ``cfg_in`` waits for it; nothing is lost.
 
-After a short reset the ring stop acts on the framing it kept:
+After a later reset the ring stop acts on the framing it kept:
 
 * if a packet was being sent on ``cfg_out`` when the reset came, the stop
   first sends one ABORT word with ``tlast``, which closes that packet;
@@ -441,8 +487,9 @@ After a short reset the ring stop acts on the framing it kept:
   remaining words are taken and dropped through its ``tlast``;
 * otherwise the next word on ``cfg_in`` is decoded as a header.
 
-After a full reset the next word on ``cfg_in`` is decoded as a header, and
-no ABORT word is sent.
+A packet that the stop has taken whole on ``cfg_in`` but not started on
+``cfg_out`` is dropped. After the power-up reset the next word on
+``cfg_in`` is decoded as a header, and no ABORT word is sent.
 
 7. Scan
 =======

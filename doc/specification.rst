@@ -51,6 +51,10 @@ correlations of all tiles are gathered into the solver, which converts
 them to FP32, adds the diagonal loading and runs conjugate gradient. The
 profile is sent as a PROFILE packet, and the next estimate starts with the
 next captured block. Estimates repeat for as long as ``ENABLE`` is set.
+When ``ENABLE`` is cleared, the blocks in the tiles and in the block
+buffers are processed and dropped, so the next estimate starts with the
+next block captured after ``ENABLE`` is set again (interface
+specification, section 4.3).
 
 3. Block capture
 ================
@@ -322,8 +326,10 @@ first-beat detection run on the free clock.
 
 The reset is synchronous, so a reset of at least 8 cycles clears the top's
 two reset registers, the partitions' reset register, the clock gate
-latches and every pipeline. A reset of at least 32 cycles also clears
-the ring framing state (interface specification, section 6).
+latches and every pipeline. Every such reset has the same effect, except
+that the ring stop clears its framing state only in the power-up reset,
+which it tells from a later reset by a framing key that no reset clears
+(interface specification, section 6).
 
 7. Budgets
 ==========
@@ -412,14 +418,15 @@ capture other blocks than the base revision would. ``BLOCK_CYCLES`` reads
 8.4 Register timing
 -------------------
 
-The sequencer takes entry ``j`` of both tables when local step ``j``
-starts, in the cycle that ``TILE_STATUS`` bits [7:4] change to ``j``, and
-holds it to the end of the step. Unlike ``DISP_COEFF``, the tables are
-not copied at the block start, which saves 344 flops a tile. The host
-therefore writes the tables while the tiles are idle, before it sets
-``CTRL.ENABLE``. A write while the tiles process a block is taken when
-its step next starts, so an estimate that spans the write mixes both
-values (interface specification, section 4.3).
+Local step 0 starts at the block start, and steps 1 to 7 start when their
+first pass is issued. The sequencer takes entry ``j`` of both tables when
+local step ``j`` starts, in the cycle that ``TILE_STATUS`` bits [7:4] are
+set to ``j``, and holds it to the end of the step. Unlike ``DISP_COEFF``,
+the tables are not copied as a whole at the block start, which saves 344
+flops a tile. The host therefore writes the tables while the tiles are
+idle, before it sets ``CTRL.ENABLE``. A write while the tiles process a
+block is taken when its step next starts, so an estimate that spans the
+write mixes both values (interface specification, section 4.3).
 
 Each of the 16 table registers is clocked through its own
 ``ppe_clock_gate`` in place of a load multiplexer, which saves about

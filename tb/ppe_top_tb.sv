@@ -6,13 +6,14 @@
 // Runs and the review findings they cover
 // ---------------------------------------------------------------------------
 // Run (+test=)   Content                                                 Findings
-// regs           reset values read in the first cycle after the full     R9
-//                reset, read and write of every register and window
-//                while idle, every error code, pass-through under
+// regs           reset values read in the first cycle after the          R9
+//                power-up reset, read and write of every register and
+//                window while idle, every error code, pass-through under
 //                back-pressure, a response due while a packet passes
-// ring_reset     short reset at every word of a passing packet (ABORT    R7, R6
+// ring_reset     later reset at every word of a passing packet (ABORT    R7, R6
 //                word and dropped tail) and of a read response, reset
-//                with the ring idle, full reset inside a packet
+//                with the ring idle, resets of 32 cycles and more inside
+//                a long packet with gaps
 // estimates      one step at the launch, then a step in every tile as    R1, R2, R3
 //                the next estimate, each setting written just before the
 //                point where it must not yet be taken
@@ -21,10 +22,11 @@
 //                overflows p.Ap (reason 4)
 // capture        short bursts, beats outside a burst, a 96-beat burst    R4
 //                followed at once by a long burst, bursts while both
-//                buffers are full, ENABLE cleared during an estimate
-// reset_phases   short reset with traffic in flight during capture,      R6, R2
+//                buffers are full, ENABLE cleared during an estimate,
+//                and cleared and set again while a block waits
+// reset_phases   later reset with traffic in flight during capture,      R6, R2
 //                FFT, accumulation, gather and solve, then an estimate
-// profile_cut    short reset after each of the 19 word counts of a       R7
+// profile_cut    later reset after each of the 19 word counts of a       R7
 //                profile (+cut_first, +cut_last select a range)
 // order          READ_RESP and ERROR due with a profile behind a         R2
 //                stalled packet, three estimates completing while the
@@ -88,7 +90,7 @@ module ppe_top_tb;
   // Clock, reset and design
   // -------------------------------------------------------------------------
   logic         clk = 1'b0;
-  logic         rst_n = 1'b1;
+  logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
   logic [87:0]  scan_in = '0;
   wire  [87:0]  scan_out;
@@ -594,10 +596,10 @@ module ppe_top_tb;
       note($sformatf("profile stands out at steps %h, peak at step %0d", mask, peak));
   endfunction
 
-  // Framing at a reset. A short reset keeps it: a packet cut on cfg_out is
-  // closed by one ABORT word, and the rest of a packet cut on cfg_in is
-  // dropped. Words taken but not yet sent are lost in either case.
-  function automatic void ring_cut(bit full);
+  // Framing at a reset. Every reset after power-up keeps it: a packet cut
+  // on cfg_out is closed by one ABORT word, and the rest of a packet cut on
+  // cfg_in is dropped. Words taken but not yet sent are lost in either case.
+  function automatic void ring_cut(bit power_up);
     if (out_mid && !out_forward && out_packet.size() != 0 && out_packet[0][51:48] == OP_PROFILE) begin
       int wrong;
       wrong = 0;
@@ -608,8 +610,8 @@ module ppe_top_tb;
         fail($sformatf("cut profile differs from the model in %0d of its first %0d words", wrong, out_packet.size() - 1));
       profile_cuts++;
     end
-    abort_due = !full && out_mid;
-    in_drop = !full && in_packet.size() != 0;
+    abort_due = !power_up && out_mid;
+    in_drop = !power_up && in_packet.size() != 0;
     out_mid = 1'b0;
     out_forward = 1'b0;
     out_packet.delete();
@@ -673,7 +675,7 @@ module ppe_top_tb;
       if (driving_low) begin
         if (verbose)
           $display("%0d reset release, out_mid %0b, in packet %0d words", cycle, out_mid, in_packet.size());
-        ring_cut(reset_length >= 32);
+        ring_cut(reset_count == 0);
         board_on = 1'b1;
         start_random = 1'b0;
         reset_count++;
@@ -1032,7 +1034,7 @@ module ppe_top_tb;
     logic [31:0] value;
     int          lanes;
 
-    // Reset values, offered in the first cycle after the full reset
+    // Reset values, offered in the first cycle after the power-up reset
     latency_strict = 1'b1;
     read_regs(REG_ID, 10, tag);
     for (int tile = 0; tile < 4; tile++) begin
@@ -1288,6 +1290,8 @@ module ppe_top_tb;
     localparam int LENGTH = 10;
     int aborts_before;
     int dropped_before;
+    int responses_before;
+    int long_lengths [0:2] = '{32, 40, 300};
 
     // Every word of a passing packet, input side: the source stops after k
     // words and the stop drains what it took, so both the ABORT word and the
@@ -1351,21 +1355,29 @@ module ppe_top_tb;
     idle_access_after_reset(1'b0);
     idle_access_after_reset(1'b1);
 
-    // Full reset inside a packet clears the framing: no ABORT word, and
-    // the tail is decoded. Its one remaining word is a READ of this node.
-    aborts_before = aborts_checked;
-    for (int k = LENGTH - 1; k <= LENGTH - 1; k++) begin
-      tx_budget = k;
-      queue_bait_packet(LENGTH, 8'hF0);
+    // Resets of any length keep the framing once the stop has left its
+    // power-up reset. A 60-word packet with gaps is cut after its tenth
+    // word, and the node upstream sends the rest after the reset.
+    foreach (long_lengths[index]) begin
+      aborts_before = aborts_checked;
+      dropped_before = words_dropped;
+      responses_before = responses_checked;
+      tx_gap_percent = 30;
+      tx_budget = 10;
+      queue_bait_packet(60, 8'(8'hF0 + index));
       while (tx_budget != 0)
         tick();
-      tick(8);
-      apply_reset(32, 1'b1);
+      tick(20);
+      apply_reset(long_lengths[index], 1'b1);
       tx_budget = -1;
       ring_quiet();
+      tx_gap_percent = 0;
+      if (aborts_checked != aborts_before + 1 || words_dropped != dropped_before + 50 ||
+          responses_checked != responses_before)
+        fail($sformatf("reset of %0d cycles after word 10 of 60: %0d ABORT words, %0d words dropped, %0d responses",
+                       long_lengths[index], aborts_checked - aborts_before, words_dropped - dropped_before,
+                       responses_checked - responses_before));
     end
-    if (aborts_checked != aborts_before || responses_checked == 0)
-      fail("full reset inside a packet sent an ABORT word or answered nothing");
 
     // The stop works after all of this
     write_reg(REG_DEST, 32'h2B);
@@ -1585,6 +1597,8 @@ module ppe_top_tb;
     int          full;
     int          lost;
     logic [31:0] value;
+    logic [7:0]  status_tag;
+    logic [7:0]  tile_tag;
     int          short_lengths [0:2] = '{10, 40, 63};
 
     load_case(0, "capture_first");
@@ -1686,6 +1700,37 @@ module ppe_top_tb;
     queue_block(2, 0);
     tap_drain();
     wait_profiles(200000);
+
+    // ENABLE cleared while block A is in the tiles and block B waits in the
+    // other buffer, and set again before the tiles take B. A and B are
+    // processed and dropped, and the estimate is of the next two blocks.
+    load_case(3, "enable_held");
+    program_case(3);
+    queue_block(3, 2);
+    queue_block(3, 3);
+    tap_drain();
+    full_buffers(full);
+    if (full != 2)
+      fail($sformatf("%0d full block buffers after blocks A and B, expected 2", full));
+    tick(3000);
+    enable(1'b0);
+    tick(20000);
+
+    // The reads go ahead of the write in packet order, so they show the
+    // state that the write meets.
+    status_tag = new_tag();
+    queue_read(REG_STATUS, 1, status_tag);
+    tile_tag = new_tag();
+    queue_read(TILE_BASE + TILE_STATUS, 1, tile_tag);
+    queue_write(REG_CTRL, 32'h1);
+    ring_quiet();
+    if (read_value[status_tag][0][3:2] == 0 || read_value[tile_tag][0][1:0] == 0)
+      fail($sformatf("STATUS %h, TILE_STATUS %h when ENABLE is set again: block B no longer waits",
+                     read_value[status_tag][0], read_value[tile_tag][0]));
+    expect_profile(3);
+    send_case_blocks(3);
+    wait_profiles(300000);
+    check_counters(4, lost);
   endtask
 
   // SOLVER_STATUS of an idle solver holds the last solve's iterations and reason
@@ -1743,7 +1788,7 @@ module ppe_top_tb;
   // Run: profile_cut
   // -------------------------------------------------------------------------
   // The profile is stopped after a given number of its 18 words by holding
-  // cfg_out_tready low, and a short reset cuts it there. +cut_first and
+  // cfg_out_tready low, and a later reset cuts it there. +cut_first and
   // +cut_last select the words, so the cuts can be shared between runs.
 
   function automatic int profile_words_sent();
@@ -2011,9 +2056,9 @@ module ppe_top_tb;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 3_000_000;
 
-    // Random start, then the full reset. A read of the top registers is
-    // offered in the first cycle after it.
-    tick(6);
+    // Power-up: rst_n is low from the first edge, with random inputs, for
+    // the power-up reset. A read of the top registers is offered in the first
+    // cycle after it.
     queue_read(REG_ID, 10, new_tag());
     apply_reset(32, 1'b1);
     ring_quiet();

@@ -9,7 +9,8 @@ beats.hex, setup.hex and profile.hex have the layout of tests/cases/top
 written before the estimate: for each tile, DISP_OFFSET0 to 7, then
 NL_WEIGHT0 to 7. writes.hex holds the writes made while the first block
 runs: the local step during which they must land, their number, then an
-address and a value for each.
+address and a value for each. Writes during step 0 must land before the
+step's first load ends.
 """
 
 import sys
@@ -45,6 +46,14 @@ WRITES = [
     (3, ring.NL_WEIGHT + 7, 0x80),          # later step: this block
 ]
 
+# Writes made early in local step 0, before its first load has ended. Step
+# 0 has taken its entries at the block start.
+FIRST_STEP_WRITES = [
+    (1, ring.DISP_OFFSET + 0, 0x00280000),  # running step: next block
+    (2, ring.NL_WEIGHT + 0, 0x180),         # running step: next block
+    (0, ring.NL_WEIGHT + 2, 0x240),         # later step: this block
+]
+
 
 # ---------------------------------------------------------------------------
 # Link and tables
@@ -72,9 +81,9 @@ def with_writes(offsets, weights, writes):
     return offsets, weights
 
 
-def taken_now(write):
-    """Whether a write made during WRITE_STEP enters the running block."""
-    return (write[1] - ring.DISP_OFFSET) % ring.TABLE_ENTRIES > WRITE_STEP
+def taken_now(write, step):
+    """Whether a write made during local step step enters the running block."""
+    return (write[1] - ring.DISP_OFFSET) % ring.TABLE_ENTRIES > step
 
 
 # ---------------------------------------------------------------------------
@@ -107,7 +116,7 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}X}\n" for value in values))
 
 
-def write_case(name, blocks, result, standout, tables=None, writes=None):
+def write_case(name, blocks, result, standout, tables=None, writes=None, write_step=None):
     folder = OUT / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "beats.hex", [beat for block in blocks for beat in block], 44)
@@ -119,7 +128,7 @@ def write_case(name, blocks, result, standout, tables=None, writes=None):
         offsets, weights = tables
         write_lines(folder / "tables.hex", [value for t in range(tile.TILES) for value in offsets[t] + weights[t]], 8)
     if writes is not None:
-        words = [WRITE_STEP, len(writes)]
+        words = [write_step, len(writes)]
         for tile_index, offset, value in writes:
             words += [ring.tile_register(tile_index, offset), value]
         write_lines(folder / "writes.hex", words, 8)
@@ -146,22 +155,28 @@ def main():
     write_case("mixed_base", blocks, at_reset, wrong)
 
     # Table writes during the first block of a two-block estimate
-    steps = {5: 8.0, 18: 8.0, 29: 8.0}
-    blocks = link.make_blocks(2, 42, FIRST_COEFF, steps, 1.0, cumulative, nonlinear)
-    now = [write for write in WRITES if taken_now(write)]
-    expected = estimate(blocks, [with_writes(offsets, weights, now), with_writes(offsets, weights, WRITES)])
+    table_write_case("table_write", {5: 8.0, 18: 8.0, 29: 8.0}, 42, offsets, weights, WRITES, WRITE_STEP,
+                     cumulative, nonlinear)
+    table_write_case("first_step_write", {0: 8.0, 8: 8.0, 16: 8.0}, 43, offsets, weights, FIRST_STEP_WRITES, 0,
+                     cumulative, nonlinear)
+
+
+def table_write_case(name, steps, seed, offsets, weights, writes, write_step, cumulative, nonlinear):
+    blocks = link.make_blocks(2, seed, FIRST_COEFF, steps, 1.0, cumulative, nonlinear)
+    now = [write for write in writes if taken_now(write, write_step)]
+    expected = estimate(blocks, [with_writes(offsets, weights, now), with_writes(offsets, weights, writes)])
 
     # Every other reading of the writes' timing must give another profile.
     readings = {"none taken": [(offsets, weights)] * 2,
-                "all at once": [with_writes(offsets, weights, WRITES)] * 2,
-                "all at the next block": [(offsets, weights), with_writes(offsets, weights, WRITES)]}
-    for write in WRITES:
+                "all at once": [with_writes(offsets, weights, writes)] * 2,
+                "all at the next block": [(offsets, weights), with_writes(offsets, weights, writes)]}
+    for write in writes:
         moved = [other for other in now if other != write] if write in now else now + [write]
-        readings[f"{write} moved"] = [with_writes(offsets, weights, moved), with_writes(offsets, weights, WRITES)]
+        readings[f"{write} moved"] = [with_writes(offsets, weights, moved), with_writes(offsets, weights, writes)]
     for reading, tables in readings.items():
         if solver.profile_words(estimate(blocks, tables)) == solver.profile_words(expected):
-            raise SystemExit(f"table_write: the reading '{reading}' gives the same profile")
-    write_case("table_write", blocks, expected, largest(expected, len(steps)), (offsets, weights), WRITES)
+            raise SystemExit(f"{name}: the reading '{reading}' gives the same profile")
+    write_case(name, blocks, expected, largest(expected, len(steps)), (offsets, weights), writes, write_step)
 
 
 if __name__ == "__main__":

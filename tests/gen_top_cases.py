@@ -9,7 +9,8 @@ ten 32-bit words: blocks in the estimate, DISP_COEFF of tiles 0 to 3,
 LOADING, ITERATIONS as written, the mask of steps that must stand out in
 the profile, blocks stored, and the stop reason. profile.hex holds the 17
 payload words of the PROFILE packet. The estimate uses the first stored
-blocks; the rest are filler beats that the bench must never capture.
+blocks. The rest are filler beats that the bench must never capture, or
+blocks that it captures and the design must drop.
 """
 
 import sys
@@ -80,9 +81,9 @@ def case_list():
     mixed = [BASE_COEFF, 140000, 125000, 150000]
     cases = {}
 
-    def add(name, blocks, used, coeffs, iterations, loading=LOADING, standout=()):
+    def add(name, blocks, used, coeffs, iterations, loading=LOADING, standout=(), dropped=()):
         cases[name] = dict(blocks=blocks, used=used, coeffs=coeffs, iterations=iterations,
-                           loading=loading, standout=standout)
+                           loading=loading, standout=standout, dropped=dropped)
 
     # one step at the launch, then a step in every tile
     add("step_launch", linked(2, 11, flat, {0: 8.0}), 2, flat, 8, standout=(0,))
@@ -108,6 +109,12 @@ def case_list():
     add("held_3", linked(1, 21, flat, {27: 8.0}), 1, flat, 3)
     add("held_4", linked(1, 26, flat, {6: 8.0}), 1, flat, 3)
     add("enable_drop", linked(1, 22, mixed, {7: 8.0}), 1, mixed, 4)
+
+    # Blocks 2 and 3 are captured before ENABLE is cleared and still held
+    # when it is set again, so the estimate is of blocks 0 and 1 alone.
+    # Each listed estimate that takes in a held block must differ from it.
+    held = linked(2, 28, flat, {11: 8.0}) + linked(2, 29, flat, {24: 8.0})
+    add("enable_held", held, 2, flat, 6, standout=(11,), dropped=([3, 0], [2, 3], [3, 0, 1]))
 
     # solver settings that no other run writes, on all-zero and full-scale data
     add("loading_negative", [[0] * beats.BEATS_PER_BLOCK], 1, flat, 0xFFFFFFFF, loading=LOADING_NEGATIVE)
@@ -146,12 +153,20 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}X}\n" for value in values))
 
 
-def run_case(name, spec):
+def solve_blocks(spec, blocks):
     estimator = tile.Estimator(spec["coeffs"])
-    for index, block in enumerate(spec["blocks"][:spec["used"]]):
+    for index, block in enumerate(blocks):
         estimator.add_block(block, index == 0)
-    result = solver.solve(estimator.gather_words(), spec["loading"], spec["iterations"])
+    return solver.solve(estimator.gather_words(), spec["loading"], spec["iterations"])
+
+
+def run_case(name, spec):
+    result = solve_blocks(spec, spec["blocks"][:spec["used"]])
     profile = np.array([fp32.to_float(value) for value in result["x"]])
+    for order in spec["dropped"]:
+        wrong = solve_blocks(spec, [spec["blocks"][index] for index in order])
+        if solver.profile_words(wrong) == solver.profile_words(result):
+            raise SystemExit(f"{name}: the estimate of blocks {order} gives the same profile")
 
     # The steps that must stand out are the largest by magnitude.
     standout = sorted(spec["standout"])

@@ -331,7 +331,7 @@
    assign issue_start = running && load_complete && !issuing && !draining;
  
    // ---------------------------------------------------------------------------
-@@ -142,14 +146,22 @@
+@@ -142,14 +146,27 @@
      end
    end
  
@@ -352,15 +352,20 @@
 +    end
 +  end
 +
-+  // Table entries of the step, taken as it starts
++  // Table entries of the step, taken as it starts: step 0 at the block
++  // start, when TILE_STATUS shows it, and the later steps as they issue
 +  always_ff @(posedge clk) begin
-+    if (issue_start) begin
++    if (block_start && !running && !done) begin
++      step_coeff  <= (((tile_index[1] ? disp_coeff << 1 : 32'd0) +
++                       (tile_index[0] ? disp_coeff : 32'd0)) << 3) + disp_offsets[31:0];
++      step_weight <= nl_weights[10:0];
++    end else if (issue_start && (load_step != 4'd0)) begin
 +      step_coeff  <= step_base + disp_offsets[32*load_step[2:0] +: 32];
 +      step_weight <= nl_weights[11*load_step[2:0] +: 11];
      end
    end
  
-@@ -170,16 +182,16 @@
+@@ -170,16 +187,16 @@
        pass    <= PASS_DECIDED;
        stage   <= 2'd0;
        index   <= 6'd0;
@@ -380,7 +385,7 @@
          index <= index + 6'd1;
          if (index == 6'd63) begin
            stage <= stage + 2'd1;
-@@ -192,7 +204,7 @@
+@@ -192,7 +209,7 @@
            end
          end
        end else begin
@@ -389,7 +394,7 @@
        end
      end
    end
-@@ -217,8 +229,8 @@
+@@ -217,8 +234,8 @@
        read1_enable <= 1'b0;
      end else begin
        issue        <= current;

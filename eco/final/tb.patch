@@ -3,7 +3,7 @@
 # ===========================================================================
 --- a/tb/ppe_top_tb.sv
 +++ b/tb/ppe_top_tb.sv
-@@ -36,6 +36,13 @@
+@@ -38,6 +38,14 @@
  //                each read back before its estimate
  // iterations     ITERATIONS above 32 with high bits set, a limit of 1    R8
  //                written during a solve, a subnormal loading
@@ -12,12 +12,13 @@
 +//                phase, the tables read at reset and the same link
 +//                giving the base profile
 +// table_write    final revision: every table register written and read
-+//                back, unmapped offsets, table writes during a step of
-+//                the first block of a two-block estimate
++//                back, unmapped offsets, table writes during step 3 and
++//                early in step 0 of the first block of a two-block
++//                estimate
  // Every run asserts the 3-cycle tap latency and checks the ring ports
  // around resets. R10, R11, R12, R14 and R15 are for the scan, power and
  // timing runs, and R13 needs no test.
-@@ -72,6 +79,10 @@
+@@ -74,6 +82,10 @@
    localparam logic [15:0] TILE_INFO       = 16'h0000;
    localparam logic [15:0] TILE_STATUS     = 16'h0001;
    localparam logic [15:0] TILE_DISP       = 16'h0002;
@@ -28,15 +29,16 @@
    localparam logic [15:0] SOLVER_BASE     = 16'h0200;
    localparam logic [15:0] REG_SOLVER_INFO = 16'h0200;
    localparam logic [15:0] REG_SOLVER_STAT = 16'h0201;
-@@ -83,6 +94,7 @@
+@@ -85,6 +97,8 @@
    localparam int          SETUP_WORDS     = 10;
    localparam int          PROFILE_WORDS   = 17;
    localparam int          ERROR_LIMIT     = 30;
 +  localparam string       FINAL_CASES     = "tests/cases/top_final/";
++  localparam int          STEP_ZERO_LIMIT = 90;
  
    // -------------------------------------------------------------------------
    // Clock, reset and design
-@@ -228,9 +240,17 @@
+@@ -230,9 +244,17 @@
        return 1;
      if (addr >= TILE_BASE && addr < TILE_BASE + 4 * TILE_STRIDE && addr[4:0] <= TILE_DISP[4:0])
        return 1;
@@ -54,7 +56,7 @@
    function automatic void model_reset();
      for (int index = 0; index < 1024; index++) begin
        model_value[index] = '0;
-@@ -243,6 +263,11 @@
+@@ -245,6 +267,11 @@
      for (int tile = 0; tile < 4; tile++) begin
        model_known[TILE_BASE + TILE_STRIDE * tile + TILE_STATUS] = 1'b1;
        model_known[TILE_BASE + TILE_STRIDE * tile + TILE_DISP] = 1'b1;
@@ -66,7 +68,7 @@
      end
      for (int index = int'(REG_SOLVER_INFO); index <= int'(REG_LOADING); index++)
        model_known[index] = 1'b1;
-@@ -282,6 +307,10 @@
+@@ -284,6 +311,10 @@
        default:
          if (addr >= TILE_BASE && addr < TILE_BASE + 4 * TILE_STRIDE && addr[4:0] == TILE_DISP[4:0])
            model_value[addr[9:0]] = value;
@@ -77,7 +79,7 @@
      endcase
    endfunction
  
-@@ -879,13 +908,15 @@
+@@ -881,13 +912,15 @@
    logic [31:0]  case_setup   [0:CASE_SLOTS * SETUP_WORDS - 1];
    logic [63:0]  case_profile [0:CASE_SLOTS * PROFILE_WORDS - 1];
    string        case_name    [0:CASE_SLOTS - 1];
@@ -95,7 +97,7 @@
      case_name[slot] = name;
      for (int index = 0; index < SETUP_WORDS; index++)
        case_setup[slot * SETUP_WORDS + index] = '0;
-@@ -920,6 +951,36 @@
+@@ -922,6 +955,36 @@
      ring_quiet();
    endtask
  
@@ -132,7 +134,7 @@
    function automatic void expect_profile(int slot);
      for (int index = 0; index < PROFILE_WORDS; index++)
        profile_word.push_back(case_profile[slot * PROFILE_WORDS + index]);
-@@ -1995,6 +2056,169 @@
+@@ -2040,6 +2103,189 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -186,10 +188,7 @@
 +  // Run: table_write
 +  // -------------------------------------------------------------------------
 +  task automatic run_table_write();
-+    int          write_step;
-+    int          write_count;
 +    logic [31:0] value;
-+    int          waited;
 +    logic [15:0] unmapped [0:7];
 +
 +    // Every table register, while idle. Weights above 1.0 read as 1.0.
@@ -237,18 +236,31 @@
 +    if (error_codes_seen != 'h20)
 +      fail($sformatf("error codes seen %h, expected code 5 alone", error_codes_seen));
 +
-+    // Two-block estimate. The writes land while every tile runs the
-+    // case's step of the first block: entries of later steps are taken in
-+    // this block, the others in the next one.
-+    load_case(0, "table_write", FINAL_CASES);
-+    load_tables(0, "table_write");
++    // Writes during step 3, then early in step 0, which has taken its
++    // entries at the block start
++    table_write_estimate("table_write", 1);
++    table_write_estimate("first_step_write", 2);
++  endtask
++
++  // Two-block estimate. The writes land while every tile runs the case's
++  // step of the first block: entries of later steps are taken in this
++  // block, the others in the next one.
++  task automatic table_write_estimate(input string name, input int estimates);
++    int          write_step;
++    int          write_count;
++    logic [31:0] value;
++    int          waited;
++    longint      landed;
++
++    load_case(0, name, FINAL_CASES);
++    load_tables(0, name);
 +    for (int index = 0; index < 32; index++)
 +      table_writes[index] = 'x;
-+    $readmemh({FINAL_CASES, "table_write/writes.hex"}, table_writes);
++    $readmemh({FINAL_CASES, name, "/writes.hex"}, table_writes);
 +    write_step = int'(table_writes[0]);
 +    write_count = int'(table_writes[1]);
 +    if ($isunknown(table_writes[1 + 2 * write_count]) || write_step > 7) begin
-+      fail("writes of case table_write could not be read");
++      fail($sformatf("writes of case %s could not be read", name));
 +      finish_run();
 +    end
 +    setup_profile_dest();
@@ -271,8 +283,8 @@
 +        fail($sformatf("step %0d was not seen in the first block (status %h)", write_step, value));
 +        finish_run();
 +      end
-+      tick(40);
-+      waited += 40;
++      tick(write_step == 0 ? 1 : 40);
++      waited += write_step == 0 ? 1 : 40;
 +      if (waited > 40000) begin
 +        fail($sformatf("step %0d was not reached (status %h)", write_step, value));
 +        finish_run();
@@ -282,27 +294,37 @@
 +      queue_write(16'(table_writes[2 + 2 * index]), table_writes[3 + 2 * index]);
 +
 +    // Reads go in packet order, so a status read after the writes shows the
-+    // step that they met.
++    // step that they met, and its response bounds the cycle they landed in.
 +    for (int tile = 0; tile < 4; tile++) begin
 +      read_reg(TILE_BASE + TILE_STRIDE * tile + TILE_STATUS, value);
++      if (tile == 0)
++        landed = cycle - tap_mark_cycle;
 +      if (!value[0] || int'(value[7:4]) != write_step)
 +        fail($sformatf("table writes landed after step %0d of tile %0d (status %h)", write_step, tile, value));
 +    end
-+    note($sformatf("%0d table writes during step %0d of the first block", write_count, write_step));
++    note($sformatf("%0d table writes during step %0d of the first block, landed within %0d cycles of its last beat",
++                   write_count, write_step, landed));
++
++    // Step 0 starts a few cycles after the block's last beat, and its first
++    // load ends about 99 cycles later at the earliest. Writes that land after
++    // that show nothing of when step 0 took its entries.
++    if (write_step == 0 && landed > STEP_ZERO_LIMIT)
++      fail($sformatf("step 0 writes landed up to %0d cycles after the block's last beat, limit %0d", landed,
++                     STEP_ZERO_LIMIT));
 +
 +    wait_buffer_free();
 +    queue_block(0, 1);
 +    tap_drain();
 +    wait_profiles(300000);
 +    read_tables();
-+    check_counters(1, 0);
++    check_counters(estimates, 0);
 +  endtask
 +
 +  // -------------------------------------------------------------------------
    // Main
    // -------------------------------------------------------------------------
    initial begin
-@@ -2019,7 +2243,7 @@
+@@ -2064,7 +2310,7 @@
      ring_quiet();
  
      if (!(test_name inside {"regs", "ring_reset", "estimates", "fullscale", "capture", "reset_phases",
@@ -311,7 +333,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2115,6 +2339,22 @@
+@@ -2160,6 +2406,22 @@
        run_end();
      end
    end

@@ -1,17 +1,15 @@
 // ===========================================================================
-// ppe_reset_control.sv  Reset registers and full-reset detection
+// ppe_reset_control.sv  Reset registers
 // ===========================================================================
 
 module ppe_reset_control (
   input  logic clk,
   input  logic rst_n,
   output logic reset_n,
-  output logic reset_early,
-  output logic full_reset
+  output logic reset_early
 );
 
-  logic        reset_stage_n;
-  logic [31:0] reset_history;
+  logic reset_stage_n;
 
   // Reset registers
   always_ff @(posedge clk) begin
@@ -20,13 +18,5 @@ module ppe_reset_control (
   end
 
   assign reset_early = ~rst_n | ~reset_stage_n;
-
-  // A shift register rather than a counter, so that an unknown power-up
-  // state settles after 32 reset cycles even in four-state simulation
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[30:0], ~rst_n};
-  end
-
-  assign full_reset = &reset_history;
 
 endmodule

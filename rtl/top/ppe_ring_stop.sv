@@ -6,7 +6,6 @@ module ppe_ring_stop (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        reset_early,
-  input  logic        full_reset,
   input  logic        scan_en,
 
   input  logic [5:0]  cfg_node_id,
@@ -52,6 +51,9 @@ module ppe_ring_stop (
   localparam logic [2:0] OWNER_FORWARD  = 3'd4;
 
   logic [5:0]  node_id;
+  logic [15:0] framing_code;
+  logic [15:0] framing_key;
+  logic        framing_kept;
   logic        in_packet;
   logic        out_packet;
   logic        abort_pending;
@@ -108,18 +110,34 @@ module ppe_ring_stop (
   assign head_last = head_word[64];
   assign head_data = head_word[63:0];
 
-  // Framing kept through a short reset, cleared only by a full reset
+  // Framing key, written once the stop has left a reset. A reset keeps it,
+  // so only a reset after power-up finds it; a power-up state matches it
+  // with a chance of 2^-16. The code is made of the node ID because
+  // synthesis turns a register loaded only with a constant into that
+  // constant.
+  assign framing_code = {node_id[1:0] ^ node_id[3:2], node_id[5:4] ^ node_id[1:0], ~node_id, node_id};
+
   always_ff @(posedge clk) begin
-    if (full_reset) begin
-      in_packet  <= 1'b0;
-      out_packet <= 1'b0;
-    end else begin
+    if (!hold) begin
+      framing_key <= framing_code;
+    end
+  end
+
+  assign framing_kept = ~hold | (framing_key == framing_code);
+
+  // Framing kept through every reset once the key is written. An unknown
+  // key in four-state simulation takes the clearing branch.
+  always_ff @(posedge clk) begin
+    if (framing_kept) begin
       if (cfg_in_tvalid & cfg_in_tready) begin
         in_packet <= ~cfg_in_tlast;
       end
       if (cfg_out_tvalid & cfg_out_tready) begin
         out_packet <= ~cfg_out_tlast;
       end
+    end else begin
+      in_packet  <= 1'b0;
+      out_packet <= 1'b0;
     end
   end
 
@@ -233,7 +251,7 @@ module ppe_ring_stop (
   // head carries tlast exactly when a single word is left.
   assign boundary = (owner == OWNER_NONE) & (~output_valid | (cfg_out_tready & output_word[64]));
 
-  // After a short reset that cut an outgoing packet, an ABORT word closes it first
+  // After a reset that cut an outgoing packet, an ABORT word closes it first
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owner         <= OWNER_NONE;

@@ -48,6 +48,8 @@ module ppe_sequencer (
   logic [3:0]  load_pending;
   logic [3:0]  acc_pending;
   logic [3:0]  replay_count;
+  logic [1:0]  buffer_stale;
+  logic        block_fresh;
   logic        tiles_busy;
   logic        acc_started;
   logic        block_counted;
@@ -126,6 +128,24 @@ module ppe_sequencer (
     end
   end
 
+  // A block held in a buffer while ENABLE is low is processed, but joins no
+  // estimate, since the host has dropped it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_stale <= 2'b00;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (block_captured & (capture_buffer == 1'(buffer))) begin
+          buffer_stale[buffer] <= 1'b0;
+        end else if (buffer_full[buffer] & ~enable) begin
+          buffer_stale[buffer] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign block_fresh = enable & ~buffer_stale[replay_buffer];
+
   // Block and accumulation starts
   assign block_start = buffer_full[replay_buffer] & ~tiles_busy;
   assign acc_start   = tiles_busy & ~acc_started & (&fft_done_q) & ~gather_pending & ~gather_running;
@@ -145,13 +165,13 @@ module ppe_sequencer (
       blocks_done     <= 16'd0;
     end else begin
       seq_block_start <= block_start;
-      seq_block_first <= block_start & enable & ~estimate_open;
+      seq_block_first <= block_start & block_fresh & ~estimate_open;
       seq_acc_start   <= acc_start;
 
       if (block_start) begin
         tiles_busy    <= 1'b1;
         acc_started   <= 1'b0;
-        block_counted <= enable;
+        block_counted <= block_fresh;
       end else if (acc_all) begin
         tiles_busy <= 1'b0;
       end
@@ -160,7 +180,7 @@ module ppe_sequencer (
       end
 
       // Clearing ENABLE drops the open estimate
-      if (block_start & enable & ~estimate_open) begin
+      if (block_start & block_fresh & ~estimate_open) begin
         estimate_open <= 1'b1;
         blocks_target <= (blocks_setting == 16'd0) ? 16'd1 : blocks_setting;
         blocks_done   <= 16'd0;

@@ -33,7 +33,6 @@ module ppe_top (
 
   logic         reset_n;
   logic         reset_early;
-  logic         full_reset;
 
   logic [175:0] west_data;
   logic         west_valid;
@@ -129,8 +128,7 @@ module ppe_top (
     .clk         (clk),
     .rst_n       (rst_n),
     .reset_n     (reset_n),
-    .reset_early (reset_early),
-    .full_reset  (full_reset)
+    .reset_early (reset_early)
   );
 
   // ------------------------------------------------------------------------
@@ -292,7 +290,6 @@ module ppe_top (
     .clk              (clk),
     .reset_n          (reset_n),
     .reset_early      (reset_early),
-    .full_reset       (full_reset),
     .scan_en          (scan_en),
     .cfg_node_id      (cfg_node_id),
     .cfg_in_tdata     (cfg_in_tdata),

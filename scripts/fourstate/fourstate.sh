@@ -27,7 +27,7 @@ done
 out=${out:-build/checks/fourstate/$mode}
 
 # A gate-level run is about a thousand times slower, so the netlist run
-# stops after the first short reset and the reset in the solve is left out.
+# stops after the first later reset and the reset in the solve is left out.
 if [ "$mode" = rtl ]; then
   run_args="+check_cycles=${FOURSTATE_CYCLES:-2000} +solve_reset"
 else

@@ -213,7 +213,7 @@ module ppe_fourstate_tb;
     repeat (FULL_RESET) @(negedge clk);
     rst_n = 1'b1;
     checking = 1'b1;
-    $display("NOTE cycle %0d full reset released", cycle);
+    $display("NOTE cycle %0d power-up reset released", cycle);
 
     // Traffic: enable, one block and more beats, a register read
     repeat (10) @(negedge clk);
@@ -231,12 +231,12 @@ module ppe_fourstate_tb;
     ring_word(header(OP_WRITE, 8'h30, 8'd2, REG_BLOCKS), 1'b0);
     if (load_requests == 0 || cfg_out_tvalid !== 1'b1) begin
       $display("NOTE load requests %0d, cfg_out_tvalid %b", load_requests, cfg_out_tvalid);
-      finish("FOURSTATE FAIL: no activity at the short reset");
+      finish("FOURSTATE FAIL: no activity at the later reset");
     end
-    $display("NOTE cycle %0d short reset with %0d load requests seen and a response on cfg_out",
+    $display("NOTE cycle %0d later reset with %0d load requests seen and a response on cfg_out",
              cycle, load_requests);
 
-    // Short reset in mid-traffic, with the tap still running
+    // Later reset in mid-traffic, with the tap still running
     fork
       tap_burst(SHORT_RESET + 40);
       begin
@@ -247,7 +247,7 @@ module ppe_fourstate_tb;
     join
     cfg_out_tready = 1'b1;
 
-    // One estimate after the short reset, starting with the rest of the
+    // One estimate after the later reset, starting with the rest of the
     // cut write
     repeat (10) @(negedge clk);
     ring_word(64'd1, 1'b0);
@@ -262,12 +262,12 @@ module ppe_fourstate_tb;
     end
     wait_solver_busy(SOLVE_LIMIT);
     if (dut.u_solver.seq_solve_busy !== 1'b1) begin
-      finish("FOURSTATE FAIL: no solve started after the first short reset");
+      finish("FOURSTATE FAIL: no solve started after the first later reset");
     end
     repeat (200) @(negedge clk);
-    $display("NOTE cycle %0d short reset in the solve", cycle);
+    $display("NOTE cycle %0d later reset in the solve", cycle);
 
-    // Short reset in the solve
+    // Later reset in the solve
     rst_n = 1'b0;
     repeat (SHORT_RESET) @(negedge clk);
     rst_n = 1'b1;

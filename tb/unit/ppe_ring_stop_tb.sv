@@ -36,7 +36,6 @@ module ppe_ring_stop_tb;
   logic        rst_n = 1'b0;
   logic        reset_n;
   logic        reset_early;
-  logic        full_reset;
 
   logic [63:0] cfg_in_tdata = 64'd0;
   logic        cfg_in_tvalid = 1'b0;
@@ -75,15 +74,13 @@ module ppe_ring_stop_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .reset_n     (reset_n),
-    .reset_early (reset_early),
-    .full_reset  (full_reset)
+    .reset_early (reset_early)
   );
 
   ppe_ring_stop u_ring_stop (
     .clk              (clk),
     .reset_n          (reset_n),
     .reset_early      (reset_early),
-    .full_reset       (full_reset),
     .scan_en          (1'b0),
     .cfg_node_id      (NODE),
     .cfg_in_tdata     (cfg_in_tdata),
@@ -535,12 +532,6 @@ module ppe_ring_stop_tb;
     model_reset();
   endtask
 
-  // The sender was reset too, so its cut packet is never finished
-  task automatic flush_input();
-    in_queue.delete();
-    cfg_in_tvalid = 1'b0;
-  endtask
-
   // ------------------------------------------------------------------------
   // Profile source
   // ------------------------------------------------------------------------
@@ -631,6 +622,25 @@ module ppe_ring_stop_tb;
   // ------------------------------------------------------------------------
   // Tests
   // ------------------------------------------------------------------------
+
+  // Power-up state with a packet open in both directions and a framing key
+  // that has not been written
+  task automatic power_up_state();
+    u_ring_stop.in_packet   <= 1'b1;
+    u_ring_stop.out_packet  <= 1'b1;
+    u_ring_stop.framing_key <= ~u_ring_stop.framing_code;
+  endtask
+
+  // The power-up reset clears the framing: no ABORT word, and the first
+  // packets are decoded
+  task automatic test_power_up();
+    in_gap_percent    = 0;
+    out_ready_percent = 100;
+    send_read(16'h0000, 8'd1, 8'h77, 0);
+    send_foreign(3);
+    wait_quiet();
+    compare_output("first packets after power-up");
+  endtask
 
   task automatic test_pass_through();
     in_gap_percent    = 30;
@@ -899,13 +909,12 @@ module ppe_ring_stop_tb;
     solver_latency = 5;
   endtask
 
-  // A reset when k words of a six-word foreign packet have been taken
+  // A reset when k words of a six-word foreign packet have been taken. The
+  // sender was not reset, so it sends the rest of the packet afterwards.
   task automatic reset_in_packet(input int cut_words, input int reset_length, input int ready_percent);
     logic [64:0] words [$];
     int          taken;
     int          sent;
-    bit          full;
-    full = (reset_length >= 32);
     in_gap_percent    = 0;
     out_ready_percent = ready_percent;
     foreign_packet(6, words);
@@ -918,14 +927,11 @@ module ppe_ring_stop_tb;
     for (int i = 0; i < sent; i++) begin
       expected.push_back(words[i]);
     end
-    if (full) begin
-      flush_input();
-    end
     in_limit = 1 << 30;
-    if (!full && sent > 0 && sent < 6) begin
+    if (sent > 0 && sent < 6) begin
       expected.push_back({1'b1, abort_word()});
     end
-    if (!full && taken == 0) begin
+    if (taken == 0) begin
       expect_words(words);
     end
     out_ready_percent = 100;
@@ -937,7 +943,7 @@ module ppe_ring_stop_tb;
   endtask
 
   task automatic test_reset_sweep();
-    int lengths [4] = '{8, 31, 32, 40};
+    int lengths [5] = '{8, 31, 32, 40, 200};
     foreach (lengths[l]) begin
       for (int k = 0; k <= 6; k++) begin
         reset_in_packet(k, lengths[l], 100);
@@ -986,7 +992,7 @@ module ppe_ring_stop_tb;
     compare_output($sformatf("idle reset of %0d cycles", reset_length));
   endtask
 
-  // A reset inside an outgoing READ_RESP closes it with ABORT after a short reset
+  // A reset inside an outgoing READ_RESP closes it with ABORT
   task automatic test_response_cut(input int reset_length, input int words_out);
     logic [64:0] response [$];
     in_gap_percent    = 0;
@@ -1005,7 +1011,7 @@ module ppe_ring_stop_tb;
     for (int i = 0; i < out_words.size(); i++) begin
       expected.push_back(response[i]);
     end
-    if (reset_length < 32 && out_words.size() > 0 && out_words.size() < response.size()) begin
+    if (out_words.size() > 0 && out_words.size() < response.size()) begin
       expected.push_back({1'b1, abort_word()});
     end
     out_budget        = -1;
@@ -1015,7 +1021,7 @@ module ppe_ring_stop_tb;
     compare_output($sformatf("READ_RESP cut after %0d words by %0d reset cycles", words_out, reset_length));
   endtask
 
-  // A reset inside a consumed packet drops its rest after a short reset
+  // A reset inside a consumed packet drops its rest
   task automatic test_consumed_cut(input int reset_length);
     in_gap_percent    = 0;
     out_ready_percent = 100;
@@ -1027,9 +1033,6 @@ module ppe_ring_stop_tb;
     repeat (10) @(posedge clk);
     apply_reset(reset_length);
     in_limit = 1 << 30;
-    if (reset_length >= 32) begin
-      flush_input();
-    end
     send_read(16'h0003, 8'd1, 8'h76, 0);
     wait_quiet();
     compare_output($sformatf("consumed WRITE cut by %0d reset cycles", reset_length));
@@ -1047,11 +1050,14 @@ module ppe_ring_stop_tb;
     void'($urandom(seed));
     model_reset();
     local_reset();
+    power_up_state();
     rst_n = 1'b0;
     repeat (40) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
+    $display("INFO cycle %0d: %s", cycle, "test_power_up()");
+    test_power_up();
     $display("INFO cycle %0d: %s", cycle, "test_pass_through()");
     test_pass_through();
     $display("INFO cycle %0d: %s", cycle, "test_full_rate()");

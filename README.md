@@ -38,7 +38,7 @@ also stands in `signoff/pending`.
 | Tile block, FFT passes and accumulation | at most 40,000 cycles | base 34,723 cycles; final 35,747 cycles (at most 37,032 by its own goal) | bench `workload` (`FIGURE tile_block_cycles`); final bench in the final tile's configuration | `19933a8`; final `69d5cd2` |
 | Solve, gather to last profile word | at most 30,000 cycles | 23,563 cycles | bench `workload` (`FIGURE solve_cycles`) | `19933a8` |
 | Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run | bench, all runs | `edfb58f` (CI) |
-| LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block) | tile unit bench | `3a6bbe9` |
+| LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block in the base revision, and 1,024 more in the final revision) | tile unit bench | `3a6bbe9` |
 | Tile cells | 22,000 base and 24,000 final (estimates) | base 67,486 synthesized; final 70,585 (+3,099 cells, +378.6 um2) | ppe_tile-synth-2, ppe_tile-final-synth-1 | `a8dc84b`, `d63ba7e` |
 | Tile cells at sign-off | at most 72,000 without buffers and ties (1.5 times 48,000) | base 63,282; final 66,167 at synthesis | ppe_tile-route-7 (sign-off size check); ppe_tile-final-synth-1 | `0e0c417`; `d63ba7e` |
 | Tile outline | at most 23,400 um2; 54% final, about 50% base | 138.564 x 168.480 um, 23,345 um2; base routed at 50.4%; final expected at about 52.7% | ppe_tile-route-7 (`scripts/targets/targets.sh`) | `0e0c417` |
