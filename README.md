@@ -177,7 +177,7 @@ system's python3).
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks, the test command that `.ci/run` calls |
+| `make ci` | the landing checks, the test command that `.ci/run` calls, with the sign-off command's design, bench, coverage and mutants checks at every level of both revisions |
 | `tb/run_bench.sh [test ...]` | the top-level testbench on the RTL |
 | `python3 -m pytest tests/model` | the reference model's tests |
 | `python3 model/gen_cases.py`, `python3 tests/gen_solver_cases.py`, `python3 tests/gen_top_cases.py` | regenerate the test vectors |
@@ -196,8 +196,9 @@ system's python3).
 | `make place-shift-LEVEL` | cell moves, wire length and slack of a placed database against the base |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` took 11.3 minutes on 15 cores from a clean clone with an empty
-home folder (`.ci/run` at `0feb880`, with flow and sign-off runs beside
-it), most of it in the tile's synthesis and global placement. The build
-folder `build/` can be a link to a cache folder; every result is rebuilt
-from committed files.
+`make ci` took 20.2 minutes on 15 cores from a clean clone with an empty
+home folder (`020dba4` with the present checks, 165 CPU minutes), while
+two layout runs and other sign-off runs held about 10 of the cores. The
+mutants checks of the two tops take longest, beside the tile's synthesis
+and global placement. The build folder `build/` can be a link to a cache
+folder; every result is rebuilt from committed files.
