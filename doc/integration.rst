@@ -55,8 +55,11 @@ shares in shift mode.
 ===================
 
 The block has one clock pin. Its modes are given in the following table.
-The sign-off constraints of both modes are part of the hand-off package
-(``ppe_top_func.sdc`` and ``ppe_top_shift.sdc``).
+The constraints that the top's sign-off applied in each mode and corner
+are part of the hand-off package (``ppe_top/constraints/ppe_top_MODE_CORNER.sdc``
+for ``func`` and ``shift`` at SS, FF and TT). Each stands alone, with the
+port budgets resolved against that corner's clock arrival, and gives times
+in ns and capacitances in fF.
 
 =========  ============  ==========  ===================
 Mode       Clock         Period      Held
@@ -160,12 +163,14 @@ run of that script and of the top's sign-off.
 
 ``make handoff`` (``make REVISION=final handoff`` for the final revision)
 signs every level off and writes ``build/REVISION/handoff`` with, for each
-level, the GDS, the synthesized and final netlists, the SPEF and the SDC
-of both modes, and for each partition its LEF and its Liberty for the
-slow, typical and fast corners, each written in a session of its own. The
-sign-off reports are included, and in the final revision their frozen
-check is the comparison of outline, ports, pins and pin order against
-the base. ``runs/handoff-REVISION.txt`` keeps the summary of the package.
+level, the GDS, the synthesized and final netlists, the SPEF, the LEF and
+the Liberty for the slow, typical and fast corners, each written in a
+session of its own, and the constraints that its sign-off applied in both
+modes at SS, FF and TT. The top's LEF and Liberty are the abstract of the
+whole estimator as one hard macro. The sign-off reports are included, and
+in the final revision their frozen check is the comparison of outline,
+ports, pins and pin order against the base. ``runs/handoff-REVISION.txt``
+keeps the summary of the package.
 
 10. Open items
 ==============

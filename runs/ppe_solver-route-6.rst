@@ -90,6 +90,17 @@ Router violations      0                    0
 Utilization and SLVT share are from ``make check-targets-ppe_solver``,
 which passed (12 chains of 234 to 235 flops).
 
+Rebuilt on a new machine
+------------------------
+
+``make THREADS=6 handoff-ppe_solver`` from an empty build folder at
+commit ``07397cd`` (unchanged solver sources) wrote the same synthesized
+netlist, final netlist, GDS, LEF and Liberty, byte for byte (sha256 as in
+``runs/handoff-base.txt``); only the SPEF's header differs. ``signoff run
+signoff/ppe_solver.toml -j 3`` on it at ``020dba4``: ``SIGNOFF PASS
+ppe_solver: 29 passed``, setup +17.3 ps, hold +4.5 ps, 19.2 mW, the
+figures of the record.
+
 Not run or not checked
 ----------------------
 

@@ -102,6 +102,17 @@ them. Hold at FF is +2.7 ps, below the ECO's own margin of 8 ps and the
 4 to 6 ps by which flat timing has read hold inside a partition worse than
 alone, so flat timing may read a small hold miss here.
 
+Rebuilt on a new machine
+------------------------
+
+``make THREADS=6 handoff-ppe_tile`` from an empty build folder at commit
+``07397cd`` (unchanged tile sources) went through the same stages with
+the same figures (4,854 hold buffers and -6.7 ps after the clock tree,
+19,497 router violations after pass 0, none at the end) and wrote the
+same synthesized netlist, final netlist, GDS, LEF and Liberty, byte for
+byte (sha256 as in ``runs/handoff-base.txt``). It took 2 h 26 min, with
+sign-off and CI runs beside it for part of the time.
+
 Not run or not checked
 ----------------------
 
