@@ -23,6 +23,11 @@ ROUTE_ITERATIONS := 30
 # (ppe_tile-final-eco-1).
 ECO_PASSES := 1 2 3
 
+# The top closed on its fifth pass: each pass's repair buffers change the
+# long nets that the next pass reads extracted (ppe_top-eco-2). A pass that
+# finds both corners met makes no edit and routes nothing.
+ECO_PASSES_ppe_top := 1 2 3 4 5
+
 eco_passes = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 
 # The ECO's detailed route can stop on a pin without access point on a net
