@@ -388,8 +388,28 @@ proc trunk_branch { index iterm node } {
   set net [$block findNet $::trunk_node_net($node)]
   set first $iterm
   lassign [trunk_pin_xy $iterm] xs ys
+  set points [trunk_path_points $xn $yn $xs $ys]
+
+  # A partition's clock pin gets its last buffer on the spine right beside
+  # it. Driven from 10 to 60 um away, the pin's net held 23 to 26 ps of wire
+  # that flat timing counts in both the launch and the capture paths inside
+  # the tile, and the derates on it took 3 ps of hold inside the tiles
+  # (flat timing of ppe_top-eco-2).
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    lassign $::trunk_row row_y0
+    set spine [expr { $row_y0 - 5.5 }]
+    while { [llength $points] } {
+      lassign [lrange $points end-1 end] x y
+      if { abs($x - $xs) + abs($y - $spine) >= 10.0 } {
+        break
+      }
+      set points [lrange $points 0 end-2]
+    }
+    lappend points $xs $spine
+  }
+
   set k 0
-  foreach {x y} [trunk_path_points $xn $yn $xs $ys] {
+  foreach {x y} $points {
     set name trunk_s${index}_b$k
     set net [trunk_add_buffer [[ord::get_db] findMaster $::trunk_buffer] $name $x $y $net]
     if { $k == 0 } {
