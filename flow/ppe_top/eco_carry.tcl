@@ -9,18 +9,17 @@
 
 # Hold at the tiles' inputs
 # The tile's hand-off Liberty gives each input a scalar hold arc, made with
-# the tile's own clock port, while the top drives each tile's clk pin from
-# a buffer in the south band through 85 to 90 ps of slew and 23 to 26 ps of
-# wire that launch and capture do not share. On the final revision, flat
-# timing read hold at FF 21.6 to 23.7 ps below the top's own figure on the
-# scan inputs of u_tile0, u_tile2 and u_tile3, for example -10.3 ps against
-# +12.5 ps from scan_in[66] into u_tile3 (ppe_top-final-eco-3 with the
-# sign-off folders of ppe_tile-final-eco-1 and ppe_solver-route-6), and
-# 5 ps below on u_tile1. Checks at the tiles' clock pins therefore carry
-# 25 ps of hold uncertainty above the constraints' 8 ps, which replaces
-# the clock's at these pins; the ECO's 8 ps margin comes on top. A scratch
-# session on the finished database found 33 tile pins below the new
-# figure, all of them scan inputs.
+# the tile's own clock port. On the final revision, flat timing read hold
+# at FF 21.6 to 23.7 ps below the top's own figure on the scan inputs of
+# u_tile0, u_tile2 and u_tile3, for example -10.3 ps against +12.5 ps from
+# scan_in[66] into u_tile3 (ppe_top-final-eco-3 with the sign-off folders
+# of ppe_tile-final-eco-1 and ppe_solver-route-6), and 5 ps below on
+# u_tile1. That top drove each tile's clk pin from a buffer in the south
+# band through 85 to 90 ps of slew and 23 to 26 ps of wire; the trunk now
+# drives it from beside the pin, which has not been timed flat with this
+# margin taken out. Checks at the tiles' clock pins therefore carry 25 ps
+# of hold uncertainty above the constraints' 8 ps, which replaces the
+# clock's at these pins; the ECO's 8 ps margin comes on top.
 set carry_tile_clocks [get_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}]
 if { [llength $carry_tile_clocks] != 4 } {
   carry_fail "found [llength $carry_tile_clocks] of the 4 tile clock pins"
