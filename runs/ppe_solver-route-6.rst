@@ -99,7 +99,9 @@ netlist, final netlist, GDS, LEF and Liberty, byte for byte (sha256 as in
 ``runs/handoff-base.txt``); only the SPEF's header differs. ``signoff run
 signoff/ppe_solver.toml -j 3`` on it at ``020dba4``: ``SIGNOFF PASS
 ppe_solver: 29 passed``, setup +17.3 ps, hold +4.5 ps, 19.2 mW, the
-figures of the record.
+figures of the record. ``scripts/targets/targets.sh ppe_solver`` on its
+finished database: TARGETS PASS, routed utilization 51.9%, SLVT 19.3%
+(5,693 of 29,548 placed cells), 12 chains of 234 to 235 flops.
 
 Not run or not checked
 ----------------------

@@ -111,7 +111,12 @@ the same figures (4,854 hold buffers and -6.7 ps after the clock tree,
 19,497 router violations after pass 0, none at the end) and wrote the
 same synthesized netlist, final netlist, GDS, LEF and Liberty, byte for
 byte (sha256 as in ``runs/handoff-base.txt``). It took 2 h 26 min, with
-sign-off and CI runs beside it for part of the time.
+sign-off and CI runs beside it for part of the time. ``signoff run
+signoff/ppe_tile.toml -j 2`` on it at ``1c1f5ae``: ``SIGNOFF PASS
+ppe_tile: 29 passed``, with the figures of the record. The targets
+script (``scripts/targets/targets.sh ppe_tile``) on its finished
+database: TARGETS PASS, routed utilization 50.4%, SLVT 29.2% (22,529 of
+77,228 placed cells), 16 chains of 301 to 305 flops.
 
 Not run or not checked
 ----------------------

@@ -1,0 +1,51 @@
+.. ===========================================================================
+.. ppe_tile-final-route-2.rst  Final tile with the step 0 mend, first route
+.. ===========================================================================
+
+ppe_tile-final-route-2: final tile with step 0's entries at the block start
+===========================================================================
+
+The final tile was built again after step 0 came to take its table
+entries at the block start (commit ``020dba4``), from the base tile of
+ppe_tile-route-7, which had been rebuilt byte for byte in an empty build
+folder. ``make THREADS=5 REVISION=final handoff-ppe_tile`` ran at
+``1c1f5ae``, beside the base top's layout at 8 threads.
+
+1. Stages
+---------
+
+The incremental placement is given in the following table
+(``incremental_place.txt``).
+
+=======================  ======  =======  ======  ========  ========
+Step                     Moved   Mean um  Max um  At base   HPWL um
+=======================  ======  =======  ======  ========  ========
+Kept and seeded          0       0.00     0.00    43,353    305,378
+Spread                   38,964  12.03    136.64  28,136    266,079
+Legalized (Abacus)       38,964  0.25     10.48   28,161    274,450
+Detailed (matching)      14,358  0.45     1.62    28,162    273,088
+=======================  ======  =======  ======  ========  ========
+
+Placement repair ended at +3.4 ps against its 30 ps margin, and the clock
+tree stage at -8.3 ps and +15.0 ps after 3,167 hold buffers. Global route
+had no gcell over, but on its parasitics setup read -292.5 ps, at
+``u_row_update/row_write_data[44]``, with 935 endpoints below the margin.
+
+2. Stop
+-------
+
+The stage's timing repair took the worst path to -46.1 ps in 270 moves
+and then, after a legalization, back to -116.8 ps. Twenty-three minutes
+in, the engine's incremental parasitics update stopped the stage:
+
+.. code-block:: text
+
+   [ERROR DRT-9419] Inst u_row_update/_4658_ not found in insts_set_
+   [WARNING EST-0165] Exception during parasitic update: DRT-9419.
+   Error: global_route.tcl, 121 DRT-9419
+
+ppe_tile-final-route-1 and ppe_tile-final-eco-1 had passed the same
+stage at 8 threads. The final tile is being built again from synthesis
+with ``make THREADS=8``, so that one thread count makes every stage. The
+cause of the -292.5 ps on global-route parasitics against -8.3 ps after
+the clock tree was not analyzed.
