@@ -619,7 +619,11 @@ The top's tree is built in two parts (``flow/ppe_top/trunk.tcl``):
   clock pin (on M7 under the middle of the core, reached over the solver),
   along that channel to the west and to the east, with a buffer (a
   node) every 60 um. Each sink of the clock pin (region taps, clock gates,
-  partition clock pins) branches off the node nearest to it. Each node has
+  partition clock pins) branches off the node nearest to it, and a
+  partition's branch ends in a buffer on the spine under its pin, 6 um
+  from it, so that the pin's net holds no wire that flat timing would
+  count in both the launch and the capture paths inside the partition.
+  Each node has
   a ladder of BUFx4 delay buffers, and each branch hangs on the step of
   its node's ladder that brings the mean arrival at its registers nearest
   to a common target at both the slow and the fast corner. A partition's
@@ -779,6 +783,7 @@ clock pins carry 33 ps of hold uncertainty, 25 ps above the constraints'
 below the top's own figure on the scan inputs of ``u_tile0``, ``u_tile2``
 and ``u_tile3`` (-10.3 ps against +12.5 ps from ``scan_in[66]``), since
 the tile's Liberty view gives each input a scalar hold arc made with the
-tile's own clock port, while the top drives each tile's ``clk`` through
+tile's own clock port, while that top drove each tile's ``clk`` through
 85 ps to 90 ps of slew and 23 ps to 26 ps of wire that launch and
-capture do not share (checks document, section 3.5).
+capture do not share (checks document, section 3.5). The margin stays
+with the driver now beside each pin, which has not been timed flat.

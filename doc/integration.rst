@@ -175,17 +175,16 @@ keeps the summary of the package.
 10. Open items
 ==============
 
-Every level of both revisions is signed off, also with the release bars,
-and the hand-off packages of both revisions are written
-(``runs/handoff-base.txt``, ``runs/handoff-final.txt``). The final top
-(ppe_top-final-eco-4) is the base top's closed database re-closed on the
-final tile's views, with the final tile's abstract. Flat timing across
-the hierarchy passes on the final revision and fails on the base
-revision by 0.4 ps of hold at the fast corner on two paths inside two
-tiles, the FFT datapath into its register file, which the tile alone
-meets by 2.7 ps: the top drives each tile's ``clk`` pin through 23 ps to
-26 ps of wire that the two clock branches do not share. The base
-revision is therefore not signed off as a whole. An integration that
-drives a tile's ``clk`` pin in another way should time the tiles flat.
-The README's target table and ``signoff/pending`` list each open item
-with its figure and run.
+The base tile and the solver are signed off with the present RTL. The
+base top, the final tile and the final top carry the mends of the ring
+stop's framing, the sequencer's held blocks and the final tile's step 0
+entries, and are not yet built and signed off with them, so the hand-off
+packages of ``runs/handoff-base.txt`` and ``runs/handoff-final.txt`` are
+those of the runs before the mends. Flat timing across the hierarchy was
+last run before the mends, when it passed on the final revision and
+failed on the base revision by 0.4 ps of hold at the fast corner inside
+two tiles, where the top drove each tile's ``clk`` pin from 10 to 60 um
+away. The present top drives each partition's ``clk`` pin from a buffer
+beside it. An integration that drives a tile's ``clk`` pin in another way
+should time the tiles flat. The README's target table and
+``signoff/pending`` list each open item with its figure and run.

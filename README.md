@@ -11,16 +11,19 @@ profile returns as a packet on the management ring. The top level
 (`ppe_solver`) and 33 SRAMs. A final revision adds a per-step
 cumulative-dispersion table and a per-step nonlinear weight to each tile,
 as a patch in `eco/final` that `make REVISION=final` applies to a copy of
-the sources. Every level of both revisions is signed off, also with the
-release bars: the base tile, solver and top (`SIGNOFF PASS`, the top with
-29 checks in ppe_top-eco-2 and 30 with `--release`), the final tile, and
-the final top, built from the base top's closed database on the final
-tile's views (ppe_top-final-eco-4, `SIGNOFF PASS` with 30 checks, and
-31 with `--release`). Flat timing across the hierarchy passes on the
-final revision and fails on the base revision by 0.4 ps of hold at FF on
-two paths inside two tiles, which the tile alone meets by 2.7 ps. The
-design is therefore not signed off as a whole in its base revision, and
-v1.0 is not tagged (Status, below).
+the sources. Every level of both revisions was signed off, also with the
+release bars, before three faults of the RTL were mended (RTL freeze,
+below): a later reset of the estimator alone broke its ring neighbours'
+packets, a block held across an `ENABLE` clear joined the next estimate,
+and in the final revision step 0 took its table entries after
+`TILE_STATUS` showed it. The mends change the top of both revisions and
+the final tile. The base tile and the solver are unchanged, were rebuilt
+from an empty build folder byte for byte, and sign off again
+(`SIGNOFF PASS`, 29 checks each). The base top with the mended RTL is
+routed in detail with no violation and its ECO has started
+(ppe_top-route-7); the final tile and the final top are not rebuilt yet,
+so neither top is signed off with the mended RTL, and v1.0 is not tagged
+(Status, below).
 
 ![Top level routed in detail in the outline of both revisions, run ppe_top-eco-2](runs/ppe_top-eco-2.png)
 
@@ -31,7 +34,10 @@ on the SRAMs' typical-only views, on a partition abstract or on a drop
 model of this project are estimates. Placement figures are at the slow
 corner with ideal clocks, scan flops, 5% OCV and 30 ps setup uncertainty.
 A row that reads open names what is missing or missed, and each such item
-also stands in `signoff/pending`.
+also stands in `signoff/pending`. The rows on the top of either revision,
+on the final tile's layout and on flat timing give the runs made before
+the RTL mends of `020dba4`; those levels have not been built and signed
+off again with the mended RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -59,8 +65,8 @@ also stands in `signoff/pending`.
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `d7bef41` |
 | Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
-| Line and branch coverage of the bench | 90% | top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
+| Line and branch coverage of the bench | 90% | with the mended RTL, in CI: top 99.4% and 98.6%, final top 99.2% and 98.2%, tile and final tile 100% and 100%, solver 99.6% and 98.3% with its unit bench (98.6% and 97.0% by the top bench alone, as a release counts, ppe_solver-bench-1); before the mends: top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | CI (`.ci/checks.sh`, sign-off coverage check of every configuration); sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `3e864ab`; `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | with the mended RTL, in CI: top and final top 30 of 30 and 19 of 20, tile 29 of 30 and 15 of 20, final tile 29 of 30 and 17 of 20, solver 29 of 30 and 19 of 20 with its unit bench; before the mends: tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | CI (sign-off mutants check of every configuration); sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `3e864ab`; `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
@@ -75,59 +81,76 @@ checked only from the first reset on (`c4da25c`, the tile's gate-level
 runs from seed 3 and all ones stopped on it before reset), and the tile's
 multipliers and adders were rewritten as exact integer equivalents
 (`a8dc84b`, the sign-off size check read 66,779 cells against 66,000 in
-ppe_tile-route-5). The final revision's RTL is the patch
+ppe_tile-route-5). Three faults found by reading the design against
+the specification were mended at `020dba4`, each with a bench test that
+failed before the mend: the ring stop keeps its framing through every
+later reset, which it tells from the power-up reset by a framing key,
+in place of clearing it in every reset of 32 cycles or more (run
+`ring_reset`); the sequencer keeps a block held in a buffer while
+`ENABLE` is low out of every estimate (run `capture`); and in the final
+revision step 0 takes its table entries at the block start (final run
+`table_write`). The final revision's RTL is the patch
 `eco/final/rtl.patch`, which leaves `rtl/` unchanged.
 
 ## Status
 
-Every level of both revisions is signed off, each also with the release
-bars (`signoff run --release`): the base tile (ppe_tile-route-7), the
-solver (ppe_solver-route-6), the base top (ppe_top-eco-2, `SIGNOFF PASS`
-with 29 checks, and 30 with `--release`), the final tile
-(ppe_tile-final-eco-1, 30 checks, and with `--release`) and the final
-top (ppe_top-final-eco-4, `SIGNOFF PASS` with 30 checks, and 31 with `--release`). The hand-off
-packages of both revisions are written (`runs/handoff-base.txt`,
-`runs/handoff-final.txt`). Flat timing fails on the base revision by
-0.4 ps of hold, so the design is not signed off as a whole in its base
-revision, and v1.0 is not tagged.
+With the RTL of `020dba4`, the base tile (ppe_tile-route-7) and the
+solver (ppe_solver-route-6) are signed off: both were rebuilt by make
+from an empty build folder, came out byte for byte equal to their
+signed-off views, and give `SIGNOFF PASS` with 29 checks again, and the
+targets script passes on both finished databases. The base top was built
+again from synthesis with the mended RTL (ppe_top-route-7): global route
+with no gcell over at +4.9 ps of setup, detailed route with no violation,
+and +28.0 ps of setup and -4.0 ps of hold on its extracted route, which
+the ECO's first pass took to +8.0 ps of hold. Its later ECO passes, final
+stage, hand-off views and sign-off were not reached. The final tile
+stopped in its global route stage's repair on an engine fault (DRT-9419,
+ppe_tile-final-route-2) and is built again at 8 threads. The final top,
+which starts from the base top's ECO database, was not started. So
+neither top is signed off with the mended RTL, flat timing, the scan
+flush across the hierarchy and the targets script have not been run on
+the new tops, and the hand-off packages of `runs/handoff-*.txt` are
+those of the runs before the mends. v1.0 is not tagged.
+
+Before the mends, every level of both revisions was signed off, also with
+the release bars: the base top as ppe_top-eco-2 (29 checks, 30 with
+`--release`) and the final top as ppe_top-final-eco-4 (30 checks, 31
+with `--release`). Flat timing then passed on the final revision and
+failed on the base revision by 0.4 ps of hold inside two tiles.
 
 Closed: the specification and interface specification with the final
 revision, the review table (findings R1 to R18, F1 to F5 and L1 to L6),
 the reference model for both revisions with its tests, the RTL of all
-three levels and the final revision's patch, the self-checking top-level
-testbench (twelve base runs, two more in the final revision, all
-bit-exact against the model), the outlines at the utilization targets,
-every level of both revisions at sign-off, the final tile's placement
-from the base with its displacement report, the final top's re-closure
-from the base top's database with the final tile's abstract, the
-four-state reset check, the scan shift simulation across the hierarchy
-in both revisions, the targets script, the hand-off packaging
-(`make handoff`), line and branch coverage above 90% at every level, the
-frozen comparison of outline, ports, pins and pin order, the partitions'
-places and orientations (`make REVISION=final check-places`), and flat
-timing of the final revision (FLAT PASS in both modes at SS, FF and TT, ppe_top-final-eco-4).
+three levels and the final revision's patch with the three mends, the
+self-checking top-level testbench (twelve base runs and two more in the
+final revision, all bit-exact against the model, with a test of each
+mend), the outlines at the utilization targets, the base tile and the
+solver at sign-off, the final tile's placement from the base with its
+displacement report, the four-state reset check, the targets script,
+line and branch coverage above 90% and the mutant bars at every level of
+both revisions in CI, and the hand-off packaging (`make handoff`) with
+each level's effective constraints per mode and corner and the top's
+own abstract.
 
-Open, and known weaknesses (the first item stands in `signoff/pending`
-with its figure):
+Open, and known weaknesses (the items that name a miss stand in
+`signoff/pending` with their figures):
 
-- Flat timing (`scripts/flat/flat_timing.sh`) reads FLAT FAIL on the
-  base revision (ppe_top-eco-2 with the partitions' sign-off folders) on
-  hold alone: -0.4 ps at FF in both modes on 2 endpoints inside
-  `u_tile3` and `u_tile0`, from `u_fft_datapath/load_odd[57]` into the
-  write data of the FFT bank's register file, which the tile's own
-  sign-off meets by 2.7 ps. The top drives each tile's `clk` pin from a
-  buffer in the south band (`eco_part_skew_u_tile3_1`, `trunk_west3`),
-  and the 23 to 26 ps of wire from there to the tile's first clock
-  buffers are not common to launch and capture, so the 5% derates count
-  on them each way; the tile alone sees a short net from its port. Flat
-  hold went from -26.5 ps (first run) to -0.4 ps with the top's clock
-  balancing to the partitions' insertion delays and the partitions' hold
-  margins (15 ps before routing, 8 ps in the routed ECO). No attempt was
-  made at this last 0.4 ps: a driver beside each tile's `clk` pin, or
-  more hold margin inside the tile, changes the signed-off base top or
-  tile, and the final top is built from the base top's database, so both
-  tops would be closed and signed off again. It is not three attempts,
-  so the release does not go on: v1.0 is not tagged.
+- The base top, the final tile and the final top are not signed off
+  with the mended RTL (above). The base top's first ECO pass left +26.7
+  ps of setup and +8.0 ps of hold on global-route parasitics for the
+  nets that it routed again.
+- Flat timing was last run before the mends: FLAT FAIL on the base
+  revision by 0.4 ps of hold at FF inside `u_tile3` and `u_tile0`, where
+  the top drove each tile's `clk` pin from a buffer 10 to 60 um away.
+  The base top of ppe_top-route-7 drives every partition's clock pin
+  from a buffer 6.1 to 6.2 um away (the trunk's change at `b7c16ed`),
+  which has not been timed flat yet.
+- The ring stop tells the power-up reset from a later one by a 16-bit
+  key. A power-up state matches it with a chance of 2^-16 (never all
+  zeros or all ones), and the stop then keeps its unknown framing. `rst_n`
+  must be low from the first clock edge at power-up, and after scan test
+  the chains must leave the key at another value (integration notes,
+  sections 4 and 6).
 - Flat timing counts the top's port delays from the register that the
   top's sign-off chose in each mode and corner (its effective
   constraints), since the mode files read in the flat design choose
@@ -136,23 +159,16 @@ with its figure):
 - The final top's ECO holds the tiles' clock pins to 25 ps more hold
   uncertainty than the constraints, in the flow alone, since the tile's
   Liberty view gives its inputs scalar hold arcs that flat timing read
-  21.6 to 23.7 ps optimistic on three tiles (ppe_top-final-eco-3). The
-  base top has no such margin and its flat timing meets those paths by
-  18.4 ps and more. A view with hold arcs that follow the clock pin's
-  slew would serve both.
+  21.6 to 23.7 ps optimistic on three tiles (ppe_top-final-eco-3, when
+  the trunk drove those pins from the band). A view with hold arcs that
+  follow the clock pin's slew would serve both tops.
 - The port reference register is chosen again on the extracted layout
   in each ECO pass only where the ECO starts from a carried-over
   database (the final top). The base top's ECO keeps the clock tree
-  stage's choice, with which it passed (+1.4 ps at SS); running the new
-  step there would run the base top's ECO again.
-- `make signoff` has not been run from a clean checkout: it builds every
-  level of a revision from RTL, which takes longer than a session. Each
-  figure above comes from the run named, in the build folder that the
-  stage keys kept up to date.
-- The base top is signed off from a database whose ECO ran five passes:
-  three with the scripts of ppe_top-eco-1 and two with the current one
-  (ppe_top-eco-2). A make from the floorplan runs three passes with the
-  current script and has not been run.
+  stage's choice.
+- `make signoff` has not been run from a clean checkout in one go. The
+  base tile and solver of this commit are what it builds; the tops and
+  the final tile were not finished.
 - The tile's ECO swaps threshold voltage first and takes the placed and
   routed edits, with skew buffers on early-clocked capture flops, only
   where hold misses or setup still misses after the swaps. The base tile
@@ -161,7 +177,10 @@ with its figure):
   bench runs, so they run the final revision's two runs in place of the
   base bench's `loading` and `iterations`, which serve the solver that
   only the base revision signs off.
-- The clock tree stage of the top still adds 3,577 hold buffers.
+- The clock tree stage of the top still adds 3,392 hold buffers.
+- In CI's clean clone the sign-off command's lock check finds no lock
+  to compare and reports itself not applicable; `signoff lock` in the
+  working checkout passes.
 
 ## Tools
 
