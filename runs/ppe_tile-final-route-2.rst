@@ -45,7 +45,40 @@ in, the engine's incremental parasitics update stopped the stage:
    Error: global_route.tcl, 121 DRT-9419
 
 ppe_tile-final-route-1 and ppe_tile-final-eco-1 had passed the same
-stage at 8 threads. The final tile is being built again from synthesis
-with ``make THREADS=8``, so that one thread count makes every stage. The
-cause of the -292.5 ps on global-route parasitics against -8.3 ps after
-the clock tree was not analyzed.
+stage at 8 threads. A second build from synthesis with ``make THREADS=8``
+went through the same stages with the same figures (incremental
+placement, -8.3 ps and +15.0 ps after the clock tree, -292.5 ps at the
+start of the repair, -45.1 ps at its move 330) and stopped with the same
+error 30 minutes into the stage. The thread count is therefore not the
+cause.
+
+3. The path on global-route parasitics
+--------------------------------------
+
+A session on the clock tree database with the stage's global route and
+its parasitics (no repair) read -365.2 ps on the same endpoint:
+
+.. code-block:: text
+
+   u_accumulation_control/error_target[0] (QN)             434.2
+   u_accumulation_control/_462_ (INVx4)                     475.2
+   u_row_update/load_slew1869 (BUFx16f, 21 loads, 46 fF)    521.2
+   u_row_update/load_slew1868/A   slew 457.1 ps, wire 151.9 ps   673.2
+   ... 14 cells of the row update's write data ...
+   u_row_update/row_write_data[44] D                        1620.2 (required 1275.1)
+
+The slow net (``u_row_update/net1868``) has 22 pins in 37 by 20 um at
+the tile's north-west (x 48 to 86 um, y 141 to 161 um), 211.5 um of
+global route and 32.1 fF of wire; on the low layers' resistance its far
+loads see 150 ps of wire. On placement parasitics the path met timing
+within 8.3 ps. The stage's repair works on such nets until the engine
+fault stops it.
+
+4. Not run or not checked
+-------------------------
+
+No detailed route, ECO or sign-off of the final tile with the step 0
+mend was reached. Skipping the stage's repair (``SKIP_INCREMENTAL_REPAIR``,
+a known remedy for DRT-9419), splitting the slow net's
+loads by script before the route, or another repair sequence were not
+tried.

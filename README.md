@@ -104,8 +104,10 @@ with no gcell over at +4.9 ps of setup, detailed route with no violation,
 and +28.0 ps of setup and -4.0 ps of hold on its extracted route, which
 the ECO's first pass took to +8.0 ps of hold. Its later ECO passes, final
 stage, hand-off views and sign-off were not reached. The final tile
-stopped in its global route stage's repair on an engine fault (DRT-9419,
-ppe_tile-final-route-2) and is built again at 8 threads. The final top,
+stopped twice, at 5 and at 8 threads with the same figures, in its global
+route stage's repair on an engine fault (DRT-9419), while that repair
+took a 21-load net of the row update from -292.5 ps towards closure
+(ppe_tile-final-route-2). The final top,
 which starts from the base top's ECO database, was not started. So
 neither top is signed off with the mended RTL, flat timing, the scan
 flush across the hierarchy and the targets script have not been run on
