@@ -178,7 +178,8 @@ keeps the summary of the package.
 The base tile and the solver are signed off with the present RTL. The
 base top, the final tile and the final top carry the mends of the ring
 stop's framing, the sequencer's held blocks and the final tile's step 0
-entries, and are not yet built and signed off with them, so the hand-off
+entries, and are not yet signed off with them (the base top is built to
+its hand-off views, the final tile and top are not), so the hand-off
 packages of ``runs/handoff-base.txt`` and ``runs/handoff-final.txt`` are
 those of the runs before the mends. Flat timing across the hierarchy was
 last run before the mends, when it passed on the final revision and

@@ -78,7 +78,13 @@ fault stops it.
 -------------------------
 
 No detailed route, ECO or sign-off of the final tile with the step 0
-mend was reached. Skipping the stage's repair (``SKIP_INCREMENTAL_REPAIR``,
-a known remedy for DRT-9419), splitting the slow net's
-loads by script before the route, or another repair sequence were not
-tried.
+mend was reached. One trial ran the stage's engine commands on a copy of
+the clock tree database, in a scratch folder, with the repair's gate
+cloning switched off (``SKIP_GATE_CLONING=1``): it passed the point of
+the fault and ended after 26.5 minutes with 392 buffers (36 to split
+loads), 1,621 cells resized, 233 hold buffers and a worst setup slack of
+-71.0 ps as the stage reports it, the multiplier path of ``u_unit_x``
+staying near -45 ps through the repair. That trial is not a make product.
+Skipping the stage's repair (``SKIP_INCREMENTAL_REPAIR``, a known remedy
+for DRT-9419) and splitting the slow net's loads by script before the
+route were not tried.

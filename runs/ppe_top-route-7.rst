@@ -13,7 +13,8 @@ in the same empty build folder (ppe_tile-route-7, ppe_solver-route-6),
 with two flow changes: each partition's clock pin is driven from a buffer
 on the trunk's spine beside it (``b7c16ed``), and the ECO runs five passes
 (``1c1f5ae``). Picture (routed database, before the ECO):
-ppe_top-route-7.png.
+ppe_top-route-7.png. The ECO, final stage and hand-off views ran in the
+same make.
 
 1. Netlist
 ----------
@@ -63,13 +64,37 @@ of hold, with three slew misses of at most 0.3 ps. It placed 8 repeaters
 on planned segments (tap and block bus banks of 138 to 149 um), no
 partition skew buffer, three port balance steps (port register spread
 33.3 to 23.1 ps) and 7 hold buffers, and ended at +26.7 ps and +8.0 ps
-on global-route parasitics for the 526 nets it routed again.
+on global-route parasitics for the 526 nets it routed again. Their route
+ended with no violation (1,935 after its first pass). Passes 2 to 5 read
+the route extracted at +26.2 ps of setup and +4.1 ps of hold and made
+no edit:
 
-4. Not run or not checked
+.. code-block:: text
+
+   [INFO FLW-0991] eco: worst slack before repair 4.1 ps
+   [INFO FLW-0993] eco: swaps only, 0 cells; worst slack after repair 4.1 ps, on the routed parasitics
+
+The final stage wrote the GDS, and the hand-off stage the views of every
+corner (``make`` ended without error).
+
+4. Targets
+----------
+
+``scripts/targets/targets.sh ppe_top`` on the finished database:
+
+.. code-block:: text
+
+   PASS  utilization     7.2% (2 to 30), 2947.5 um2 of cells over 40941.2 um2
+   PASS  slvt-share      14.2% (at most 32.0%), 2669 of 18835 placed cells
+   PASS  channels        9 channels, partitions 10.96 11.00 um (10.0 to 12.0), others below 3.0 or from 10.0 um
+   PASS  pin-sides       675 pins, 0 off their side
+   PASS  scan-chains     12 chains of 280 to 283 flops (at most 350), 3393 of 3393 scan flops
+   PASS  tap-latency     178 tap_out bits, 0 not from their tap_in bit over 3 registers
+   TARGETS PASS (ppe_top, build/flow/ppe_top/final.odb)
+
+5. Not run or not checked
 -------------------------
 
-The session ended before the ECO's later passes, the final stage, the
-hand-off views and sign-off of this run, so it has no signed-off figures,
-and flat timing, the scan flush and the targets script were not run on
-it. The final top, which starts from this run's ECO database, was not
-started.
+The session ended before this run's sign-off, so it has no signed-off
+figures, and flat timing was not run on it. The final top, which starts
+from this run's ECO database, was not started.

@@ -20,8 +20,9 @@ and in the final revision step 0 took its table entries after
 the final tile. The base tile and the solver are unchanged, were rebuilt
 from an empty build folder byte for byte, and sign off again
 (`SIGNOFF PASS`, 29 checks each). The base top with the mended RTL is
-routed in detail with no violation and its ECO has started
-(ppe_top-route-7); the final tile and the final top are not rebuilt yet,
+built to GDS and hand-off views (ppe_top-route-7, +26.2 ps of setup and
++4.1 ps of hold on its extracted route) but not yet judged by the
+sign-off command; the final tile and the final top are not rebuilt yet,
 so neither top is signed off with the mended RTL, and v1.0 is not tagged
 (Status, below).
 
@@ -101,9 +102,11 @@ signed-off views, and give `SIGNOFF PASS` with 29 checks again, and the
 targets script passes on both finished databases. The base top was built
 again from synthesis with the mended RTL (ppe_top-route-7): global route
 with no gcell over at +4.9 ps of setup, detailed route with no violation,
-and +28.0 ps of setup and -4.0 ps of hold on its extracted route, which
-the ECO's first pass took to +8.0 ps of hold. Its later ECO passes, final
-stage, hand-off views and sign-off were not reached. The final tile
++28.0 ps of setup and -4.0 ps of hold on its extracted route, and after
+the ECO's first pass (passes 2 to 5 made no edit) +26.2 ps and +4.1 ps,
+with the GDS and hand-off views written and the targets script passing
+(SLVT 14.2%, 12 chains of 280 to 283 flops, tap latency 3 registers on
+all 178 bits). Its sign-off was not run. The final tile
 stopped twice, at 5 and at 8 threads with the same figures, in its global
 route stage's repair on an engine fault (DRT-9419), while that repair
 took a 21-load net of the row update from -292.5 ps towards closure
@@ -138,9 +141,9 @@ Open, and known weaknesses (the items that name a miss stand in
 `signoff/pending` with their figures):
 
 - The base top, the final tile and the final top are not signed off
-  with the mended RTL (above). The base top's first ECO pass left +26.7
-  ps of setup and +8.0 ps of hold on global-route parasitics for the
-  nets that it routed again.
+  with the mended RTL (above). The base top's ECO ended at +4.1 ps of
+  hold on its own extraction, below its 8 ps margin, because a pass that
+  finds both corners met makes no edit.
 - Flat timing was last run before the mends: FLAT FAIL on the base
   revision by 0.4 ps of hold at FF inside `u_tile3` and `u_tile0`, where
   the top drove each tile's `clk` pin from a buffer 10 to 60 um away.
