@@ -92,9 +92,32 @@ corner (``make`` ended without error).
    PASS  tap-latency     178 tap_out bits, 0 not from their tap_in bit over 3 registers
    TARGETS PASS (ppe_top, build/flow/ppe_top/final.odb)
 
-5. Not run or not checked
+5. Timing at sign-off
+---------------------
+
+``signoff run signoff/ppe_top.toml --only slack,electrical,clocks -j 8``
+on the finished database (a partial run, in a scratch folder):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=1 setup_slack_ns=0.032382 hold_slack_ns=-0.006391
+   slack hold/func/FF  -0.006391 ns, scan_in[0] to u_tap_west_stage/beat_data_out[0]$_DFF_P_/SI; 48 of 8549 endpoints miss
+   slack hold/shift/FF -0.006391 ns, the same path
+
+Setup passes by 32.4 ps, and hold misses by 6.4 ps at FF on 48 scan
+input paths, where the ECO's own timing read +4.1 ps. The ECO times the
+ports against the reference register that the clock tree stage chose,
+while sign-off chooses it again on the finished layout; the final top's
+ECO already takes the reference again in each pass (floorplan document,
+section 9.1), and the base top's does not. This is the next change for
+the base top.
+
+6. Not run or not checked
 -------------------------
 
-The session ended before this run's sign-off, so it has no signed-off
-figures, and flat timing was not run on it. The final top, which starts
+The other sign-off checks were not run on this database, so it has no
+signed-off figures, and flat timing was not run on it. The final top, which starts
 from this run's ECO database, was not started.

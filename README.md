@@ -106,7 +106,11 @@ with no gcell over at +4.9 ps of setup, detailed route with no violation,
 the ECO's first pass (passes 2 to 5 made no edit) +26.2 ps and +4.1 ps,
 with the GDS and hand-off views written and the targets script passing
 (SLVT 14.2%, 12 chains of 280 to 283 flops, tap latency 3 registers on
-all 178 bits). Its sign-off was not run. The final tile
+all 178 bits). A partial sign-off run of its timing checks reads setup
++32.4 ps, electrical and clocks passing, and hold -6.4 ps at FF on 48
+scan input paths, which the ECO read at +4.1 ps because it times the
+ports against the clock tree stage's reference register while sign-off
+chooses it again; its other checks were not run. The final tile
 stopped twice, at 5 and at 8 threads with the same figures, in its global
 route stage's repair on an engine fault (DRT-9419), while that repair
 took a 21-load net of the row update from -292.5 ps towards closure
@@ -170,7 +174,8 @@ Open, and known weaknesses (the items that name a miss stand in
 - The port reference register is chosen again on the extracted layout
   in each ECO pass only where the ECO starts from a carried-over
   database (the final top). The base top's ECO keeps the clock tree
-  stage's choice.
+  stage's choice, and ppe_top-route-7 misses hold by 6.4 ps at sign-off
+  on scan inputs that its ECO read at +4.1 ps.
 - `make signoff` has not been run from a clean checkout in one go. The
   base tile and solver of this commit are what it builds; the tops and
   the final tile were not finished.
