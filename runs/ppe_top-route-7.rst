@@ -115,6 +115,11 @@ ECO already takes the reference again in each pass (floorplan document,
 section 9.1), and the base top's does not. This is the next change for
 the base top.
 
+The scan flush across the hierarchy on the finished netlists
+(``scripts/scan/scan.sh ppe_top --full --stage final``) passes: 88
+chains, 3,393 top flops, 2,819 in the solver and 4,876 in each tile, all
+on their chains (SCAN PASS).
+
 6. Not run or not checked
 -------------------------
 

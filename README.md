@@ -110,15 +110,16 @@ all 178 bits). A partial sign-off run of its timing checks reads setup
 +32.4 ps, electrical and clocks passing, and hold -6.4 ps at FF on 48
 scan input paths, which the ECO read at +4.1 ps because it times the
 ports against the clock tree stage's reference register while sign-off
-chooses it again; its other checks were not run. The final tile
+chooses it again; its other checks were not run. The scan flush across
+the hierarchy passes on its finished netlists (88 chains). The final tile
 stopped twice, at 5 and at 8 threads with the same figures, in its global
 route stage's repair on an engine fault (DRT-9419), while that repair
 took a 21-load net of the row update from -292.5 ps towards closure
 (ppe_tile-final-route-2). The final top,
 which starts from the base top's ECO database, was not started. So
-neither top is signed off with the mended RTL, flat timing, the scan
-flush across the hierarchy and the targets script have not been run on
-the new tops, and the hand-off packages of `runs/handoff-*.txt` are
+neither top is signed off with the mended RTL, flat timing has not been
+run on the new tops, the scan flush and the targets script not on the
+final revision, and the hand-off packages of `runs/handoff-*.txt` are
 those of the runs before the mends. v1.0 is not tagged.
 
 Before the mends, every level of both revisions was signed off, also with
