@@ -54,18 +54,18 @@ off again with the mended RTL.
 | Solver cells | 19,000 (estimate) | 27,555 synthesized (1.45 times) | ppe_solver-route-4 | `c4da25c` (RTL) |
 | Top own cells | 11,000 (estimate) | 11,648 synthesized | ppe_top-route-4 | `24f0052` |
 | Tile placed setup | WNS no worse than -50 ps | +1.1 ps; the 30 ps margin that routing needs was not reached (RSZ-0062) | ppe_tile-route-7 | `bfd85f3` |
-| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench; again with 29 checks on the GDS written with fixed dates, and with `--release` | ppe_tile-route-7; runs of this revision | `0e0c417`; bench `1569c6e`; `0feb880` |
+| Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench; again with 29 checks on the GDS written with fixed dates, and with `--release`; rebuilt from an empty build folder byte for byte and `SIGNOFF PASS` with 29 checks again | ppe_tile-route-7; runs of this revision; ppe_tile-route-7 rebuilt | `0e0c417`; bench `1569c6e`; `0feb880` |; `1c1f5ae`
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
-| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed; again with 29 on the GDS written with fixed dates, and with `--release` | ppe_solver-route-6; runs of this revision | `94daa4a`; `0feb880` |
-| Top at global route | no overflow, setup within about 5% of the period | about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-6 | `10d085d`, `56aaac0` |
-| Top routed in detail | the router's own end with no violation | met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-eco-2 | `ba7b743`; `d7bef41` |
-| Top static drop | at most 2.5% with the plan's bump feed points | 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1, ppe_top-eco-2 | `a018007`, `ba7b743` |
-| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | base: open: FLAT FAIL on hold alone, -0.4 ps at FF in both modes on 2 endpoints inside `u_tile3` and `u_tile0` (the FFT datapath into its register file, +2.7 ps in the tile's own run: the top drives each tile's `clk` through 23 to 26 ps of wire that launch and capture do not share, so the 5% derates count on it each way); setup +0.4 ps at SS, every other session passes, typical corner included; final: FLAT PASS: setup +0.9 ps at SS (inside `u_tile0`), hold +4.7 ps at FF (inside `u_tile3`), +13.2 ps at TT, in both modes (ppe_top-final-eco-3 had missed hold by 10.3 ps at FF on the tiles' scan inputs, which the top's own timing read at +12.5 ps through the tile's Liberty view; the final top's ECO now keeps 25 ps more hold uncertainty at the tile clock pins); every clock pin reached in every session; both with the constraints that the top's sign-off applied (was: the mode files, whose reference register lay inside the tiles in the flat design, -18.9 ps and -52.9 ps of setup) | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-4 | script `d7cf58d`; final top `d4420b8`, runs `4a26f5c` |
-| Final revision at sign-off | every level passes | final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-eco-1; ppe_top-final-eco-4 | `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
+| Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed; again with 29 on the GDS written with fixed dates, and with `--release`; rebuilt from an empty build folder byte for byte and `SIGNOFF PASS` with 29 checks again | ppe_solver-route-6; runs of this revision; ppe_solver-route-6 rebuilt | `94daa4a`; `0feb880` |; `020dba4`
+| Top at global route | no overflow, setup within about 5% of the period | with the mended RTL: met, no overflow, setup +4.9 ps and hold +2.0 ps after the stage's repair; before the mends: about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-7; ppe_top-route-6 | `1c1f5ae`; `10d085d`, `56aaac0` |
+| Top routed in detail | the router's own end with no violation | with the mended RTL: met, the router's own end with no violation in 1 h 8 min at 8 threads (6,610 after pass 0), the ECO's route of its edits also with none; before the mends: met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-7; ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `1c1f5ae`; `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | with the mended RTL: open, not signed off: a partial sign-off run (slack, electrical, clocks) reads setup +32.4 ps at SS and hold -6.4 ps at FF on 48 scan input paths (the ECO read +4.1 ps), electrical and clocks pass, the other checks not run; before the mends: met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-route-7; ppe_top-eco-2 | `1c1f5ae` (layout), `f599c7c` (record); `ba7b743`; `d7bef41` |
+| Top static drop | at most 2.5% with the plan's bump feed points | with the mended RTL: open, not measured; before the mends: 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1, ppe_top-eco-2 | `a018007`, `ba7b743` |
+| Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | with the mended RTL: open, not run; before the mends: base: open: FLAT FAIL on hold alone, -0.4 ps at FF in both modes on 2 endpoints inside `u_tile3` and `u_tile0` (the FFT datapath into its register file, +2.7 ps in the tile's own run: the top drives each tile's `clk` through 23 to 26 ps of wire that launch and capture do not share, so the 5% derates count on it each way); setup +0.4 ps at SS, every other session passes, typical corner included; final: FLAT PASS: setup +0.9 ps at SS (inside `u_tile0`), hold +4.7 ps at FF (inside `u_tile3`), +13.2 ps at TT, in both modes (ppe_top-final-eco-3 had missed hold by 10.3 ps at FF on the tiles' scan inputs, which the top's own timing read at +12.5 ps through the tile's Liberty view; the final top's ECO now keeps 25 ps more hold uncertainty at the tile clock pins); every clock pin reached in every session; both with the constraints that the top's sign-off applied (was: the mode files, whose reference register lay inside the tiles in the flat design, -18.9 ps and -52.9 ps of setup) | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-4 | script `d7cf58d`; final top `d4420b8`, runs `4a26f5c` |
+| Final revision at sign-off | every level passes | with the mended RTL: open, the final tile stopped twice in its global route stage on DRT-9419 (ppe_tile-final-route-2) and the final top was not started; before the mends: final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-route-2; ppe_tile-final-eco-1; ppe_top-final-eco-4 | `1c1f5ae`; `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
-| SLVT share | at most 32% of cells | tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `0e0c417`, `94daa4a`, `d7bef41` |
-| Scan chains | at most 350 flops (400 limit) | tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
+| SLVT share | at most 32% of cells | with the mended RTL: top 14.2% (2,669 of 18,835 placed cells, ppe_top-route-7), tile 29.2% and solver 19.3% (rebuilt byte for byte), final tile not measured (open); before the mends: tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_top-route-7 (`scripts/targets/targets.sh`, TARGETS PASS); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41` |
+| Scan chains | at most 350 flops (400 limit) | with the mended RTL: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists (SCAN PASS); final revision not run (open); before the mends: tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_top-route-7 (targets script, `scripts/scan/scan.sh ppe_top --full --stage final`); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
 | Line and branch coverage of the bench | 90% | with the mended RTL, in CI: top 99.4% and 98.6%, final top 99.2% and 98.2%, tile and final tile 100% and 100%, solver 99.6% and 98.3% with its unit bench (98.6% and 97.0% by the top bench alone, as a release counts, ppe_solver-bench-1); before the mends: top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | CI (`.ci/checks.sh`, sign-off coverage check of every configuration); sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `3e864ab`; `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
 | Mutants caught | 26 of 30 and 14 of 20 | with the mended RTL, in CI: top and final top 30 of 30 and 19 of 20, tile 29 of 30 and 15 of 20, final tile 29 of 30 and 17 of 20, solver 29 of 30 and 19 of 20 with its unit bench; before the mends: tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | CI (sign-off mutants check of every configuration); sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `3e864ab`; `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
 
