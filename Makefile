@@ -127,6 +127,23 @@ endif
 ifeq ($(REVISION),final)
 ECO_BASE_ppe_top ?= build/flow/ppe_top/eco.odb
 endif
+
+# The final tile's global route stage repairs without gate cloning: with it,
+# the repair stopped on the engine fault DRT-9419 (an instance that it had
+# just made was not found) at the same point at 5 and 8 threads, while it
+# cloned drivers of a 21-load net of the row update (ppe_tile-final-route-2).
+# The switch is part of the stage's key; the base levels have none.
+ifeq ($(REVISION),final)
+GRT_SWITCH_ppe_tile := SKIP_GATE_CLONING=1
+endif
+
+# The top's ECO takes its port reference register again in each pass
+# (flow/lib/eco_carry.tcl, step reference), in both revisions: with the
+# clock tree stage's reference kept, the ECO read hold at FF +4.1 ps where
+# sign-off, which chooses the reference on the finished layout, read
+# -6.4 ps on 48 scan input paths (ppe_top-route-7).
+ECO_REFERENCE_LEVELS := ppe_top
+eco_reference = $(or $(ECO_BASE_$(1)),$(filter $(1),$(ECO_REFERENCE_LEVELS)))
 eco_start = $(or $(ECO_BASE_$(1)),$(BUILD)/$(1)/routed.odb)
 eco_after = $(if $(ECO_BASE_$(1)),$(dir $(ECO_BASE_$(1)))stamps/eco.done $(BUILD)/$(1)/stamps/synth.done,\
 	$(BUILD)/$(1)/stamps/route.done)
@@ -177,8 +194,9 @@ $(call orfs,$(1)) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lib/late.mk LEVEL=$(1)
 endef
 
 # A database carried over from another build takes this build's macro
-# abstracts once, and its port reference again in each pass
-# (flow/lib/eco_carry.tcl; level, step, pass)
+# abstracts once, and a level of ECO_REFERENCE_LEVELS or a carried-over one
+# its port reference again in each pass (flow/lib/eco_carry.tcl; level,
+# step, pass)
 define eco_carry
 $(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_carry.tcl \
 	RUN_LOG_NAME_STEM=5_4_eco_$(2)$(3) ECO_STEP=$(2)
@@ -239,7 +257,8 @@ ROUTE_INPUTS = $(BUILD)/$(1)/stamps/grt.key $(wildcard flow/$(1)/route.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/plan.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1)) \
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py) \
-	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py flow/lib/eco_carry.tcl $(wildcard flow/$(1)/eco_carry.tcl))
+	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py) \
+	$(if $(call eco_reference,$(1)),flow/lib/eco_carry.tcl $(wildcard flow/$(1)/eco_carry.tcl))
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
 	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
 
@@ -297,7 +316,7 @@ $(BUILD)/$(1)/stamps/cts.key: FORCE $(BUILD)/$(1)/stamps/place.key
 	$$(call write_key,$$@,$$(abspath $$(call CTS_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/grt.key: FORCE $(BUILD)/$(1)/stamps/cts.key
-	$$(call write_key,$$@,$$(abspath $$(call GRT_INPUTS,$(1))),)
+	$$(call write_key,$$@,$$(abspath $$(call GRT_INPUTS,$(1))),$(GRT_SWITCH_$(1)))
 
 $(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
 	$$(call write_key,$$@,$$(abspath $$(call ROUTE_INPUTS,$(1))),$(ROUTE_ITERATIONS))
@@ -318,7 +337,7 @@ $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps
 
 $(BUILD)/$(1)/stamps/grt.done: $(BUILD)/$(1)/stamps/grt.key $(BUILD)/$(1)/stamps/cts.done
 	rm -f $(call result,$(1))/5_* $(call result,$(1))/6_* $(BUILD)/$(1)/stamps/route.done
-	$(call orfs_late,$(1)) $(if $(wildcard flow/$(1)/grt.tcl),PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/$(1)/grt.tcl) do-5_1_grt
+	$(call orfs_late,$(1)) $(GRT_SWITCH_$(1)) $(if $(wildcard flow/$(1)/grt.tcl),PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/$(1)/grt.tcl) do-5_1_grt
 	cp $(call result,$(1))/5_1_grt.odb $(BUILD)/$(1)/grt.odb
 	cp $(call result,$(1))/5_1_grt.sdc $(BUILD)/$(1)/grt.sdc
 	touch $$@
@@ -347,7 +366,7 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(call eco_after,$(1
 	$(foreach pass,$(call eco_passes,$(1)),\
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_time$(pass) ECO_STEP=time && \
-	$(if $(ECO_BASE_$(1)),$(call eco_carry,$(1),reference,$(pass)) &&) \
+	$(if $(call eco_reference,$(1)),$(call eco_carry,$(1),reference,$(pass)) &&) \
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco$(pass) ECO_STEP=repair && \
 	$(call eco_route,$(1),$(pass)) &&) true

@@ -2,10 +2,11 @@
 # eco_carry.tcl  A closed routed database carried over to new partition views
 # ===========================================================================
 
-# Runs only where a level's ECO starts from another build's closed routed
-# database (ECO_BASE_<level> in the Makefile): the final top starts from the
-# base top's and reads the final tile's views. Two steps, each a session of
-# its own:
+# Two steps, each a session of its own. The first runs only where a level's
+# ECO starts from another build's closed routed database (ECO_BASE_<level>
+# in the Makefile): the final top starts from the base top's and reads the
+# final tile's views. The second runs there and at every level of
+# ECO_REFERENCE_LEVELS (the top, in both revisions).
 #
 # ECO_STEP abstract, once before the first pass. The database carries the
 #   masters of the build that it came from, and a macro's abstract is read
@@ -19,11 +20,13 @@
 # ECO_STEP reference, in each pass between timing and repair. The port
 #   delays count from the register nearest the mean clock arrival
 #   (constraints/<level>.sdc), which the clock tree stage chose on its own
-#   layout and the written constraints keep. With other partition views the
-#   arrivals move: the final top's constraints kept a reference 16.5 ps
-#   before the one that sign-off chose on the finished layout, and the
-#   final top missed setup by 9.6 ps at a port where the ECO had read
-#   +6.9 ps (ppe_top-final-eco-2). This session reads the database with no
+#   layout and the written constraints keep. The repairs after the tree and
+#   other partition views move the arrivals: the final top's constraints
+#   kept a reference 16.5 ps before the one that sign-off chose on the
+#   finished layout, and the final top missed setup by 9.6 ps at a port
+#   where the ECO had read +6.9 ps (ppe_top-final-eco-2); the base top
+#   missed hold at FF by 6.4 ps on scan input paths where its ECO had read
+#   +4.1 ps (ppe_top-route-7). This session reads the database with no
 #   constraints, reads the pass's extracted parasitics, reads the level's
 #   constraints once the tree is built, as the clock tree stage does, adds
 #   the level's own repair settings (flow/<level>/eco_carry.tcl), and

@@ -1,9 +1,10 @@
 # ===========================================================================
-# eco_carry.tcl  Top level: settings of a carried-over database's ECO
+# eco_carry.tcl  Top level: settings of the ECO's repair
 # ===========================================================================
 
 # Sourced by flow/lib/eco_carry.tcl after it has read the level's
-# constraints in each pass, so that the repair reads these too. They are
+# constraints in each ECO pass of the top, in both revisions, so that the
+# repair reads these too. They are
 # the flow's alone: sign-off and the hand-off read the constraints as
 # they are.
 
