@@ -112,6 +112,8 @@ build/flow/%/stamps/handoff.done: FORCE
 	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow handoff-$*
 build/flow/%/stamps/eco.done: FORCE
 	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow eco-$*
+build/flow/%/stamps/hold.done: FORCE
+	$(MAKE) --no-print-directory REVISION=base BUILD=build/flow hold-$*
 endif
 
 # The final revision changes the tiles alone: the top's netlist is the
@@ -125,7 +127,7 @@ endif
 # writes into it (scripts/views/same_netlist.py), or the stage stops. ECO_BASE_ppe_top=
 # builds the final top from its own floorplan instead.
 ifeq ($(REVISION),final)
-ECO_BASE_ppe_top ?= build/flow/ppe_top/eco.odb
+ECO_BASE_ppe_top ?= build/flow/ppe_top/hold.odb
 endif
 
 # The final tile's global route stage repairs without gate cloning: with it,
@@ -144,8 +146,19 @@ endif
 # -6.4 ps on 48 scan input paths (ppe_top-route-7).
 ECO_REFERENCE_LEVELS := ppe_top
 eco_reference = $(or $(ECO_BASE_$(1)),$(filter $(1),$(ECO_REFERENCE_LEVELS)))
+
+# After the ECO, the top's hold is repaired at the fast corner in a session
+# of that corner alone, whose constraints choose the port reference
+# register as sign-off's session of that corner does (flow/lib/eco_hold.tcl):
+# sign-off chose another register at FF than the ECO's two-corner session,
+# and read hold -1.1 ps on 8 tap input paths that the ECO read at +1.9 ps
+# (ppe_top-eco-3). A pass that finds hold within its margin changes nothing.
+HOLD_LEVELS := ppe_top
+HOLD_PASSES := 1 2
+last_eco = $(if $(filter $(1),$(HOLD_LEVELS)),hold,eco)
 eco_start = $(or $(ECO_BASE_$(1)),$(BUILD)/$(1)/routed.odb)
-eco_after = $(if $(ECO_BASE_$(1)),$(dir $(ECO_BASE_$(1)))stamps/eco.done $(BUILD)/$(1)/stamps/synth.done,\
+eco_after = $(if $(ECO_BASE_$(1)),$(dir $(ECO_BASE_$(1)))stamps/$(basename $(notdir $(ECO_BASE_$(1)))).done \
+	$(BUILD)/$(1)/stamps/synth.done,\
 	$(BUILD)/$(1)/stamps/route.done)
 INCREMENTAL_INPUTS = $(if $(call incremental,$(1)),flow/lib/incremental_place.tcl \
 	flow/lib/place_shift.tcl scripts/place/abacus.py $(BASE_DB_$(1)))
@@ -259,7 +272,9 @@ ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl 
 	$(LATE_FILES_$(1)) $(if $(LATE_FILES_$(1)),scripts/views/lef_within.py) \
 	$(if $(ECO_BASE_$(1)),scripts/views/same_netlist.py) \
 	$(if $(call eco_reference,$(1)),flow/lib/eco_carry.tcl $(wildcard flow/$(1)/eco_carry.tcl))
-FINAL_INPUTS = $(BUILD)/$(1)/stamps/eco.key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
+HOLD_INPUTS  = $(BUILD)/$(1)/stamps/eco.key flow/lib/eco_hold.tcl flow/lib/eco.tcl \
+	$(wildcard flow/$(1)/eco_carry.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1))
+FINAL_INPUTS = $(BUILD)/$(1)/stamps/$(call last_eco,$(1)).key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
 	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
 
 # A partition that a revision does not change is built and signed off once,
@@ -324,7 +339,10 @@ $(BUILD)/$(1)/stamps/route.key: FORCE $(BUILD)/$(1)/stamps/grt.key
 $(BUILD)/$(1)/stamps/eco.key: FORCE $(BUILD)/$(1)/stamps/route.key
 	$$(call write_key,$$@,$$(abspath $$(call ECO_INPUTS,$(1))),$(ROUTE_ITERATIONS) $(call eco_passes,$(1)))
 
-$(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/eco.key
+$(BUILD)/$(1)/stamps/hold.key: FORCE $(BUILD)/$(1)/stamps/eco.key
+	$$(call write_key,$$@,$$(abspath $$(call HOLD_INPUTS,$(1))),$(HOLD_PASSES))
+
+$(BUILD)/$(1)/stamps/final.key: FORCE $(BUILD)/$(1)/stamps/$(call last_eco,$(1)).key
 	$$(call write_key,$$@,$$(abspath $$(call FINAL_INPUTS,$(1))),)
 
 $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.key $(BUILD)/$(1)/stamps/place.done
@@ -374,7 +392,26 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/eco.key $(call eco_after,$(1
 	cp $(call result,$(1))/5_route.sdc $(BUILD)/$(1)/eco.sdc
 	touch $$@
 
-$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/eco.done
+# Hold at the fast corner alone, from the ECO's database: each pass
+# extracts it, repairs hold with that corner's port reference and routes
+# the edits; a last session times both corners for the log.
+$(BUILD)/$(1)/stamps/hold.done: $(BUILD)/$(1)/stamps/hold.key $(BUILD)/$(1)/stamps/eco.done
+	rm -f $(call result,$(1))/6_* $(call result,$(1))/5_eco_edited.odb $(BUILD)/$(1)/stamps/final.done
+	cp $(BUILD)/$(1)/eco.odb $(call result,$(1))/5_route.odb
+	cp $(BUILD)/$(1)/eco.sdc $(call result,$(1))/5_route.sdc
+	$(foreach pass,$(HOLD_PASSES),\
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) CORNERS=BC run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=5_5_hold_time$(pass) ECO_STEP=time && \
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) CORNERS=BC run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=5_5_hold$(pass) && \
+	$(call eco_route,$(1),_hold$(pass)) &&) true
+	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=5_5_hold_check ECO_STEP=time
+	cp $(call result,$(1))/5_route.odb $(BUILD)/$(1)/hold.odb
+	cp $(call result,$(1))/5_route.sdc $(BUILD)/$(1)/hold.sdc
+	touch $$@
+
+$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/$(call last_eco,$(1)).done
 	rm -f $(call result,$(1))/6_*
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
@@ -424,7 +461,7 @@ $(BUILD)/$(1)/place_summary.txt: $(BUILD)/$(1)/stamps/report.key $(BUILD)/$(1)/s
 		RUN_LOG_NAME_STEM=3_report ODB_FILE=$(PROJECT_ROOT)/$(BUILD)/$(1)/placed.odb \
 		REPORT_DIR=$(PROJECT_ROOT)/$(BUILD)/$(1)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) hold-$(1) final-$(1)
 .PHONY: check-place-$(1) image-$(1) image-final-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/synth_cells.txt
 floorplan-$(1): $(BUILD)/$(1)/stamps/floorplan.done
@@ -433,6 +470,7 @@ cts-$(1): $(BUILD)/$(1)/stamps/cts.done
 grt-$(1): $(BUILD)/$(1)/stamps/grt.done
 route-$(1): $(BUILD)/$(1)/stamps/route.done
 eco-$(1): $(BUILD)/$(1)/stamps/eco.done
+hold-$(1): $(BUILD)/$(1)/stamps/hold.done
 final-$(1): $(BUILD)/$(1)/stamps/final.done
 
 check-place-$(1): $(BUILD)/$(1)/stamps/place.done

@@ -742,8 +742,8 @@ which end at 168.143 um against 168.107 um, on LVTN to SLVTP and on M1 to
 M5 (an earlier form of this section named the implant layers alone; the
 final top's sign-off lists all eleven, ppe_top-final-eco-2). The final
 top therefore starts from the base top's
-closed routed database (``build/flow/ppe_top/eco.odb``, named by
-``ECO_BASE_ppe_top``) and keeps its floorplan, bus plan, grid, placement,
+closed routed database (``build/flow/ppe_top/hold.odb``, the result of
+its hold stage, named by ``ECO_BASE_ppe_top``) and keeps its floorplan, bus plan, grid, placement,
 clock trees and routing. Its ECO stage times it afresh on the final tile's
 hand-off views and repairs what they change, with the base's passes and
 scripts, and its final stage merges the final tile's GDS. The stage stops
@@ -769,12 +769,28 @@ clock arrival, which the clock tree stage chose on its own layout and
 wrote into the constraints of every later stage, while sign-off chooses
 it again on the finished layout. On the final tile's views the two
 differed by 16.5 ps at SS, and the final top missed setup by 9.6 ps on
-``cfg_in_tvalid`` (ppe_top-final-eco-2). In each pass of a carried-over
-database's ECO, a session of its own therefore reads the pass's
-extracted parasitics, then the level's constraints, and writes them with
-the register chosen on that layout; the repair then reads them. The base
-top, which passed with the clock tree stage's choice (ppe_top-eco-2),
-keeps its stage as it ran.
+``cfg_in_tvalid`` (ppe_top-final-eco-2); with the mended RTL the base top
+missed hold at FF by 6.4 ps on 48 scan input paths that its ECO read at
++4.1 ps (ppe_top-route-7). In each ECO pass of the top, in both
+revisions, a session of its own therefore reads the pass's extracted
+parasitics, then the level's constraints, and writes them with the
+register chosen on that layout; the repair then reads them.
+
+That session loads both corners and chooses one register for both, the
+slow corner's, while sign-off times each corner in a session of its own
+and chooses there: on the base top of ppe_top-eco-3 it chose
+``u_replay/blk_data[44]`` at SS and a register of the ring stop's request
+engine at FF, and read hold at FF -1.1 ps on 8 tap input paths that the
+ECO read at +1.9 ps. The ECO of the top also takes placed and routed
+edits only where a corner misses, so it left those paths below its own
+8 ps margin. After the ECO, a hold stage (``make hold-ppe_top``,
+``flow/lib/eco_hold.tcl``) therefore extracts the database in a session
+with the fast corner alone, reads the constraints there, so that they
+choose the register as sign-off's fast session does, and repairs hold to
+8 ps; the ECO's route step routes the new cells. It runs two such passes,
+of which one that finds hold within the margin changes nothing, and a
+last session times both corners for the log. The final stage reads its
+database.
 
 That session also reads the level's own repair settings
 (``flow/ppe_top/eco_carry.tcl``), which the flow alone uses: the tiles'

@@ -212,7 +212,7 @@ system's python3).
 | `python3 -m pytest tests/model` | the reference model's tests |
 | `python3 model/gen_cases.py`, `python3 tests/gen_solver_cases.py`, `python3 tests/gen_top_cases.py` | regenerate the test vectors |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `ppe_tile`, `ppe_solver` or `ppe_top` |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree, global and detailed routing, the ECO on the routed database, fill and GDS |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `hold-ppe_top`, `final-LEVEL` | clock tree, global and detailed routing, the ECO on the routed database, the top's hold repair at the fast corner with that corner's port reference, fill and GDS |
 | `make handoff-LEVEL` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make plan-ppe_tile`, `make plan-ppe_solver` | plan views (LEF, Liberty per corner) from a partition's database after its clock tree; with `TOP_VIEWS=plan` the top's layout stages read them, so that the top can start while the partitions route, and its ECO and later stages read the hand-off views. By default the top reads the hand-off views from synthesis on |
 | `make check-place-LEVEL` | the placed design against the floorplan and scan targets |
@@ -220,7 +220,7 @@ system's python3).
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
 | `make REVISION=final check-places` | the final top's partitions at the base top's places and orientations (`scripts/views/same_places.py`) |
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
-| `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base, and the top's ECO starts from the base top's `eco.odb` (`ECO_BASE_ppe_top=` builds it from its own floorplan) |
+| `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base, and the top's ECO starts from the base top's `hold.odb` (`ECO_BASE_ppe_top=` builds it from its own floorplan) |
 | `make REVISION=final place-ppe_tile` | the final tile placed from the signed-off base tile (`build/flow/ppe_tile/final.odb`, made by a base make when missing); `BASE_DB_ppe_tile=FILE` names another base, and an empty value places from scratch |
 | `make handoff`, `make REVISION=final handoff` | sign-off of every level, then the revision's hand-off package in `build/REVISION/handoff` and its summary in `runs/handoff-REVISION.txt`; `handoff-collect` packages the reports on record |
 | `make place-shift-LEVEL` | cell moves, wire length and slack of a placed database against the base |
