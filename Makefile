@@ -134,9 +134,15 @@ endif
 # the repair stopped on the engine fault DRT-9419 (an instance that it had
 # just made was not found) at the same point at 5 and 8 threads, while it
 # cloned drivers of a 21-load net of the row update (ppe_tile-final-route-2).
-# The switch is part of the stage's key; the base levels have none.
+# Its global router also assigns layers by resistance on critical nets
+# (ENABLE_RESISTANCE_AWARE): without it, the 21-load net of the row update
+# lay on the low layers, whose resistance gave its far loads 150 ps of wire
+# and the stage -292.5 ps before repair, where placement parasitics had read
+# the path within 8.3 ps of met, and the repair ended at -71.0 ps
+# (ppe_tile-final-route-2, ppe_tile-final-route-3).
+# The switches are part of the stage's key; the base levels have none.
 ifeq ($(REVISION),final)
-GRT_SWITCH_ppe_tile := SKIP_GATE_CLONING=1
+GRT_SWITCH_ppe_tile := SKIP_GATE_CLONING=1 ENABLE_RESISTANCE_AWARE=1
 endif
 
 # The top's ECO takes its port reference register again in each pass
