@@ -103,8 +103,23 @@ figures of the record. ``scripts/targets/targets.sh ppe_solver`` on its
 finished database: TARGETS PASS, routed utilization 51.9%, SLVT 19.3%
 (5,693 of 29,548 placed cells), 12 chains of 234 to 235 flops.
 
+Rebuilt on a second new machine
+-------------------------------
+
+The machine was replaced once more, with an empty build folder. ``make
+THREADS=6 handoff-ppe_solver`` at ``b4dd120`` (unchanged solver sources)
+took 52 minutes beside the tile's build at 6 threads and again wrote the
+same synthesized netlist, final netlist, GDS, LEF and Liberty, byte for
+byte; the SPEF differs in its date line. ``signoff run
+signoff/ppe_solver.toml --record -j 4`` on it: ``SIGNOFF PASS
+ppe_solver: 28 passed`` (the record check is not applicable in a run
+that records), setup +17.3 ps, hold +4.5 ps, 19.2 mW. The bench's total
+cycle count moved from 244,809 to 244,803 since the top bench runs the
+top's mended RTL; the solve and tile block figures are unchanged.
+
 Not run or not checked
 ----------------------
 
-The top has not been built against this solver's hand-off views, and
-flat timing across the hierarchy was not run with it.
+The base top of ppe_top-route-7 and ppe_top-eco-3 was built on these
+hand-off views; no top built on them has been signed off, and flat
+timing across the hierarchy has not run to its end with them.

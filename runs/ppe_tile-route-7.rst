@@ -118,6 +118,18 @@ script (``scripts/targets/targets.sh ppe_tile``) on its finished
 database: TARGETS PASS, routed utilization 50.4%, SLVT 29.2% (22,529 of
 77,228 placed cells), 16 chains of 301 to 305 flops.
 
+Rebuilt on a second new machine
+-------------------------------
+
+The machine was replaced once more, with an empty build folder. ``make
+THREADS=6 handoff-ppe_tile`` at ``b4dd120`` (unchanged tile sources) took
+1 h 33 min beside the solver's build and again wrote the same synthesized
+netlist, final netlist, GDS, LEF and Liberty, byte for byte (19,497
+router violations after pass 0, none at the end). ``signoff run
+signoff/ppe_tile.toml --record -j 3`` on it: ``SIGNOFF PASS ppe_tile: 28
+passed`` (the record check is not applicable in a run that records),
+setup +0.4 ps, hold +2.7 ps, 48.5 mW.
+
 Not run or not checked
 ----------------------
 

@@ -1,5 +1,5 @@
 name,figure,value
-ppe_solver,bench_cycles,244809
+ppe_solver,bench_cycles,244803
 ppe_solver,bench_solve_cycles,23563
 ppe_solver,bench_tile_block_cycles,34723
 ppe_solver,cell_area_um2,3689.69
@@ -9,12 +9,12 @@ ppe_solver,excepted_endpoints,0
 ppe_solver,exceptions,2
 ppe_solver,hold_slack_ns,0.004515
 ppe_solver,period_ns,1
-ppe_solver,power_mw,19.2123
+ppe_solver,power_mw,19.2124
 ppe_solver,setup_slack_ns,0.017327
 ppe_solver,synth_cells,27555
 ppe_solver,timed_endpoints,11958
 ppe_solver,wire_length_um,150800
-ppe_tile,bench_cycles,244809
+ppe_tile,bench_cycles,244803
 ppe_tile,bench_solve_cycles,23563
 ppe_tile,bench_tile_block_cycles,34723
 ppe_tile,cell_area_um2,9282.08
@@ -24,7 +24,7 @@ ppe_tile,excepted_endpoints,0
 ppe_tile,exceptions,2
 ppe_tile,hold_slack_ns,0.00269
 ppe_tile,period_ns,1
-ppe_tile,power_mw,48.5365
+ppe_tile,power_mw,48.5368
 ppe_tile,setup_slack_ns,0.000445
 ppe_tile,synth_cells,67486
 ppe_tile,timed_endpoints,20802
