@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. ppe_tile-final-route-4.rst  Final tile, resistance-aware global route
+.. ===========================================================================
+
+ppe_tile-final-route-4: final tile with layers assigned by resistance
+=====================================================================
+
+In ppe_tile-final-route-3 the worst path ran through the 21-load net
+``u_row_update/net1868``, whose loads saw 150 ps of wire on the low
+layers, and the tile read -116.7 ps of setup after its detailed route.
+From ``dfb02cc`` on, the final revision's global route stage also passes
+``-resistance_aware`` to the global router (``ENABLE_RESISTANCE_AWARE=1``
+in ``GRT_SWITCH_ppe_tile``, part of that stage's key; the base levels
+have no switch). Trial sessions outside make, on clock tree databases of
+the same build, had read the global-route parasitics before repair with
+and without it:
+
+=========================  ============================  =================
+Clock tree database        Without: worst / total (ps)   With (ps)
+=========================  ============================  =================
+Base tile                  -48.8 / -8,778                -44.4 / -3,039
+Solver                     -48.9 / -1,512                -33.7 / -1,007
+=========================  ============================  =================
+
+``make REVISION=final THREADS=6 handoff-ppe_tile`` ran at ``dfb02cc`` in
+a new build folder, on the base tile rebuilt byte for byte in the same
+folder (ppe_tile-route-7), beside the base top's build at 8 threads.
+
+1. Stages
+---------
+
+Synthesis, the incremental placement from the base tile and the clock
+tree gave the figures of ppe_tile-final-route-2 (38,964 cells spread,
+28,162 at their base place, 3,167 hold buffers).
+
+=============================================  ==========================
+Stage                                          This run
+=============================================  ==========================
+Global route stage (6 threads), time           27 min 46 s
+Worst setup when the stage's repair starts     -112.8 ps at
+                                               ``u_row_update/correlation[4][45]``
+                                               (ppe_tile-final-route-2:
+                                               -292.5 ps)
+Worst setup after the repair                   -35.2 ps at
+                                               ``u_fft_datapath/u_unit_x/real_low[25]``,
+                                               total -959.2 ps
+                                               (ppe_tile-final-route-3:
+                                               -71.0 ps)
+=============================================  ==========================
+
+The first detailed route of this run was killed by the kernel's
+out-of-memory killer 30 minutes in (23.6 GB, at the router's third
+iteration), when a CI run started beside it and the base top's ECO
+route (16 GB); the make was started again at the same commit and thread
+count and reran the detailed route from the global route database.
+
+=============================================  ==========================
+Stage                                          This run
+=============================================  ==========================
+Detailed route (6 threads), violations by      20,807, 5,253, 4,491, 300,
+pass                                           39, 13, 13, 1, 1, 0
+Detailed route, time and memory                1 h 1 min, 27.0 GB
+=============================================  ==========================
+
+2. ECO
+------
+
+The ECO's first pass read the routed database at -14.3 ps of setup
+(ppe_tile-final-route-3: -116.7 ps). Threshold-voltage swaps (15 cells,
+4 of them flops, hold 4.6 ps) left -3.3 ps, so the pass took the placed
+and routed edits: 2 skew buffers on early-clocked capture flops and 193
+new or resized cells in all, +0.9 ps on global-route parasitics, 461
+nets to route again.

@@ -168,11 +168,12 @@ Open, and known weaknesses (the items that name a miss stand in
 - The hold stage's legalization and re-route of its edits repeat the
   ECO's (`flow/lib/eco_hold.tcl` and `flow/lib/eco.tcl`, about 25 lines),
   kept apart so that the ECO keys of the signed-off levels did not
-  change. Each detailed route of the top's edits takes about 30 minutes at
+  change. Each detailed route of the top's edits takes 30 to 70 minutes at
   8 threads however few nets it routes: the router's first two
-  iterations work over the whole die (on the solver's ECO route of 42
-  nets in its rebuild of this session, 3 minutes each of its 6 minutes
-  of routing); no way to bound them to the edits was tried.
+  iterations work over the whole die (ppe_top-route-8: 21 min 52 s and
+  22 min 20 s of the 45 min 49 s that the route of 948 nets took; the
+  later iterations took seconds); no way to bound them to the edits was
+  tried.
 - Flat timing was last run before the mends: FLAT FAIL on the base
   revision by 0.4 ps of hold at FF inside `u_tile3` and `u_tile0`, where
   the top drove each tile's `clk` pin from a buffer 10 to 60 um away.
