@@ -71,3 +71,33 @@ The ECO's first pass read the routed database at -14.3 ps of setup
 and routed edits: 2 skew buffers on early-clocked capture flops and 193
 new or resized cells in all, +0.9 ps on global-route parasitics, 461
 nets to route again.
+
+The route of the edits stopped once on pin access (``DRT-1231`` at the
+scan enable pin of ``u_registers/read_data[10]``); the ECO listed that
+net for a fresh session, as it is written to, and the second session
+routed 462 nets to no violation (1,559, 253, 224, 2, 2, 0 by pass). The
+second pass read the extracted route at -1.1 ps, swapped 2 flops to SLVT
+and ended at +0.7 ps with hold at +10.1 ps; the third made no edit.
+
+3. Targets
+----------
+
+``scripts/targets/targets.sh ppe_tile --odb build/final/flow/ppe_tile/final.odb
+--revision final``:
+
+.. code-block:: text
+
+   PASS  utilization     53.3% (50 to 54), 9925.3 um2 of cells over 18613.7 um2
+   PASS  slvt-share      28.8% (at most 32.0%), 22702 of 78754 placed cells
+   PASS  pin-sides       434 pins, 0 off their side
+   PASS  scan-chains     16 chains of 328 to 333 flops (at most 350), 5323 of 5323 scan flops
+   TARGETS PASS (ppe_tile, build/final/flow/ppe_tile/final.odb)
+
+4. Sign-off
+-----------
+
+``signoff run signoff/ppe_tile_final.toml --record -j 6`` started on the
+finished database at 09:25 and had passed 28 checks when the session
+ended (slack, lvs, equiv, gatesim and frozen among them), with its last
+checks still running; the run was stopped with the session and is not a
+sign-off result.

@@ -51,3 +51,31 @@ as the fast corner's reference, read -1.1 ps, added 161 cells and ended
 at +8.1 ps on global-route parasitics; their route ended with no
 violation (48, 6, 3, 0 by pass); its second pass read -0.5 ps and made
 3 cells.
+The stage's check in both corners read a worst slack of +8.1 ps. The
+routes of the hold stage took 40 min 25 s and 51 min 58 s, the first two
+iterations of each over the whole die.
+
+2. Targets
+----------
+
+``scripts/targets/targets.sh ppe_top --odb build/flow/ppe_top/final.odb``:
+
+.. code-block:: text
+
+   PASS  utilization     7.3% (2 to 30), 2974.8 um2 of cells over 40941.2 um2
+   PASS  slvt-share      13.9% (at most 32.0%), 2669 of 19210 placed cells
+   PASS  channels        9 channels, partitions 10.96 11.00 um (10.0 to 12.0), others below 3.0 or from 10.0 um
+   PASS  pin-sides       675 pins, 0 off their side
+   PASS  scan-chains     12 chains of 280 to 283 flops (at most 350), 3393 of 3393 scan flops
+   PASS  tap-latency     178 tap_out bits, 0 not from their tap_in bit over 3 registers
+   TARGETS PASS (ppe_top, build/flow/ppe_top/final.odb)
+
+3. Sign-off
+-----------
+
+``signoff run signoff/ppe_top.toml --record -j 8`` started on the
+finished database at 09:25 and had passed 29 checks when the session
+ended (slack 36 of 36 items, electrical, clocks, lvs, mutants, coverage,
+ir, routing among them), with its DRC check still running; the run was
+stopped with the session and is not a sign-off result. Flat timing and
+the scan flush across the hierarchy were not run on this top.
