@@ -97,7 +97,9 @@ and ended at +0.7 ps with hold at +10.1 ps; the third made no edit.
 -----------
 
 ``signoff run signoff/ppe_tile_final.toml --record -j 6`` started on the
-finished database at 09:25 and had passed 28 checks when the session
-ended (slack, lvs, equiv, gatesim and frozen among them), with its last
-checks still running; the run was stopped with the session and is not a
-sign-off result.
+finished database at 09:25 and ended ``SIGNOFF FAIL ppe_tile_final (not
+signed off): 28 passed; failed: routing`` (slack, lvs, drc, equiv,
+gatesim and frozen among the passed). The routing check's rule session
+ended with an error, not a finding: its openroad was killed (exit -9) in
+one window (``tile17``), while the base top's sign-off ran its DRC
+beside it. The check must run again with the memory free.

@@ -29,21 +29,21 @@ ppe_tile,setup_slack_ns,0.000445
 ppe_tile,synth_cells,67486
 ppe_tile,timed_endpoints,20802
 ppe_tile,wire_length_um,354913
-ppe_tile_final,bench_cycles,249929
+ppe_tile_final,bench_cycles,249923
 ppe_tile_final,bench_solve_cycles,23563
 ppe_tile_final,bench_tile_block_cycles,35747
-ppe_tile_final,cell_area_um2,9781.28
+ppe_tile_final,cell_area_um2,9834.41
 ppe_tile_final,core_area_um2,22686.7
 ppe_tile_final,die_area_um2,23345.3
 ppe_tile_final,excepted_endpoints,0
 ppe_tile_final,exceptions,2
-ppe_tile_final,hold_slack_ns,0.007986
+ppe_tile_final,hold_slack_ns,0.010104
 ppe_tile_final,period_ns,1
-ppe_tile_final,power_mw,49.0153
-ppe_tile_final,setup_slack_ns,0.000871
-ppe_tile_final,synth_cells,70585
+ppe_tile_final,power_mw,48.9118
+ppe_tile_final,setup_slack_ns,0.000702
+ppe_tile_final,synth_cells,70945
 ppe_tile_final,timed_endpoints,22622
-ppe_tile_final,wire_length_um,381424
+ppe_tile_final,wire_length_um,384255
 ppe_top,bench_cycles,244809
 ppe_top,bench_solve_cycles,23563
 ppe_top,bench_tile_block_cycles,34723
