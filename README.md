@@ -66,7 +66,7 @@ off again with the mended RTL.
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | with the mended RTL: open, not run; before the mends: base: open: FLAT FAIL on hold alone, -0.4 ps at FF in both modes on 2 endpoints inside `u_tile3` and `u_tile0` (the FFT datapath into its register file, +2.7 ps in the tile's own run: the top drives each tile's `clk` through 23 to 26 ps of wire that launch and capture do not share, so the 5% derates count on it each way); setup +0.4 ps at SS, every other session passes, typical corner included; final: FLAT PASS: setup +0.9 ps at SS (inside `u_tile0`), hold +4.7 ps at FF (inside `u_tile3`), +13.2 ps at TT, in both modes (ppe_top-final-eco-3 had missed hold by 10.3 ps at FF on the tiles' scan inputs, which the top's own timing read at +12.5 ps through the tile's Liberty view; the final top's ECO now keeps 25 ps more hold uncertainty at the tile clock pins); every clock pin reached in every session; both with the constraints that the top's sign-off applied (was: the mode files, whose reference register lay inside the tiles in the flat design, -18.9 ps and -52.9 ps of setup) | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-4 | script `d7cf58d`; final top `d4420b8`, runs `4a26f5c` |
 | Final revision at sign-off | every level passes | with the mended RTL: open: the final tile's sign-off run (ppe_tile-final-route-4, global route with layers assigned by resistance, +0.7 ps after its ECO) passed 28 checks, slack among them, and failed on the routing check, whose rule session was killed (exit -9) beside the top's sign-off; it had stopped twice in its global route stage on DRT-9419 (ppe_tile-final-route-2); without gate cloning it routed to no violation and read -116.7 ps of setup, -78.6 ps after its ECO's first pass, where it was stopped (ppe_tile-final-route-3); the final top was not started; before the mends: final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-route-4, ppe_tile-final-route-2, ppe_tile-final-route-3; ppe_tile-final-eco-1; ppe_top-final-eco-4 | `dfb02cc`, `1c1f5ae`, `ebaa52a`; `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
-| SLVT share | at most 32% of cells | with the mended RTL: top 14.2% (2,669 of 18,835 placed cells, ppe_top-route-7) and 13.9% after the hold stage (2,669 of 19,210, ppe_top-eco-3 and again ppe_top-route-8, TARGETS PASS), final tile 28.8% (22,702 of 78,754, ppe_tile-final-route-4, TARGETS PASS), tile 29.2% and solver 19.3% (rebuilt byte for byte); before the mends: tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_top-route-7 (`scripts/targets/targets.sh`, TARGETS PASS); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41` |
+| SLVT share | at most 32% of cells | with the mended RTL: top 14.2% (2,669 of 18,835 placed cells, ppe_top-route-7) and 13.9% after the hold stage (2,669 of 19,210, ppe_top-eco-3 and again ppe_top-route-8, TARGETS PASS), final tile 28.8% (22,702 of 78,754, ppe_tile-final-route-4, TARGETS PASS), tile 29.2% and solver 19.3% (rebuilt byte for byte); before the mends: tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_top-route-7, ppe_top-eco-3, ppe_top-route-8, ppe_tile-final-route-4 (`scripts/targets/targets.sh`, TARGETS PASS); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `1c1f5ae`, `ebaa52a`, `50d2485`, `dfb02cc`; `0e0c417`, `94daa4a`, `d7bef41` |
 | Scan chains | at most 350 flops (400 limit) | with the mended RTL: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists (SCAN PASS); final tile 16 chains of 328 to 333 flops, all 5,323 on a chain (ppe_tile-final-route-4, targets script); the flush across the hierarchy not run on the new netlists of either revision (open); before the mends: tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_top-route-7 (targets script, `scripts/scan/scan.sh ppe_top --full --stage final`); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
 | Line and branch coverage of the bench | 90% | with the mended RTL, in CI: top 99.4% and 98.6%, final top 99.2% and 98.2%, tile and final tile 100% and 100%, solver 99.6% and 98.3% with its unit bench (98.6% and 97.0% by the top bench alone, as a release counts, ppe_solver-bench-1); before the mends: top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | CI (`.ci/checks.sh`, sign-off coverage check of every configuration); sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `3e864ab`; `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
 | Mutants caught | 26 of 30 and 14 of 20 | with the mended RTL, in CI: top and final top 30 of 30 and 19 of 20, tile 29 of 30 and 15 of 20, final tile 29 of 30 and 17 of 20, solver 29 of 30 and 19 of 20 with its unit bench; before the mends: tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | CI (sign-off mutants check of every configuration); sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `3e864ab`; `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
