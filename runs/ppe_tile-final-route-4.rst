@@ -103,3 +103,7 @@ gatesim and frozen among the passed). The routing check's rule session
 ended with an error, not a finding: its openroad was killed (exit -9) in
 one window (``tile17``), while the base top's sign-off ran its DRC
 beside it. The check must run again with the memory free.
+
+The run wrote its figures to ``runs/signoff.csv`` although it failed:
+setup +0.7 ps, hold +10.1 ps, 48.9 mW, 70,945 synthesized cells. They
+stand there as this run's figures, not as a signed-off result.
