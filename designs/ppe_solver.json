@@ -48,6 +48,7 @@
       "rtl/tile/ppe_tile_row_update.sv",
       "rtl/tile/ppe_tile_twiddle.sv",
       "rtl/top/ppe_capture.sv",
+      "rtl/top/ppe_framing_key.sv",
       "rtl/top/ppe_hub.sv",
       "rtl/top/ppe_profile_buffer.sv",
       "rtl/top/ppe_registers.sv",

@@ -48,6 +48,7 @@
       "rtl/solver/ppe_solver_lane.sv",
       "rtl/solver/ppe_solver_registers.sv",
       "rtl/top/ppe_capture.sv",
+      "rtl/top/ppe_framing_key.sv",
       "rtl/top/ppe_hub.sv",
       "rtl/top/ppe_profile_buffer.sv",
       "rtl/top/ppe_registers.sv",

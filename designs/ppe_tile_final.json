@@ -48,6 +48,7 @@
       "build/final/flow/source/rtl/solver/ppe_solver_lane.sv",
       "build/final/flow/source/rtl/solver/ppe_solver_registers.sv",
       "build/final/flow/source/rtl/top/ppe_capture.sv",
+      "build/final/flow/source/rtl/top/ppe_framing_key.sv",
       "build/final/flow/source/rtl/top/ppe_hub.sv",
       "build/final/flow/source/rtl/top/ppe_profile_buffer.sv",
       "build/final/flow/source/rtl/top/ppe_registers.sv",

@@ -92,7 +92,8 @@ while the estimator is in reset.
 =========
 
 ``cfg_node_id`` must be tied to the node ID of this estimator on the
-management ring and must not change while ``rst_n`` is high. It must not be
+management ring and must not change while ``rst_n`` is high. A change
+during a reset keeps the ring framing as any later reset does (section 4). It must not be
 0x3F, the ``dest`` of the ABORT word. The tile index straps are tied inside
 the block.
 
@@ -121,8 +122,8 @@ finished netlists.
 The ring stop's framing key is on the top's chains (interface
 specification, section 6). After scan test, ``rst_n`` must be low before
 ``scan_en`` falls, and the last shift must leave the key at a value other
-than the code of the node ID, for example with equal bits 0 and 6, so that
-the reset clears the ring framing as at power-up.
+than its code 0xC3A5, for example with equal bits 0 and 6, so that the
+reset clears the ring framing as at power-up, whatever ``cfg_node_id`` is.
 Because the chains invert between flops, the pattern that does this
 follows from the key's places in the chains of the delivered netlist.
 

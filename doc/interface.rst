@@ -460,16 +460,16 @@ Later reset         at least 8      every register with a reset returns to it, e
 
 The ring stop tells the power-up reset from a later one by its framing key,
 a 16-bit register that no reset clears. In every cycle that the stop is out
-of reset it writes a code of its node ID into the key: the ID in bits
-[5:0], its complement in bits [11:6], ID bits [5:4] XOR [1:0] in bits
-[13:12] and ID bits [1:0] XOR [3:2] in bits [15:14]. The stop keeps its
-framing state through a reset only while the key holds that code. A
-power-up state of all zeros or all ones never matches the code, and any
-other matches it with a chance of 2^-16, in which case the stop keeps its
-unknown power-up framing state and can send an ABORT word or drop the
-first packet. The key is a scan flop on the top's chains, so after scan
-test a reset keeps the framing state that the chains left unless the key
-was shifted to another value (integration notes, section 6).
+of reset it writes the fixed code 0xC3A5 into the key, and it keeps its
+framing state through a reset only while the key holds that code. No input
+that may change during a reset takes part in that choice, so a reset in
+which ``cfg_node_id`` changes keeps the framing state as any other later
+reset does. A power-up state of all zeros or all ones never matches the
+code, and any other matches it with a chance of 2^-16, in which case the
+stop keeps its unknown power-up framing state and can send an ABORT word or
+drop the first packet. The key is a scan flop on the top's chains, so after
+scan test a reset keeps the framing state that the chains left unless the
+key was shifted to another value (integration notes, section 6).
 
 From the cycle after ``rst_n`` is first sampled low until the reset has
 left the top's reset registers, ``cfg_in_tready`` and ``cfg_out_tvalid`` are

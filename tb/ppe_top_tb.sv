@@ -13,7 +13,8 @@
 // ring_reset     later reset at every word of a passing packet (ABORT    R7, R6
 //                word and dropped tail) and of a read response, reset
 //                with the ring idle, resets of 32 cycles and more inside
-//                a long packet with gaps
+//                a long packet with gaps, and resets that change
+//                cfg_node_id inside such a packet
 // estimates      one step at the launch, then a step in every tile as    R1, R2, R3
 //                the next estimate, each setting written just before the
 //                point where it must not yet be taken
@@ -304,6 +305,8 @@ module ppe_top_tb;
   int           reset_left = 0;
   bit           reset_random = 1'b0;
   bit           driving_low = 1'b0;
+  bit           reset_id_change = 1'b0;
+  logic [5:0]   reset_id = 6'h00;
   int           low_index = 0;
   int           first_access_wait = -1;
   int           reset_count = 0;
@@ -671,6 +674,11 @@ module ppe_top_tb;
       low_index = reset_length - reset_left;
       reset_left--;
       driving_low = 1'b1;
+      // cfg_node_id may change while rst_n is low: here in its second cycle
+      if (reset_id_change && low_index == 1) begin
+        cfg_node_id <= reset_id;
+        reset_id_change = 1'b0;
+      end
     end else begin
       if (driving_low) begin
         if (verbose)
@@ -1267,12 +1275,15 @@ module ppe_top_tb;
   // -------------------------------------------------------------------------
   // Run: ring_reset
   // -------------------------------------------------------------------------
-  // A passing packet whose payload words look like READ requests to this
-  // node, so a stop that decodes a dropped tail as a header answers them.
-  function automatic void queue_bait_packet(int words, logic [7:0] tag);
-    build.push_back(header(other_node(), other_node(), OP_WRITE, tag, 8'(words - 1), 16'h0, 16'h0003));
+  // A passing packet whose payload words look like READ requests to node
+  // bait_id, this node's ID now or after a reset, so a stop that decodes a
+  // dropped tail as a header answers them.
+  function automatic void queue_bait_packet(int words, logic [7:0] tag, logic [5:0] bait_id);
+    logic [5:0] dest;
+    do dest = other_node(); while (dest == bait_id);
+    build.push_back(header(dest, other_node(), OP_WRITE, tag, 8'(words - 1), 16'h0, 16'h0003));
     for (int index = 1; index < words; index++)
-      build.push_back(header(cfg_node_id, HOST, OP_READ, 8'(8'hC0 + index), 8'd1, 16'h0, REG_ID));
+      build.push_back(header(bait_id, HOST, OP_READ, 8'(8'hC0 + index), 8'd1, 16'h0, REG_ID));
     send_built();
   endfunction
 
@@ -1292,6 +1303,7 @@ module ppe_top_tb;
     int dropped_before;
     int responses_before;
     int long_lengths [0:2] = '{32, 40, 300};
+    logic [5:0] changed_ids [0:1];
 
     // Every word of a passing packet, input side: the source stops after k
     // words and the stop drains what it took, so both the ABORT word and the
@@ -1300,7 +1312,7 @@ module ppe_top_tb;
       aborts_before = aborts_checked;
       dropped_before = words_dropped;
       tx_budget = k;
-      queue_bait_packet(LENGTH, 8'(k));
+      queue_bait_packet(LENGTH, 8'(k), cfg_node_id);
       while (tx_budget != 0)
         tick();
       tick(8);
@@ -1317,7 +1329,7 @@ module ppe_top_tb;
     // Output side: cfg_out stalls after j words while the input runs ahead
     for (int j = 0; j <= LENGTH; j++) begin
       rx_budget = j;
-      queue_bait_packet(LENGTH, 8'(8'h40 + j));
+      queue_bait_packet(LENGTH, 8'(8'h40 + j), cfg_node_id);
       tick(LENGTH + 12);
       apply_reset(8, 1'b1);
       rx_budget = -1;
@@ -1329,7 +1341,7 @@ module ppe_top_tb;
     for (int k = 1; k <= 2 * LENGTH; k++) begin
       rx_ready_percent = 50;
       tx_gap_percent = 30;
-      queue_bait_packet(LENGTH, 8'(8'h80 + k));
+      queue_bait_packet(LENGTH, 8'(8'h80 + k), cfg_node_id);
       queue_foreign(4, 8'hE2);
       tick(k + 2);
       apply_reset(8, 1'b1);
@@ -1364,7 +1376,7 @@ module ppe_top_tb;
       responses_before = responses_checked;
       tx_gap_percent = 30;
       tx_budget = 10;
-      queue_bait_packet(60, 8'(8'hF0 + index));
+      queue_bait_packet(60, 8'(8'hF0 + index), cfg_node_id);
       while (tx_budget != 0)
         tick();
       tick(20);
@@ -1376,6 +1388,35 @@ module ppe_top_tb;
           responses_checked != responses_before)
         fail($sformatf("reset of %0d cycles after word 10 of 60: %0d ABORT words, %0d words dropped, %0d responses",
                        long_lengths[index], aborts_checked - aborts_before, words_dropped - dropped_before,
+                       responses_checked - responses_before));
+    end
+
+    // A later reset that changes cfg_node_id keeps the framing as well. The
+    // ID changes in the reset's second cycle, the tail's words are READ
+    // requests to the new ID, and the second reset changes it back.
+    changed_ids = '{6'h30, cfg_node_id};
+    foreach (changed_ids[index]) begin
+      aborts_before = aborts_checked;
+      dropped_before = words_dropped;
+      responses_before = responses_checked;
+      tx_gap_percent = 30;
+      tx_budget = 10;
+      queue_bait_packet(60, 8'(8'hF8 + index), changed_ids[index]);
+      while (tx_budget != 0)
+        tick();
+      tick(20);
+      reset_id = changed_ids[index];
+      reset_id_change = 1'b1;
+      apply_reset(index == 0 ? 17 : 40, 1'b1);
+      tx_budget = -1;
+      ring_quiet();
+      tx_gap_percent = 0;
+      if (cfg_node_id != changed_ids[index])
+        fail($sformatf("cfg_node_id is %h after the reset, expected %h", cfg_node_id, changed_ids[index]));
+      if (aborts_checked != aborts_before + 1 || words_dropped != dropped_before + 50 ||
+          responses_checked != responses_before)
+        fail($sformatf("reset that changed cfg_node_id to %h after word 10 of 60: %0d ABORT words, %0d words dropped, %0d responses",
+                       changed_ids[index], aborts_checked - aborts_before, words_dropped - dropped_before,
                        responses_checked - responses_before));
     end
 

@@ -50,9 +50,13 @@ module ppe_ring_stop (
   localparam logic [2:0] OWNER_PROFILE  = 3'd3;
   localparam logic [2:0] OWNER_FORWARD  = 3'd4;
 
+  // Code of the framing key: a constant, so that nothing that may change
+  // during a reset decides whether the framing is kept. Bits 0 and 6
+  // differ, and all zeros and all ones never match it.
+  localparam logic [15:0] FRAMING_CODE = 16'hC3A5;
+
   logic [5:0]  node_id;
-  logic [15:0] framing_code;
-  logic [15:0] framing_key;
+  logic        framing_match;
   logic        framing_kept;
   logic        in_packet;
   logic        out_packet;
@@ -112,18 +116,15 @@ module ppe_ring_stop (
 
   // Framing key, written once the stop has left a reset. A reset keeps it,
   // so only a reset after power-up finds it; a power-up state matches it
-  // with a chance of 2^-16. The code is made of the node ID because
-  // synthesis turns a register loaded only with a constant into that
-  // constant.
-  assign framing_code = {node_id[1:0] ^ node_id[3:2], node_id[5:4] ^ node_id[1:0], ~node_id, node_id};
+  // with a chance of 2^-16.
+  ppe_framing_key u_framing_key (
+    .clk   (clk),
+    .write (~hold),
+    .code  (FRAMING_CODE),
+    .match (framing_match)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      framing_key <= framing_code;
-    end
-  end
-
-  assign framing_kept = ~hold | (framing_key == framing_code);
+  assign framing_kept = ~hold | framing_match;
 
   // Framing kept through every reset once the key is written. An unknown
   // key in four-state simulation takes the clearing branch.

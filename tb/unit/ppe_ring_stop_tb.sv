@@ -628,7 +628,7 @@ module ppe_ring_stop_tb;
   task automatic power_up_state();
     u_ring_stop.in_packet   <= 1'b1;
     u_ring_stop.out_packet  <= 1'b1;
-    u_ring_stop.framing_key <= ~u_ring_stop.framing_code;
+    u_ring_stop.u_framing_key.key <= ~u_ring_stop.FRAMING_CODE;
   endtask
 
   // The power-up reset clears the framing: no ABORT word, and the first

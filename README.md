@@ -92,7 +92,11 @@ in place of clearing it in every reset of 32 cycles or more (run
 `ring_reset`); the sequencer keeps a block held in a buffer while
 `ENABLE` is low out of every estimate (run `capture`); and in the final
 revision step 0 takes its table entries at the block start (final run
-`table_write`). The final revision's RTL is the patch
+`table_write`). A fourth, a reset that changed `cfg_node_id` clearing
+the ring framing because the key's code was made of the node ID, was
+mended by a fixed code in a module of its own, `ppe_framing_key`, whose
+flops synthesis keeps because the code reaches it through a port (run
+`ring_reset`, which failed before the mend). The final revision's RTL is the patch
 `eco/final/rtl.patch`, which leaves `rtl/` unchanged.
 
 ## Status
@@ -201,7 +205,7 @@ Open, and known weaknesses (the items that name a miss stand in
   (hold +25.6 ps and +3.5 ps) when the machine was shut down, before its
   typical corner; it left no result, so it is not counted.
 - The ring stop tells the power-up reset from a later one by a 16-bit
-  key. A power-up state matches it with a chance of 2^-16 (never all
+  key that holds the fixed code 0xC3A5. A power-up state matches it with a chance of 2^-16 (never all
   zeros or all ones), and the stop then keeps its unknown framing. `rst_n`
   must be low from the first clock edge at power-up, and after scan test
   the chains must leave the key at another value (integration notes,
