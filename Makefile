@@ -126,8 +126,13 @@ endif
 # netlist must equal the base's but for the source paths that synthesis
 # writes into it (scripts/views/same_netlist.py), or the stage stops. ECO_BASE_ppe_top=
 # builds the final top from its own floorplan instead.
+# The database taken over is the base top's ECO result, before its hold
+# stage: the final top runs a hold stage of its own against the final
+# tile's views, so the base's hold buffers, placed for the base tile's
+# views, are not carried, and the final top's ECO can run while the base
+# top is in its hold stage.
 ifeq ($(REVISION),final)
-ECO_BASE_ppe_top ?= build/flow/ppe_top/hold.odb
+ECO_BASE_ppe_top ?= build/flow/ppe_top/eco.odb
 endif
 
 # The final tile's global route stage repairs without gate cloning: with it,

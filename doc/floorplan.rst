@@ -742,8 +742,9 @@ which end at 168.143 um against 168.107 um, on LVTN to SLVTP and on M1 to
 M5 (an earlier form of this section named the implant layers alone; the
 final top's sign-off lists all eleven, ppe_top-final-eco-2). The final
 top therefore starts from the base top's
-closed routed database (``build/flow/ppe_top/hold.odb``, the result of
-its hold stage, named by ``ECO_BASE_ppe_top``) and keeps its floorplan, bus plan, grid, placement,
+closed routed database (``build/flow/ppe_top/eco.odb``, the result of
+its ECO stage before its hold stage, named by ``ECO_BASE_ppe_top``; the
+final top runs its own hold stage against the final tile's views) and keeps its floorplan, bus plan, grid, placement,
 clock trees and routing. Its ECO stage times it afresh on the final tile's
 hand-off views and repairs what they change, with the base's passes and
 scripts, and its final stage merges the final tile's GDS. The stage stops

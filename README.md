@@ -269,7 +269,7 @@ system's python3).
 | `make check-targets`, `make check-flat`, `make check-selftest` | targets that the sign-off command does not measure, flat timing, and both scripts on their bad inputs |
 | `make REVISION=final check-places` | the final top's partitions at the base top's places and orientations (`scripts/views/same_places.py`) |
 | `make signoff` | every level built to GDS and hand-off views, judged by the sign-off command in both modes, and the scripts above |
-| `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base, and the top's ECO starts from the base top's `hold.odb` (`ECO_BASE_ppe_top=` builds it from its own floorplan) |
+| `make REVISION=final TARGET` | the same targets for the final revision, from a copy of the sources with `eco/final` applied, in `build/final`; the solver is shared with the base, and the top's ECO starts from the base top's `eco.odb`, before the base's hold stage, and the final top runs its own (`ECO_BASE_ppe_top=` builds it from its own floorplan) |
 | `make REVISION=final place-ppe_tile` | the final tile placed from the signed-off base tile (`build/flow/ppe_tile/final.odb`, made by a base make when missing); `BASE_DB_ppe_tile=FILE` names another base, and an empty value places from scratch |
 | `make handoff`, `make REVISION=final handoff` | sign-off of every level, then the revision's hand-off package in `build/REVISION/handoff` and its summary in `runs/handoff-REVISION.txt`; `handoff-collect` packages the reports on record |
 | `make place-shift-LEVEL` | cell moves, wire length and slack of a placed database against the base |
