@@ -117,6 +117,18 @@ that records), setup +17.3 ps, hold +4.5 ps, 19.2 mW. The bench's total
 cycle count moved from 244,809 to 244,803 since the top bench runs the
 top's mended RTL; the solve and tile block figures are unchanged.
 
+Signed off again with the framing key's test
+--------------------------------------------
+
+The level's bench is the top testbench on the top's RTL, both changed at
+``31e62ec`` (the ring stop's framing key holds a fixed code, and run
+``ring_reset`` resets with a changed ``cfg_node_id``). ``signoff run
+signoff/ppe_solver.toml --out build/signoff/ppe_solver --record`` with 6 jobs on
+the same finished database, beside the base top's detailed route: ``SIGNOFF
+PASS ppe_solver: 28 passed`` (the record check is not applicable in a run
+that records). Its figures in ``runs/signoff.csv`` are unchanged to the
+last digit (setup +17.3 ps, hold +4.5 ps, 19.2 mW).
+
 Not run or not checked
 ----------------------
 

@@ -107,3 +107,22 @@ beside it. The check must run again with the memory free.
 The run wrote its figures to ``runs/signoff.csv`` although it failed:
 setup +0.7 ps, hold +10.1 ps, 48.9 mW, 70,945 synthesized cells. They
 stand there as this run's figures, not as a signed-off result.
+
+A second run, ``signoff run signoff/ppe_tile_final.toml --out
+build/final/signoff/ppe_tile --record -j 6``, on the same finished
+database in the same build folder, with the testbench and top RTL of
+``31e62ec`` (the framing key's fixed code and its test; the tile's bench
+is the top testbench), ran with the memory free but for the base top's
+detailed route (34.4 GB used at its peak) and ended in 26 minutes:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1251 s
+   PASS  drc          3 of 3 items passed, 1460 s
+   PASS  rtl          7 of 7 items passed, 1586 s
+   PASS  mutants      2 of 2 items passed, 1608 s
+   SIGNOFF PASS ppe_tile_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are those of the failed run, to the
+last digit (setup +0.7 ps, hold +10.1 ps, 48.9 mW, 70,945 synthesized
+cells), and are now a signed-off result.

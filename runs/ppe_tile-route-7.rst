@@ -130,6 +130,18 @@ signoff/ppe_tile.toml --record -j 3`` on it: ``SIGNOFF PASS ppe_tile: 28
 passed`` (the record check is not applicable in a run that records),
 setup +0.4 ps, hold +2.7 ps, 48.5 mW.
 
+Signed off again with the framing key's test
+--------------------------------------------
+
+The level's bench is the top testbench on the top's RTL, both changed at
+``31e62ec`` (the ring stop's framing key holds a fixed code, and run
+``ring_reset`` resets with a changed ``cfg_node_id``). ``signoff run
+signoff/ppe_tile.toml --out build/signoff/ppe_tile --record`` with 6 jobs on
+the same finished database, beside the base top's detailed route: ``SIGNOFF
+PASS ppe_tile: 28 passed`` (the record check is not applicable in a run
+that records). Its figures in ``runs/signoff.csv`` are unchanged to the
+last digit (setup +0.4 ps, hold +2.7 ps, 48.5 mW).
+
 Not run or not checked
 ----------------------
 
