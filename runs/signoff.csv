@@ -44,21 +44,21 @@ ppe_tile_final,setup_slack_ns,0.000702
 ppe_tile_final,synth_cells,70945
 ppe_tile_final,timed_endpoints,22622
 ppe_tile_final,wire_length_um,384255
-ppe_top,bench_cycles,244809
+ppe_top,bench_cycles,244803
 ppe_top,bench_solve_cycles,23563
 ppe_top,bench_tile_block_cycles,34723
-ppe_top,cell_area_um2,2740.6
+ppe_top,cell_area_um2,2683.36
 ppe_top,core_area_um2,146750
 ppe_top,die_area_um2,148589
 ppe_top,excepted_endpoints,0
 ppe_top,exceptions,2
-ppe_top,hold_slack_ns,0.007351
+ppe_top,hold_slack_ns,0.008055
 ppe_top,period_ns,1
-ppe_top,power_mw,233.204
-ppe_top,setup_slack_ns,0.001354
-ppe_top,synth_cells,11648
-ppe_top,timed_endpoints,17820
-ppe_top,wire_length_um,550189
+ppe_top,power_mw,233.046
+ppe_top,setup_slack_ns,0.025684
+ppe_top,synth_cells,11685
+ppe_top,timed_endpoints,17764
+ppe_top,wire_length_um,524502
 ppe_top_final,bench_cycles,249929
 ppe_top_final,bench_solve_cycles,23563
 ppe_top_final,bench_tile_block_cycles,35747

@@ -59,17 +59,17 @@ off again with the mended RTL.
 | Tile routed timing at sign-off | setup and hold not negative at every corner | setup +0.4 ps (SS), hold +2.7 ps (FF); no router or DRC marker; LVS clean; `SIGNOFF PASS` with 28 checks passed, again with the twelve-run bench; again with 29 checks on the GDS written with fixed dates, and with `--release`; rebuilt from an empty build folder byte for byte and `SIGNOFF PASS` with 29 checks again | ppe_tile-route-7; runs of this revision; ppe_tile-route-7 rebuilt | `0e0c417`; bench `1569c6e`; `0feb880` |; `1c1f5ae`
 | Tile power and static drop | drop at most 0.5% inside a partition | 48.5 mW in the workload; 0.30% | ppe_tile-route-7 | `0e0c417` |
 | Solver routed timing at sign-off | setup and hold not negative at every corner | setup +17.3 ps (SS), hold +4.5 ps; no router or DRC marker; LVS clean; 19.2 mW, drop 0.25%; `SIGNOFF PASS` with 28 checks passed; again with 29 on the GDS written with fixed dates, and with `--release`; rebuilt from an empty build folder byte for byte and `SIGNOFF PASS` with 29 checks again | ppe_solver-route-6; runs of this revision; ppe_solver-route-6 rebuilt | `94daa4a`; `0feb880` |; `020dba4`
-| Top at global route | no overflow, setup within about 5% of the period | with the mended RTL: met, no overflow, setup +4.9 ps and hold +2.0 ps after the stage's repair; before the mends: about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-7; ppe_top-route-6 | `1c1f5ae`; `10d085d`, `56aaac0` |
-| Top routed in detail | the router's own end with no violation | with the mended RTL: met, the router's own end with no violation in 1 h 8 min at 8 threads (6,610 after pass 0), the ECO's route of its edits also with none; before the mends: met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-7; ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `1c1f5ae`; `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
-| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | with the mended RTL: open: the sign-off run of ppe_top-route-8 (the flow of ppe_top-eco-3 built again in a new build folder) passed 29 checks, slack 36 of 36 among them, and had not ended its DRC check when the session ended; earlier, on ppe_top-route-7 a partial sign-off run (slack, electrical, clocks) read setup +32.4 ps at SS and hold -6.4 ps at FF on 48 scan input paths (the ECO read +4.1 ps); on ppe_top-eco-3 (ECO with the reference per pass, hold stage: +11.1 ps and +8.1 ps by the flow's timing) a first sign-off attempt read hold -1.1 ps on 8 tap input paths before the hold stage, and the run after it was cut off by the machine's shutdown with no record (every check that had reported had passed, slack 36 of 36); before the mends: met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-route-8; ppe_top-route-7; ppe_top-eco-3; ppe_top-eco-2 | `50d2485` (layout); `1c1f5ae` (layout), `f599c7c` (record); `ebaa52a` (hold stage), `4396422` (record); `ba7b743`; `d7bef41` |
-| Top static drop | at most 2.5% with the plan's bump feed points | with the mended RTL: open, not measured; before the mends: 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-eco-1, ppe_top-eco-2 | `a018007`, `ba7b743` |
+| Top at global route | no overflow, setup within about 5% of the period | with the RTL of `31e62ec`: met, no overflow, setup +0.4 ps after the stage's repair, and -41.2 ps in the stage's report after its incremental route (4.1% of the period; +28.0 ps once routed in detail and extracted, ppe_top-route-9); with the mended RTL of `020dba4`: met, no overflow, setup +4.9 ps and hold +2.0 ps after the stage's repair; before the mends: about met: no overflow (global route 2 min 45 s); after the stage's slew and setup repair, setup -54.3 ps, 5.4% of the period (the block bus into `u_tile3`, through planned banks, which the ECO's partition skew closes), hold -8.6 ps, 111 slew misses, 3 of them on tap nets (ppe_top-route-5: -69.1 ps, -15.9 ps, 251) | ppe_top-route-9; ppe_top-route-7; ppe_top-route-6 | `31e62ec`; `1c1f5ae`; `10d085d`, `56aaac0` |
+| Top routed in detail | the router's own end with no violation | with the RTL of `31e62ec`: met, 6,662 after pass 0 and none at the end in 51 min at 8 threads beside two sign-off runs, the ECO's and the hold stage's routes of their edits also with none (ppe_top-route-9); with the mended RTL of `020dba4`: met, the router's own end with no violation in 1 h 8 min at 8 threads (6,610 after pass 0), the ECO's route of its edits also with none; before the mends: met: 8 passes to its own end with no violation (1 h 2 min, 8 threads); the ECO's five routes of its edits also end with none | ppe_top-route-9; ppe_top-route-7; ppe_top-route-6; ppe_top-eco-1, ppe_top-eco-2 | `31e62ec`; `1c1f5ae`; `10d085d`, `56aaac0`; ECO `1d86cad`, `0feb880`, `ba7b743` |
+| Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | with the RTL of `31e62ec`: met: `SIGNOFF PASS` with 29 checks on ppe_top-route-9: setup +25.7 ps at SS, hold +8.1 ps at FF, port register skew 35.1 ps, clock slew 32.2 ps, router, DRC and LVS clean, 233.0 mW; with the mended RTL of `020dba4`: the sign-off run of ppe_top-route-8 (the flow of ppe_top-eco-3 built again in a new build folder) passed 29 checks, slack 36 of 36 among them, and had not ended its DRC check when the session ended; earlier, on ppe_top-route-7 a partial sign-off run (slack, electrical, clocks) read setup +32.4 ps at SS and hold -6.4 ps at FF on 48 scan input paths (the ECO read +4.1 ps); on ppe_top-eco-3 (ECO with the reference per pass, hold stage: +11.1 ps and +8.1 ps by the flow's timing) a first sign-off attempt read hold -1.1 ps on 8 tap input paths before the hold stage, and the run after it was cut off by the machine's shutdown with no record (every check that had reported had passed, slack 36 of 36); before the mends: met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-route-9; ppe_top-route-8; ppe_top-route-7; ppe_top-eco-3; ppe_top-eco-2 | `31e62ec` (RTL), `82b865a` (layout run); `50d2485` (layout); `1c1f5ae` (layout), `f599c7c` (record); `ebaa52a` (hold stage), `4396422` (record); `ba7b743`; `d7bef41` |
+| Top static drop | at most 2.5% with the plan's bump feed points | with the RTL of `31e62ec`: 1.66% (11.6 mV) by the sign-off ir check of ppe_top-route-9; before the mends: 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-route-9; ppe_top-eco-1, ppe_top-eco-2 | `82b865a`; `a018007`, `ba7b743` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | with the mended RTL: open, not run; before the mends: base: open: FLAT FAIL on hold alone, -0.4 ps at FF in both modes on 2 endpoints inside `u_tile3` and `u_tile0` (the FFT datapath into its register file, +2.7 ps in the tile's own run: the top drives each tile's `clk` through 23 to 26 ps of wire that launch and capture do not share, so the 5% derates count on it each way); setup +0.4 ps at SS, every other session passes, typical corner included; final: FLAT PASS: setup +0.9 ps at SS (inside `u_tile0`), hold +4.7 ps at FF (inside `u_tile3`), +13.2 ps at TT, in both modes (ppe_top-final-eco-3 had missed hold by 10.3 ps at FF on the tiles' scan inputs, which the top's own timing read at +12.5 ps through the tile's Liberty view; the final top's ECO now keeps 25 ps more hold uncertainty at the tile clock pins); every clock pin reached in every session; both with the constraints that the top's sign-off applied (was: the mode files, whose reference register lay inside the tiles in the flat design, -18.9 ps and -52.9 ps of setup) | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-4 | script `d7cf58d`; final top `d4420b8`, runs `4a26f5c` |
-| Final revision at sign-off | every level passes | with the mended RTL: open: the final tile's sign-off run (ppe_tile-final-route-4, global route with layers assigned by resistance, +0.7 ps after its ECO) passed 28 checks, slack among them, and failed on the routing check, whose rule session was killed (exit -9) beside the top's sign-off; it had stopped twice in its global route stage on DRT-9419 (ppe_tile-final-route-2); without gate cloning it routed to no violation and read -116.7 ps of setup, -78.6 ps after its ECO's first pass, where it was stopped (ppe_tile-final-route-3); the final top was not started; before the mends: final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-route-4, ppe_tile-final-route-2, ppe_tile-final-route-3; ppe_tile-final-eco-1; ppe_top-final-eco-4 | `dfb02cc`, `1c1f5ae`, `ebaa52a`; `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
+| Final revision at sign-off | every level passes | with the RTL of `31e62ec`: open: the final tile gives `SIGNOFF PASS` with 29 checks (ppe_tile-final-route-4, global route with layers assigned by resistance, setup +0.7 ps, hold +10.1 ps; a first run had failed on its routing check alone, whose rule session was killed, exit -9, beside the top's sign-off); the final top's ECO (ppe_top-final-eco-5) had not ended when the session ended; it had stopped twice in its global route stage on DRT-9419 (ppe_tile-final-route-2); without gate cloning it routed to no violation and read -116.7 ps of setup, -78.6 ps after its ECO's first pass, where it was stopped (ppe_tile-final-route-3); before the mends: final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-route-4, ppe_tile-final-route-2, ppe_tile-final-route-3; ppe_tile-final-eco-1; ppe_top-final-eco-4 | `dfb02cc`, `1c1f5ae`, `ebaa52a`; `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
-| SLVT share | at most 32% of cells | with the mended RTL: top 14.2% (2,669 of 18,835 placed cells, ppe_top-route-7) and 13.9% after the hold stage (2,669 of 19,210, ppe_top-eco-3 and again ppe_top-route-8, TARGETS PASS), final tile 28.8% (22,702 of 78,754, ppe_tile-final-route-4, TARGETS PASS), tile 29.2% and solver 19.3% (rebuilt byte for byte); before the mends: tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_top-route-7, ppe_top-eco-3, ppe_top-route-8, ppe_tile-final-route-4 (`scripts/targets/targets.sh`, TARGETS PASS); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `1c1f5ae`, `ebaa52a`, `50d2485`, `dfb02cc`; `0e0c417`, `94daa4a`, `d7bef41` |
-| Scan chains | at most 350 flops (400 limit) | with the mended RTL: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists (SCAN PASS); final tile 16 chains of 328 to 333 flops, all 5,323 on a chain (ppe_tile-final-route-4, targets script); the flush across the hierarchy not run on the new netlists of either revision (open); before the mends: tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_top-route-7 (targets script, `scripts/scan/scan.sh ppe_top --full --stage final`); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
-| Line and branch coverage of the bench | 90% | with the mended RTL, in CI: top 99.4% and 98.6%, final top 99.2% and 98.2%, tile and final tile 100% and 100%, solver 99.6% and 98.3% with its unit bench (98.6% and 97.0% by the top bench alone, as a release counts, ppe_solver-bench-1); before the mends: top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | CI (`.ci/checks.sh`, sign-off coverage check of every configuration); sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `3e864ab`; `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
-| Mutants caught | 26 of 30 and 14 of 20 | with the mended RTL, in CI: top and final top 30 of 30 and 19 of 20, tile 29 of 30 and 15 of 20, final tile 29 of 30 and 17 of 20, solver 29 of 30 and 19 of 20 with its unit bench; before the mends: tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | CI (sign-off mutants check of every configuration); sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `3e864ab`; `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
+| SLVT share | at most 32% of cells | with the RTL of `31e62ec`: top 14.3% (2,730 of 19,142 placed cells, ppe_top-route-9, TARGETS PASS); with the mended RTL of `020dba4`: top 14.2% (2,669 of 18,835 placed cells, ppe_top-route-7) and 13.9% after the hold stage (2,669 of 19,210, ppe_top-eco-3 and again ppe_top-route-8, TARGETS PASS), final tile 28.8% (22,702 of 78,754, ppe_tile-final-route-4, TARGETS PASS), tile 29.2% and solver 19.3% (rebuilt byte for byte); before the mends: tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_top-route-9, ppe_top-route-7, ppe_top-eco-3, ppe_top-route-8, ppe_tile-final-route-4 (`scripts/targets/targets.sh`, TARGETS PASS); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `31e62ec`, `1c1f5ae`, `ebaa52a`, `50d2485`, `dfb02cc`; `0e0c417`, `94daa4a`, `d7bef41` |
+| Scan chains | at most 350 flops (400 limit) | with the RTL of `31e62ec`: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists of ppe_top-route-9 (SCAN PASS); the final revision's flush not run on its new top (open); with the mended RTL of `020dba4`: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists (SCAN PASS); final tile 16 chains of 328 to 333 flops, all 5,323 on a chain (ppe_tile-final-route-4, targets script); before the mends: tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_top-route-9 and ppe_top-route-7 (targets script, `scripts/scan/scan.sh ppe_top --full --stage final`); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `31e62ec`, `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
+| Line and branch coverage of the bench | 90% | with the RTL and bench of `31e62ec`, in CI on a clean clone of `6c0978b`: top 99.4% and 98.6%, final top 99.2% and 98.2%, tile and final tile 100% and 100%, solver 99.6% and 98.3% with its unit bench (98.6% and 97.0% by the top bench alone, as a release counts, ppe_solver-bench-1); before the mends: top 99.4% and 98.7% (ppe_top-route-6, again in ppe_top-eco-2; final top 99.2% and 98.3%, again in ppe_top-final-eco-4); tile 100% and 100% (final tile 100% and 100%); solver 98.6% and 97.0% by the top bench alone, as a release counts | CI (`.ci/checks.sh`, sign-off coverage check of every configuration); sign-off coverage check of ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2 and ppe_top-final-eco-4, ppe_tile-route-7, ppe_solver-route-6 and the final tile's configuration | `3e864ab`; `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e`, `94daa4a`, `69d5cd2` |
+| Mutants caught | 26 of 30 and 14 of 20 | with the RTL and bench of `31e62ec`, in CI on a clean clone of `6c0978b`: top and final top 30 of 30 and 19 of 20, tile 29 of 30 and 15 of 20, final tile 29 of 30 and 17 of 20, solver 29 of 30 and 19 of 20 with its unit bench; before the mends: tile 29 of 30 and 15 of 20 (final tile 29 of 30 and 17 of 20); top 29 of 30 and 19 of 20 (ppe_top-route-6, `7ba0e42`, again in ppe_top-eco-2; final top 28 of 30 and 18 of 20, ppe_top-final-eco-2, again in ppe_top-final-eco-4); solver 27 of 30 and 19 of 20 by the top bench alone (25 of 30 before the runs `loading` and `iterations`) | CI (sign-off mutants check of every configuration); sign-off mutants check (ppe_tile-route-7, ppe_tile-final-eco-1, ppe_top-route-6, ppe_top-eco-2, ppe_top-final-eco-2); solver: release runs of ppe_solver-bench-1 | `3e864ab`; `1569c6e`, `69d5cd2`, `7ba0e42`, `d7bef41`, `ce9ed4e`, `1569c6e` |
 
 The outlines were derived again from the routed areas of the base runs and
 the final revision's synthesis (floorplan document, section 2). The tile
@@ -101,62 +101,48 @@ flops synthesis keeps because the code reaches it through a port (run
 
 ## Status
 
-With the RTL of `020dba4`, the base tile (ppe_tile-route-7) and the
-solver (ppe_solver-route-6) are signed off: both were rebuilt by make
-from an empty build folder, came out byte for byte equal to their
-signed-off views, and give `SIGNOFF PASS` with 29 checks again, and the
-targets script passes on both finished databases.
+The RTL of `31e62ec` holds the three mends of `020dba4` and the framing
+key's fixed code. The base tile (ppe_tile-route-7) and the solver
+(ppe_solver-route-6), whose layouts that change does not touch, were
+signed off again on it, since their bench is the top testbench:
+`SIGNOFF PASS` with 28 checks each and every recorded figure unchanged;
+they had been rebuilt by make from an empty build folder, byte for byte
+equal to their signed-off views, and the targets script passes on both.
+The final tile (ppe_tile-final-route-4: global route with layers assigned
+by resistance, `dfb02cc`; -14.3 ps after its detailed route, +0.7 ps
+after its ECO) gives `SIGNOFF PASS` with 29 checks on the same RTL and
+bench, the run with the memory free passing the routing check that a
+memory kill had stopped in the session before; the targets script passes
+on it (routed utilization 53.3%, SLVT 28.8%, 16 chains of 328 to 333
+flops).
 
-The base top was built again from synthesis with the mended RTL
-(ppe_top-route-7) and then, after two flow changes, through its ECO and
-a new hold stage (ppe_top-eco-3). The ECO now takes the port reference
-register again in each pass in both revisions (`37bd738`); on
-ppe_top-route-7 it had kept the clock tree stage's and read +4.1 ps of hold
-where sign-off read -6.4 ps. The hold stage (`make hold-ppe_top`,
-`ebaa52a`) repairs hold to 8 ps in a session of the fast corner alone,
-which chooses the reference as sign-off's fast session does: it read the
--1.1 ps of hold on 8 tap input paths that a first sign-off attempt had
-read, added 161 and then 3 hold buffers, and ended at +11.1 ps of setup
-and +8.1 ps of hold by the flow's timing. The targets script passed on
-that finished database (SLVT 13.9%, 12 chains of 280 to 283 flops, tap
-latency 3). Its sign-off run had passed every check that had reported,
-slack included, when the machine was shut down; the run left no record
-and the build folder was lost. In a new build folder make built the base
-top again from synthesis with the same flow (ppe_top-route-8), stage for
-stage with the figures of ppe_top-route-7 and ppe_top-eco-3, and
-`signoff run signoff/ppe_top.toml --record -j 8` on it had passed 29
-checks (slack 36 of 36 among them) and was still running its DRC check
-when the session ended, so it is not signed off; the targets script
-passes on it
-(SLVT 13.9%, 12 chains of 280 to 283 flops, tap latency 3).
+The base top was built again from synthesis with the fixed framing code
+(ppe_top-route-9), with the flow of ppe_top-route-8: ECO reference
+register taken in each pass (`37bd738`), hold stage in a fast-corner
+session (`ebaa52a`). Its ECO read hold -4.0 ps and then -5.8 ps, made 319 and 62 new or
+resized cells, and its second route needed three sessions, each stopped
+on one more scan input pin without access point (DRT-1231) until the
+last; the hold stage read +5.8 ps at the fast corner and added 17 cells.
+`signoff run signoff/ppe_top.toml --record -j 8` gives `SIGNOFF PASS`
+with 29 checks: setup +25.7 ps at SS, hold +8.1 ps at FF, port register
+skew 35.1 ps, drop 1.66%, 233.0 mW, DRC, LVS and routing clean. The
+targets script passes on it (SLVT 14.3%, 12 chains of 280 to 283 flops,
+tap latency 3), and the scan flush across the hierarchy passes on its
+finished netlists (88 chains, `SCAN PASS`).
 
-The final tile's global route stage repairs without gate cloning
-(`37bd738`), since the cloning stopped it twice on an engine fault
-(DRT-9419, ppe_tile-final-route-2). Its run ppe_tile-final-route-3 routed
-to no violation at 6 threads and read -116.7 ps of setup on its extracted
-route, -78.6 ps after the ECO's first pass, behind a 21-load net of the
-row update whose loads saw 150 ps of wire on the low layers; the tile's
-ECO resizes but does not buffer, and the run was stopped. From `dfb02cc`
-on, that stage's global router also assigns layers by resistance on
-critical nets (final revision only), which in trial sessions outside
-make took the total negative slack on global-route parasitics from
--8,778 to -3,039 ps on the base tile's clock tree database. With it the
-final tile (ppe_tile-final-route-4) starts the stage's repair at
--112.8 ps (was -292.5 ps), reads -14.3 ps after its detailed route (was
--116.7 ps), and its ECO closes it at +0.7 ps with 2 skew buffers and
-swaps; `signoff run signoff/ppe_tile_final.toml --record -j 6` passed
-28 checks (slack among them) and failed on the routing check alone,
-whose rule session was killed (exit -9) beside the top's sign-off, so it
-is not signed off; the targets script passes on its
-finished database: routed utilization 53.3%, SLVT 28.8% (22,702 of
-78,754 cells), 16 chains of 328 to 333 flops. The final top, which
-starts from the base top's `hold.odb` and the final tile's hand-off
-views, was not started for lack of time in the session.
+The final top starts from the base top's ECO database (`eco.odb`, from
+`82b865a`), before the base's hold stage, and runs its own hold stage
+against the final tile's views. Its ECO (ppe_top-final-eco-5) read hold -24.0 ps on the final tile's
+views with the tiles' clock pins held to 33 ps of hold uncertainty, made
+42 and then 5 new or resized cells, routed them to no violation and read
++6.9 ps in its third pass when the session ended; its hold stage, final
+stage and sign-off have not run, so the final top is not signed off.
 
-So no top and not the final tile is signed off with the mended RTL, flat timing has
-not been run to its end on the new base top, the scan flush across the
-hierarchy not on the new netlists of either revision, and
-`runs/handoff-final.txt` is the final package of the runs before the
+So every level of the base revision and the final tile are signed off
+with the RTL of `31e62ec`; the final top is not, flat timing had not
+ended on the base revision when the session ended, the final
+revision's flat timing and scan flush have not run on a new final top,
+and `runs/handoff-final.txt` is the final package of the runs before the
 mends. v1.0 is not tagged.
 
 Before the mends, every level of both revisions was signed off, also with
@@ -182,9 +168,8 @@ own abstract.
 Open, and known weaknesses (the items that name a miss stand in
 `signoff/pending` with their figures):
 
-- The base top, the final tile and the final top are not signed off
-  with the mended RTL (above); the sign-off runs of the first two had
-  not ended. The top's ECO makes no edit in a pass
+- The final top is not signed off with the RTL of `31e62ec` (above).
+  The top's ECO makes no edit in a pass
   that finds both corners met, so it can end below its 8 ps hold margin;
   the hold stage after it repairs hold at the fast corner alone.
 - The hold stage's legalization and re-route of its edits repeat the
@@ -195,7 +180,10 @@ Open, and known weaknesses (the items that name a miss stand in
   iterations work over the whole die (ppe_top-route-8: 21 min 52 s and
   22 min 20 s of the 45 min 49 s that the route of 948 nets took; the
   later iterations took seconds); no way to bound them to the edits was
-  tried.
+  tried. A session that stops on a pin without access point (DRT-1231)
+  frees that one pin's net for the next session, so each such pin costs a
+  whole route: the second ECO pass of ppe_top-route-9 routed its 126 nets
+  in three sessions of 33 to 36 minutes.
 - Flat timing was last run before the mends: FLAT FAIL on the base
   revision by 0.4 ps of hold at FF inside `u_tile3` and `u_tile0`, where
   the top drove each tile's `clk` pin from a buffer 10 to 60 um away.
@@ -226,9 +214,9 @@ Open, and known weaknesses (the items that name a miss stand in
   register by the slow one, while sign-off chooses it in each corner's
   session; the hold stage therefore times hold in a fast-corner session
   of its own.
-- `make signoff` has not been run from a clean checkout in one go. The
-  base tile and solver of this commit are what it builds; the tops and
-  the final tile were not finished.
+- `make signoff` has not been run from a clean checkout in one go; the
+  levels were built and signed off stage by stage, as their run records
+  say.
 - The tile's ECO swaps threshold voltage first and takes the placed and
   routed edits, with skew buffers on early-clocked capture flops, only
   where hold misses or setup still misses after the swaps. The base tile
