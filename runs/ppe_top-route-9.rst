@@ -127,6 +127,24 @@ check 2,996 s of it), beside the final top's ECO:
    SIGNOFF PASS ppe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its figures went to ``runs/signoff.csv`` (setup +25.7 ps, hold +8.1 ps,
-233.0 mW, 11,685 synthesized cells). Flat timing across the hierarchy
-started on the sign-off folders of this run, the base tile and the solver
-at the end of the session (the open row flat-timing).
+233.0 mW, 11,685 synthesized cells).
+
+7. Flat timing
+--------------
+
+``scripts/flat/flat_timing.sh`` on the sign-off folders of this run, the
+base tile (ppe_tile-route-7) and the solver (ppe_solver-route-6), six
+sessions from 16:17 to 16:29:
+
+.. code-block:: text
+
+   func SS   PASS  setup  WNS 0.4 ps;    PASS  hold  WNS 25.0 ps
+   shift SS  PASS  setup  WNS 4075.7 ps; PASS  hold  WNS 25.0 ps
+   func FF   PASS  setup  WNS 172.7 ps;  PASS  hold  WNS 3.5 ps
+   shift FF  PASS  setup  WNS 4222.7 ps; PASS  hold  WNS 3.5 ps
+   func TT   PASS  setup  WNS 131.8 ps;  PASS  hold  WNS 14.5 ps
+   shift TT  PASS  setup  WNS 4181.8 ps; PASS  hold  WNS 14.5 ps
+   FLAT PASS (clocks propagated, reports in build/checks/flat)
+
+The hold miss of 0.4 ps inside two tiles that ppe_top-eco-2 read flat is
+gone.
