@@ -64,7 +64,7 @@ off again with the mended RTL.
 | Top routed timing, drop, DRC and LVS at sign-off | every sign-off check | with the RTL of `31e62ec`: met: `SIGNOFF PASS` with 29 checks on ppe_top-route-9: setup +25.7 ps at SS, hold +8.1 ps at FF, port register skew 35.1 ps, clock slew 32.2 ps, router, DRC and LVS clean, 233.0 mW; with the mended RTL of `020dba4`: the sign-off run of ppe_top-route-8 (the flow of ppe_top-eco-3 built again in a new build folder) passed 29 checks, slack 36 of 36 among them, and had not ended its DRC check when the session ended; earlier, on ppe_top-route-7 a partial sign-off run (slack, electrical, clocks) read setup +32.4 ps at SS and hold -6.4 ps at FF on 48 scan input paths (the ECO read +4.1 ps); on ppe_top-eco-3 (ECO with the reference per pass, hold stage: +11.1 ps and +8.1 ps by the flow's timing) a first sign-off attempt read hold -1.1 ps on 8 tap input paths before the hold stage, and the run after it was cut off by the machine's shutdown with no record (every check that had reported had passed, slack 36 of 36); before the mends: met: `SIGNOFF PASS` with 29 checks passed: setup +1.4 ps at SS (the ring input `cfg_in_tvalid`; ppe_top-eco-1: -12.5 ps on 87 endpoints), hold +7.4 ps (FF), no slew miss (worst 318.2 ps against 320; ppe_top-eco-1: ten, worst 395.5 ps), router, DRC and LVS clean, levels, port register skew 34.8 ps at SS (at most 50), clock slew 39.6 ps, 233.2 mW with the partitions' own runs; again with `--release` (30 checks) | ppe_top-route-9; ppe_top-route-8; ppe_top-route-7; ppe_top-eco-3; ppe_top-eco-2 | `31e62ec` (RTL), `82b865a` (layout run); `50d2485` (layout); `1c1f5ae` (layout), `f599c7c` (record); `ebaa52a` (hold stage), `4396422` (record); `ba7b743`; `d7bef41` |
 | Top static drop | at most 2.5% with the plan's bump feed points | with the RTL of `31e62ec`: 1.66% (11.6 mV) by the sign-off ir check of ppe_top-route-9; before the mends: 1.59% on VDD and 1.73% on VSS by the sign-off ir check, with the partitions' power from their own runs (ppe_top-route-6 counted their Liberty power alone: 1.27% and 1.12%) | ppe_top-route-9; ppe_top-eco-1, ppe_top-eco-2 | `82b865a`; `a018007`, `ba7b743` |
 | Flat timing across the hierarchy | setup and hold not negative in every mode and corner, every clock pin reached | with the RTL of `31e62ec`: base: FLAT PASS, setup +0.4 ps at SS, hold +3.5 ps at FF and +14.5 ps at TT in both modes (sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-route-9); final: open, not run; before the mends: base: open: FLAT FAIL on hold alone, -0.4 ps at FF in both modes on 2 endpoints inside `u_tile3` and `u_tile0` (the FFT datapath into its register file, +2.7 ps in the tile's own run: the top drives each tile's `clk` through 23 to 26 ps of wire that launch and capture do not share, so the 5% derates count on it each way); setup +0.4 ps at SS, every other session passes, typical corner included; final: FLAT PASS: setup +0.9 ps at SS (inside `u_tile0`), hold +4.7 ps at FF (inside `u_tile3`), +13.2 ps at TT, in both modes (ppe_top-final-eco-3 had missed hold by 10.3 ps at FF on the tiles' scan inputs, which the top's own timing read at +12.5 ps through the tile's Liberty view; the final top's ECO now keeps 25 ps more hold uncertainty at the tile clock pins); every clock pin reached in every session; both with the constraints that the top's sign-off applied (was: the mode files, whose reference register lay inside the tiles in the flat design, -18.9 ps and -52.9 ps of setup) | `scripts/flat/flat_timing.sh` on the sign-off folders of ppe_tile-route-7, ppe_solver-route-6 and ppe_top-eco-2; final: of ppe_tile-final-eco-1, ppe_solver-route-6 and ppe_top-final-eco-4 | script `d7cf58d`; final top `d4420b8`, runs `4a26f5c` |
-| Final revision at sign-off | every level passes | with the RTL of `31e62ec`: open: the final tile gives `SIGNOFF PASS` with 29 checks (ppe_tile-final-route-4, global route with layers assigned by resistance, setup +0.7 ps, hold +10.1 ps; a first run had failed on its routing check alone, whose rule session was killed, exit -9, beside the top's sign-off); the final top's ECO (ppe_top-final-eco-5) had not ended when the session ended; it had stopped twice in its global route stage on DRT-9419 (ppe_tile-final-route-2); without gate cloning it routed to no violation and read -116.7 ps of setup, -78.6 ps after its ECO's first pass, where it was stopped (ppe_tile-final-route-3); before the mends: final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-route-4, ppe_tile-final-route-2, ppe_tile-final-route-3; ppe_tile-final-eco-1; ppe_top-final-eco-4 | `dfb02cc`, `1c1f5ae`, `ebaa52a`; `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
+| Final revision at sign-off | every level passes | with the RTL of `31e62ec`: open: the final tile gives `SIGNOFF PASS` with 29 checks (ppe_tile-final-route-4, global route with layers assigned by resistance, setup +0.7 ps, hold +10.1 ps; a first run had failed on its routing check alone, whose rule session was killed, exit -9, beside the top's sign-off); the final top's ECO (ppe_top-final-eco-5) had not ended when the session ended; it had stopped twice in its global route stage on DRT-9419 (ppe_tile-final-route-2); without gate cloning it routed to no violation and read -116.7 ps of setup, -78.6 ps after its ECO's first pass, where it was stopped (ppe_tile-final-route-3); before the mends: final tile: `SIGNOFF PASS` with 29 checks passed, setup +0.9 ps (SS), hold +8.0 ps, router, DRC and LVS clean, frozen outline and pins unchanged, 49.0 mW, drop 0.19%; rebuilt by make after the ECO and final scripts changed, with the same figures: `SIGNOFF PASS` with 30 checks, and with `--release`; final top: `SIGNOFF PASS` with 30 checks: setup +6.0 ps at SS (ppe_top-final-eco-2: -9.6 ps, since its constraints kept the clock tree stage's port reference register; ppe_top-final-eco-3: +6.0 ps), hold +7.5 ps (FF), no slew miss (worst 315.9 ps against 320), router, DRC and LVS clean, the final tile's abstract in the database (macros check), port register skew 41.0 ps at FF (at most 50), clock slew 39.6 ps, drop 1.59% VDD and 1.73% VSS, 235.1 mW, frozen outline, ports, pins and pin order unchanged, partitions at the base places (`check-places`); again with `--release` (31 checks) | ppe_tile-final-route-4 (sign-off), ppe_top-final-eco-5 (open), ppe_tile-final-route-2, ppe_tile-final-route-3; ppe_tile-final-eco-1; ppe_top-final-eco-4 | `6c0978b` (final tile sign-off record), `82b865a` (final top run), `dfb02cc`, `1c1f5ae`, `ebaa52a`; `1d8ed47`; final top ECO `d4420b8`, sign-off `4a26f5c`, places check `61ce47b` |
 | Final tile placed from the base placement | minimal movement, compared with a placement from scratch | from the signed-off base tile: +5.8 ps against +4.9 ps from scratch, 25,567 cells on their base place, HPWL +1.8%; with crowded kept cells released it routed to no violation, and its ECO (swaps, 6 skew buffers, hold buffers, three passes) took it from -41.9 ps and -13.3 ps to +0.9 ps and +8.0 ps | ppe_tile-final-place-2, ppe_tile-final-route-1, ppe_tile-final-eco-1 | `8604736`, `db8167a`, `1d8ed47` |
 | SLVT share | at most 32% of cells | with the RTL of `31e62ec`: top 14.3% (2,730 of 19,142 placed cells, ppe_top-route-9, TARGETS PASS); with the mended RTL of `020dba4`: top 14.2% (2,669 of 18,835 placed cells, ppe_top-route-7) and 13.9% after the hold stage (2,669 of 19,210, ppe_top-eco-3 and again ppe_top-route-8, TARGETS PASS), final tile 28.8% (22,702 of 78,754, ppe_tile-final-route-4, TARGETS PASS), tile 29.2% and solver 19.3% (rebuilt byte for byte); before the mends: tile 29.2%; solver 19.3%; top 15.1% (2,958 of 19,626 cells) | ppe_top-route-9, ppe_top-route-7, ppe_top-eco-3, ppe_top-route-8, ppe_tile-final-route-4 (`scripts/targets/targets.sh`, TARGETS PASS); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (`scripts/targets/targets.sh`, TARGETS PASS) | `31e62ec`, `1c1f5ae`, `ebaa52a`, `50d2485`, `dfb02cc`; `0e0c417`, `94daa4a`, `d7bef41` |
 | Scan chains | at most 350 flops (400 limit) | with the RTL of `31e62ec`: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists of ppe_top-route-9 (SCAN PASS); the final revision's flush not run on its new top (open); with the mended RTL of `020dba4`: top 12 chains of 280 to 283 flops, all 3,393 on a chain, and all 88 chains flushed across the hierarchy on the finished base netlists (SCAN PASS); final tile 16 chains of 328 to 333 flops, all 5,323 on a chain (ppe_tile-final-route-4, targets script); before the mends: tile 16 of 301 to 305 (final about 333); solver 12 of 234 to 235; top 12 of 283 to 284, all 3,407 flops on a chain; all 88 chains flushed across the hierarchy on the finished netlists of both revisions (SCAN PASS) | ppe_top-route-9 and ppe_top-route-7 (targets script, `scripts/scan/scan.sh ppe_top --full --stage final`); ppe_tile-route-7, ppe_solver-route-6, ppe_top-eco-2 (targets script with its trace through up to 32 repeaters; `scripts/scan/scan.sh ppe_top --full --stage final`); final: ppe_top-final-eco-4 (`make REVISION=final check-scan-final`) | `31e62ec`, `1c1f5ae`; `0e0c417`, `94daa4a`, `d7bef41`; script `ebeac80`; flush `dffce87`; final `d7cf58d`, `d4420b8` |
