@@ -166,6 +166,19 @@ eco_reference = $(or $(ECO_BASE_$(1)),$(filter $(1),$(ECO_REFERENCE_LEVELS)))
 # (ppe_top-eco-3). A pass that finds hold within its margin changes nothing.
 HOLD_LEVELS := ppe_top
 HOLD_PASSES := 1 2
+
+# The final stage of the final top first removes the grid shapes that meet
+# a partition's obstruction (flow/lib/grid_trim.tcl): the M5 landing pieces
+# of the via stacks from the M8 stripe along the tiles' top edge, which
+# reach 0.28 um into the tiles' outline. The final tile routes M5 up to
+# 31 nm below that edge, so its abstract obstructs the pieces, and sign-off's
+# routing check read 4 shorts of VDD (ppe_top-final-eco-5). The base top's
+# database has no such shape (the script removes none from its hold stage's
+# database of ppe_top-route-9), so the base revision does not run it.
+ifeq ($(REVISION),final)
+GRID_TRIM_LEVELS := ppe_top
+endif
+grid_trim = $(filter $(1),$(GRID_TRIM_LEVELS))
 last_eco = $(if $(filter $(1),$(HOLD_LEVELS)),hold,eco)
 eco_start = $(or $(ECO_BASE_$(1)),$(BUILD)/$(1)/routed.odb)
 eco_after = $(if $(ECO_BASE_$(1)),$(dir $(ECO_BASE_$(1)))stamps/$(basename $(notdir $(ECO_BASE_$(1)))).done \
@@ -286,7 +299,7 @@ ECO_INPUTS   = $(BUILD)/$(1)/stamps/route.key $(ECO_BASE_$(1)) flow/lib/eco.tcl 
 HOLD_INPUTS  = $(BUILD)/$(1)/stamps/eco.key flow/lib/eco_hold.tcl flow/lib/eco.tcl \
 	$(wildcard flow/$(1)/eco_carry.tcl flow/$(1)/grt_layers.tcl flow/$(1)/fences.tcl) $(call FENCE_FILES,$(1))
 FINAL_INPUTS = $(BUILD)/$(1)/stamps/$(call last_eco,$(1)).key flow/lib/final.tcl $(wildcard flow/$(1)/final_fill.tcl) \
-	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1))
+	scripts/gds/fixed_dates.py $(FINAL_GDS_$(1)) $(if $(call grid_trim,$(1)),flow/lib/grid_trim.tcl)
 
 # A partition that a revision does not change is built and signed off once,
 # in the base revision's folders, and every revision's top reads it there.
@@ -424,6 +437,10 @@ $(BUILD)/$(1)/stamps/hold.done: $(BUILD)/$(1)/stamps/hold.key $(BUILD)/$(1)/stam
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.key $(BUILD)/$(1)/stamps/$(call last_eco,$(1)).done
 	rm -f $(call result,$(1))/6_*
+	$(if $(call grid_trim,$(1)),cp $(BUILD)/$(1)/$(call last_eco,$(1)).odb $(call result,$(1))/5_route.odb && \
+		cp $(BUILD)/$(1)/$(call last_eco,$(1)).sdc $(call result,$(1))/5_route.sdc && \
+		$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/grid_trim.tcl \
+		RUN_LOG_NAME_STEM=6_0_grid_trim)
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call orfs_late,$(1)) $(LATE_SWITCH_$(1)) ADDITIONAL_GDS="$(abspath $(FINAL_GDS_$(1)))" do-gds
 	cp $(call result,$(1))/6_final.odb $(BUILD)/$(1)/final.odb

@@ -531,6 +531,23 @@ corners reach M8 as well. Every strap ends in the core, except the last
 VDD M8 strap, whose centre lies 0.7 um below the core's north edge. It
 reaches 0.12 um past that edge, and the M9 straps end with it.
 
+That strap crosses the north edge of the tile row. At each position of the
+top's own M5 straps (10.8 um apart) pdngen stands a stack from it on a
+0.33 um piece of M5, of which the lower 0.28 um lies inside the tile's
+outline. The piece joins nothing but its stack. A partition's abstract
+obstructs M5 as one box over all the M5 that the partition routes, so
+whether the pieces meet it depends on the partition's own routing: the
+base tile routes M5 to 0.37 um below its north edge, and its obstruction
+misses them; the final tile routes M5 to 31 nm below that edge, and
+sign-off's routing check read the pieces as shorts of VDD to the four
+tiles' obstructions (ppe_top-final-eco-5). The final top's final stage
+therefore removes, before fill, each grid shape whose metal meets a
+partition's obstruction on its layer and is not on a pin of its own net
+(``flow/lib/grid_trim.tcl``): 49 pieces and their 49 V5 stacks, leaving
+the V6 and V7 cuts and the M6 plate above each, still joined to the M8
+strap. The base top runs no such stage; the script removes nothing from
+its database.
+
 The drop analysis of the sign-off takes each partition's current in at one
 point of each of its supply straps, on the partition's centre line, and the
 VSS bumps lie 24 to 26 um from the centre line of the tile row, which is
