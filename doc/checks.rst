@@ -926,5 +926,6 @@ A table write that meets the start of its step, where the order is free,
 is not tested. The tables are judged through the profile and the read-back
 values, so a fault is found only where it changes a column. The reset
 during the estimate is a later reset in the FFT phase alone. The frozen
-check, gate-level simulation and the runs on the final netlists have not
-been run, because the final tile and top have no databases yet.
+check and the gate-level simulation on the final netlists ran in the
+sign-off of the final tile (ppe_tile-final-route-4) and of the final top
+(ppe_top-final-eco-5), and passed there.

@@ -59,18 +59,18 @@ ppe_top,setup_slack_ns,0.025684
 ppe_top,synth_cells,11685
 ppe_top,timed_endpoints,17764
 ppe_top,wire_length_um,524502
-ppe_top_final,bench_cycles,249929
+ppe_top_final,bench_cycles,249923
 ppe_top_final,bench_solve_cycles,23563
 ppe_top_final,bench_tile_block_cycles,35747
-ppe_top_final,cell_area_um2,2745.36
+ppe_top_final,cell_area_um2,2687.11
 ppe_top_final,core_area_um2,146750
 ppe_top_final,die_area_um2,148589
 ppe_top_final,excepted_endpoints,0
 ppe_top_final,exceptions,2
-ppe_top_final,hold_slack_ns,0.007497
+ppe_top_final,hold_slack_ns,0.008055
 ppe_top_final,period_ns,1
-ppe_top_final,power_mw,235.126
-ppe_top_final,setup_slack_ns,0.006031
-ppe_top_final,synth_cells,11648
-ppe_top_final,timed_endpoints,17820
-ppe_top_final,wire_length_um,550463
+ppe_top_final,power_mw,234.549
+ppe_top_final,setup_slack_ns,0.025695
+ppe_top_final,synth_cells,11685
+ppe_top_final,timed_endpoints,17764
+ppe_top_final,wire_length_um,524502
