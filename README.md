@@ -42,8 +42,8 @@ RTL does not change.
 | Solve, gather to last profile word | at most 30,000 cycles | 23,563 cycles | bench `workload` (`FIGURE solve_cycles`) | `19933a8` |
 | Tap latency, west to east | constant, at most 4 cycles | 3 cycles, asserted in every bench run | bench, all runs | `edfb58f` (CI) |
 | LANES | 2 to 6, nearest 22,000 tile cells within the cycle budget | 4 (LANES 2 takes 51,070 cycles a block in the base revision, and 1,024 more in the final revision) | tile unit bench | `3a6bbe9` |
-| Tile cells | 22,000 base and 24,000 final (estimates) | base 67,486 synthesized; final 70,585 (+3,099 cells, +378.6 um2) | ppe_tile-synth-2, ppe_tile-final-synth-1 | `a8dc84b`, `d63ba7e` |
-| Tile cells at sign-off | at most 72,000 without buffers and ties (1.5 times 48,000) | base 63,282; final 66,167 at synthesis | ppe_tile-route-7 (sign-off size check); ppe_tile-final-synth-1 | `0e0c417`; `d63ba7e` |
+| Tile cells | 22,000 base and 24,000 final (estimates) | base 67,486 synthesized; final 70,945 with the mended RTL (70,585 before the mends, ppe_tile-final-synth-1) | ppe_tile-route-7, ppe_tile-final-route-4 (sign-off figures, `runs/signoff.csv`) | `a8dc84b`, `6c0978b` |
+| Tile cells at sign-off | at most 72,000 without buffers and ties (1.5 times 48,000) | base 63,282; final 66,460 | sign-off size check of ppe_tile-route-7 and ppe_tile-final-route-4 | `0e0c417`, `6c0978b` |
 | Tile outline | at most 23,400 um2; 54% final, about 50% base | 138.564 x 168.480 um, 23,345 um2; base routed at 50.4%; final routed at 53.3% with the mended RTL | ppe_tile-route-7, ppe_tile-final-route-4 (`scripts/targets/targets.sh`) | `0e0c417`, `dfb02cc` |
 | Solver outline | at most 9,400 um2; 52% | 150.012 x 62.100 um, 9,316 um2; routed at 51.9% | ppe_solver-route-6 (`scripts/targets/targets.sh`) | `94daa4a` |
 | Top outline | at most 150,000 um2, about 2.5 to 1, channels at most 12 um | 609.444 x 243.810 um, 148,588 um2, 2.50 to 1, channels of 11 um | floorplan document, section 1; ppe_top-busplan-2 | `f8a63e6` |
