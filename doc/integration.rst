@@ -176,17 +176,12 @@ keeps the summary of the package.
 10. Open items
 ==============
 
-The base tile and the solver are signed off with the present RTL. The
-base top, the final tile and the final top carry the mends of the ring
-stop's framing, the sequencer's held blocks and the final tile's step 0
-entries, and are not yet signed off with them (the base top is built to
-its hand-off views, the final tile and top are not), so the hand-off
-packages of ``runs/handoff-base.txt`` and ``runs/handoff-final.txt`` are
-those of the runs before the mends. Flat timing across the hierarchy was
-last run before the mends, when it passed on the final revision and
-failed on the base revision by 0.4 ps of hold at the fast corner inside
-two tiles, where the top drove each tile's ``clk`` pin from 10 to 60 um
-away. The present top drives each partition's ``clk`` pin from a buffer
-beside it. An integration that drives a tile's ``clk`` pin in another way
-should time the tiles flat. The README's target table and
-``signoff/pending`` list each open item with its figure and run.
+Every level of both revisions is signed off with the present RTL, and
+the hand-off packages summarized in ``runs/handoff-base.txt`` and
+``runs/handoff-final.txt`` are those of these sign-off runs. Flat timing
+across the hierarchy passes on both revisions with the present top, which
+drives each partition's ``clk`` pin from a buffer beside it. An
+integration that drives a tile's ``clk`` pin in another way should time
+the tiles flat. The release bars of the sign-off have not been run on the
+present RTL. The README's target table gives each figure with its run,
+and ``signoff/pending`` lists any open item with its figure.
