@@ -252,8 +252,8 @@ system's python3).
 
 `.ci/run` took 18.9 minutes on 15 cores from a clean clone of `9024b47`
 with an empty home folder (17 checks passed), while the final top's hold
-stage routed at 8 threads beside it; 13 minutes on `6c0978b` with the
-machine nearly free. The
+stage routed at 8 threads beside it; 11.4 minutes on `d7aac2f` with the
+machine free. The
 mutants checks of the two tops take longest, beside the tile's synthesis
 and global placement. The build folder `build/` can be a link to a cache
 folder; every result is rebuilt from committed files.
